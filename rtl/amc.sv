@@ -137,6 +137,7 @@ module amc
   logic bank_cu_done_bank;
   logic err_cmd;
   logic err_index;
+  logic err_tag;
   logic core_idle;
 
   logic br_req_toggle;
@@ -190,6 +191,7 @@ module amc
     .cu_done_bank       (bank_cu_done_bank),
     .err_cmd            (err_cmd),
     .err_index          (err_index),
+    .err_tag            (err_tag),
     .core_idle          (core_idle)
   );
 
@@ -211,7 +213,13 @@ module amc
   cmd_merge_t raw_cmd;
   logic raw_cpmv_bank;
   col_stamp_t raw_col_stamp;
+  logic raw_ctu_first;
   logic cmd_in_idle;
+  logic front_idle;
+  logic left_idle;
+  logic above_idle;
+
+  assign front_idle = left_idle & above_idle;
 
   amc_cmd_in u_cmd_in (
     .clk            (clk),
@@ -230,11 +238,13 @@ module amc
     .rec_wr_addr    (rec_wr_addr),
     .rec_wr_l0      (rec_wr_l0),
     .rec_wr_l1      (rec_wr_l1),
+    .front_idle     (front_idle),
     .raw_valid      (raw_valid),
     .raw_ready      (raw_ready),
     .raw_cmd        (raw_cmd),
     .raw_cpmv_bank  (raw_cpmv_bank),
     .raw_col_stamp  (raw_col_stamp),
+    .raw_ctu_first  (raw_ctu_first),
     .cu_accept      (bank_cu_accept),
     .cu_accept_bank (bank_cu_accept_bank),
     .err_cmd        (err_cmd),
@@ -265,6 +275,7 @@ module amc
     .raw_cmd        (raw_cmd),
     .raw_cpmv_bank  (raw_cpmv_bank),
     .raw_col_stamp  (raw_col_stamp),
+    .raw_ctu_first  (raw_ctu_first),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
     .desc           (desc),
@@ -276,7 +287,8 @@ module amc
     .tev_req_x      (tev_req_x),
     .tev_req_y      (tev_req_y),
     .tev_rsp_valid  (tev_rsp_valid),
-    .tev_rsp_motion (tev_rsp_motion)
+    .tev_rsp_motion (tev_rsp_motion),
+    .err_tag        (err_tag)
   );
 
   // builders take a descriptor together
@@ -329,7 +341,8 @@ module amc
     .rd_l1         (left_rd_l1),
     .res_valid     (left_res_valid),
     .res_ready     (left_res_ready),
-    .res           (left_res)
+    .res           (left_res),
+    .idle          (left_idle)
   );
 
   amc_inherit #(.ABOVE(1)) u_inherit_above (
@@ -347,7 +360,8 @@ module amc
     .rd_l1         (above_rd_l1),
     .res_valid     (above_res_valid),
     .res_ready     (above_res_ready),
-    .res           (above_res)
+    .res           (above_res),
+    .idle          (above_idle)
   );
 
   // constructed candidates
@@ -411,6 +425,7 @@ module amc
     .ctu_ready         (ctu_ready),
     .ctu_cmd           (ctu_cmd),
     .cur_col_stamp     (cur_col_stamp),
+    .cu_accept         (bank_cu_accept),
     .colreq_valid      (colreq_i_valid),
     .colreq_ready      (colreq_i_ready),
     .colreq_data       (colreq_i_data),
@@ -530,6 +545,7 @@ module amc
 
   // merge index, crossbar and expansion
   logic midx_ready_next;
+  logic midx_taken;
   logic chosen_valid;
   cu_info_t chosen_info;
   cand_t [LANES:0] chosen_cand;
@@ -541,6 +557,7 @@ module amc
     .midx_ready      (midx_ready),
     .midx_value      (midx_value),
     .midx_ready_next (midx_ready_next),
+    .midx_taken      (midx_taken),
     .slot_valid      (slot_valid),
     .slot_head       (slot_head),
     .slot_info       (slot_info),
@@ -575,6 +592,7 @@ module amc
     .wb_can_take       (wb_can_take),
     .head_col_stamp    (head_col_stamp),
     .head_col_ready    (head_col_ready),
+    .midx_taken        (midx_taken),
     .midx_ready_next   (midx_ready_next),
     .chosen_valid      (chosen_valid),
     .chosen_info       (chosen_info),

@@ -1,0 +1,170 @@
+module amc_xbar
+  import amc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic midx_valid,
+  output logic midx_ready,
+  input  logic [2:0] midx_value,
+  input  logic midx_ready_next,
+  output logic midx_taken,
+
+  // the sequencer raises midx_ready only for a complete head list
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0] slot_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic slot_head,
+  input  cu_info_t [1:0] slot_info,
+  input  cand_t [1:0][NCAND-1:0] slot_cand,
+  output logic slot_release,
+
+  output logic chosen_valid,
+  output cu_info_t chosen_info,
+  output cand_t [LANES:0] chosen_cand,
+  output logic err_index
+);
+
+  localparam int CAND_W = $bits(cand_t);
+  localparam int INFO_W = $bits(cu_info_t);
+  localparam int NSEL = 2 * NCAND;
+  localparam int MAX_SINKS = 32;
+
+  // select and load registers are cloned so that each drives at most MAX_SINKS pins
+  localparam int CAND_CLONES = (CAND_W + MAX_SINKS - 1) / MAX_SINKS;
+  localparam int CAND_SPAN = (CAND_W + CAND_CLONES - 1) / CAND_CLONES;
+  localparam int INFO_CLONES = (INFO_W + MAX_SINKS - 1) / MAX_SINKS;
+  localparam int INFO_SPAN = (INFO_W + INFO_CLONES - 1) / INFO_CLONES;
+  localparam int LOADS = (LANES + 1) * CAND_CLONES + INFO_CLONES;
+  localparam int TAKEN_CLONES = (LOADS + 3 + MAX_SINKS - 1) / MAX_SINKS;
+  localparam int TAKEN_SPAN = (LOADS + 3 + TAKEN_CLONES - 1) / TAKEN_CLONES;
+
+  // index port register
+  logic ready_q;
+  logic [TAKEN_CLONES-1:0] index_valid_q;
+  logic [2:0] index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      index_valid_q <= '0;
+    end else begin
+      ready_q <= midx_ready_next;
+      index_valid_q <= {TAKEN_CLONES{midx_valid & ready_q}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_q <= midx_value;
+  end
+
+  assign midx_ready = ready_q;
+  assign midx_taken = index_valid_q[0];
+
+  // index decode
+  logic [2:0] max_cand;
+  logic out_of_range;
+  logic [2:0] entry;
+  logic [NSEL-1:0] onehot;
+
+  assign max_cand = slot_info[slot_head].slice.max_cand;
+  assign out_of_range = index_q >= max_cand;
+  assign entry = out_of_range ? 3'd0 : index_q;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int cand = 0; cand < NCAND; cand++) begin
+        onehot[slot * NCAND + cand] = (slot_head == 1'(slot)) & (entry == 3'(cand));
+      end
+    end
+  end
+
+  // cloned select, load and head registers
+  logic [CAND_CLONES-1:0][NSEL-1:0] select_q;
+  logic [INFO_CLONES-1:0] head_q;
+  logic [LOADS-1:0] load_q;
+  logic release_q;
+  logic valid_q;
+  logic error_q;
+
+  always_ff @(posedge clk) begin
+    for (int clone = 0; clone < CAND_CLONES; clone++) begin
+      select_q[clone] <= onehot;
+    end
+    for (int clone = 0; clone < INFO_CLONES; clone++) begin
+      head_q[clone] <= slot_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q <= '0;
+      release_q <= 1'b0;
+      valid_q <= 1'b0;
+      error_q <= 1'b0;
+    end else begin
+      for (int load = 0; load < LOADS; load++) begin
+        load_q[load] <= index_valid_q[(load + 3) / TAKEN_SPAN];
+      end
+      release_q <= index_valid_q[0];
+      valid_q <= release_q;
+      error_q <= index_valid_q[0] & out_of_range;
+    end
+  end
+
+  assign slot_release = release_q;
+  assign chosen_valid = valid_q;
+  assign err_index = error_q;
+
+  // crossbar
+  logic [NSEL-1:0][CAND_W-1:0] entries;
+  logic [CAND_W-1:0] picked;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int cand = 0; cand < NCAND; cand++) begin
+        entries[slot * NCAND + cand] = slot_cand[slot][cand];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < CAND_W; bit_index++) begin
+      picked[bit_index] = 1'b0;
+      for (int sel = 0; sel < NSEL; sel++) begin
+        picked[bit_index] = picked[bit_index] | (select_q[bit_index / CAND_SPAN][sel] & entries[sel][bit_index]);
+      end
+    end
+  end
+
+  // chosen entry copies and CU fields
+  logic [LANES:0][CAND_W-1:0] copy_q;
+  logic [INFO_W-1:0] info_q;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy <= LANES; copy++) begin
+      for (int bit_index = 0; bit_index < CAND_W; bit_index++) begin
+        if (load_q[copy * CAND_CLONES + bit_index / CAND_SPAN]) begin
+          copy_q[copy][bit_index] <= picked[bit_index];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bit_index = 0; bit_index < INFO_W; bit_index++) begin
+      if (load_q[(LANES + 1) * CAND_CLONES + bit_index / INFO_SPAN]) begin
+        info_q[bit_index] <= head_q[bit_index / INFO_SPAN] ? slot_info[1][bit_index] : slot_info[0][bit_index];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int copy = 0; copy <= LANES; copy++) begin
+      chosen_cand[copy] = cand_t'(copy_q[copy]);
+    end
+  end
+
+  assign chosen_info = cu_info_t'(info_q);
+
+endmodule
