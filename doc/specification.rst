@@ -1,0 +1,702 @@
+=========================
+Canmore-AMC specification
+=========================
+
+Canmore-AMC (block ``amc``) derives the subblock merge candidates of one
+H.266/VVC decoder pipe. For each coding unit (CU) coded in subblock merge mode
+it builds the complete five-entry list before the merge index is parsed, takes
+the index when it arrives, and expands the chosen candidate into one motion
+vector (MV) per subblock for motion compensation. Affine selections also leave
+their control-point MVs (CPMVs) on a writeback port and in the block's CPMV
+memory, so that later CUs can inherit them. The block is a flat ASAP7 macro of
+about 50,000 cells and eight SRAMs, clocked at 1.1 GHz (909 ps).
+
+The results are bit-exact to ITU-T H.266 | ISO/IEC 23090-3, Versatile Video
+Coding, clause "Derivation process for motion vectors and reference indices in
+subblock merge mode" and the clauses that it calls. The rules below are the ones
+that the reference model and the testbench implement. Port-level behaviour,
+bit layouts and the APB registers are given in the Canmore-AMC interface
+specification.
+
+Operation
+=========
+
+Commands arrive on the command port in order. A CTU start advances the CPMV
+bank and names the collocated tiles that the new CTU needs. A merge CU brings
+the CU's position, size, slice fields, the motion at its seven neighbour
+positions and, for the five inherited positions, where an affine neighbour's
+model can be found. An affine record stores the CPMVs of an affine CU that was
+not coded in subblock merge mode. Each merge CU and affine record is stamped,
+when it is accepted, with the CPMV bank and the collocated buffers and
+generations that are current, and all later memory accesses made for it use
+the stamp.
+
+A neighbour may carry final motion or name, by tag, an earlier CU of the same
+CTU that is still being decided. The neighbour unit resolves such names in
+command order. It keeps the selection of each tag (the chosen entry and its
+CU fields) and evaluates the named CU's motion at the neighbour's position from
+that selection when it is needed, so the naming CU gets the right motion
+however late its command arrives.
+
+The resolved descriptor is taken by four builders at once: the left inherited
+pipe (A0, A1), the above inherited pipe (B0, B1, B2), the constructed builder
+and the temporal unit. The list unit orders their results, fills the list to
+five entries, and computes the fallback flag of each affine entry and list.
+It holds two lists, so the next CU's list is built while the current one waits
+for its index or is being expanded.
+
+When the index is taken, the crossbar copies the chosen entry to each lane and
+to the writeback unit. Each lane produces one MV per cycle. The output packer
+places the lane results into 256-bit beats. An affine selection writes its
+record into the CPMV memory and then offers one writeback beat per predicted
+list. A temporal selection writes no record and sends no writeback beat.
+
+Numbers and rounding
+====================
+
+MVs are 18-bit two's complement in 1/16 luma sample. Affine model terms carry
+seven more fraction bits and need at least 36-bit signed arithmetic.
+
+.. code-block:: text
+
+   clip18(v)   = min(max(v, -131072), 131071)
+   round(v, s) = (v + (1 << (s - 1)) - (v >= 0 ? 1 : 0)) >>> s      for s > 0
+
+The affine model of a CU with CPMVs ``c0``, ``c1``, ``c2`` and size
+``W = 1 << lw``, ``H = 1 << lh`` is:
+
+.. code-block:: text
+
+   sh  = c0.x << 7                      sv  = c0.y << 7
+   dhx = (c1.x - c0.x) << (7 - lw)      dvx = (c1.y - c0.y) << (7 - lw)
+   six-parameter:  dhy = (c2.x - c0.x) << (7 - lh)    dvy = (c2.y - c0.y) << (7 - lh)
+   four-parameter: dhy = -dvx                         dvy = dhx
+
+   mv(px, py).x = clip18(round(sh + dhx * px + dhy * py, 7))
+   mv(px, py).y = clip18(round(sv + dvx * px + dvy * py, 7))
+
+Here ``(px, py)`` is relative to the CU's top-left corner. Subblock ``(i, j)`` of
+the 4x4 grid is evaluated at ``px = 2 + 4i``, ``py = 2 + 4j``. When the fallback
+flag of a list is set, all subblocks of that list take the MV at the centre,
+``px = W >> 1``, ``py = H >> 1``.
+
+Fallback flag
+-------------
+
+The flag is computed per entry and list from that list's ``dhx``, ``dvx``,
+``dhy`` and ``dvy``. An entry is bi-predicted when both of its lists predict.
+
+.. code-block:: text
+
+   w4 = 4 * (2048 + dhx)    h4v = 4 * dvx    wy = 4 * dhy    hy = 4 * (2048 + dvy)
+   maxW4 = max(0, w4, wy, w4 + wy)       minW4 = min(0, w4, wy, w4 + wy)
+   maxH4 = max(0, h4v, hy, h4v + hy)     minH4 = min(0, h4v, hy, h4v + hy)
+   bxWX4 = ((maxW4 - minW4) >> 11) + 9   bxHX4 = ((maxH4 - minH4) >> 11) + 9
+   bxWXh = ((max(0, w4) - min(0, w4)) >> 11) + 9
+   bxHXh = ((max(0, h4v) - min(0, h4v)) >> 11) + 9
+   bxWXv = ((max(0, wy) - min(0, wy)) >> 11) + 9
+   bxHXv = ((max(0, hy) - min(0, hy)) >> 11) + 9
+
+   bi-predicted entry:  fallback = (bxWX4 * bxHX4 > 225)
+   uni-predicted entry: fallback = not (bxWXh * bxHXh <= 165 and bxWXv * bxHXv <= 165)
+
+A bi-predicted entry is judged by the 225 test alone, as the reference decoder
+software of the standard does. A list with ``pred`` 0 and all temporal entries have the flag clear.
+For example, a 16x16 bi-predicted four-parameter entry with ``c0 = (0, 0)`` and
+``c1 = (2048, 0)`` gives 45 x 45 > 225, so it falls back and
+every subblock takes (1024, 1024).
+
+Temporal scaling
+----------------
+
+A collocated MV ``m`` is mapped to a target list through the scale-table entry
+``e`` that its reference selects. The mode ``SCALE_NONE`` makes the list
+unavailable and ``SCALE_COPY`` passes ``m`` unchanged. With ``SCALE_MUL`` each
+component is scaled by the signed 13-bit factor:
+
+.. code-block:: text
+
+   p = e.factor * m
+   scaled = clip18(round(p, 8))
+
+This rounds a product that lies exactly half-way toward zero, in both signs
+(``p = 128`` and ``p = -128`` both give 0). The table replaces the distance
+scale factor of the standard's clause "Derivation process for collocated motion
+vectors", which firmware computes per slice, so the block needs no divider.
+
+Candidate derivation
+====================
+
+The CU lies at ``(xCb, yCb)`` with size ``W x H``. Its CTU, 128 luma samples
+square, lies at ``(xCtb, yCtb)``. The neighbour positions are:
+
+======  ======================
+Name    Position
+======  ======================
+A0      (xCb - 1, yCb + H)
+A1      (xCb - 1, yCb + H - 1)
+A2      (xCb - 1, yCb)
+B0      (xCb + W, yCb - 1)
+B1      (xCb + W - 1, yCb - 1)
+B2      (xCb - 1, yCb - 1)
+B3      (xCb, yCb - 1)
+======  ======================
+
+List order
+----------
+
+The list holds, in this order, the subblock temporal candidate (SbCol), the
+left inherited candidate, the above inherited candidate, the constructed
+candidates Const1 to Const6, and zero candidates. Each unavailable candidate is
+skipped, and nothing is pruned. The list is cut at the slice's ``max_cand``
+(1 to 5), and the slots from ``max_cand`` to 4 hold zero candidates. A zero
+candidate is four-parameter with all CPMVs 0, L0 predicted with reference
+index 0, and L1 predicted with reference index 0 only in a B slice.
+
+In a four-parameter entry ``cpmv2`` is 0, in the list, in records and on
+the writeback port. A list with ``pred`` 0 has reference index 0, CPMVs 0 and
+fallback 0.
+
+Inherited candidates
+--------------------
+
+The left pipe scans A0 then A1, and the above pipe B0, B1 then B2. Each takes
+the first position whose resolved source is not none and gives at most one
+candidate, with the neighbour's prediction flags and reference indices per
+list and its model type.
+
+A source in the CPMV memory gives the neighbour's records for both lists from
+the stamped bank or the other one. The neighbour's origin is the CU's CTU
+when the bank is the CU's stamped bank, and otherwise the CTU to the left
+(``xCtb - 128``, same ``yCtb``). From the L0 record at address ``addr``:
+
+.. code-block:: text
+
+   xNb = origin.x + (addr[3:0] << 3) + (x4 << 2)
+   yNb = origin.y + (addr[7:4] << 3) + (y4 << 2)
+   W' = 1 << log2_w     H' = 1 << log2_h     six = six_param
+
+The neighbour's model is its CPMVs put through the formulas of "Numbers and
+rounding" with the neighbour's ``log2_w`` and ``log2_h``.
+
+A source in the CTU row above uses the command's above-row model. Per list the
+base is ``mv_bl``, ``dhx = (mv_br.x - mv_bl.x) << (7 - log2_w)`` and ``dvx``
+likewise, with ``dhy = -dvx`` and ``dvy = dhx``, so this model is always
+four-parameter. Then ``xNb = above.x`` and ``yNb = yCb``. The candidate's type
+still follows ``above.six_param``.
+
+The candidate's CPMVs are the neighbour's model evaluated at the CU's corners,
+with the rounding and clipping of the model formula:
+
+.. code-block:: text
+
+   c0 at (xCb - xNb,     yCb - yNb)
+   c1 at (xCb + W - xNb, yCb - yNb)
+   c2 at (xCb - xNb,     yCb + H - yNb)      six-parameter candidates only
+
+Constructed candidates
+----------------------
+
+Four corners are formed, each carrying both lists' motion:
+
+======  ==================================================================
+Corner  Source
+======  ==================================================================
+CP1     first available of B2, B3, A2
+CP2     first available of B1, B0
+CP3     first available of A1, A0
+CP4     temporal bottom-right motion, reference index 0, per-list ``pred``
+======  ==================================================================
+
+======  =======  ===============  ==========================================
+Entry   Corners  Type             Derived CPMV
+======  =======  ===============  ==========================================
+Const1  1, 2, 3  six-parameter
+Const2  1, 2, 4  six-parameter    c2 = clip18(CP4 + CP1 - CP2)
+Const3  1, 3, 4  six-parameter    c1 = clip18(CP4 + CP1 - CP3)
+Const4  2, 3, 4  six-parameter    c0 = clip18(CP2 + CP3 - CP4)
+Const5  1, 2     four-parameter
+Const6  1, 3     four-parameter   c1 from CP1 and CP3, below
+======  =======  ===============  ==========================================
+
+.. code-block:: text
+
+   Const6:  c1.x = clip18(round((CP1.x << 7) + ((CP3.y - CP1.y) << (7 + lw - lh)), 7))
+            c1.y = clip18(round((CP1.y << 7) + ((CP1.x - CP3.x) << (7 + lw - lh)), 7))
+
+A combination needs all of its corners available. A list of the
+combination is used when all its corners predict that list with the same
+reference index, and the combination is available when at least one list is.
+That common index is the candidate's reference index. Const1 to Const4 are
+formed only when the slice's ``six_param_en`` is set.
+
+Subblock temporal candidate
+---------------------------
+
+SbCol is formed only when both ``tmvp_en`` and ``sbtmvp_en`` are set. Its
+motion shift is taken from A1 when A1 is available:
+
+#. If A1 predicts L0 with ``ref_idx`` equal to ``col_ref_idx_l0``, the shift is
+   A1's L0 MV.
+#. Otherwise, in a B slice, if A1 predicts L1 with ``ref_idx`` equal to
+   ``col_ref_idx_l1``, the shift is A1's L1 MV.
+#. Otherwise the shift is 0.
+
+In whole luma samples ``sx = shift.x >>> 4`` and ``sy = shift.y >>> 4``. A point
+``(x, y)`` maps to the collocated position
+
+.. code-block:: text
+
+   cx = Clip3(xCtb, min(picW - 1, xCtb + 131), x + sx)
+   cy = Clip3(yCtb, min(picH - 1, yCtb + 127), y + sy)
+
+and reads the pair of collocated words (L0 and L1) of the 8x8 block at
+``(cx >> 3, cy >> 3)``. ``picW`` and ``picH`` come from the PIC_SIZE register.
+
+The collocated motion of a pair for target list X is ``temporal(pair, X)``:
+
+#. If neither word predicts, it is unavailable.
+#. If only one word predicts, that word is used.
+#. If both predict, ``no_backward_pred`` selects word X, and otherwise
+   ``col_from_l0`` selects word L1 when set and word L0 when clear.
+#. The word's ``ref_id`` selects ``table[table_bank][X][ref_id]``, which scales
+   the MV as in "Temporal scaling". The reference index is 0.
+
+The centre point is ``(xCb + W/2, yCb + H/2)``. When neither centre word
+predicts, SbCol is unavailable. Otherwise the centre motion ``ctr_X`` is
+``temporal(pair, X)`` for L0 and, in a B slice, for L1, and SbCol is available
+when any ``ctr_X`` is. The entry keeps the centre motion in ``lX.cpmv0`` and
+``lX.pred`` with reference index 0, and the shift ``(sx, sy)`` in ``l0.cpmv1``.
+
+The 8x8 subblock ``(i, j)`` is read at ``(xCb + 8i + 4, yCb + 8j + 4)``. An intra
+pair (neither word predicts) takes the centre motion. Otherwise each list takes
+``temporal(pair, X)``, and when no list is available the subblock takes the
+centre motion for both lists.
+
+Bottom-right motion
+-------------------
+
+CP4 is read at ``(xCb + W, yCb + H)`` without the SbCol clipping, from the pair
+at ``((xCb + W) >> 3, (yCb + H) >> 3)``. It exists only when ``tmvp_en`` is set,
+``yCb >> 7`` equals ``(yCb + H) >> 7``, ``xCb + W < picW`` and ``yCb + H < picH``.
+Each list X (L1 only in a B slice) is ``temporal(pair, X)``, and CP4 is
+available when any list is.
+
+Expansion
+=========
+
+An affine selection produces the L0 subblocks, if L0 predicts, and then the L1
+subblocks, each list in raster order over the ``(W/4) x (H/4)`` grid. Each lane
+is free to take either list, and ``LANES`` subblocks leave per cycle.
+
+A temporal selection produces one 8x8 subblock per cycle in raster order over
+``(W/8) x (H/8)``. Lane 0 computes L0 and lane 1 computes L1 from the pair read
+at the subblock's point, and the other lanes idle. The rate is the same at
+every value of ``LANES``, because both lists are read from single-port macros
+at one address per cycle.
+
+======================================  ===================================
+Selection                               Expansion cycles
+======================================  ===================================
+affine                                  ceil(W * H / (16 * LANES)) per predicted list
+temporal                                W * H / 64
+128x128 bi-predicted affine, 4 lanes    512
+128x128 temporal                        256
+8x8 bi-predicted affine, 4 lanes        2
+======================================  ===================================
+
+Units
+=====
+
+=========================  ==================================  ==============================================================
+Module                     Instance                            Role
+=========================  ==================================  ==============================================================
+amc                                                            top, port registers, reset synchronizers, SRAM instances
+amc_skid                   u_cmd_port, u_colrsp_port,          two-entry port registers next to the pins
+                           u_colreq_port, u_wb_port
+amc_cmd_in                 u_cmd_in                            beat assembly, opcode decode, stamps, affine record writes
+amc_nbr                    u_nbr                               tag resolution, kept selections, descriptor output
+amc_inherit                u_inherit_left, u_inherit_above     inherited scan, CPMV reads, projection to the CU's corners
+amc_construct              u_construct                         corners CP1 to CP4, Const1 to Const6
+amc_temporal               u_temporal                          SbCol, CP4, tag evaluation, tiles, collocated ports
+amc_list                   u_list                              list order, zero fill, fallback flags, two list slots
+amc_xbar                   u_xbar                              merge index port, cloned selects, crossbar, entry copies
+amc_seq                    u_seq                               index readiness, subblock order, temporal reads, beat headers
+amc_lane                   g_lane[*].u_lane                    multiply, add, round and clip, one MV per cycle
+amc_mv_out                 u_mv_out                            beat packing, output skid buffer, pipeline enable
+amc_wb                     u_wb                                record writes, CPMV memory arbitration, writeback beats
+amc_apb                    u_apb                               APB slave on pclk, APB end of the bridge
+amc_regs                   u_regs                              core end of the bridge, registers, scale tables, bank counts
+amc_sram_256x128                                               CPMV macro wrapper, clock gate, output capture
+amc_sram_256x64                                                collocated macro wrapper, clock gate, output capture
+amc_clock_gate                                                 clock gate with test enable
+amc_sync, amc_reset_sync                                       two-flop synchronizer, reset synchronizer
+=========================  ==================================  ==============================================================
+
+
+``LANES`` in ``amc_pkg`` sets the size. It is planned at 4 and may be set from
+2 to 6. After the first synthesis it is fixed at the value whose cell count is
+nearest 50,000.
+
+Pipeline and latency
+====================
+
+The merge index arrives 500 ps into the cycle, so it is only registered at the
+pins in the cycle of its handshake. From there the path to the first MV beat
+is fixed:
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      index handshake, value captured in the port register
+1      index decoded into cloned one-hot select registers (at most 32 sink pins each)
+2      crossbar, chosen entry registered as ``LANES + 1`` copies (one per lane, one for writeback and the record) with its CU fields
+3      gradients and base per lane, first subblock positions issued (centre positions for a list with its fallback flag set)
+4, 5   multiply and add
+6      round and clip to 18 bits, lane output register
+7      beat packing
+8      first beat valid on ``mv_valid``
+=====  ==================================================================
+
+The latency from the index handshake to the first MV beat is therefore 8
+cycles for all CUs while ``mv_ready`` is high, one cycle inside the required
+9. For a temporal selection the collocated words of the first subblocks are
+read and held before the index arrives, so both kinds take the same path.
+
+``midx_ready`` is raised only when all of these hold:
+
+* the head list is complete
+* the lanes can start the new CU in cycle 3
+* the writeback unit can take a selection (record and beats)
+* for a head CU with a SbCol entry, the columns of its tiles are written and
+  its first collocated words are prefetched
+
+The output skid buffer drives a registered pipeline enable. When it fills, the
+sequencer, lanes and packer hold together, and no result is lost.
+
+Throughput
+----------
+
+A stream of 8x8 merge CUs whose neighbours carry final motion is accepted at
+one CU every 8 cycles, and each builder has an initiation interval of at most
+8 cycles. When each CU names the one before it by tag (8x8 CUs in z-order), the
+next list waits for the previous index, and the loop from one index handshake
+to the next is at most 16 cycles. That still moves 4 luma samples per cycle in
+one pipe, twice the pipe's share of the required rate.
+
+Memories
+========
+
+=====================  ================  ===========  ========================================
+Instance               Macro             Word         Content
+=====================  ================  ===========  ========================================
+u_cpmv_bank0_l0        fakeram_256x128   record_t     CPMV bank 0, list 0
+u_cpmv_bank0_l1        fakeram_256x128   record_t     CPMV bank 0, list 1
+u_cpmv_bank1_l0        fakeram_256x128   record_t     CPMV bank 1, list 0
+u_cpmv_bank1_l1        fakeram_256x128   record_t     CPMV bank 1, list 1
+u_col_buf0_l0          fakeram_256x64    col_word_t   collocated buffer 0, list 0
+u_col_buf0_l1          fakeram_256x64    col_word_t   collocated buffer 0, list 1
+u_col_buf1_l0          fakeram_256x64    col_word_t   collocated buffer 1, list 0
+u_col_buf1_l1          fakeram_256x64    col_word_t   collocated buffer 1, list 1
+=====================  ================  ===========  ========================================
+
+Every macro is single-port. Its wrapper gates the macro clock with the access
+enable, because the macro's view charges clock energy on every edge, and
+captures read data in a register beside the macro.
+
+CPMV memory
+-----------
+
+Each bank holds one record per affine CU and list, at the address of the CU's
+top-left 8x8 block in its CTU:
+
+.. code-block:: text
+
+   addr = ((y & 127) >> 3) * 16 + ((x & 127) >> 3)
+
+Bits ``x4`` and ``y4`` of the record keep the 4-sample offset of the CU within
+that block. One bank is current and the other holds the CTU to the left. Each
+CTU start swaps them, and each merge CU and affine record uses the bank of its
+stamp.
+
+Records are written in two ways. An affine selection writes both lists
+(including a list with ``pred`` 0) before its first writeback beat is offered
+and before its selection is released to the neighbour unit. An affine record
+command is written once no earlier merge CU is still in the neighbour unit or a
+builder, because a CTU start may have made the bank that such a CU reads the
+current bank. The writeback unit arbitrates the two writers and the two
+inherited read ports. Contents are not cleared by reset, and the naming rules
+of the interface specification keep stale records from being read.
+
+Collocated buffers
+------------------
+
+A tile is the 128x128 region of the collocated picture at tile coordinates
+``(x >> 7, y >> 7)``. Each of the two buffers holds one tile, one word per 8x8
+block and list, at
+
+.. code-block:: text
+
+   addr = {column[3:0], row[3:0]}     column = (x & 127) >> 3, row = (y & 127) >> 3
+
+A CU reads the tile of its CTU and, through the ``xCtb + 131`` limit and CP4,
+column 0 of the tile to the right, so two buffers are enough.
+
+Each buffer carries a 4-bit generation that counts its refills. A CU's stamp
+(``col_stamp_t``) gives the buffer and generation of its own tile and of the
+right tile. The rules are:
+
+* A CTU start names the CTU's own tile and, unless it lies past the picture's
+  right edge, the right tile. A tile that a buffer already holds keeps its
+  buffer. Any other tile is assigned to the buffer that is not needed.
+  A picture start drops every held tile first. The first CTU of a picture or
+  of a row therefore requests its own tile and the right one, and other CTUs
+  request only the right one.
+* A buffer is refilled, with its generation incremented and the request sent,
+  only after all CUs stamped with its old generation have finished expanding.
+  A refill does not wait for a CU of the new generation.
+* A tile arrives as 128 response beats. Each beat carries two rows of one
+  column for both lists and takes two write cycles, so a tile takes at least
+  256 cycles. A column becomes readable for its generation once its 8 beats
+  are written.
+* A read waits until its generation's column is readable. It does not return
+  data of another generation.
+* Per buffer and cycle, an expansion read goes first, then a read of the
+  builders or of tag evaluation, then a tile write. The order changes only
+  timing, not data.
+
+Clocks
+======
+
+=====  ========  ==================  =====================  ============
+Clock  Port      Functional period   Shift period           Relation
+=====  ========  ==================  =====================  ============
+clk    clk       909 ps (1.1 GHz)    10 ns                  core clock
+pclk   pclk      5 ns (200 MHz)      10 ns                  asynchronous
+=====  ========  ==================  =====================  ============
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Timing uses 5% derates,
+early and late, on cells and nets, and 10% on the SRAM instances, which have a
+typical view only. Setup holds at SS (0.63 V, 100 C) and hold at SS and FF
+(0.77 V, 0 C).
+
+The crossings between clk and pclk are:
+
+* the APB bridge, whose request and acknowledge toggles pass through two-flop
+  synchronizers while address, write data and read data are held stable
+* each domain's reset seen by the other, through a two-flop synchronizer on
+  both edges
+* the reset synchronizers of the two reset inputs.
+
+Each crossing path must be shorter than one core clock period (909 ps).
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously into its own reset synchronizer and released
+synchronously. All other flops reset synchronously from the synchronizer's
+output, so they can be scan flops. Holding and data registers have no reset.
+
+===============  ===================================================  ===================================================
+Reset            Core domain (clk)                                    APB domain (pclk)
+===============  ===================================================  ===================================================
+rst_n alone      cleared: commands in assembly, descriptors, tags     bridge's APB end cleared, and an access to a core
+                 and kept selections, lists, expansion, output        register ends with PSLVERR and read data 0 while
+                 and writeback buffers, tiles, generations,           the core reset is seen (the slave keeps running)
+                 outstanding tile requests, stamps, bank select,
+                 CTRL, PIC_SIZE, ERROR, tables (to 0), bank counts,
+                 bridge's core end
+presetn alone    bridge's core end cleared, everything else kept,     cleared, and a transfer in progress is dropped
+                 lists and tables included
+both             cleared                                              cleared
+===============  ===================================================  ===================================================
+
+While ``rst_n`` is low, ``cmd_ready``, ``midx_ready`` and ``colrsp_ready`` are
+low, and ``mv_valid``, ``wb_valid`` and ``colreq_valid`` are low. The SRAM
+contents survive but are unreachable, since all tiles are dropped and records
+can only be named again after they are rewritten.
+
+Running logic sees the other domain's reset only through a two-flop
+synchronizer on both edges. PREADY and PSLVERR come from one
+synchronized decision, and requests and acknowledges are blocked before the
+toggles clear, so the two ends of the bridge restart equal.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 8 pclk cycles (40 ns), alone or
+together. This is 44 clk cycles. The longest chain that a reset must complete
+while it is low is the following, counted in edges of the other domain's
+clock:
+
+============================================================  ==========
+Step                                                          Edges
+============================================================  ==========
+own reset synchronizer asserts its output                     0
+two-flop synchronizer of the other domain shows the reset     up to 3
+bridge clear registered, new requests blocked                 1
+toggle of the other end cleared                               1
+total for ``rst_n``, seen in pclk                             5 (25 ns)
+total for ``presetn``, seen in clk                            5 (4.5 ns)
+============================================================  ==========
+
+The flops of the reset's domain take it at the first edge of their
+clock. If the reset were released before the chain ends, one end of the bridge
+could restart before the other had cleared. 8 pclk cycles leave 3 pclk cycles
+(15 ns) of margin over the longest chain.
+The command source, merge index source and collocated responder are reset
+with ``rst_n`` (see the interface specification), and 44 clk cycles also covers
+their pipelines on that clock.
+
+Modes
+=====
+
+=====  =======  ================  ================================================
+Mode   scan_en  Clocks            Behaviour
+=====  =======  ================  ================================================
+func   0        clk 909 ps,       normal operation
+                pclk 5 ns
+shift  1        both 10 ns        scan chains shift, clock gates pass the clock
+                                  through their test enable, reset synchronizers
+                                  hold their outputs inactive
+=====  =======  ================  ================================================
+
+There are eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
+are on clk and chain 7 is on pclk, so no chain changes clock. With the plan's
+12,320 flops, almost all on clk, a clk chain holds about 1,750 flops and one
+load takes about 17.5 us at 100 MHz (an estimate until scan insertion).
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline comes from the estimates of "Sizes and budgets" and is replaced
+by the figures of trial synthesis.
+
+=========================================================  ==============
+Item                                                       Area
+=========================================================  ==============
+12,320 flops at 0.36 um2                                   4,435 um2
+40,080 other cells at about 0.10 um2                       4,008 um2
+standard cells, rounded up                                 about 8,500 um2
+four fakeram_256x128, 16.72 um x 84.00 um                  5,618 um2
+four fakeram_256x64, 16.72 um x 42.00 um                   2,809 um2
+macros                                                     8,427 um2
+cells and macros                                           16,927 um2
+core at 54% starting utilization (16,927 / 0.54)           about 31,300 um2
+=========================================================  ==============
+
+With the long side north and an aspect ratio of 1.6, the long side is
+sqrt(31,300 x 1.6) = 224 um and the short side 31,300 / 224 = 140 um. The core
+is 224 um by 140 um (31,360 um2). Placement adds about 4,000 cells (clock tree,
+repair buffers and about five hold buffers on each SRAM input), roughly
+400 um2, which brings the utilization to about 55%.
+
+Macro placement
+---------------
+
+Every macro stands upright (R0 or MY) along the south edge with its pins,
+which lie on M4 on one long side, facing a 12 um pin channel. The macros
+obstruct M1 to M4 only, so read data leaves over them on M5 to M7. The
+channels carry soft blockages, which keep cells out and leave them to the
+router.
+
+The four CPMV macros form two face-to-face pairs, back to back, flush with the
+south and west core edges: 4 x 16.72 + 2 x 12 = 90.9 um wide and 84 um tall.
+The four collocated macros form two stacks of two (L0 under L1), face to face,
+flush with the south and east core edges: 2 x 16.72 + 12 = 45.4 um wide and
+84 um tall.
+
+Regions
+-------
+
+Coordinates are in um from the core's south-west corner.
+
+================  ==================  ====================================================  ============
+Region            Extent              Contents                                              Cell area
+================  ==================  ====================================================  ============
+CPMV banks        x 0 to 91,          the four fakeram_256x128                              none
+                  y 0 to 84
+collocated        x 178.6 to 224,     the four fakeram_256x64 (collocated buffers)          none
+                  y 0 to 84
+south-centre      x 91 to 178.6,      lanes in the upper half, temporal unit beside the     about 2,900 um2
+                  y 0 to 84           collocated buffers, sequencer, memory capture
+                                      registers at the channels
+north band        x 0 to 224,         west to east: command ingress, builders over the      about 4,600 um2
+                  y 84 to 140         CPMV banks, list slots and crossbar at the merge
+                                      index pins over the centre, temporal control at the
+                                      collocated pins, output packer at the MV pins,
+                                      writeback
+west strip        west end of the     APB slave and bridge, registers and tables, reset     about 1,000 um2
+                  north band          synchronizers, clock entry, scan ports
+================  ==================  ====================================================  ============
+
+The south-centre region is 87.6 um x 84 um (7,360 um2) and the north band
+224 um x 56 um (12,540 um2). At the cell areas above, with the west strip counted
+in the north band, their densities are about 39% and 45%, so neither is
+overfilled. The 54% is an average over regions of
+different density, so the utilization of each region is measured at placement.
+
+CPMV reads cross the depth of the block and are registered at their far end.
+The lane outputs reach the packer within the packing cycle.
+
+Power and clock structure
+=========================
+
+Standard cells take their rails on M1 and M2. Straps run on M5 and M6 over the
+core and over each SRAM, whose supply pins are on M4, and on M7, M8 and M9
+above. The block's supply pins are its M9 straps. Signals use M1 to M7 and
+nothing above.
+
+Static IR drop must stay within 2% of the supply on each rail. The budget is
+shared as 1% in the M1 and M2 rails, 0.5% in M5 to M7 and 0.5% in M8 and M9.
+Each fakeram_256x128 is counted at 1.6 mW and each fakeram_256x64 at 0.9 mW on
+top of what its view charges, 10 mW for the eight. The macro figures rest on
+typical-only views and are estimates.
+
+Clock gates (``amc_clock_gate``) are placed per lane, per list slot, per table
+bank and per SRAM. In shift mode each passes the clock through its test enable.
+
+``clk`` enters on the west edge at about y = 110 um, above the CPMV banks. A
+trunk runs east along the band above them to the centre of the core, where the
+tree is balanced. The SRAM clock gates are taken off the tree while it is
+built and joined to register leaf nets afterwards. Registers on port paths
+must arrive within 45 ps (5% of the period) of the mean arrival of all flops.
+``pclk`` has a separate small tree in the west strip.
+
+Sizes and budgets
+=================
+
+=============================================  =======  =======
+Unit                                           Cells    Flops
+=============================================  =======  =======
+port registers and port buffers (top)          2,100    1,020
+command ingress                                4,000    1,600
+inherited pipes, both                          6,000    600
+constructed builder and neighbour unit         4,000    600
+temporal unit and memory capture registers     5,800    1,300
+list slots                                     4,500    2,200
+crossbar and sequencer                         4,500    1,100
+lanes, four                                    15,000   1,200
+output packer and writeback                    2,500    400
+APB and registers                              4,000    2,300
+total at synthesis                             52,400   12,320
+=============================================  =======  =======
+
+These are estimates until trial synthesis, which replaces them and sets
+``LANES``. The other budgets are:
+
+* Vt: LVT throughout, with SLVT on at most 35% of cells.
+* Fanout: after routing, no register that feeds the crossbar or the lanes
+  reaches more than 32 sink pins through its buffers. Such registers are cloned
+  from placed timing where they would.
+* SRAM read: the typical clock-to-output of 218 ps, 240 ps with the 10% derate,
+  leaves about 640 ps of the 909 ps cycle, less setup, for the wire to the
+  capture register. This is an estimate, because the macro views are
+  typical-only.
+* Ports: an input with a 365 ps budget leaves 909 - 365 - 27 = 517 ps, less
+  setup, from pin to port register. For the merge index (500 ps) this is
+  382 ps and for the collocated response (410 ps) 472 ps.
