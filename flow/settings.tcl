@@ -1,0 +1,92 @@
+# kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set thread_count 8
+
+# design
+set design amc
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/amc"}]
+set func_sdc constraints/amc_func.sdc
+set sram_masters {fakeram_256x128 fakeram_256x64}
+
+# floorplan
+# core width and height in um; empty derives them from the synthesized area
+set core_size {}
+set core_utilization 0.54
+set core_aspect 1.6
+# a multiple of the row height and of the M4 pitch, so SRAM pins land on tracks
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set sram_channel 12.0
+set sram_halo 2.0
+set pin_order_file flow/pin_order.txt
+set north_pin_layer M5
+set west_pin_layer M4
+set pin_length 0.4
+set pin_group_gap 2.0
+set north_pin_inset 2.0
+set west_pin_pitch 0.288
+set west_pin_floor 2.0
+set clock_pin {clk 110.0}
+set tap_distance 25
+set west_strip_width 40.0
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+set supply_pin_layer M9
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable scan_en
+set scan_chains {
+  0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 pclk
+}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+set place_pad 1
