@@ -1,7 +1,7 @@
 package amc_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 2;
   parameter int NCAND = 5;
   parameter int TAG_W = 3;
   parameter int NTAGS = 1 << TAG_W;

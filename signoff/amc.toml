@@ -21,3 +21,25 @@ sdc = ["constraints/amc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/amc_shift.sdc"]
+
+# the locked port entries leave the functional mode's clock and reset inputs
+# without a driver; these give them the driver of every other port
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
