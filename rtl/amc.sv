@@ -66,6 +66,25 @@ module amc
   assign scan_out = '0;
 
   // port registers
+  // every handshake output is held low from the asynchronous assertion of the
+  // core reset on, so that no port takes or offers a transfer in the cycle in
+  // which rst_n falls, before the registers behind it are cleared
+  logic cmd_port_ready;
+  logic colrsp_port_ready;
+  logic colreq_port_valid;
+  logic wb_port_valid;
+  logic midx_port_ready;
+  logic mv_port_valid;
+
+  logic cmd_port_open;
+
+  assign cmd_ready = cmd_port_ready & cmd_port_open & core_rst_n;
+  assign colrsp_ready = colrsp_port_ready & core_rst_n;
+  assign colreq_valid = colreq_port_valid & core_rst_n;
+  assign wb_valid = wb_port_valid & core_rst_n;
+  assign midx_ready = midx_port_ready & core_rst_n;
+  assign mv_valid = mv_port_valid & core_rst_n;
+
   logic cmd_q_valid;
   logic cmd_q_ready;
   logic [255:0] cmd_q_data;
@@ -73,8 +92,8 @@ module amc
   amc_skid #(.W(256)) u_cmd_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .in_valid  (cmd_valid),
-    .in_ready  (cmd_ready),
+    .in_valid  (cmd_valid & cmd_port_open),
+    .in_ready  (cmd_port_ready),
     .in_data   (cmd_data),
     .out_valid (cmd_q_valid),
     .out_ready (cmd_q_ready),
@@ -89,7 +108,7 @@ module amc
     .clk       (clk),
     .rst_n     (core_rst_n),
     .in_valid  (colrsp_valid),
-    .in_ready  (colrsp_ready),
+    .in_ready  (colrsp_port_ready),
     .in_data   (colrsp_data),
     .out_valid (colrsp_q_valid),
     .out_ready (colrsp_q_ready),
@@ -106,7 +125,7 @@ module amc
     .in_valid  (colreq_i_valid),
     .in_ready  (colreq_i_ready),
     .in_data   (colreq_i_data),
-    .out_valid (colreq_valid),
+    .out_valid (colreq_port_valid),
     .out_ready (colreq_ready),
     .out_data  (colreq_data)
   );
@@ -121,7 +140,7 @@ module amc
     .in_valid  (wb_i_valid),
     .in_ready  (wb_i_ready),
     .in_data   (wb_i_data),
-    .out_valid (wb_valid),
+    .out_valid (wb_port_valid),
     .out_ready (wb_ready),
     .out_data  (wb_data)
   );
@@ -215,6 +234,7 @@ module amc
   col_stamp_t raw_col_stamp;
   logic raw_ctu_first;
   logic cmd_in_idle;
+  logic cu_stamp;
   logic front_idle;
   logic left_idle;
   logic above_idle;
@@ -225,6 +245,9 @@ module amc
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (core_enable),
+    .pin_take       (cmd_valid & cmd_ready),
+    .pin_opcode     (cmd_data[1:0]),
+    .port_open      (cmd_port_open),
     .cmd_valid      (cmd_q_valid),
     .cmd_ready      (cmd_q_ready),
     .cmd_data       (cmd_q_data),
@@ -247,6 +270,7 @@ module amc
     .raw_ctu_first  (raw_ctu_first),
     .cu_accept      (bank_cu_accept),
     .cu_accept_bank (bank_cu_accept_bank),
+    .cu_stamp       (cu_stamp),
     .err_cmd        (err_cmd),
     .idle           (cmd_in_idle)
   );
@@ -425,7 +449,7 @@ module amc
     .ctu_ready         (ctu_ready),
     .ctu_cmd           (ctu_cmd),
     .cur_col_stamp     (cur_col_stamp),
-    .cu_accept         (bank_cu_accept),
+    .cu_accept         (cu_stamp),
     .colreq_valid      (colreq_i_valid),
     .colreq_ready      (colreq_i_ready),
     .colreq_data       (colreq_i_data),
@@ -554,7 +578,7 @@ module amc
     .clk             (clk),
     .rst_n           (core_rst_n),
     .midx_valid      (midx_valid),
-    .midx_ready      (midx_ready),
+    .midx_ready      (midx_port_ready),
     .midx_value      (midx_value),
     .midx_ready_next (midx_ready_next),
     .midx_taken      (midx_taken),
@@ -658,7 +682,7 @@ module amc
     .beat_valid     (beat_valid),
     .beat_header    (beat_header),
     .pipe_en        (pipe_en),
-    .mv_valid       (mv_valid),
+    .mv_valid       (mv_port_valid),
     .mv_ready       (mv_ready),
     .mv_data        (mv_data),
     .idle           (mv_out_idle)

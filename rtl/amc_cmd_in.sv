@@ -4,6 +4,9 @@ module amc_cmd_in
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
+  input  logic pin_take,
+  input  logic [1:0] pin_opcode,
+  output logic port_open,
 
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -31,6 +34,7 @@ module amc_cmd_in
 
   output logic cu_accept,
   output logic cu_accept_bank,
+  output logic cu_stamp,
   output logic err_cmd,
   output logic idle
 );
@@ -67,7 +71,26 @@ module amc_cmd_in
     endcase
   end
 
-  assign cmd_ready = rst_n & (asm_active | (enable & (count != 2'(DEPTH))));
+  assign cmd_ready = rst_n & (asm_active | (count != 2'(DEPTH)));
+
+  // beats still due at the pins, so that a command started before enable falls is finished
+  logic [1:0] pin_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_left <= 2'd0;
+    end else if (pin_take) begin
+      if (pin_left != 2'd0) begin
+        pin_left <= pin_left - 2'd1;
+      end else if (opcode_e'(pin_opcode) == OP_MERGE_CU) begin
+        pin_left <= 2'(BEATS_MERGE_CU - 1);
+      end else if (opcode_e'(pin_opcode) == OP_AFFINE_REC) begin
+        pin_left <= 2'(BEATS_AFFINE_REC - 1);
+      end
+    end
+  end
+
+  assign port_open = enable | (pin_left != 2'd0);
   assign beat_take = cmd_valid & cmd_ready;
   assign beat_store = beat_take & (beat_opcode != OP_NOP);
   assign beat_done = beat_store & (beat_index == beat_last);
@@ -222,6 +245,9 @@ module amc_cmd_in
       raw_col_stamp <= cur_col_stamp;
     end
   end
+
+  // the temporal unit counts a CU against the buffers in the cycle its stamp is taken
+  assign cu_stamp = ~raw_valid_q & head_present & (head_opcode == OP_MERGE_CU);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

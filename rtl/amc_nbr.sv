@@ -389,11 +389,14 @@ module amc_nbr
   // responses of the temporal unit arrive in request order, which is field order
   logic [2:0] tev_position;
 
+  // the temporal unit may answer in the cycle that it takes the request
   always_comb begin
-    tev_position = 3'd0;
-    for (int p = NNB - 1; p >= 0; p--) begin
-      if (tev_pending[p]) begin
-        tev_position = 3'(p);
+    tev_position = cur_position;
+    if (tev_pending != '0) begin
+      for (int p = NNB - 1; p >= 0; p--) begin
+        if (tev_pending[p]) begin
+          tev_position = 3'(p);
+        end
       end
     end
   end
@@ -461,7 +464,7 @@ module amc_nbr
       end
       for (int p = 0; p < NNB; p++) begin
         if ((do_tev & (cur_position == 3'(p))) | (tev_rsp_valid & (tev_position == 3'(p)))) begin
-          tev_pending[p] <= do_tev & (cur_position == 3'(p));
+          tev_pending[p] <= do_tev & (cur_position == 3'(p)) & ~(tev_rsp_valid & (tev_pending == '0));
         end
       end
     end
