@@ -25,24 +25,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "amc_tb",
-    "files": ["model/amc_model_pkg.sv", "tb/amc_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "model/amc_model_pkg.sv",
+      "tb/amc_tb_pkg.sv",
+      "tb/amc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=depchain",
+      "+test=ctu",
+      "+test=fallback",
+      "+test=wbstall",
+      "+test=tiles",
+      "+test=apbreset",
+      "+test=resets",
+      "+test=edges",
+      "+test=errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/amc_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/amc_func.sdc"]},
-  "goal": {"figure": "bench_cu8_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/amc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cu8_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
