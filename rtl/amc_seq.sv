@@ -399,9 +399,11 @@ module amc_seq
   assign left_next = issue ? issue_left - 11'd1 : beats_left;
   assign two_next = starting ? chosen_two : active_two;
 
-  // the lanes load list 1 from the chosen entry, so it must not change before that
+  // the lanes load list 1 from the chosen entry, so it must not change before that.
+  // two beats left, not three, leave room for the one stall that a low mv_ready just
+  // before the handshake can still cause, so the first beat keeps its cycle
   assign list1_waits = two_next & ~list_switch & (starting | ~list1_loaded);
-  assign lanes_ok = ~pending_next & (~active_next | (~list1_waits & (left_next <= 11'd3)));
+  assign lanes_ok = ~pending_next & (~active_next | (~list1_waits & (left_next <= 11'd2)));
 
   assign temporal_next = active_next & (starting ? chosen_temporal : active_temporal);
 
