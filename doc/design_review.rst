@@ -8,13 +8,15 @@ first review and S1 to S6 the cases of a second reading of the plan. Every
 case held for the plan, and each is answered in the design as described in the
 Canmore-AMC specification and interface specification.
 
-Bench runs are named by their plusargs. A flow run is named by the check that
-reads it. The testbench and the flow are being written, so no run below has
-been made yet.
+Testbench runs are named by their plusargs. A flow run is named by the check
+that reads it. The status of a testbench run is its result in the sign-off
+testbench run on commit 241a82b, and the Canmore-AMC test plan gives the
+details of each failure. Layout results come from run r01 (trial synthesis)
+and run r02 (placement at ``LANES = 2``). A row marked open has not been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 32 17 8
+   :widths: 5 28 8 28 16 15
 
    * - No.
      - Failing case
@@ -30,8 +32,9 @@ been made yet.
      - A neighbour may name an earlier CU of the same CTU by tag, and the
        upstream never waits. The loop from one index to the next is at most
        16 cycles for dependent CUs and 8 for independent ones.
-     - ``test=depchain``, ``test=workload``
-     - not yet run
+     - ``+test=depchain``, ``+test=workload``
+     - both pass, with the intervals missed (16.49 cycles for independent
+       and 44.32 for dependent 8x8 CUs)
    * - R2
      - The last CU of a CTU takes its index after the next CTU start. Its
        record lands in the bank that has just become current, and a 64x64
@@ -39,8 +42,8 @@ been made yet.
      - serious
      - Each merge CU and affine record is stamped at acceptance with its
        bank and buffers, and all accesses use the stamp.
-     - ``test=ctu``
-     - not yet run
+     - ``+test=ctu``
+     - passed
    * - R3
      - A 16x16 bi-predicted four-parameter entry with CPMVs (0, 0) and
        (2048, 0) must fall back to the centre MV (1024, 1024). Testing this
@@ -48,8 +51,8 @@ been made yet.
      - serious
      - The list unit computes the fallback flag per entry and list before
        the index, and the sequencer issues centre positions in cycle 3.
-     - ``test=fallback``, ``test=workload``
-     - not yet run
+     - ``+test=fallback``, ``+test=workload``
+     - passed
    * - R4
      - ``wb_ready`` is low for 40 cycles while 8x8 affine CUs take an index
        every 8 cycles. A writeback copy is overwritten, or the pipe stalls
@@ -57,8 +60,8 @@ been made yet.
      - serious
      - ``midx_ready`` also requires room for the CU's record and beats in
        the writeback unit. Record writes do not wait for ``wb_ready``.
-     - ``test=wbstall``
-     - not yet run
+     - ``+test=wbstall``
+     - passed
    * - R5
      - After reset, CTU 0 switches to an empty buffer and requests only the
        tile of CTU 1, so the first temporal CU never completes its list. At a
@@ -66,8 +69,8 @@ been made yet.
      - serious
      - A CTU start names the tiles that the CTU needs, and the temporal unit
        requests each one that it does not hold.
-     - ``test=tiles``
-     - not yet run
+     - ``+test=tiles``
+     - passed
    * - R6
      - ``rst_n`` alone clears the core end of the APB bridge while the APB
        end keeps its toggle. A held write is performed again after release,
@@ -76,8 +79,8 @@ been made yet.
      - Either reset clears both ends of the bridge, each released through its
        own synchronizer, and the core-reset status decides PSLVERR ahead of
        any acknowledge.
-     - ``test=apbreset``
-     - not yet run
+     - ``+test=apbreset``
+     - passed
    * - R7
      - With 84 um SRAMs along the south edge of a core about 140 um tall, the
        band above the CPMV banks would hold the west strip, command ingress,
@@ -86,8 +89,9 @@ been made yet.
      - serious
      - Lanes, temporal unit and sequencer are placed in the gap. The merge
        index pins, list slots and crossbar sit over the centre.
-     - utilization per region in the floorplan check after global placement
-     - not yet run
+     - utilization per region in the floorplan check after placement
+     - passed in run r02 (south-centre 47.9%, west strip 42.7%, north
+       band 52.2%)
    * - R8
      - Single-port macros give one temporal subblock per cycle, and a tile of
        128 beats takes 256 write cycles. Waiting for whole tiles left the
@@ -96,24 +100,27 @@ been made yet.
      - Temporal expansion runs at one 8x8 subblock per cycle at every
        ``LANES``. Tiles are written column by column and each column is
        released when complete.
-     - ``test=tiles``
-     - not yet run
+     - ``+test=tiles``
+     - passed, with a tile fill of 385 cycles and 719 idle lane cycles,
+       for which no target is set
    * - R9
      - The cell estimate left out 1,020 port flops and their buffers, 768
        capture flops, the crossbar copies and about 4,000 SRAM hold buffers.
      - moderate
-     - The rows were added and the outline recomputed at 224 um by 140 um.
-       ``LANES`` and the outline are set from trial synthesis.
+     - The rows were added. Trial synthesis then set ``LANES`` to 2, and the
+       outline is derived from the synthesized netlist (a core of 259.848 um
+       by 162.540 um).
      - trial synthesis cells and flops per module, cell count after hold
        repair
-     - not yet run
+     - trial synthesis run (r01, 88,599 cells), count after hold repair
+       open
    * - R10
      - The fakeram views charge 1.345 pJ on every clock edge, about 3 mW per
        macro with no access, on top of the 1.6 and 0.9 mW of the requirement.
      - moderate
      - Each SRAM wrapper gates the macro clock with its access enable.
      - sign-off power and IR drop, read per macro
-     - not yet run
+     - open
    * - R11
      - A clock entry at mid-height of the west edge lies beside the westernmost
        SRAM, and a trunk to the centre would cross 91 um of macro. Port
@@ -124,7 +131,7 @@ been made yet.
        Port registers are held within 45 ps of the mean of all flops.
      - clock pin place in the floorplan check, port skew in the sign-off
        clock check at SS and FF
-     - not yet run
+     - clock pin passed in run r02 (y = 109.98 um), port skew open
    * - S1
      - CU0's lane results pass while its beats wait in the packer with
        ``mv_ready`` low. CU1 arrives later and names CU0 by tag, but nothing
@@ -132,8 +139,8 @@ been made yet.
      - serious
      - The neighbour unit keeps each tag's selection until the tag is reused
        and evaluates the named CU's motion from it when needed.
-     - ``test=depchain``, ``test=stalls``
-     - not yet run
+     - ``+test=depchain``, ``+test=stalls``
+     - passed
    * - S2
      - Buffer 0 is assigned tile N+2 while a CU stamped with it needs CP4 in
        that tile's column 0. The refill waits for that CU, which waits for
@@ -143,20 +150,21 @@ been made yet.
      - Each buffer carries a generation in the stamps. A read waits for its
        generation's column, and a refill waits only for CUs of the old
        generation.
-     - ``test=tiles``, ``test=ctu``
-     - not yet run
+     - ``+test=tiles``, ``+test=ctu``
+     - passed
    * - S3
      - A reset asserted asynchronously into logic of the other, running
        domain. PREADY and PSLVERR can sample different values, so a lost
        write ends OKAY, or a toggle clears a cycle before the synchronized
        request and a spurious access is made. Static timing does not show it.
      - serious
-     - Each domain sees the other's reset through a two-flop synchronizer on
-       both edges. PREADY and PSLVERR come from one synchronized bit, and
+     - Each domain sees the other's reset through a two-flop synchronizer
+       without reset. PREADY and PSLVERR are set by one decision, and
        requests and acknowledges are blocked before the toggles clear. Each
        reset is at least 8 pclk cycles long.
-     - ``test=apbreset``, ``test=resets``, four-state reset simulation
-     - not yet run
+     - ``+test=apbreset``, ``+test=resets``, four-state reset simulation
+     - ``+test=apbreset`` passed, ``+test=resets`` failed, four-state
+       reset simulation open
    * - S4
      - ``rst_n`` alone is pulsed after 40 of a tile's 128 response beats. The
        88 left over are written as the first beats of the next tile. A
@@ -166,8 +174,9 @@ been made yet.
      - The streams carry no framing, so the interface requires the command
        source, merge index source and collocated responder to reset with
        ``rst_n``. The block drops partial commands and outstanding requests.
-     - ``test=resets``
-     - not yet run
+     - ``+test=resets``
+     - failed, the core reset during expansion and writeback was not
+       reached
    * - S5
      - Firmware reloads a table bank once a slice's commands are all
        accepted, while a late index still needs that bank. A temporal
@@ -176,8 +185,9 @@ been made yet.
      - serious
      - A count of CUs in flight per table bank, busy bits in STATUS, and
        PSLVERR on a write to a busy bank.
-     - ``test=errors``
-     - not yet run
+     - ``+test=errors``
+     - failed on the PIC_SIZE check, the busy-bank checks report no
+       error
    * - S6
      - CU1 names CU0 by tag, and CU0 selects the subblock temporal candidate,
        which writes no record. CU1 waits for a record forever and
@@ -186,5 +196,5 @@ been made yet.
      - A tagged neighbour is resolved from the selection's kind. A temporal
        selection gives no inherited candidate and its subblock temporal
        motion, with no wait for a record.
-     - ``test=depchain``
-     - not yet run
+     - ``+test=depchain``
+     - passed

@@ -68,17 +68,25 @@ from registers, so neither depends combinationally on an input. Idle cycles
 may be inserted anywhere, including between the beats of one command.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
-After ``rst_n`` rises, each ready stays low until the core has left reset, so
-the environment may raise valid in the first cycle after release.
+Every handshake output (``cmd_ready``, ``midx_ready``, ``colrsp_ready``,
+``colreq_valid``, ``mv_valid`` and ``wb_valid``) is held low from the
+asynchronous assertion of ``rst_n``, so no transfer takes place at the first
+clk edge after ``rst_n`` falls. After ``rst_n`` rises, each ready stays low
+until the core has left reset, so the environment may raise valid in the
+first cycle after release.
 
 Commands
 ========
 
 A command is one to four beats on the command port. Beat k carries bits
 ``[256k + 255 : 256k]`` of the command, and the opcode lies in bits [1:0] of
-beat 0. The beats of one command are consecutive transfers. While CTRL.enable
-is 0, ``cmd_ready`` is held low before the first beat of a command, and a
-command already started is completed.
+beat 0. The beats of one command are consecutive transfers.
+
+``cmd_ready`` closes at a command boundary while CTRL.enable is 0. A command
+whose first beat was taken at the pins is taken whole, and commands already
+taken are processed. The first command after reset must be a CTU start with
+``pic_start`` set, because a merge CU accepted before the first CTU start has
+no tiles and its temporal candidates (SbCol and CP4) are unavailable.
 
 =============  =====  ==========================================================
 Opcode         Beats  Effect
@@ -95,8 +103,9 @@ CTU start
 ``own_x`` and ``own_y`` give the CTU's own tile (``xCtb >> 7``, ``yCtb >> 7``).
 ``right_valid`` is set when the tile to the right exists, and ``right_x`` and
 ``right_y`` then name it. ``pic_start`` is set on the first CTU of a picture and
-drops all held tiles before the new ones are assigned. The first command
-after reset must be a CTU start with ``pic_start`` set.
+drops all held tiles before the new ones are assigned. A CTU start also
+changes the CPMV bank, and its tile requests leave when it is accepted (see
+"Collocated memory").
 
 Merge CU
 --------
@@ -178,9 +187,10 @@ Affine record
 -------------
 
 ``x``, ``y``, ``log2_w``, ``log2_h`` and ``six_param`` describe the CU, and
-``l0`` and ``l1`` carry per list ``pred``, ``ref_idx`` and the three CPMVs
-(``cpmv2`` is 0 for a four-parameter CU). The record is written at the CU's
-address in the bank of its stamp.
+``l0`` and ``l1`` carry per list ``pred``, ``ref_idx`` and the three CPMVs. The
+record is written at the CU's address in the bank of its stamp, with its
+fields as given. Nothing is clamped, and ``cpmv2`` of a four-parameter CU is
+stored as sent.
 
 Merge index
 ===========
@@ -189,7 +199,9 @@ Each index applies to the oldest merge CU that has not yet taken one.
 ``midx_ready`` rises only when that CU's list is complete and the block can
 start it at once (see "Pipeline and latency" in the Canmore-AMC specification).
 The first MV beat is then valid 8 cycles after the handshake while
-``mv_ready`` is high. ``midx_value`` selects list entry 0 to 4.
+``mv_ready`` is high. ``midx_value`` selects list entry 0 to 4. Two index
+handshakes are at least 4 cycles apart, and the next index is taken only when
+at most two MV beats of the previous CU remain to be issued.
 
 MV output
 =========
@@ -226,8 +238,15 @@ Collocated memory
 =================
 
 The block requests each tile that a CTU start names and that it does not
-hold. A request carries the tile's coordinates and the buffer it will be
-written to, which is for the responder's information only.
+hold. The requests leave when the CTU start is accepted, and the two requests
+of one CTU start may leave in either order. A request carries the tile's
+coordinates and the buffer it will be written to, which is for the
+responder's information only.
+
+A CTU start is accepted only when no buffer that must take a new tile is
+still being filled, so the command port can stall behind it. When a buffer is
+refilled, ``colrsp_ready`` stays low on the new tile's beats until every CU
+that uses the buffer's old contents has finished expanding.
 
 The responder must answer each request with exactly 128 beats, in request
 order, and send no beat that does not belong to a request it has taken. Beat
@@ -253,10 +272,13 @@ Registers
 
 The APB slave is APB3 (PREADY, PSLVERR) on pclk with 32-bit registers at
 byte addresses. All registers live in the core domain, so an access crosses
-the bridge and is completed with wait states. An access takes about four to
-five pclk cycles, and the count is not fixed.
-Unmapped addresses, and addresses with bits [1:0] not 0, end with PSLVERR,
-read data 0 and no effect.
+the bridge and is completed with wait states. The number of wait states is
+given under "APB bridge timing" in the Canmore-AMC specification. PRDATA is 0
+except in the completing cycle of a read that ends OKAY.
+
+The mapped addresses are 0x000 to 0x00C and 0x100 to 0x2FC. An access to any
+other address, or with ``paddr[1:0]`` not 0, ends with PSLVERR, read data 0
+and no effect.
 
 =========  ===========  ======  =======================================  =====
 Register   Address      Access  Bits                                     Reset
@@ -267,13 +289,14 @@ STATUS     0x004        RO      [0] core idle, [1] table bank 0 busy,    0x1
 PIC_SIZE   0x008        RW      [12:0] width, [28:16] height, in luma    0
                                 samples
 ERROR      0x00C        RW1C    [0] cmd, [1] index, [2] tag              0
-TABLE      0x100 to     RW      [15:0] scale_entry_t                     0
+TABLE      0x100 to     RW      [14:0] scale_entry_t                     0
            0x2FC
 =========  ===========  ======  =======================================  =====
 
-Bits not listed read 0 and ignore writes. A write to STATUS is ignored and
-ends without error. CTRL.enable opens the command port. STATUS.idle is 1
-when no command, CU, output, writeback beat or tile transfer is in the block.
+Bits not listed read 0 and ignore writes, so bit 15 of a table entry reads
+0. A write to STATUS is ignored and ends OKAY. CTRL.enable opens the command
+port. STATUS.idle is 1 when no command, CU, output, writeback beat or tile
+transfer is in the block.
 PIC_SIZE must be written while STATUS.idle is 1, and a write at any other time
 ends with PSLVERR and no effect. An error flag is set by the event named in
 "Errors" and cleared by writing 1. A flag set in the same cycle as its clear
@@ -300,10 +323,11 @@ Addresses           Entries
 
 A merge CU uses the bank named by its ``table_bank`` from acceptance until
 its expansion ends, and the bank is busy while any such CU is in the block.
-STATUS shows each bank's busy state, and a write to a busy bank ends with
-PSLVERR and no effect. Reads are allowed at any time. The count of a CU
-includes it from two cycles after its last command beat, and a write that
-reaches the core before then is performed. That CU then uses the new entry,
+Each bank counts its CUs in a 6-bit counter, so fewer than 64 CUs may be in
+flight for one bank. STATUS shows each bank's busy state, and a write to a
+busy bank ends with PSLVERR and no effect. Reads are allowed at any time. The
+count of a CU includes it from two cycles after its last command beat, and a
+write that reaches the core before then is performed. That CU then uses the new entry,
 because its temporal candidates are derived later. The mode value 3 acts as
 SCALE_NONE. Firmware loads the next slice's factors into the bank that is not
 in use.
@@ -325,19 +349,14 @@ follows.
        buffers and generations that were current when it was accepted. A CTU
        start affects only commands accepted after it.
    * - Neighbour named by tag
-     - The name refers to the most recent earlier merge CU that carried the
-       tag. That CU must have been accepted after the latest CTU start and
-       must contain the neighbour's position. The naming CU waits until the
-       named CU's selection is known. An affine
-       selection gives an inherited candidate and its motion at the
-       neighbour's position. A temporal selection gives no inherited
-       candidate and its subblock temporal motion at that position. A CU may
-       name its own tag, which then refers to the earlier CU.
+     - The name refers to the newest earlier merge CU that carried the tag,
+       and the naming CU waits until every earlier CU with that tag has been
+       selected. The rules, and the motion that each kind of selection gives,
+       are in "Neighbours named by tag" of the Canmore-AMC specification.
    * - Tag reuse
-     - A tag may be reused at any time. A name waits until all earlier CUs
-       with that tag have their selections and then refers to the newest. The
-       selection kept for a tag is released when a newer CU with that tag
-       replaces it.
+     - A tag may be reused at any time, and a CU may name its own tag, which
+       then refers to the previous holder. The selection kept for a tag is
+       released when a newer CU with that tag replaces it.
    * - Inherited source in the CPMV memory against the named CU's record
      - IH_MEM_CUR and IH_MEM_LEFT may name a CU only after all its writeback
        beats were accepted, or an affine record command accepted earlier. A
@@ -357,9 +376,13 @@ follows.
        not return another generation's data. The order of reads and writes
        changes only timing.
    * - Tile refill against CUs in flight
-     - A buffer is refilled only after all CUs stamped with its old
-       generation have finished expanding. The command port may stall behind a
-       CTU start meanwhile.
+     - The request leaves at the CTU start, but the response beats wait
+       (``colrsp_ready`` low) until all CUs stamped with the buffer's old
+       generation have finished expanding. A CTU start waits while a buffer
+       that must take a new tile is still being filled, and the command port
+       may stall behind it.
+   * - Two tile requests of one CTU start
+     - The order is free. The responder must answer in request order.
    * - APB table write against a CU in flight with that bank
      - Refused with PSLVERR while the bank is busy. A write that reaches the
        core before the CU is counted is performed, and the CU uses the new
@@ -376,9 +399,9 @@ follows.
 Resets and the environment
 ==========================
 
-The effect of each reset inside the block is given in "Resets" of the
-Canmore-AMC specification. Each reset must be held low for at least 8 pclk
-cycles (40 ns).
+The effect of each reset inside the block, and the minimum length of each
+reset (8 pclk cycles, 40 ns), are given in "Resets" of the Canmore-AMC
+specification.
 
 ``rst_n`` must also reset the environment of the core-clock ports. The command
 source discards a partly sent command, the merge index source its pending
@@ -390,12 +413,11 @@ would be taken as new commands or tile data.
 After ``rst_n``, CTRL, PIC_SIZE, the tables and the error flags are 0. Firmware
 writes PIC_SIZE and the tables and then sets CTRL.enable. An access to a core
 register ends with PSLVERR while the core's reset is still seen in the pclk
-domain, which lasts up to 4 pclk cycles after ``rst_n`` rises. An APB access
-that starts while the APB domain is still in reset after ``presetn`` rises is
-held with wait states until the domain runs and then completes.
-
-A merge CU accepted before the first CTU start after reset has no tiles, and
-its temporal candidates (SbCol and CP4) are unavailable.
+domain, which lasts up to 2 clk and 3 pclk cycles (about 17 ns) after
+``rst_n`` rises. An APB
+transfer whose access phase begins while the APB domain is still in reset
+after ``presetn`` rises is held with PREADY low until the domain runs, and
+then completes. ``presetn`` alone keeps every core register.
 
 Errors
 ======
@@ -427,14 +449,16 @@ defined.
    * - inherited kind above 4
      - treated as IH_NONE
      - cmd
-   * - tag that names no merge CU accepted since the latest CTU start, or
+   * - tag that names no merge CU resolved since the latest CTU start, or
        a CU that does not contain the neighbour's position
-     - neighbour or inherited source treated as unavailable
+     - neighbour and inherited source at that position treated as
+       unavailable
      - tag
    * - merge index at or above the CU's ``max_cand``
      - entry 0 is selected
      - index
-   * - APB access to an unmapped address
+   * - APB access outside 0x000 to 0x00C and 0x100 to 0x2FC, or with
+       ``paddr[1:0]`` not 0
      - PSLVERR, read data 0, no effect
      -
    * - APB write to a busy table bank

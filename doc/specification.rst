@@ -9,7 +9,8 @@ the index when it arrives, and expands the chosen candidate into one motion
 vector (MV) per subblock for motion compensation. Affine selections also leave
 their control-point MVs (CPMVs) on a writeback port and in the block's CPMV
 memory, so that later CUs can inherit them. The block is a flat ASAP7 macro of
-about 50,000 cells and eight SRAMs, clocked at 1.1 GHz (909 ps).
+about 89,000 cells at synthesis (run r01) and eight SRAMs, clocked at
+1.1 GHz (909 ps), with two expansion lanes.
 
 The results are bit-exact to ITU-T H.266 | ISO/IEC 23090-3, Versatile Video
 Coding, clause "Derivation process for motion vectors and reference indices in
@@ -36,7 +37,8 @@ CTU that is still being decided. The neighbour unit resolves such names in
 command order. It keeps the selection of each tag (the chosen entry and its
 CU fields) and evaluates the named CU's motion at the neighbour's position from
 that selection when it is needed, so the naming CU gets the right motion
-however late its command arrives.
+however late its command arrives. The rules are given in "Neighbours named by
+tag".
 
 The resolved descriptor is taken by four builders at once: the left inherited
 pipe (A0, A1), the above inherited pipe (B0, B1, B2), the constructed builder
@@ -61,6 +63,9 @@ seven more fraction bits and need at least 36-bit signed arithmetic.
 
    clip18(v)   = min(max(v, -131072), 131071)
    round(v, s) = (v + (1 << (s - 1)) - (v >= 0 ? 1 : 0)) >>> s      for s > 0
+
+``round`` takes a value that lies exactly half-way between two results toward
+zero, in both signs, as the standard's rounding of MVs does.
 
 The affine model of a CU with CPMVs ``c0``, ``c1``, ``c2`` and size
 ``W = 1 << lw``, ``H = 1 << lh`` is:
@@ -100,11 +105,11 @@ The flag is computed per entry and list from that list's ``dhx``, ``dvx``,
    bi-predicted entry:  fallback = (bxWX4 * bxHX4 > 225)
    uni-predicted entry: fallback = not (bxWXh * bxHXh <= 165 and bxWXv * bxHXv <= 165)
 
-A bi-predicted entry is judged by the 225 test alone, as the reference decoder
-software of the standard does. A list with ``pred`` 0 and all temporal entries have the flag clear.
-For example, a 16x16 bi-predicted four-parameter entry with ``c0 = (0, 0)`` and
-``c1 = (2048, 0)`` gives 45 x 45 > 225, so it falls back and
-every subblock takes (1024, 1024).
+A bi-predicted entry is judged by the 225 test alone, and a uni-predicted
+entry by the two 165 tests alone. A list with ``pred`` 0 and all temporal
+entries have the flag clear. For example, a 16x16 bi-predicted
+four-parameter entry with ``c0 = (0, 0)`` and ``c1 = (2048, 0)`` gives
+45 x 45 > 225, so it falls back and every subblock takes (1024, 1024).
 
 Temporal scaling
 ----------------
@@ -119,10 +124,10 @@ component is scaled by the signed 13-bit factor:
    p = e.factor * m
    scaled = clip18(round(p, 8))
 
-This rounds a product that lies exactly half-way toward zero, in both signs
-(``p = 128`` and ``p = -128`` both give 0). The table replaces the distance
-scale factor of the standard's clause "Derivation process for collocated motion
-vectors", which firmware computes per slice, so the block needs no divider.
+For example ``p = 128`` and ``p = -128`` both give 0. The table replaces the
+distance scale factor of the standard's clause "Derivation process for
+collocated motion vectors", which firmware computes per slice, so the block
+needs no divider.
 
 Candidate derivation
 ====================
@@ -153,8 +158,9 @@ skipped, and nothing is pruned. The list is cut at the slice's ``max_cand``
 candidate is four-parameter with all CPMVs 0, L0 predicted with reference
 index 0, and L1 predicted with reference index 0 only in a B slice.
 
-In a four-parameter entry ``cpmv2`` is 0, in the list, in records and on
-the writeback port. A list with ``pred`` 0 has reference index 0, CPMVs 0 and
+In a four-parameter entry ``cpmv2`` is 0 in the list, in the records that
+selections write and on the writeback port. Records written by an affine
+record command are stored as given (see "CPMV memory"). A list with ``pred`` 0 has reference index 0, CPMVs 0 and
 fallback 0.
 
 Inherited candidates
@@ -253,25 +259,27 @@ In whole luma samples ``sx = shift.x >>> 4`` and ``sy = shift.y >>> 4``. A point
 and reads the pair of collocated words (L0 and L1) of the 8x8 block at
 ``(cx >> 3, cy >> 3)``. ``picW`` and ``picH`` come from the PIC_SIZE register.
 
-The collocated motion of a pair for target list X is ``temporal(pair, X)``:
+The subblock motion of a pair for target list X is ``sub(pair, X)``:
 
-#. If neither word predicts, it is unavailable.
-#. If only one word predicts, that word is used.
-#. If both predict, ``no_backward_pred`` selects word X, and otherwise
-   ``col_from_l0`` selects word L1 when set and word L0 when clear.
-#. The word's ``ref_id`` selects ``table[table_bank][X][ref_id]``, which scales
-   the MV as in "Temporal scaling". The reference index is 0.
+#. If word X predicts, word X is used.
+#. Otherwise, if the other word predicts and ``no_backward_pred`` is set, the
+   other word is used.
+#. Otherwise list X is unavailable.
+
+The word's ``ref_id`` selects ``table[table_bank][X][ref_id]``, which scales the
+MV as in "Temporal scaling". The reference index is 0. The same rule gives the
+motion of a temporal selection named by tag (see "Neighbours named by tag").
 
 The centre point is ``(xCb + W/2, yCb + H/2)``. When neither centre word
 predicts, SbCol is unavailable. Otherwise the centre motion ``ctr_X`` is
-``temporal(pair, X)`` for L0 and, in a B slice, for L1, and SbCol is available
+``sub(pair, X)`` for L0 and, in a B slice, for L1, and SbCol is available
 when any ``ctr_X`` is. The entry keeps the centre motion in ``lX.cpmv0`` and
 ``lX.pred`` with reference index 0, and the shift ``(sx, sy)`` in ``l0.cpmv1``.
 
 The 8x8 subblock ``(i, j)`` is read at ``(xCb + 8i + 4, yCb + 8j + 4)``. An intra
 pair (neither word predicts) takes the centre motion. Otherwise each list takes
-``temporal(pair, X)``, and when no list is available the subblock takes the
-centre motion for both lists.
+``sub(pair, X)``, and when no list is available the subblock takes the centre
+motion for both lists.
 
 Bottom-right motion
 -------------------
@@ -279,8 +287,47 @@ Bottom-right motion
 CP4 is read at ``(xCb + W, yCb + H)`` without the SbCol clipping, from the pair
 at ``((xCb + W) >> 3, (yCb + H) >> 3)``. It exists only when ``tmvp_en`` is set,
 ``yCb >> 7`` equals ``(yCb + H) >> 7``, ``xCb + W < picW`` and ``yCb + H < picH``.
-Each list X (L1 only in a B slice) is ``temporal(pair, X)``, and CP4 is
-available when any list is.
+Each list X (L1 only in a B slice) is ``corner(pair, X)``, and CP4 is available
+when any list is. ``corner`` chooses the word differently from ``sub``:
+
+#. If neither word predicts, list X is unavailable.
+#. If only one word predicts, that word is used.
+#. If both predict, ``no_backward_pred`` selects word X, and otherwise
+   ``col_from_l0`` selects word L1 when set and word L0 when clear.
+
+The chosen word is scaled through the table as for ``sub``, and the reference
+index is 0.
+
+Neighbours named by tag
+-----------------------
+
+A neighbour field in state NB_TAGGED, and an inherited source of kind
+IH_TAGGED at the same position, name an earlier merge CU by its tag. The
+neighbour unit resolves names in command order by these rules:
+
+* A name refers to the newest earlier merge CU that carried the tag. A CU may
+  name its own tag, which then refers to the previous holder of the tag.
+* The naming CU waits until every earlier CU with that tag has been selected.
+* A name is broken when no merge CU with that tag has been resolved since the
+  latest CTU start, or when the named CU does not contain the neighbour's
+  position. A broken name makes the neighbour, and the inherited source at the
+  same position, unavailable and sets ERROR.tag.
+
+The named CU's selection then gives the neighbour's motion at its position
+``(px, py)``:
+
+* An affine selection gives, for each list that it predicts, the list's
+  reference index and the MV of the named CU's 4x4 subblock that contains the
+  position, or its centre MV when the list's fallback flag is set. At an
+  inherited position it is an affine neighbour whose record is read from the
+  named CU's stamped bank and address.
+* A temporal selection gives the motion of the named CU's 8x8 subblock that
+  contains the position, formed as in "Subblock temporal candidate" with the
+  naming CU's slice fields and table bank, and no inherited source. Both CUs
+  lie in one CTU and therefore in one slice.
+
+A temporal selection writes no record, so a CU that names it never waits for
+one.
 
 Expansion
 =========
@@ -291,18 +338,17 @@ is free to take either list, and ``LANES`` subblocks leave per cycle.
 
 A temporal selection produces one 8x8 subblock per cycle in raster order over
 ``(W/8) x (H/8)``. Lane 0 computes L0 and lane 1 computes L1 from the pair read
-at the subblock's point, and the other lanes idle. The rate is the same at
-every value of ``LANES``, because both lists are read from single-port macros
-at one address per cycle.
+at the subblock's point. The rate is the same at every value of ``LANES``,
+because both lists are read from single-port macros at one address per cycle.
 
 ======================================  ===================================
 Selection                               Expansion cycles
 ======================================  ===================================
 affine                                  ceil(W * H / (16 * LANES)) per predicted list
 temporal                                W * H / 64
-128x128 bi-predicted affine, 4 lanes    512
+128x128 bi-predicted affine, 2 lanes    1,024
 128x128 temporal                        256
-8x8 bi-predicted affine, 4 lanes        2
+8x8 bi-predicted affine, 2 lanes        4
 ======================================  ===================================
 
 Units
@@ -333,10 +379,13 @@ amc_clock_gate                                                 clock gate with t
 amc_sync, amc_reset_sync                                       two-flop synchronizer, reset synchronizer
 =========================  ==================================  ==============================================================
 
-
-``LANES`` in ``amc_pkg`` sets the size. It is planned at 4 and may be set from
-2 to 6. After the first synthesis it is fixed at the value whose cell count is
-nearest 50,000.
+``LANES`` in ``amc_pkg`` sets the size and is 2. The requirements accept 2 to
+6, and the plan took the value whose cell count at the first synthesis lay
+nearest 50,000. Trial synthesis (run r01) gave 88,599 cells at 2 lanes and
+94,008, 96,586, 100,299 and 105,230 cells at 3 to 6, all far above the
+plan's 52,400, so ``LANES`` is 2. Two lanes still expand an 8x8 bi-predicted
+CU in four cycles and a temporal CU at one subblock per cycle, so the lane
+count does not limit the 8-cycle CU interval.
 
 Pipeline and latency
 ====================
@@ -345,18 +394,25 @@ The merge index arrives 500 ps into the cycle, so it is only registered at the
 pins in the cycle of its handshake. From there the path to the first MV beat
 is fixed:
 
-=====  ==================================================================
+=====  ======================================================================
 Cycle  Stage
-=====  ==================================================================
-0      index handshake, value captured in the port register
-1      index decoded into cloned one-hot select registers (at most 32 sink pins each)
-2      crossbar, chosen entry registered as ``LANES + 1`` copies (one per lane, one for writeback and the record) with its CU fields
-3      gradients and base per lane, first subblock positions issued (centre positions for a list with its fallback flag set)
-4, 5   multiply and add
+=====  ======================================================================
+0      index handshake, value registered in the port register
+1      cloned one-hot select registers loaded (at most 32 sink pins each)
+2      crossbar, list slot released, index error raised for an index at or
+       above ``max_cand``, chosen entry registered at the end of the cycle as
+       ``LANES + 1`` copies (one per lane, one for writeback and the record)
+       with its CU fields
+3      copies valid, gradients and base per lane, first subblock positions
+       issued (centre positions for a list with its fallback flag set), CPMV
+       record written for an affine selection
+4      products registered, selection passed to the neighbour unit,
+       writeback beats offered from this cycle on
+5      sums registered
 6      round and clip to 18 bits, lane output register
 7      beat packing
 8      first beat valid on ``mv_valid``
-=====  ==================================================================
+=====  ======================================================================
 
 The latency from the index handshake to the first MV beat is therefore 8
 cycles for all CUs while ``mv_ready`` is high, one cycle inside the required
@@ -366,10 +422,16 @@ read and held before the index arrives, so both kinds take the same path.
 ``midx_ready`` is raised only when all of these hold:
 
 * the head list is complete
-* the lanes can start the new CU in cycle 3
+* at most two beats of the previous CU remain to be issued, so that the lanes
+  can start the new CU in cycle 3
 * the writeback unit can take a selection (record and beats)
-* for a head CU with a SbCol entry, the columns of its tiles are written and
-  its first collocated words are prefetched
+* for a head CU with a SbCol entry, its own tile is completely written, column
+  0 of its right tile is written, and its first collocated words are
+  prefetched
+
+Two index handshakes are at least 4 cycles apart. The limit of two beats
+rather than three leaves room for the one stall that a low ``mv_ready`` just
+before the handshake can cause, so the first beat keeps its cycle.
 
 The output skid buffer drives a registered pipeline enable. When it fills, the
 sequencer, lanes and packer hold together, and no result is lost.
@@ -377,12 +439,25 @@ sequencer, lanes and packer hold together, and no result is lost.
 Throughput
 ----------
 
-A stream of 8x8 merge CUs whose neighbours carry final motion is accepted at
-one CU every 8 cycles, and each builder has an initiation interval of at most
-8 cycles. When each CU names the one before it by tag (8x8 CUs in z-order), the
-next list waits for the previous index, and the loop from one index handshake
-to the next is at most 16 cycles. That still moves 4 luma samples per cycle in
-one pipe, twice the pipe's share of the required rate.
+The plan accepts one 8x8 merge CU every 8 cycles when its neighbours carry
+final motion, and closes the loop from one index handshake to the next within
+16 cycles when each CU names the one before it by tag (8x8 CUs in z-order).
+The design as built meets neither. The sign-off testbench run on commit
+241a82b measured, in its run ``+test=workload``:
+
+================================================  ==============  ========
+Figure                                            Plan            Measured
+================================================  ==============  ========
+independent 8x8 CUs, cycles per CU                8               16.49
+8x8 CUs in z-order named by tag, cycles per CU    16              44.32
+index handshake to first MV beat, cycles          8 (at most 9)   8
+================================================  ==============  ========
+
+An 8x8 CU holds 64 luma samples, and one pipe's share of the required rate is
+2 samples per cycle. Independent CUs at 16.49 cycles still move 3.9 samples
+per cycle, but z-order chains at 44.32 cycles move 1.4, below the share. Both
+intervals are known misses, listed with the definitions of the figures in the
+Canmore-AMC test plan.
 
 Memories
 ========
@@ -415,18 +490,24 @@ top-left 8x8 block in its CTU:
    addr = ((y & 127) >> 3) * 16 + ((x & 127) >> 3)
 
 Bits ``x4`` and ``y4`` of the record keep the 4-sample offset of the CU within
-that block. One bank is current and the other holds the CTU to the left. Each
-CTU start swaps them, and each merge CU and affine record uses the bank of its
-stamp.
+that block. One bank is current and the other holds the CTU to the left. The
+bank select is 0 after reset and changes at each CTU start, and each merge CU
+and affine record uses the bank of its stamp.
 
 Records are written in two ways. An affine selection writes both lists
-(including a list with ``pred`` 0) before its first writeback beat is offered
-and before its selection is released to the neighbour unit. An affine record
-command is written once no earlier merge CU is still in the neighbour unit or a
-builder, because a CTU start may have made the bank that such a CU reads the
-current bank. The writeback unit arbitrates the two writers and the two
-inherited read ports. Contents are not cleared by reset, and the naming rules
-of the interface specification keep stale records from being read.
+(including a list with ``pred`` 0) in cycle 3 of its expansion, before its
+first writeback beat is offered and before its selection is passed to the
+neighbour unit. An affine record command is written once no earlier merge CU
+is still in the neighbour unit or a builder, because a CTU start may have made
+the bank that such a CU reads the current bank. Its fields are stored as
+given, without the clamping that merge CU fields get, and ``cpmv2`` of a
+four-parameter record is not forced to 0.
+
+The memory takes one access per cycle, in this order of priority: the record
+write of a selection, the write of an affine record command, a read of the
+left inherited pipe, and a read of the above inherited pipe. Contents are not
+cleared by reset, and the naming rules of the interface specification keep
+stale records from being read.
 
 Collocated buffers
 ------------------
@@ -444,23 +525,35 @@ column 0 of the tile to the right, so two buffers are enough.
 
 Each buffer carries a 4-bit generation that counts its refills. A CU's stamp
 (``col_stamp_t``) gives the buffer and generation of its own tile and of the
-right tile. The rules are:
+right tile, or marks either as absent. The rules are:
 
 * A CTU start names the CTU's own tile and, unless it lies past the picture's
-  right edge, the right tile. A tile that a buffer already holds keeps its
-  buffer. Any other tile is assigned to the buffer that is not needed.
-  A picture start drops every held tile first. The first CTU of a picture or
-  of a row therefore requests its own tile and the right one, and other CTUs
-  request only the right one.
-* A buffer is refilled, with its generation incremented and the request sent,
-  only after all CUs stamped with its old generation have finished expanding.
-  A refill does not wait for a CU of the new generation.
+  right edge, the right tile. A picture start drops every held tile first.
+* A named tile that a buffer already holds keeps its buffer. A new own tile
+  goes to the buffer that does not hold the right tile, and a new right tile
+  goes to the other buffer. The first CTU of a picture or of a row therefore
+  requests its own tile and the right one, and other CTUs request only the
+  right one.
+* A CTU start is accepted only when no buffer that must take a new tile still
+  has a fill in progress. Until then it waits in the command ingress, and the
+  command port can stall behind it.
+* The requests of a CTU start are sent when it is accepted, and the buffers
+  that take new tiles move to their next generation. The two requests of one
+  CTU start may leave in either order.
+* The response beats of a refill wait (``colrsp_ready`` low) until every CU
+  stamped with the buffer's old generation has finished expanding. A refill
+  does not wait for a CU of the new generation.
+* The CUs of each buffer are counted per generation parity in 8-bit counters,
+  so fewer than 256 CUs may be in flight for one buffer and parity.
 * A tile arrives as 128 response beats. Each beat carries two rows of one
   column for both lists and takes two write cycles, so a tile takes at least
   256 cycles. A column becomes readable for its generation once its 8 beats
   are written.
-* A read waits until its generation's column is readable. It does not return
-  data of another generation.
+* A read waits until its generation's column is readable, and never returns
+  data of another generation. A read from a tile that the stamp marks as
+  absent returns two words that do not predict.
+* Before the first CTU start after reset no tile is held, so a merge CU
+  accepted then has no temporal candidates.
 * Per buffer and cycle, an expansion read goes first, then a read of the
   builders or of tag evaluation, then a tile write. The order changes only
   timing, not data.
@@ -483,12 +576,38 @@ typical view only. Setup holds at SS (0.63 V, 100 C) and hold at SS and FF
 The crossings between clk and pclk are:
 
 * the APB bridge, whose request and acknowledge toggles pass through two-flop
-  synchronizers while address, write data and read data are held stable
-* each domain's reset seen by the other, through a two-flop synchronizer on
-  both edges
-* the reset synchronizers of the two reset inputs.
+  synchronizers (``u_regs.u_req_sync`` and ``u_apb.u_ack_sync``) while address,
+  write data and read data are held stable
+* each domain's reset state seen by the other, through a two-flop
+  synchronizer without reset (``u_apb.u_core_rst_sync`` and
+  ``u_regs.u_apb_rst_sync``), so that it is current in the first cycle after
+  the domain's own reset
+* the reset synchronizers of the two reset inputs (``u_rst_core`` and
+  ``u_rst_apb``).
 
 Each crossing path must be shorter than one core clock period (909 ps).
+
+APB bridge timing
+-----------------
+
+The APB slave starts a transfer on its access phase, so a transfer whose setup
+phase fell inside the APB domain's reset is still taken. PREADY and PSLVERR
+are registered and set by one decision, so no transfer completes in the first
+cycle of its access phase. An access that the core decides toggles the
+request at the end of that cycle, the core acknowledges it within the next
+pclk cycle, the acknowledge passes two pclk edges of its synchronizer, and
+the decision takes one more edge.
+
+=================================================  ==============================
+Access                                             Completes in access cycle
+=================================================  ==============================
+refused because the core is in reset               2
+decided in the core (OKAY, or PSLVERR from the     5, or 6 when a synchronizer
+address map, a busy bank or PIC_SIZE)              settles a cycle late
+=================================================  ==============================
+
+Beyond the earliest possible completion in cycle 2, an access decided in the
+core therefore waits 3 more cycles, or 4, and a refused access none.
 
 Resets
 ======
@@ -501,26 +620,32 @@ output, so they can be scan flops. Holding and data registers have no reset.
 ===============  ===================================================  ===================================================
 Reset            Core domain (clk)                                    APB domain (pclk)
 ===============  ===================================================  ===================================================
-rst_n alone      cleared: commands in assembly, descriptors, tags     bridge's APB end cleared, and an access to a core
-                 and kept selections, lists, expansion, output        register ends with PSLVERR and read data 0 while
-                 and writeback buffers, tiles, generations,           the core reset is seen (the slave keeps running)
+rst_n alone      cleared: commands in assembly, descriptors, tags     keeps running, with the bridge's APB end cleared,
+                 and kept selections, lists, expansion, output        and an access to a core register ends with PSLVERR
+                 and writeback buffers, tiles, generations,           and read data 0 while the core reset is seen
                  outstanding tile requests, stamps, bank select,
                  CTRL, PIC_SIZE, ERROR, tables (to 0), bank counts,
                  bridge's core end
-presetn alone    bridge's core end cleared, everything else kept,     cleared, and a transfer in progress is dropped
-                 lists and tables included
+presetn alone    keeps running, with the bridge's core end cleared,   cleared, and a transfer in progress is dropped
+                 and keeps every register, table and list
 both             cleared                                              cleared
 ===============  ===================================================  ===================================================
 
-While ``rst_n`` is low, ``cmd_ready``, ``midx_ready`` and ``colrsp_ready`` are
-low, and ``mv_valid``, ``wb_valid`` and ``colreq_valid`` are low. The SRAM
-contents survive but are unreachable, since all tiles are dropped and records
-can only be named again after they are rewritten.
+Every handshake output (``cmd_ready``, ``midx_ready``, ``colrsp_ready``,
+``colreq_valid``, ``mv_valid`` and ``wb_valid``) is held low from the
+asynchronous assertion of ``rst_n``, so no transfer takes place at the first
+clk edge after ``rst_n`` falls. The SRAM contents survive but are unreachable,
+since all tiles are dropped and records can only be named again after they
+are rewritten.
 
-Running logic sees the other domain's reset only through a two-flop
-synchronizer on both edges. PREADY and PSLVERR come from one
-synchronized decision, and requests and acknowledges are blocked before the
-toggles clear, so the two ends of the bridge restart equal.
+After ``rst_n`` rises, an access to a core register still ends with PSLVERR
+for up to 2 clk and 3 pclk cycles (about 17 ns), until the pclk domain sees
+the core running. After ``presetn`` rises, a transfer in its access phase is
+held with PREADY low until the APB domain is out of reset, and then completes.
+
+PREADY and PSLVERR are set by one decision made on the synchronized bits, and
+requests and acknowledges are blocked before the toggles clear, so the two
+ends of the bridge restart equal.
 
 Minimum reset length
 --------------------
@@ -541,13 +666,15 @@ total for ``rst_n``, seen in pclk                             5 (25 ns)
 total for ``presetn``, seen in clk                            5 (4.5 ns)
 ============================================================  ==========
 
-The flops of the reset's domain take it at the first edge of their
-clock. If the reset were released before the chain ends, one end of the bridge
-could restart before the other had cleared. 8 pclk cycles leave 3 pclk cycles
-(15 ns) of margin over the longest chain.
-The command source, merge index source and collocated responder are reset
-with ``rst_n`` (see the interface specification), and 44 clk cycles also covers
-their pipelines on that clock.
+The flops of the reset's own domain take it at the first edge of their
+clock. If the reset were released before the chain ends, one end of the
+bridge could restart before the other had cleared. The 8 pclk cycles leave
+3 pclk cycles (15 ns) of margin over the longest chain. Shortened resets were
+also tried outside the recorded runs. ``rst_n`` alone failed in the testbench
+at 15 ns and passed at 20 ns, and ``presetn`` alone passed at 7 ns in a
+testbench of the APB units alone. The command source, merge index source and
+collocated responder are reset with ``rst_n`` (see the interface
+specification), and 44 clk cycles also covers their pipelines on that clock.
 
 Modes
 =====
@@ -563,9 +690,11 @@ shift  1        both 10 ns        scan chains shift, clock gates pass the clock
 =====  =======  ================  ================================================
 
 There are eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-are on clk and chain 7 is on pclk, so no chain changes clock. With the plan's
-12,320 flops, almost all on clk, a clk chain holds about 1,750 flops and one
-load takes about 17.5 us at 100 MHz (an estimate until scan insertion).
+are on clk with about 2,750 flops each and chain 7 is on pclk with 82 flops
+(run r02), so no chain changes clock. One load takes about 27.5 us at
+100 MHz. The four flops of the two reset synchronizers have an asynchronous
+reset and are not scan flops. The kit's scan flop (SDFH) has only an inverted
+output, so each stage of a chain inverts the data that it passes on.
 
 Floorplan
 =========
@@ -573,83 +702,97 @@ Floorplan
 Outline
 -------
 
-The outline comes from the estimates of "Sizes and budgets" and is replaced
-by the figures of trial synthesis.
+The outline is derived from the synthesized netlist when the floorplan is
+made. Flops are counted at the area of the scan flops that replace them,
+because the scan swap comes after the outline is fixed:
+
+.. code-block:: text
+
+   core area   = (cell area + scan swap area + macro area) / 0.54
+   core height = sqrt(core area / 1.6), rounded up to the 0.27 um row
+   core width  = core area / core height, rounded up to the 0.054 um site
+
+At ``LANES = 2`` (run r02) the figures are:
 
 =========================================================  ==============
 Item                                                       Area
 =========================================================  ==============
-12,320 flops at 0.36 um2                                   4,435 um2
-40,080 other cells at about 0.10 um2                       4,008 um2
-standard cells, rounded up                                 about 8,500 um2
-four fakeram_256x128, 16.72 um x 84.00 um                  5,618 um2
-four fakeram_256x64, 16.72 um x 42.00 um                   2,809 um2
-macros                                                     8,427 um2
-cells and macros                                           16,927 um2
-core at 54% starting utilization (16,927 / 0.54)           about 31,300 um2
+standard cells of the synthesized netlist                  12,971.0 um2
+scan swap                                                  1,409.3 um2
+four fakeram_256x128, 16.72 um x 84.00 um                  5,617.9 um2
+four fakeram_256x64, 16.72 um x 42.00 um                   2,809.0 um2
+cells, scan swap and macros                                22,807.2 um2
+core at 54% starting utilization                           42,235.5 um2
 =========================================================  ==============
 
-With the long side north and an aspect ratio of 1.6, the long side is
-sqrt(31,300 x 1.6) = 224 um and the short side 31,300 / 224 = 140 um. The core
-is 224 um by 140 um (31,360 um2). Placement adds about 4,000 cells (clock tree,
-repair buffers and about five hold buffers on each SRAM input), roughly
-400 um2, which brings the utilization to about 55%.
+The core is 259.848 um by 162.540 um (1.60:1) with the long side north. The
+die adds 2.16 um on each side and measures 264.168 um by 166.860 um. The
+margin is a multiple of the row height and of the M4 pitch, so the SRAM pins
+land on M4 tracks. This outline replaces the plan's core of 224 um by 140 um,
+which rested on an estimate of 52,400 cells and 8,500 um2 of cells.
 
 Macro placement
 ---------------
 
-Every macro stands upright (R0 or MY) along the south edge with its pins,
-which lie on M4 on one long side, facing a 12 um pin channel. The macros
-obstruct M1 to M4 only, so read data leaves over them on M5 to M7. The
-channels carry soft blockages, which keep cells out and leave them to the
-router.
+Every macro stands upright along the south edge with its pins, which lie on
+M4 on one long side, facing a 12 um pin channel. The two macros of a pair are
+the L0 and L1 macros of one bank or buffer. The L0 macro stands on the west,
+mirrored (MY) so that its pins face east across the channel, and the L1 macro
+in R0. Each macro has a 2 um halo. The macros obstruct M1 to M4 only, so read
+data leaves over them on M5 to M7. The channels carry soft blockages, which
+keep the placer out and leave them to the router, although repair may still
+insert buffers there.
 
-The four CPMV macros form two face-to-face pairs, back to back, flush with the
-south and west core edges: 4 x 16.72 + 2 x 12 = 90.9 um wide and 84 um tall.
-The four collocated macros form two stacks of two (L0 under L1), face to face,
-flush with the south and east core edges: 2 x 16.72 + 12 = 45.4 um wide and
-84 um tall.
+The four CPMV macros form two pairs (bank 0 on the west), back to back and
+flush with the south and west core edges: 4 x 16.72 + 2 x 12 = 90.9 um wide
+and 84 um tall. The four collocated macros form two pairs stacked one above
+the other (buffer 1 above buffer 0), flush with the south and east core edges:
+2 x 16.72 + 12 = 45.4 um wide and 2 x 42 = 84 um tall.
 
 Regions
 -------
 
-Coordinates are in um from the core's south-west corner.
+Coordinates are in um from the core's south-west corner. Utilization is
+measured by the floorplan check after placement (run r02).
 
-================  ==================  ====================================================  ============
-Region            Extent              Contents                                              Cell area
-================  ==================  ====================================================  ============
-CPMV banks        x 0 to 91,          the four fakeram_256x128                              none
+================  ==================  ====================================================  ===========
+Region            Extent              Contents                                              Utilization
+================  ==================  ====================================================  ===========
+CPMV banks        x 0 to 90.9,        the four fakeram_256x128                              macros
                   y 0 to 84
-collocated        x 178.6 to 224,     the four fakeram_256x64 (collocated buffers)          none
+collocated        x 214.4 to 259.8,   the four fakeram_256x64 (collocated buffers)          macros
                   y 0 to 84
-south-centre      x 91 to 178.6,      lanes in the upper half, temporal unit beside the     about 2,900 um2
+south-centre      x 90.9 to 214.4,    lanes in the upper half, temporal unit beside the     47.9%
                   y 0 to 84           collocated buffers, sequencer, memory capture
                                       registers at the channels
-north band        x 0 to 224,         west to east: command ingress, builders over the      about 4,600 um2
-                  y 84 to 140         CPMV banks, list slots and crossbar at the merge
+west strip        x 0 to 40,          APB slave and bridge, registers and tables, reset     42.7%
+                  y 84 to 162.5       synchronizers, clock entry, scan ports
+north band        x 40 to 259.8,      west to east: command ingress, builders over the      52.2%
+                  y 84 to 162.5       CPMV banks, list slots and crossbar at the merge
                                       index pins over the centre, temporal control at the
                                       collocated pins, output packer at the MV pins,
                                       writeback
-west strip        west end of the     APB slave and bridge, registers and tables, reset     about 1,000 um2
-                  north band          synchronizers, clock entry, scan ports
-================  ==================  ====================================================  ============
+================  ==================  ====================================================  ===========
 
-The south-centre region is 87.6 um x 84 um (7,360 um2) and the north band
-224 um x 56 um (12,540 um2). At the cell areas above, with the west strip counted
-in the north band, their densities are about 39% and 45%, so neither is
-overfilled. The 54% is an average over regions of
-different density, so the utilization of each region is measured at placement.
-
-CPMV reads cross the depth of the block and are registered at their far end.
-The lane outputs reach the packer within the packing cycle.
+After placement the cells take 15,122.5 um2, and with the macros the core is
+55.8% full. The pin channels hold 84.0 um2 of cells on 2,000.4 um2 of rows
+(4.2%). CPMV reads cross the depth of the block and are registered at their
+far end. The lane outputs reach the packer within the packing cycle.
 
 Power and clock structure
 =========================
 
-Standard cells take their rails on M1 and M2. Straps run on M5 and M6 over the
-core and over each SRAM, whose supply pins are on M4, and on M7, M8 and M9
-above. The block's supply pins are its M9 straps. Signals use M1 to M7 and
-nothing above.
+Standard cells take their rails on M1 and M2. Straps run on M5 to M9 over the
+core and over every SRAM, and the SRAM grid connects M5 to the SRAM supply
+pins on M4. The block's supply pins are its M9 straps. Signals use M1 to M7
+and nothing above. Strap widths and pitches are given under "Supplies" in the
+Canmore-AMC integration notes.
+
+The vias from M6 to M9 are placed with an explicit cut pitch (0.078 um between
+M6, M7 and M8, and 0.114 um between M8 and M9), because the default via
+arrays of the grid tool break the kit's cut spacing. The kit gives M8 and M9
+no resistance, which stops the grid analysis, so the flow sets 8.4e-3 for M8
+and 8.9e-3 for M9 per um of wire, in the units of the kit's RC settings.
 
 Static IR drop must stay within 2% of the supply on each rail. The budget is
 shared as 1% in the M1 and M2 rails, 0.5% in M5 to M7 and 0.5% in M8 and M9.
@@ -660,34 +803,38 @@ typical-only views and are estimates.
 Clock gates (``amc_clock_gate``) are placed per lane, per list slot, per table
 bank and per SRAM. In shift mode each passes the clock through its test enable.
 
-``clk`` enters on the west edge at about y = 110 um, above the CPMV banks. A
-trunk runs east along the band above them to the centre of the core, where the
-tree is balanced. The SRAM clock gates are taken off the tree while it is
-built and joined to register leaf nets afterwards. Registers on port paths
-must arrive within 45 ps (5% of the period) of the mean arrival of all flops.
-``pclk`` has a separate small tree in the west strip.
+``clk`` enters on the west edge at y = 109.98 um from the die's south edge
+(run r02), above the CPMV banks. A trunk runs east along the band above them
+to the centre of the core, where the tree is balanced. The SRAM clock gates
+are taken off the tree while it is built and joined to register leaf nets
+afterwards. Registers on port paths must arrive within 45 ps (5% of the
+period) of the mean arrival of all flops. ``pclk`` has a separate small tree
+in the west strip.
 
 Sizes and budgets
 =================
 
-=============================================  =======  =======
-Unit                                           Cells    Flops
-=============================================  =======  =======
-port registers and port buffers (top)          2,100    1,020
-command ingress                                4,000    1,600
-inherited pipes, both                          6,000    600
-constructed builder and neighbour unit         4,000    600
-temporal unit and memory capture registers     5,800    1,300
-list slots                                     4,500    2,200
-crossbar and sequencer                         4,500    1,100
-lanes, four                                    15,000   1,200
-output packer and writeback                    2,500    400
-APB and registers                              4,000    2,300
-total at synthesis                             52,400   12,320
-=============================================  =======  =======
+Trial synthesis (run r01) replaced the plan's estimate of 52,400 cells and
+12,320 flops. The run record "Trial synthesis and the lane count" gives the
+counts for each lane setting and for each unit. The figures at ``LANES = 2``
+are:
 
-These are estimates until trial synthesis, which replaces them and sets
-``LANES``. The other budgets are:
+=========================================================  ==============  =====
+Figure                                                     Value           Run
+=========================================================  ==============  =====
+cells at synthesis, flat                                   88,599          r01
+registers at synthesis                                     19,336          r01
+area at synthesis, SRAMs included                          21,226.6 um2    r01
+flops swapped for scan flops                               19,332          r02
+cells after placement                                      99,632          r02
+SLVT cells after placement                                 8,186 (8.2%)    r02
+worst setup slack after placement                          +41.95 ps       r02
+=========================================================  ==============  =====
+
+The estimate missed mainly the cost of held registers. ASAP7 has no flip-flop
+with an enable, so every held bit costs a flop, a multiplexer and an inverter.
+The slack of run r02 is taken at SS with 5% OCV, 27 ps uncertainty, the 10%
+SRAM derate and ideal clocks. The other budgets are:
 
 * Vt: LVT throughout, with SLVT on at most 35% of cells.
 * Fanout: after routing, no register that feeds the crossbar or the lanes
