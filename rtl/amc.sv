@@ -416,6 +416,7 @@ module amc
   temp_result_t temp_res;
 
   col_stamp_t head_col_stamp;
+  logic head_col_wide;
   logic head_col_ready;
 
   logic exp_rd_valid;
@@ -473,6 +474,7 @@ module amc
     .tev_rsp_valid     (tev_rsp_valid),
     .tev_rsp_motion    (tev_rsp_motion),
     .head_col_stamp    (head_col_stamp),
+    .head_col_wide     (head_col_wide),
     .head_col_ready    (head_col_ready),
     .exp_rd_valid      (exp_rd_valid),
     .exp_rd_ready      (exp_rd_ready),
@@ -540,6 +542,7 @@ module amc
   cu_info_t [1:0] slot_info;
   cand_t [1:0][NCAND-1:0] slot_cand;
   logic slot_release;
+  logic list_idle;
 
   amc_list u_list (
     .clk             (clk),
@@ -564,7 +567,8 @@ module amc
     .slot_head       (slot_head),
     .slot_info       (slot_info),
     .slot_cand       (slot_cand),
-    .slot_release    (slot_release)
+    .slot_release    (slot_release),
+    .idle            (list_idle)
   );
 
   // merge index, crossbar and expansion
@@ -615,6 +619,7 @@ module amc
     .slot_cand         (slot_cand),
     .wb_can_take       (wb_can_take),
     .head_col_stamp    (head_col_stamp),
+    .head_col_wide     (head_col_wide),
     .head_col_ready    (head_col_ready),
     .midx_taken        (midx_taken),
     .midx_ready_next   (midx_ready_next),
@@ -776,6 +781,6 @@ module amc
     .rdata   (cpmv_rdata[3])
   );
 
-  assign core_idle = cmd_in_idle & temporal_idle & seq_idle & mv_out_idle & wb_idle & ~raw_valid & ~desc_valid & ~(|slot_valid);
+  assign core_idle = cmd_in_idle & temporal_idle & seq_idle & mv_out_idle & wb_idle & ~raw_valid & ~desc_valid & list_idle;
 
 endmodule

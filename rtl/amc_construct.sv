@@ -85,6 +85,12 @@ module amc_construct
     end
   end
 
+  logic spare_valid;
+  motion_t [2:0] spare;
+  logic [2:0] spare_avail;
+  logic [2:0] spare_log2_w;
+  logic [2:0] spare_log2_h;
+  logic spare_six_en;
   logic corner_valid;
   logic [1:0] corner_age;
   motion_t [2:0] corner;
@@ -92,21 +98,27 @@ module amc_construct
   logic [2:0] corner_log2_w;
   logic [2:0] corner_log2_h;
   logic corner_six_en;
+  logic corner_load;
   logic r_valid;
   logic r_free;
   logic cp4_take;
 
-  assign desc_ready = ~corner_valid;
+  // the next descriptor waits in the spare register while CP4 of the current one is on its way,
+  // because CP4 lands about twelve cycles after the descriptor
+  assign desc_ready = ~spare_valid;
   assign r_free = ~r_valid | res_ready;
   assign cp4_ready = corner_valid & (corner_age == 2'd3) & r_free;
   assign cp4_take = cp4_valid & cp4_ready;
+  assign corner_load = spare_valid & (~corner_valid | cp4_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      spare_valid <= 1'b0;
       corner_valid <= 1'b0;
       corner_age <= 2'd0;
     end else begin
-      if (desc_valid & desc_ready) begin
+      spare_valid <= (desc_valid & desc_ready) | (spare_valid & ~corner_load);
+      if (corner_load) begin
         corner_valid <= 1'b1;
         corner_age <= 2'd0;
       end else begin
@@ -122,11 +134,18 @@ module amc_construct
 
   always_ff @(posedge clk) begin
     if (desc_valid & desc_ready) begin
-      corner <= pick_motion;
-      corner_avail <= pick_avail;
-      corner_log2_w <= desc.info.log2_w;
-      corner_log2_h <= desc.info.log2_h;
-      corner_six_en <= desc.info.slice.six_param_en;
+      spare <= pick_motion;
+      spare_avail <= pick_avail;
+      spare_log2_w <= desc.info.log2_w;
+      spare_log2_h <= desc.info.log2_h;
+      spare_six_en <= desc.info.slice.six_param_en;
+    end
+    if (corner_load) begin
+      corner <= spare;
+      corner_avail <= spare_avail;
+      corner_log2_w <= spare_log2_w;
+      corner_log2_h <= spare_log2_h;
+      corner_six_en <= spare_six_en;
     end
   end
 

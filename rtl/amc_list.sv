@@ -30,10 +30,11 @@ module amc_list
   output logic slot_head,
   output cu_info_t [1:0] slot_info,
   output cand_t [1:0][NCAND-1:0] slot_cand,
-  input  logic slot_release
+  input  logic slot_release,
+  output logic idle
 );
 
-  localparam int INFO_DEPTH = 2;
+  localparam int INFO_DEPTH = 4;
   localparam int NSRC = 9;
 
   // entry as the slots hold it; fallback flags are kept apart
@@ -441,7 +442,9 @@ module amc_list
     end
   end
 
-  // slot states: pending after the last shift, complete after the last flag
+  // slot states: pending after the last shift, complete one cycle later
+  // a slot turns complete three cycles before the flag of its last entry is written, which is
+  // safe because the crossbar reads flags no earlier than three cycles after that
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_state <= {SLOT_FREE, SLOT_FREE};
@@ -450,7 +453,7 @@ module amc_list
       for (int s = 0; s < 2; s++) begin
         if (info_pop & (write_slot == s[0])) begin
           slot_state[s] <= SLOT_PENDING;
-        end else if (f3_valid & (f3_slot == s[0]) & (f3_entry == 3'(NCAND - 1))) begin
+        end else if (f0_valid & (f0_slot == s[0]) & (f0_entry == 3'(NCAND - 1))) begin
           slot_state[s] <= SLOT_COMPLETE;
         end else if (slot_release & (head_slot == s[0])) begin
           slot_state[s] <= SLOT_FREE;
@@ -475,5 +478,6 @@ module amc_list
   end
 
   assign slot_head = head_slot;
+  assign idle = (info_count == '0) & (slot_state[0] == SLOT_FREE) & (slot_state[1] == SLOT_FREE);
 
 endmodule

@@ -13,6 +13,7 @@ module amc_seq
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic wb_can_take,
   output col_stamp_t head_col_stamp,
+  output logic head_col_wide,
   input  logic head_col_ready,
   input  logic midx_taken,
   output logic midx_ready_next,
@@ -283,6 +284,9 @@ module amc_seq
   assign head_valid = slot_valid[slot_head];
   assign head_temporal = head_entry.kind == CAND_TEMPORAL;
   assign head_col_stamp = head_info.col;
+
+  // the prefetch reaches every column of a CU up to 32 samples wide
+  assign head_col_wide = head_info.log2_w > 3'd5;
 
   // collocated reads ahead of the lanes
   typedef enum logic [1:0] {

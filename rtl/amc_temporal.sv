@@ -43,6 +43,7 @@ module amc_temporal
   output motion_t tev_rsp_motion,
 
   input  col_stamp_t head_col_stamp,
+  input  logic head_col_wide,
   output logic head_col_ready,
 
   input  logic exp_rd_valid,
@@ -459,23 +460,6 @@ module amc_temporal
     end
   end
 
-  // head CU of the sequencer
-  always_comb begin
-    head_col_ready = 1'b1;
-    if (head_col_stamp.own_valid) begin
-      if (data_gen[head_col_stamp.own_buf] != head_col_stamp.own_gen ||
-          column_count[head_col_stamp.own_buf] != 5'd16) begin
-        head_col_ready = 1'b0;
-      end
-    end
-    if (head_col_stamp.right_valid) begin
-      if (data_gen[head_col_stamp.right_buf] != head_col_stamp.right_gen ||
-          column_count[head_col_stamp.right_buf] == 5'd0) begin
-        head_col_ready = 1'b0;
-      end
-    end
-  end
-
   // expansion reads: place, memory, return FIFO
   logic exp_take;
   logic exp_pop;
@@ -486,8 +470,10 @@ module amc_temporal
   pair_t exp_fifo [EXP_DEPTH];
   place_t exp_place;
   logic exp_b_valid;
+  logic exp_b_go;
   logic exp_b_absent;
   logic exp_b_buf;
+  logic [3:0] exp_b_gen;
   logic [7:0] exp_b_addr;
   logic [1:0] exp_q_valid;
   logic [1:0] exp_q_absent;
@@ -495,7 +481,7 @@ module amc_temporal
   pair_t exp_pair;
 
   assign exp_pop = exp_col_pop && exp_col_avail;
-  assign exp_rd_ready = exp_used != 3'(EXP_DEPTH) || exp_pop;
+  assign exp_rd_ready = (exp_used != 3'(EXP_DEPTH) || exp_pop) && (!exp_b_valid || exp_b_go);
   assign exp_take = exp_rd_valid && exp_rd_ready;
   assign exp_place = locate(clip_offset({1'b0, exp_rd_x[6:0]}, exp_rd_shift.x, edge_bound(pic_width, exp_rd_x, 8'd131)),
                             clip_offset({1'b0, exp_rd_y[6:0]}, exp_rd_shift.y, edge_bound(pic_height, exp_rd_y, 8'd127)),
@@ -506,17 +492,44 @@ module amc_temporal
       exp_b_valid <= 1'b0;
       exp_q_valid <= '0;
     end else begin
-      exp_b_valid <= exp_take;
-      exp_q_valid <= {exp_q_valid[0], exp_b_valid};
+      exp_b_valid <= exp_take || (exp_b_valid && !exp_b_go);
+      exp_q_valid <= {exp_q_valid[0], exp_b_go};
     end
   end
 
+  // a read waits here for its column, without holding up tile writes
+  assign exp_b_go = exp_b_valid && (exp_b_absent || (data_gen[exp_b_buf] == exp_b_gen &&
+                                                     column_count[exp_b_buf] > {1'b0, exp_b_addr[7:4]}));
+
   always_ff @(posedge clk) begin
-    exp_b_absent <= exp_place.absent;
-    exp_b_buf <= exp_place.buffer;
-    exp_b_addr <= {exp_place.column, exp_place.row};
+    if (exp_take) begin
+      exp_b_absent <= exp_place.absent;
+      exp_b_buf <= exp_place.buffer;
+      exp_b_gen <= exp_place.gen;
+      exp_b_addr <= {exp_place.column, exp_place.row};
+    end
     exp_q_absent <= {exp_q_absent[0], exp_b_absent};
     exp_q_buf <= {exp_q_buf[0], exp_b_buf};
+  end
+
+  // head CU of the sequencer
+  // the prefetch reads of a CU up to 32 samples wide visit all of its columns, so once none of them
+  // waits, no later read of that CU waits either. A wider CU waits for its whole tile, because a read
+  // that waits in mid-CU would delay the first beat of the next CU.
+  always_comb begin
+    head_col_ready = !(exp_b_valid && !exp_b_go);
+    if (head_col_stamp.own_valid) begin
+      if (data_gen[head_col_stamp.own_buf] != head_col_stamp.own_gen ||
+          (head_col_wide && column_count[head_col_stamp.own_buf] != 5'd16)) begin
+        head_col_ready = 1'b0;
+      end
+    end
+    if (head_col_stamp.right_valid && head_col_wide) begin
+      if (data_gen[head_col_stamp.right_buf] != head_col_stamp.right_gen ||
+          column_count[head_col_stamp.right_buf] == 5'd0) begin
+        head_col_ready = 1'b0;
+      end
+    end
   end
 
   // a read of an absent tile returns no motion
@@ -676,6 +689,7 @@ module amc_temporal
   logic pass_go;
   logic pass_free;
   logic tev_offer;
+  logic tev_first;
   logic job_offer;
   logic job_last;
 
@@ -725,7 +739,7 @@ module amc_temporal
       if (centre_land) begin
         job_centre_landed <= 1'b1;
       end
-      if (pass_free && !tev_offer && job_offer) begin
+      if (pass_free && !tev_first && job_offer) begin
         job_index <= job_index + (job_b_slice ? 2'd1 : 2'd2);
         if (job_last) begin
           job_issued <= 1'b1;
@@ -734,12 +748,15 @@ module amc_temporal
     end
   end
 
+  // a list 1 pass reads no memory and takes the words of the list 0 pass just before it,
+  // so nothing may enter between the two passes of a job or of a tag evaluation
   assign tev_offer = tev_state == TEV_ISSUE;
   assign job_offer = job_valid && !job_issued;
+  assign tev_first = tev_offer && !(job_offer && job_index[0]);
   assign pass_ready = data_gen[pass_place.buffer] == pass_place.gen &&
                       column_count[pass_place.buffer] > {1'b0, pass_place.column};
   assign pass_conflict = exp_b_valid && !exp_b_absent && exp_b_buf == pass_place.buffer;
-  assign pass_go = pass_valid && (pass_place.absent || (pass_ready && !pass_conflict));
+  assign pass_go = pass_valid && (pass_ctrl.list || pass_place.absent || (pass_ready && !pass_conflict));
   assign pass_free = !pass_valid || pass_go;
 
   always_ff @(posedge clk) begin
@@ -751,7 +768,7 @@ module amc_temporal
   end
 
   always_ff @(posedge clk) begin
-    if (pass_free && tev_offer) begin
+    if (pass_free && tev_first) begin
       pass_place <= tev_place;
       pass_ctrl.kind <= PASS_TEV;
       pass_ctrl.list <= tev_index;
@@ -773,8 +790,8 @@ module amc_temporal
   // memory ports: expansion read first, then a pass read, then the tile write
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_exp[b] = exp_b_valid && !exp_b_absent && exp_b_buf == b[0];
-      read_pass[b] = pass_go && !pass_place.absent && pass_place.buffer == b[0];
+      read_exp[b] = exp_b_go && !exp_b_absent && exp_b_buf == b[0];
+      read_pass[b] = pass_go && !pass_ctrl.list && !pass_place.absent && pass_place.buffer == b[0];
       read_any[b] = read_exp[b] || read_pass[b];
     end
   end
@@ -825,6 +842,8 @@ module amc_temporal
   // word choice and table lookup
   word_t pick_w0;
   word_t pick_w1;
+  word_t hold_w0;
+  word_t hold_w1;
   word_t pick_word;
   scale_entry_t pick_entry;
   logic pick_avail;
@@ -833,11 +852,16 @@ module amc_temporal
 
   always_comb begin
     pick_ctrl = stage_ctrl[1];
-    pick_w0 = word_of(mem_rdata[{stage_buf[1], 1'b0}]);
-    pick_w1 = word_of(mem_rdata[{stage_buf[1], 1'b1}]);
-    if (stage_absent[1]) begin
-      pick_w0.pred = 1'b0;
-      pick_w1.pred = 1'b0;
+    if (pick_ctrl.list) begin
+      pick_w0 = hold_w0;
+      pick_w1 = hold_w1;
+    end else begin
+      pick_w0 = word_of(mem_rdata[{stage_buf[1], 1'b0}]);
+      pick_w1 = word_of(mem_rdata[{stage_buf[1], 1'b1}]);
+      if (stage_absent[1]) begin
+        pick_w0.pred = 1'b0;
+        pick_w1.pred = 1'b0;
+      end
     end
     // subblock passes take their own list's word, and the other list's only without backward prediction
     pick_own = pick_ctrl.list ? pick_w1.pred : pick_w0.pred;
@@ -855,6 +879,13 @@ module amc_temporal
     pick_entry = scale_table[pick_ctrl.bank][pick_ctrl.list][pick_word.ref_id];
     pick_avail = (pick_w0.pred || pick_w1.pred) && (pick_entry.mode == SCALE_COPY || pick_entry.mode == SCALE_MUL)
                && (pick_ctrl.kind == PASS_CORNER || pick_own || pick_ctrl.no_backward);
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1] && !pick_ctrl.list) begin
+      hold_w0 <= pick_w0;
+      hold_w1 <= pick_w1;
+    end
   end
 
   logic mul_valid;
@@ -1035,7 +1066,7 @@ module amc_temporal
           tev_state <= TEV_ISSUE;
         end
         TEV_ISSUE: begin
-          if (pass_free && (tev_index || !tev_req_sel.info.slice.b_slice)) begin
+          if (pass_free && tev_first && (tev_index || !tev_req_sel.info.slice.b_slice)) begin
             tev_state <= TEV_WAIT;
           end
         end
@@ -1063,7 +1094,7 @@ module amc_temporal
                           clip_offset(tev_point_y, tev_req_sel.cand.l0.cpmv1.y, tev_bound_y), tev_req_sel.info.col);
       tev_index <= 1'b0;
     end
-    if (tev_state == TEV_ISSUE && pass_free) begin
+    if (tev_state == TEV_ISSUE && pass_free && tev_first) begin
       tev_index <= 1'b1;
     end
     if (land_valid && land_ctrl.kind == PASS_TEV && !land_ctrl.list) begin
