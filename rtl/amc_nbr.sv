@@ -114,7 +114,6 @@ module amc_nbr
   logic started;
   logic [NFIELD-1:0] todo;
   logic sub_list;
-  logic [NNB-1:0] tev_pending;
   logic busy;
   logic arrive;
   logic pass;
@@ -386,21 +385,7 @@ module amc_nbr
     end
   end
 
-  // responses of the temporal unit arrive in request order, which is field order
-  logic [2:0] tev_position;
-
-  // the temporal unit may answer in the cycle that it takes the request
-  always_comb begin
-    tev_position = cur_position;
-    if (tev_pending != '0) begin
-      for (int p = NNB - 1; p >= 0; p--) begin
-        if (tev_pending[p]) begin
-          tev_position = 3'(p);
-        end
-      end
-    end
-  end
-
+  // the temporal unit answers in the cycle in which it takes the request
   always_ff @(posedge clk) begin
     if (do_error & ~cur_is_ih) begin
       res_motion[cur_position] <= '0;
@@ -413,7 +398,7 @@ module amc_nbr
       end
     end
     if (tev_rsp_valid) begin
-      res_motion[tev_position] <= tev_rsp_motion;
+      res_motion[cur_position] <= tev_rsp_motion;
     end
   end
 
@@ -437,7 +422,7 @@ module amc_nbr
   end
 
   // sequencing
-  assign busy = (todo != '0) | a_valid | b_valid | c_valid | d_valid | (tev_pending != '0);
+  assign busy = (todo != '0) | a_valid | b_valid | c_valid | d_valid;
   assign desc_valid = raw_valid & (started ? ~busy : (tagged_mask == '0));
   assign raw_ready = desc_ready & (started ? ~busy : (tagged_mask == '0));
   assign arrive = raw_valid & ~started;
@@ -448,7 +433,6 @@ module amc_nbr
       started <= 1'b0;
       todo <= '0;
       sub_list <= 1'b0;
-      tev_pending <= '0;
     end else begin
       if (pass) begin
         started <= 1'b0;
@@ -461,11 +445,6 @@ module amc_nbr
         sub_list <= 1'b0;
       end else if (do_eval) begin
         sub_list <= 1'b1;
-      end
-      for (int p = 0; p < NNB; p++) begin
-        if ((do_tev & (cur_position == 3'(p))) | (tev_rsp_valid & (tev_position == 3'(p)))) begin
-          tev_pending[p] <= do_tev & (cur_position == 3'(p)) & ~(tev_rsp_valid & (tev_pending == '0));
-        end
       end
     end
   end
