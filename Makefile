@@ -1,17 +1,19 @@
 SHELL := /bin/bash
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk tools/sim.mk
 
 DESIGN := amc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/$(DESIGN)
 EARLY_OUT ?= $(FLOW_BUILD)/early
+PYTHON_EXE ?= python3
 export PLATFORM_DIR FLOW_BUILD
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/amc_func.sdc
 SHIFT_SDC := constraints/amc_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/tools.mk
+FLOW_CORNERS := flow/corners.tcl $(FLOW_COMMON)
 
 NETLIST := $(FLOW_BUILD)/synth/$(DESIGN)_synth.v
 FLOORPLAN := $(FLOW_BUILD)/floorplan/$(DESIGN)_floorplan.odb
@@ -19,8 +21,15 @@ PDN := $(FLOW_BUILD)/pdn/$(DESIGN)_pdn.odb
 SCAN := $(FLOW_BUILD)/scan/$(DESIGN)_scan.odb
 PLACED := $(FLOW_BUILD)/place/$(DESIGN)_placed.odb
 PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN)_placed.def
+STITCHED := $(FLOW_BUILD)/stitch/$(DESIGN)_stitched.odb
+CLONED := $(FLOW_BUILD)/clone/$(DESIGN)_cloned.odb
+CTS := $(FLOW_BUILD)/cts/$(DESIGN)_cts.odb
+ROUTED := $(FLOW_BUILD)/route/$(DESIGN)_routed.odb
+FINAL := $(FLOW_BUILD)/finish/$(DESIGN)_final.odb
+FINAL_DEF := $(FLOW_BUILD)/finish/$(DESIGN)_final.def
+GDS := $(FLOW_BUILD)/gds/$(DESIGN).gds
 
-.PHONY: all synth units floorplan pdn scan place early check-floorplan picture clean FORCE
+.PHONY: all synth units floorplan pdn scan place stitch clone cts route finish gds early check-floorplan picture picture-final equiv clean FORCE
 
 all: place
 
@@ -29,6 +38,12 @@ floorplan: $(FLOORPLAN)
 pdn: $(PDN)
 scan: $(SCAN)
 place: $(PLACED)
+stitch: $(STITCHED)
+clone: $(CLONED)
+cts: $(CTS)
+route: $(ROUTED)
+finish: $(FINAL)
+gds: $(GDS)
 
 # content hashes
 # a stage runs again only when the content of one of its inputs changes, not
@@ -89,6 +104,39 @@ $(PLACED): $(FLOW_BUILD)/place/inputs.sha256
 
 $(PLACED_DEF): $(PLACED)
 
+$(eval $(call inputs,stitch,$(PLACED) flow/stitch.tcl $(FLOW_COMMON)))
+$(STITCHED): $(FLOW_BUILD)/stitch/inputs.sha256
+	$(call run,$(FLOW_BUILD)/stitch/stitch.log,$(LAYOUT) flow/stitch.tcl)
+	@grep "^stitch:" $(FLOW_BUILD)/stitch/stitch.log
+
+$(eval $(call inputs,clone,$(STITCHED) $(FUNC_SDC) flow/clone.tcl flow/fanout.tcl $(FLOW_COMMON)))
+$(CLONED): $(FLOW_BUILD)/clone/inputs.sha256
+	$(call run,$(FLOW_BUILD)/clone/clone.log,$(LAYOUT) flow/clone.tcl)
+	@grep "^clone: [0-9]" $(FLOW_BUILD)/clone/clone.log
+
+$(eval $(call inputs,cts,$(CLONED) $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(FLOW_CORNERS)))
+$(CTS): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run,$(FLOW_BUILD)/cts/cts.log,$(LAYOUT) flow/cts.tcl)
+	@grep "^time:\|^wns\|^tns\|^worst\|^Design area" $(FLOW_BUILD)/cts/cts.log | tail -n 6
+
+$(eval $(call inputs,route,$(CTS) $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_CORNERS)))
+$(ROUTED): $(FLOW_BUILD)/route/inputs.sha256
+	$(call run,$(FLOW_BUILD)/route/route.log,$(LAYOUT) flow/route.tcl)
+	@grep "^time:\|^route:\|^Total \|^wns\|^tns\|^worst" $(FLOW_BUILD)/route/route.log
+
+$(eval $(call inputs,finish,$(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/fanout.tcl $(FLOW_CORNERS)))
+$(FINAL): $(FLOW_BUILD)/finish/inputs.sha256
+	$(call run,$(FLOW_BUILD)/finish/finish.log,$(LAYOUT) flow/finish.tcl)
+	@grep "^finish:\|^wns\|^tns\|^worst\|^Design area" $(FLOW_BUILD)/finish/finish.log
+
+$(FINAL_DEF): $(FINAL)
+
+# the merge needs a Python with the klayout module
+$(eval $(call inputs,gds,$(FINAL_DEF) flow/gds.py))
+$(GDS): $(FLOW_BUILD)/gds/inputs.sha256
+	$(call run,$(FLOW_BUILD)/gds/gds.log,$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@)
+	@grep "^gds:" $(FLOW_BUILD)/gds/gds.log
+
 check-floorplan: $(PLACED_DEF)
 	$(call run,$(FLOW_BUILD)/place/check_floorplan.log,$(LAYOUT) flow/check_floorplan.tcl)
 	@grep -v "^read \|^\[INFO\|^generated-by" $(FLOW_BUILD)/place/check_floorplan.log
@@ -100,5 +148,45 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_BUILD)/place/$(DESIGN)_placed.png \
 	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 
+picture-final: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_BUILD)/finish/$(DESIGN)_final.png \
+	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(EQUIV_DIR)/$(DESIGN)_placed.v
+
+$(EQUIV_DIR)/$(DESIGN)_placed.v: $(PLACED) flow/write_netlist.tcl
+	$(call run,$(EQUIV_DIR)/write_netlist.log,NETLIST_FILE=$@ $(LAYOUT) flow/write_netlist.tcl)
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	$(call run,$(EQUIV_DIR)/equiv.log,EQUIV_DIR=$(EQUIV_DIR) EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
+	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV) $(DESIGN) $(EQUIV_NETLIST) $(RTL_FILES))
+	@grep "^equivalence:" $(EQUIV_DIR)/equiv.log
+
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# checks that continuous integration runs, in this order: the testbench and
+# mutants under the sign-off command, the model's self-test, the layout tables
+# of the interface document, the flow through placement with its floorplan
+# check, equivalence of the placed netlist and the early sign-off
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci function model-test layout-tables
+
+ci: function model-test layout-tables place check-floorplan equiv early
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+
+model-test:
+	@mkdir -p build/model-test
+	@cd build/model-test && $(SIM) --top amc_model_selftest $(abspath rtl/amc_pkg.sv model/amc_model_pkg.sv tests/model/amc_model_selftest.sv) \
+	  > run.log 2>&1 || { tail -n 20 run.log; echo "model-test: failed"; exit 1; }
+	@grep "amc_model_selftest: PASS" build/model-test/run.log
+
+layout-tables:
+	python3 doc/gen_layout_tables.py --check
+

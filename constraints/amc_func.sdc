@@ -76,6 +76,21 @@ set_input_delay {*}$apb_clock -max 2500 $apb_inputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 set_output_delay {*}$apb_clock -max 2500 $apb_outputs
 
+# scan ports
+# In this mode scan_en holds every scan multiplexer on its functional input, so
+# the chains carry nothing. Their ends still take the budget of the other ports
+# of their clock, chains 0 to 6 on clk and chain 7 on pclk.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -min 0 $scan_core_inputs
+set_input_delay {*}$core_clock -max 365 $scan_core_inputs
+set_output_delay {*}$core_clock -min 0 $scan_core_outputs
+set_output_delay {*}$core_clock -max 365 $scan_core_outputs
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -max 2500 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -max 2500 [get_ports {scan_out[7]}]
+
 # asynchronous resets
 # rst_n and presetn are asserted at any time and released through their own
 # synchronizers, so only the delay to the first stages is bounded.

@@ -94,14 +94,14 @@ foreach entry $col {
   lassign $entry buffer list inst
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  set y [expr {$core_ly + $buffer * $height}]
+  set y [expr {$core_ly + $buffer * ($height + $sram_stack_gap)}]
   if {$list == 0} {
     place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - 2 * $width - $sram_channel}] $y] -orientation MY -exact
   } else {
     place_macro -macro_name [$inst getName] -location [list [expr {$core_ux - $width}] $y] -orientation R0 -exact
   }
 }
-lappend channels [list [expr {$core_ux - $width - $sram_channel}] $core_ly [expr {$core_ux - $width}] [expr {$core_ly + 2 * $height}]]
+lappend channels [list [expr {$core_ux - $width - $sram_channel}] $core_ly [expr {$core_ux - $width}] [expr {$core_ly + 2 * $height + $sram_stack_gap}]]
 
 foreach inst [srams $block] {
   $inst setPlacementStatus FIRM

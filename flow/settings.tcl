@@ -45,6 +45,10 @@ set row_height 0.27
 set site_width 0.054
 set sram_channel 12.0
 set sram_halo 2.0
+# stacked SRAMs stand apart, or a pin at the lower edge of the upper one has no
+# room from the obstruction of the one below; a multiple of the row height and
+# the M4 pitch, like the margin
+set sram_stack_gap 2.16
 set pin_order_file flow/pin_order.txt
 set north_pin_layer M5
 set west_pin_layer M4
@@ -90,3 +94,41 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
 set place_pad 1
+
+# scan stitching
+set scan_chain_file $build_dir/scan/${design}_chains.txt
+set scan_port_buffer BUFx4_ASAP7_75t_L
+
+# register copies
+set copy_targets {u_xbar.* g_lane*}
+set copy_fanout 32
+set copy_inverter INVx2_ASAP7_75t_L
+
+# corners and modes
+set shift_sdc constraints/amc_shift.sdc
+# the SRAM views have no corner of their own, so both corners read the same ones
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# clock trees
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set sram_gate_cell ICGx4_ASAP7_75t_L
+# core clock trunk: buffers from the west pin east to the centre, at the pin's height
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_pitch 44.0
+set setup_margin 5
+set hold_margin 15
+
+# routing
+# global routing keeps more room on the crowded lower layers, which the
+# detailed router needs for pin access
+set route_adjustments {M2 0.25 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_iterations 100
+set route_time_limit 5400
+set route_antenna_margin 10
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

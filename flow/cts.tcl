@@ -1,0 +1,172 @@
+source flow/corners.tcl
+
+set_thread_count $thread_count
+load_corners clone ${design}_cloned
+read_constraints $func_sdc
+set_wires
+set db [ord::get_db]
+set block [ord::get_db_block]
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc place_at {inst x y} {
+  set row [dbu $::row_height]
+  set site [dbu $::site_width]
+  $inst setLocation [expr {[dbu $x] / $site * $site}] [expr {[dbu $y] / $row * $row}]
+  $inst setPlacementStatus PLACED
+}
+
+# clock gates
+# an SRAM's gate is taken off the tree while it is built: on the tree the
+# builder would balance the macro as a sink of its own and clock it well ahead
+# of the registers, which costs hold buffers on every SRAM input. The gate is
+# upsized because from a leaf net the macro clock pin lands late behind it.
+set sram_gate_master [$db findMaster $sram_gate_cell]
+set clock_net [[$block findBTerm clk] getNet]
+set sram_gates {}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set feeds_sram 0
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set feeds_sram 1
+    }
+  }
+  if {$feeds_sram} {
+    if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+      fail "[$inst getName] gates an SRAM clock but is not on clk"
+    }
+    [$inst findITerm CLK] disconnect
+    $inst swapMaster $sram_gate_master
+    lappend sram_gates $inst
+  } else {
+    lappend gated_nets $gated
+  }
+}
+puts "cts: [llength $sram_gates] SRAM clock gates off the tree, [llength $gated_nets] register clock gates"
+
+# registers of the core clock, to find the leaf nets after the tree
+set core_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend core_sinks [$iterm getInst]
+  }
+}
+
+# core clock trunk
+# buffers at the pin's height along the band above the CPMV banks, from the
+# west pin to the centre of the core, where the tree is balanced from; the
+# last one drives every sink of clk.
+set pin_y [microns [expr {([[[$block findBTerm clk] getBBox] yMin] + [[[$block findBTerm clk] getBBox] yMax]) / 2}]]
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set trunk_master [$db findMaster $trunk_buffer]
+set trunk_start [expr {[microns [$core xMin]] + 1.0}]
+set stops [expr {int(ceil(($centre_x - $trunk_start) / $trunk_pitch))}]
+set trunk_net [odb::dbNet_create $block clk_trunk_tap]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set feed $clock_net
+set trunk {}
+for {set stop 0} {$stop <= $stops} {incr stop} {
+  set x [expr {$stop == $stops ? $centre_x : $trunk_start + $stop * $trunk_pitch}]
+  set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buffer_$stop"]
+  set out [expr {$stop == $stops ? $trunk_net : [odb::dbNet_create $block "clk_trunk_[expr {$stop + 1}]"]}]
+  if {$stop != $stops} {
+    $out setSigType CLOCK
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $out
+  place_at $buffer $x $pin_y
+  lappend trunk $buffer
+  set feed $out
+}
+$trunk_net setSigType CLOCK
+global_connect
+detailed_placement
+foreach buffer $trunk {
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells [$buffer getName]]
+}
+puts [format "cts: clk trunk of %d buffers from the west pin at y = %.2f um to x = %.2f um" [llength $trunk] $pin_y $centre_x]
+
+# trees from the clock pins; the builder keeps the trunk and balances the
+# branches behind the register clock gates against the rest
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+puts "time: clock_tree_synthesis [expr {[clock seconds] - $start}] s"
+
+# SRAM clock gates onto the nearest leaf net of the core clock tree
+set leaves {}
+foreach inst $core_sinks {
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      dict set leaves [$net getName] [list $net [$driver getInst]]
+    }
+  }
+}
+foreach gate $sram_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set best -1
+  dict for {name entry} $leaves {
+    lassign $entry net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set chosen $net
+    }
+  }
+  [$gate findITerm CLK] connect $chosen
+  puts [format "cts: %s on leaf net %s, %.1f um from its driver" [$gate getName] [$chosen getName] [microns $best]]
+}
+
+# constraints with the tree, then repair at both corners
+# scan_en is freed for the repair so that the scan links get hold buffers too.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_stage cts
+
+set start [clock seconds]
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+set_case_analysis 0 [get_ports $scan_enable]
+detailed_placement
+puts "time: repair [expr {[clock seconds] - $start}] s"
+
+utl::redirectStringBegin
+check_placement -verbose
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {[regexp -line {^\[(WARNING|ERROR) } $log]} {
+  fail "check_placement finds illegal cells"
+}
+check_supplies
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_stage cts
+
+save_stage cts ${design}_cts
