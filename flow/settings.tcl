@@ -123,8 +123,11 @@ set hold_margin 15
 
 # routing
 # global routing keeps more room on the crowded lower layers, which the
-# detailed router needs for pin access
-set route_adjustments {M2 0.25 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# detailed router needs for pin access. M4 and M6 keep only 5%, because the
+# one overflow left at 10% was a horizontal track over the crossbar at the
+# core centre, and the detailed router had cleared that area with no
+# violations when it was given the room.
+set route_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05 M7 0.1}
 set route_iterations 100
 set route_time_limit 5400
 set route_antenna_margin 10
