@@ -29,7 +29,7 @@ FINAL := $(FLOW_BUILD)/finish/$(DESIGN)_final.odb
 FINAL_DEF := $(FLOW_BUILD)/finish/$(DESIGN)_final.def
 GDS := $(FLOW_BUILD)/gds/$(DESIGN).gds
 
-.PHONY: all synth units floorplan pdn scan place stitch clone cts route finish gds early check-floorplan picture picture-final equiv clean FORCE
+.PHONY: all synth units floorplan pdn scan place stitch clone cts route finish gds early check-floorplan picture picture-final doc-picture equiv clean FORCE
 
 all: place
 
@@ -151,6 +151,11 @@ picture: $(PLACED_DEF)
 picture-final: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_BUILD)/finish/$(DESIGN)_final.png \
 	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1
+
+# the small picture at the head of the README
+doc-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/amc_layout.png PICTURE_WIDTH=640 PICTURE_LAYERS="M6 M7" \
+	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/finish/doc_picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DIR ?= build/equiv
