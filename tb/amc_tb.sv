@@ -100,12 +100,14 @@ module amc_tb;
   bit index_early = 1'b0;
   bit midx_hold = 1'b0;
   bit cmd_hold = 1'b0;
+  int cmd_pause_beat = -1;
 
   // progress since the last core reset
   int merge_accepted = 0;
   int index_taken = 0;
   bit writeback_done[int];
   int response_beats = 0;
+  int wb_wait_cycles = 0;
 
   // figures
   longint free8_last = -1;
@@ -224,7 +226,8 @@ module amc_tb;
           end
         end
       end
-      if (cmd_active && !(cmd_beat > 0 && chance(beat_gap_pct))) begin
+      if (cmd_active && !(cmd_beat > 0 && chance(beat_gap_pct)) &&
+          !(cmd_beat == cmd_pause_beat && cmd_current.beats.size() == BEATS_MERGE_CU)) begin
         cmd_valid <= 1'b1;
         cmd_data <= cmd_current.beats[cmd_beat];
       end else begin
@@ -310,7 +313,8 @@ module amc_tb;
     colreq_t request;
     tile_item tile;
     int found;
-    if (!rst_n) begin
+    // requests are judged only after the first reset, because a random start state can raise colreq_valid
+    if (!rst_n || !armed) begin
       colreq_ready <= 1'b0;
       colrsp_valid <= 1'b0;
       response_queue.delete();
@@ -477,6 +481,9 @@ module amc_tb;
           end
         end
       end
+      if (wb_valid && !wb_ready && mv_valid) begin
+        wb_wait_cycles = wb_wait_cycles + 1;
+      end
       wb_stalled = wb_valid && !wb_ready;
       wb_held = wb_data;
     end
@@ -542,6 +549,9 @@ module amc_tb;
       end
       apb_state = 0;
     end else begin
+      if (armed && !apb_pready && (apb_prdata !== '0 || apb_pslverr !== 1'b0)) begin
+        fail($sformatf("APB prdata %h and pslverr %b outside the completion cycle", apb_prdata, apb_pslverr));
+      end
       case (apb_state)
         0: begin
           if (apb_request && !apb_done) begin

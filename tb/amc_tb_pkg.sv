@@ -67,6 +67,7 @@ package amc_tb_pkg;
     int h;
     role_e role;
     int ctu;
+    int slice_id;
     int tag;
     int serial;
     bit affine;
@@ -179,6 +180,7 @@ package amc_tb_pkg;
     int ctu_x;
     int ctu_y;
     int ctu_id;
+    int slice_id;
     int motion_x;
     int motion_y;
     int last_cu;
@@ -223,6 +225,7 @@ package amc_tb_pkg;
       pic_width = 0;
       pic_height = 0;
       last_cu = -1;
+      slice_id = 0;
     endfunction
 
     // collocated picture
@@ -438,7 +441,10 @@ package amc_tb_pkg;
       if (tile_of_column(px >> 7) != tile_of_column(x >> 7)) begin
         return 1'b0;
       end
-      return owner[unit_index(px, py)] >= 0;
+      if (owner[unit_index(px, py)] < 0) begin
+        return 1'b0;
+      end
+      return cus[owner[unit_index(px, py)]].slice_id == slice_id;
     endfunction
 
     function void nb_point(int position, int x, int y, int w, int h, output int px, output int py);
@@ -540,6 +546,7 @@ package amc_tb_pkg;
       cu.h = h;
       cu.role = role;
       cu.ctu = ctu_id;
+      cu.slice_id = slice_id;
       cu.tag = 0;
       cu.serial = -1;
       cu.affine = 1'b0;

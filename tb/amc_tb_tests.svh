@@ -66,6 +66,49 @@
              index_taken);
   endtask
 
+  // slice fields and picks drawn again for every CU
+  function automatic void random_slice(pic_config cfg);
+    cfg.slice.max_cand = 3'(range(1, 5));
+    cfg.slice.tmvp_en = chance(85);
+    cfg.slice.sbtmvp_en = chance(85);
+    cfg.slice.six_param_en = chance(70);
+    cfg.slice.no_backward_pred = chance(40);
+    cfg.slice.col_from_l0 = chance(50);
+    cfg.slice.table_bank = chance(50);
+    cfg.slice.col_ref_idx_l0 = 4'(range(0, 2));
+    cfg.slice.col_ref_idx_l1 = 4'(range(0, 2));
+    cfg.pick = chance(50) ? PICK_TEMPORAL : PICK_LISTED;
+  endfunction
+
+  // one slice per CTU, B and P in turn, with neighbours in another slice unavailable
+  function automatic void mixed_slice_ctu(pic_config cfg, int column, bit pic_start);
+    shape_t shapes[$];
+    int x;
+    x = column * 128;
+    stim.slice_id = column;
+    cfg.slice.b_slice = !column[0];
+    stim.ctu_start(column, 0, pic_start);
+
+    // a temporal CU first, so that its second subblock follows a selection of the other slice type
+    random_slice(cfg);
+    cfg.slice.tmvp_en = 1'b1;
+    cfg.slice.sbtmvp_en = 1'b1;
+    stim.place_merge(x, 0, 5, 5, cfg.names, PICK_TEMPORAL, 1'b0);
+    if (!model.last_mv[0].temporal) begin
+      fail($sformatf("slice fields per CU: the first CU of CTU %0d has no temporal candidate to select", column));
+    end
+    stim.partition(x + 32, 0, 5, shapes);
+    stim.partition(x, 32, 5, shapes);
+    stim.partition(x + 32, 32, 5, shapes);
+    stim.partition(x + 64, 0, 6, shapes);
+    stim.partition(x, 64, 6, shapes);
+    stim.partition(x + 64, 64, 6, shapes);
+    foreach (shapes[s]) begin
+      random_slice(cfg);
+      stim.place(shapes[s]);
+    end
+  endfunction
+
   // random traffic with back-pressure on every output
 
   task automatic test_stalls();
@@ -113,6 +156,24 @@
     configure(cfg, 8);
     stim.random_picture(cfg, 3);
     segment_end("stalls, backward prediction", 40000);
+
+    // every CU with its own slice fields and table bank
+    cfg = new();
+    cfg.width = 512;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    cfg.split_pct = '{0, 0, 0, 0, 50, 60, 70, 80};
+    configure(cfg, 32);
+    no_none = 1'b1;
+    program_tables(1, 32, 1'b0);
+    no_none = 1'b0;
+    stim.begin_picture(cfg);
+    for (int column = 0; column < 4; column++) begin
+      mixed_slice_ctu(cfg, column, column == 0);
+    end
+    stim.slice_id = 0;
+    segment_end("stalls, slice fields per CU", 40000);
   endtask
 
   // dependent chains and neighbours named by tag
@@ -370,6 +431,22 @@
     fallback_case(256, 0, 7, 1'b0, 3, 130500, -130500, 0, -1000, 0, 0, 1'b0);
     segment_end("18-bit limits", 20000);
 
+    // CUs named by tag whose MVs clip at B2 and A1 of the next CU, in x and then in y, where entry 2 is Const6
+    stim.ctu_start(3, 0, 1'b0);
+    fallback_case(384, 0, 6, 1'b0, 1, 130500, 0, 0, -1000, 0, 0, 1'b0);
+    stim.next_fixed_index = 2;
+    stim.place_merge(448, 56, 3, 3, NAMES_TAGGED, PICK_FIXED, 1'b0);
+    if (model.last_list[2].kind != CAND_AFFINE4 || model.last_list[2].l0.cpmv0.x != 18'sd131071) begin
+      fail("18-bit limits by tag: entry 2 is not a Const6 candidate with a clipped CPMV");
+    end
+    fallback_case(384, 64, 6, 1'b0, 1, 0, 130500, 1000, 0, 0, 0, 1'b0);
+    stim.next_fixed_index = 2;
+    stim.place_merge(448, 120, 3, 3, NAMES_TAGGED, PICK_FIXED, 1'b0);
+    if (model.last_list[2].kind != CAND_AFFINE4 || model.last_list[2].l0.cpmv0.y != 18'sd131071) begin
+      fail("18-bit limits by tag: entry 2 is not a Const6 candidate with a clipped CPMV");
+    end
+    segment_end("18-bit limits by tag", 20000);
+
     // temporal and affine selections at the limits, scale factors that clip
     cfg = new();
     cfg.width = 384;
@@ -397,6 +474,7 @@
     bit error;
     bit dropped;
     int base;
+    motion_t shift;
     base = first_cycle.size();
     cfg = new();
     cfg.width = 512;
@@ -446,6 +524,34 @@
       fail("temporal rate: the last CU was not a 128x64 temporal selection");
     end else if (ready_low[cu] == 0 && last_cycle[cu] - first_cycle[cu] + 1 != 128) begin
       fail($sformatf("temporal rate: 128 subblocks took %0d cycles with mv_ready high and tiles loaded",
+                     last_cycle[cu] - first_cycle[cu] + 1));
+    end
+
+    // a 64x64 temporal CU whose rows read the own and the right tile from buffers of different generations
+    cfg = new();
+    cfg.width = 512;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    cfg.names = NAMES_FINAL;
+    configure(cfg, 32);
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    stim.place_merge(0, 0, 6, 6, NAMES_FINAL, PICK_TEMPORAL, 1'b0);
+    stim.ctu_start(1, 0, 1'b0);
+    shift = '0;
+    shift.l0.pred = 1'b1;
+    shift.l0.ref_idx = cfg.slice.col_ref_idx_l0;
+    shift.l0.mv = mv_of(48 * 16, 0);
+    stim.place_other_motion(160, 0, 32, 64, shift);
+    stim.next_index_delay = 800;
+    stim.place_merge(192, 0, 6, 6, NAMES_FINAL, PICK_TEMPORAL, 1'b0);
+    segment_end("temporal rate across two buffers", 20000);
+    cu = first_cycle.size() - 1;
+    if (cu < 0 || !temporal_cu[cu] || beat_count[cu] != 64) begin
+      fail("temporal rate across two buffers: the last CU was not a 64x64 temporal selection");
+    end else if (ready_low[cu] == 0 && last_cycle[cu] - first_cycle[cu] + 1 != 64) begin
+      fail($sformatf("temporal rate across two buffers: 64 subblocks took %0d cycles with mv_ready high",
                      last_cycle[cu] - first_cycle[cu] + 1));
     end
 
@@ -525,6 +631,26 @@
       $display("FIGURE tile_fill_cycles %0.2f", mean(fill_sum, fill_count));
     end
 
+    // a 32x32 temporal CU in the last columns of a tile still being written, so that a prefetch read waits
+    // for column 15; the picture is one CTU wide, so that no CP4 waits for a right tile
+    cfg = new();
+    cfg.width = 128;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    cfg.names = NAMES_FINAL;
+    configure(cfg, 32);
+    stim.begin_picture(cfg);
+    colrsp_gap_pct = 60;
+    stim.ctu_start(0, 0, 1'b1);
+    stim.place_merge(96, 0, 5, 5, NAMES_FINAL, PICK_TEMPORAL, 1'b0);
+    if (!model.last_mv[0].temporal) begin
+      fail("reads waiting for columns: the CU at (96,0) has no temporal candidate to select");
+    end
+    stim.place_merge(96, 32, 5, 5, NAMES_FINAL, PICK_TEMPORAL, 1'b0);
+    segment_end("reads waiting for columns", 20000);
+    colrsp_gap_pct = 0;
+
     // two tile columns; a rightward motion shift in the right column of the left tile
     cfg = new();
     cfg.width = 512;
@@ -554,6 +680,33 @@
       end
     end
     segment_end("two tile columns", 60000);
+
+    // CTUs 1 and 2 before CTU 0, so CTU 0 finds its right tile held; a shift reads that tile
+    cfg = new();
+    cfg.width = 384;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    cfg.tile_columns = '{0, 1};
+    configure(cfg, 32);
+    stim.begin_picture(cfg);
+    stim.random_ctu(1, 0, 1'b1);
+    stim.random_ctu(2, 0, 1'b0);
+    stim.ctu_start(0, 0, 1'b0);
+    random_region(0, 0, 6);
+    stim.place_other(64, 0, 64, 32);
+    shift = '0;
+    shift.l0.pred = 1'b1;
+    shift.l0.ref_idx = cfg.slice.col_ref_idx_l0;
+    shift.l0.mv = mv_of(1200, 16);
+    stim.place_other_motion(64, 32, 32, 32, shift);
+    stim.place_merge(96, 32, 5, 5, NAMES_TAGGED, PICK_TEMPORAL, 1'b0);
+    if (!model.last_mv[0].temporal) begin
+      fail("right tile held: the CU at (96,32) has no temporal candidate to select");
+    end
+    random_region(0, 64, 6);
+    random_region(64, 64, 6);
+    segment_end("right tile held before its left neighbour", 60000);
 
     test_tiles_rate();
   endtask
@@ -706,11 +859,15 @@
         for (int k = 0; k < pclk_edges[write]; k++) begin
           reset_trial(write[0], core[0], 1'b1, k);
         end
+        if (!core) begin
+          check_all_registers("after APB resets in every pclk cycle");
+        end
         for (int k = 0; k < clk_edges[write]; k++) begin
           reset_trial(write[0], core[0], 1'b0, k);
         end
       end
     end
+    check_all_registers("after the reset trials");
   endtask
 
   // resets in mid-traffic
@@ -763,6 +920,7 @@
     bit dropped;
     logic [31:0] pic_before;
     logic [15:0] entry_before;
+    int first;
     cfg = new();
     cfg.width = 384;
     cfg.height = 256;
@@ -781,17 +939,32 @@
     mid_reset(1'b1, 1'b0);
     restart_after_core_reset(cfg, "core reset during a tile response");
 
-    // core reset with a merge CU command cut after two beats
+    // core reset with a merge CU command cut after two beats, where the source pauses so that the wait cannot miss it
+    cmd_pause_beat = 2;
     stim.random_picture(cfg, 3);
     `AMC_WAIT(cmd_active && cmd_current.beats.size() == BEATS_MERGE_CU && cmd_beat == 2, 20000,
               "merge CU command part way")
+    wait_cycles(int'($urandom_range(3, 0)));
     mid_reset(1'b1, 1'b0);
+    cmd_pause_beat = -1;
     restart_after_core_reset(cfg, "core reset inside a command");
 
     // core reset while a writeback beat waits and its CU expands
-    wb_ready_pct = 30;
-    stim.random_picture(cfg, 3);
-    `AMC_WAIT(wb_valid, 20000, "expansion and writeback")
+    // listed picks can all be temporal, which sends no writeback beat, so the first CU is a 32x32 affine
+    // selection and wb_ready stays low until its beat has waited while its MV beats were offered.
+    wb_ready_pct = 0;
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    stim.place_merge(0, 0, 5, 5, NAMES_TAGGED, PICK_AFFINE, 1'b0);
+    if (model.last_mv[0].temporal || model.last_wb.size() == 0) begin
+      fail("expansion and writeback: the first CU is not an affine selection");
+    end
+    random_region(32, 0, 5);
+    random_region(0, 32, 5);
+    random_region(32, 32, 5);
+    stim.random_ctu(1, 0, 1'b0);
+    first = wb_wait_cycles;
+    `AMC_WAIT(wb_wait_cycles > first + 4, 20000, "expansion and writeback")
     mid_reset(1'b1, 1'b0);
     wb_ready_pct = 80;
     restart_after_core_reset(cfg, "core reset during expansion and writeback");
@@ -865,6 +1038,15 @@
     stim.random_picture(cfg, 8);
     segment_end("picture edges", 30000);
 
+    // one CTU column, so no CTU start names a right tile
+    cfg = new();
+    cfg.width = 120;
+    cfg.height = 256;
+    cfg.rect_pct = 30;
+    configure(cfg, 8);
+    stim.random_picture(cfg, 2);
+    segment_end("one CTU column", 30000);
+
     // every CU size from 8 to 128 each way, with list lengths 1 to 5
     cfg = new();
     cfg.width = 1024;
@@ -934,6 +1116,21 @@
     cfg.pick = PICK_LISTED;
     stim.random_ctu(2, 0, 1'b0);
     segment_end("saturation", 60000);
+
+    // L0 entries SCALE_NONE and L1 entries SCALE_COPY, so intra subblocks take a centre motion without L0
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 128;
+    cfg.intra_pct = 40;
+    cfg.pick = PICK_TEMPORAL;
+    cfg.slice.table_bank = 1'b1;
+    configure(cfg, 0);
+    for (int ref_id = 0; ref_id < NREF; ref_id++) begin
+      reg_write(table_address(1, 0, ref_id), {16'b0, 16'(SCALE_NONE) << 13});
+      reg_write(table_address(1, 1, ref_id), {16'b0, 16'(SCALE_COPY) << 13});
+    end
+    stim.random_picture(cfg, 2);
+    segment_end("centre motion without L0", 30000);
 
     // factor 128 against odd MVs: products half-way between integers
     half_factors = 1'b1;
@@ -1030,6 +1227,29 @@
     cmd.nb[NB_B1].tag = TAG_W'(stim.cus[stim.last_cu].tag);
     void'(stim.place_merge_command(cmd, PICK_RANDOM));
     segment_end("names breaking the tag rule", 10000);
+
+    // a broken inherited name at A1 whose neighbour field carries final motion, which Const6 still uses
+    cmd = '0;
+    cmd.x = 13'd152;
+    cmd.y = 13'd8;
+    cmd.log2_w = 3'd3;
+    cmd.log2_h = 3'd3;
+    cmd.slice = cfg.slice;
+    cmd.slice.tmvp_en = 1'b0;
+    cmd.nb[NB_A1].state = NB_FINAL;
+    cmd.nb[NB_A1].tag = 3'd6;
+    cmd.nb[NB_A1].motion.l0.pred = 1'b1;
+    cmd.nb[NB_A1].motion.l0.mv = mv_of(300, -40);
+    cmd.ih[IH_A1].kind = IH_TAGGED;
+    cmd.nb[NB_B2].state = NB_FINAL;
+    cmd.nb[NB_B2].motion.l0.pred = 1'b1;
+    cmd.nb[NB_B2].motion.l0.mv = mv_of(260, -10);
+    stim.next_fixed_index = 0;
+    void'(stim.place_merge_command(cmd, PICK_FIXED));
+    if (model.last_list[0].l0.cpmv0 != mv_of(260, -10)) begin
+      fail("broken inherited name: entry 0 is not Const6 from B2 and A1");
+    end
+    segment_end("broken inherited name", 10000);
 
     // every error bit at once, cleared one at a time
     stim.place_merge(136, 0, 3, 3, NAMES_TAGGED, PICK_BAD, 1'b0);
@@ -1137,6 +1357,11 @@
     apb_access(1'b1, REG_PIC_SIZE, 32'h0040_0040, read, error, dropped);
     if (!error || dropped) begin
       fail("PIC_SIZE write while busy was not refused with PSLVERR");
+    end
+    `AMC_WAIT(midx_ready, 2000, "PIC_SIZE while busy: list complete")
+    apb_access(1'b1, REG_PIC_SIZE, 32'h0040_0040, read, error, dropped);
+    if (!error || dropped) begin
+      fail("PIC_SIZE write while a CU waits for its index was not refused with PSLVERR");
     end
     midx_hold = 1'b0;
     segment_end("PIC_SIZE while busy", 20000);
