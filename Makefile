@@ -172,8 +172,8 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 clean:
 	rm -rf $(FLOW_BUILD)
 
-# checks that continuous integration runs, in this order: the testbench and
-# mutants under the sign-off command, the model's self-test, the layout tables
+# checks that continuous integration runs, in this order: the testbench,
+# coverage and mutants under the sign-off command, the model's self-test, the layout tables
 # of the interface document, the flow through placement with its floorplan
 # check, equivalence of the placed netlist and the early sign-off
 SIGNOFF_OUT ?= build/signoff
@@ -184,7 +184,7 @@ SIGNOFF_CORES ?= 8
 ci: function model-test layout-tables place check-floorplan equiv early
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 model-test:
 	@mkdir -p build/model-test
@@ -194,4 +194,9 @@ model-test:
 
 layout-tables:
 	python3 doc/gen_layout_tables.py --check
+
+# the whole sign-off of the routed layout, then the project's own checks
+.PHONY: signoff
+signoff: gds check-floorplan
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 

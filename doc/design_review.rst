@@ -11,8 +11,10 @@ Canmore-AMC specification and interface specification.
 Testbench runs are named by their plusargs. A flow run is named by the check
 that reads it. The status of a testbench run is its result in the sign-off
 testbench run on commit 241a82b, and the Canmore-AMC test plan gives the
-details of each failure. Layout results come from run r01 (trial synthesis)
-and run r02 (placement at ``LANES = 2``). A row marked open has not been run.
+details of each failure; in sign-off run r04 (commit 3d423a3) every
+testbench run passed. Layout results come from run r01 (trial synthesis),
+run r02 (placement at ``LANES = 2``) and run r04 (routed layout and
+sign-off). A row marked open has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +114,17 @@ and run r02 (placement at ``LANES = 2``). A row marked open has not been run.
        by 162.540 um).
      - trial synthesis cells and flops per module, cell count after hold
        repair
-     - trial synthesis run (r01, 88,599 cells), count after hold repair
-       open
+     - trial synthesis run (r01, 88,599 cells); after hold repair and
+       routing 103,674 cells in run r04
    * - R10
      - The fakeram views charge 1.345 pJ on every clock edge, about 3 mW per
        macro with no access, on top of the 1.6 and 0.9 mW of the requirement.
      - moderate
      - Each SRAM wrapper gates the macro clock with its access enable.
      - sign-off power and IR drop, read per macro
-     - open
+     - passed in run r04 (44.7 mW on the workload, 12.8 mW of it in the
+       macros; IR drop 0.69% on VDD); an estimate, since the macro views are
+       typical only
    * - R11
      - A clock entry at mid-height of the west edge lies beside the westernmost
        SRAM, and a trunk to the centre would cross 91 um of macro. Port
@@ -131,7 +135,8 @@ and run r02 (placement at ``LANES = 2``). A row marked open has not been run.
        Port registers are held within 45 ps of the mean of all flops.
      - clock pin place in the floorplan check, port skew in the sign-off
        clock check at SS and FF
-     - clock pin passed in run r02 (y = 109.98 um), port skew open
+     - clock pin passed in run r02 (y = 109.98 um); port skew passed in run
+       r04 (8.3 ps at SS, 6.1 ps at FF, against 45 ps)
    * - S1
      - CU0's lane results pass while its beats wait in the packer with
        ``mv_ready`` low. CU1 arrives later and names CU0 by tag, but nothing

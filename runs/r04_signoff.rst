@@ -1,0 +1,66 @@
+Full flow and sign-off of the frozen RTL
+========================================
+
+Run ``r04`` built the RTL of commit 71a0e4a from synthesis to GDS with the
+flow of commit 88f0af0 (``make gds``) and ran the sign-off command on the
+result. It was run in three parts on the same layout while the
+configuration was being completed: the layout, logic, timing and deck
+checks, the function checks (bench, coverage, mutants, gate-level
+simulation, goals), and structure and crossings again once the fixed and
+unread port bits and the crossings were listed (commit 3d423a3). A whole
+run with ``--record`` on that commit wrote ``runs/signoff.csv``.
+
+The first global route of this RTL left one horizontal track of overflow
+over the crossbar at the core centre (gcell at 131.7, 98.0 um), and the
+route stage stopped before detailed routing, as it must. Global routing
+then kept 5% instead of 10% of M4 and M6 in reserve; it ended with no
+overflow and detailed routing with no violations in 14 s.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  structure    4 of 6 items passed      (before the ports were listed)
+   FAIL  crossings    1 of 2 items passed      (before the crossings were listed)
+
+=====================  =============  ===============
+figure                 r04            limit
+=====================  =============  ===============
+setup slack, func SS   +24.6 ps       >= 0
+hold slack, func FF    +2.7 ps        >= 0
+setup slack, shift SS  +135.1 ps      >= 0
+port skew, clk SS      8.3 ps         <= 45 ps
+clock slew, TT         27.6 ps        <= 60 ps
+IR drop VDD / VSS      0.69 / 0.64%   <= 2%
+power (workload, TT)   44.7 mW        estimate
+synthesized cells      91,297         <= 150,000
+placed cells           103,674        -
+core, um               261.2 x 163.4  about 1.6:1
+utilization            57.3%          54% at start
+router violations      0              0
+DRC markers judged     0              0
+lines / branches       100 / 100%     >= 90%
+mutants                30/30, 19/20   >= 26/30, 14/20
+8x8 interval           7.67 cycles    <= 8
+index to first MV      8 cycles       <= 9
+=====================  =============  ===============
+
+The DRC deck also left 64,597 markers in 15 rules that stock blocks break
+too, which it does not judge. The IR drop and power rest on the SRAMs' typical views and the figures of
+the requirements (1.6 mW per 256x128, 0.9 mW per 256x64), so they are
+estimates. The DRC deck ran on 92 of the die's 459 windows, and the SRAMs
+have no layout in the kit, so DRC and LVS see them as their LEF pins. The
+rtl check proved 60,365 of 61,438 compare points and covered the rest (in
+the lanes' temporal product stages) with 20,000 random cycles. Hold is the
+tightest margin: 2.7 ps on a collocated response register into an SRAM
+write-data pin at FF.
+
+Not run: the project's own scan shift simulation, four-state reset
+simulation, and the separate latency, fanout and port-skew reports
+(listed in the open items).

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something; area counts cells and SRAMs.
+Slack figures are in ps at the
+slow corner for setup and the fast corner for hold; "ideal" marks figures
+before the clock tree. A record of each run stands beside this table.
+
+===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
+run  commit   stage reached  WNS ps    TNS  hold ps  overflow  DRC  area um2      record
+===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
+r01  7518236  synthesis      -90 est.  -    -        -         -    21,227        trial synthesis, LANES = 2 to 6
+r02  6b36ac8  placement      +41.95    0    ideal    -         -    23,549        placement at two lanes
+r03  7518236  testbench      -         -    -        -         -    -             first testbench runs on the RTL
+r04  3d423a3  GDS, sign-off  +24.6     0    +2.7     0         0    24,282        full flow and sign-off of the frozen RTL
+===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
