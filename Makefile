@@ -195,8 +195,15 @@ model-test:
 layout-tables:
 	python3 doc/gen_layout_tables.py --check
 
-# the whole sign-off of the routed layout, then the project's own checks
+# no register that feeds the crossbar or the lanes reaches more than 32 sink
+# pins through its buffers in the finished layout
+.PHONY: fanout-report
+fanout-report: $(FINAL_DEF)
+	$(call run,$(FLOW_BUILD)/finish/fanout_report.log,$(LAYOUT) flow/report_fanout.tcl)
+	@grep "^fanout:" $(FLOW_BUILD)/finish/fanout_report.log
+
+# the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan
+signoff: gds check-floorplan fanout-report
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 

@@ -6,9 +6,9 @@ Canmore-AMC test plan
 self-checking top-level testbench that is written from the Canmore-AMC
 specification and interface specification independently of the RTL. The
 flow's own checks and the sign-off command cover the netlist and the layout.
-The results quoted here come from the sign-off testbench run on commit
-241a82b, which ran the eleven testbench runs and the mutants, and from the
-layout runs r01 (trial synthesis) and r02 (placement at ``LANES = 2``).
+The results quoted here come from sign-off run r04 on commit 3d423a3, which
+took the RTL of commit 71a0e4a through the whole flow to GDS and ran the
+testbench of commit 898ef91, and from the floorplan check of run r02.
 
 Reference model
 ===============
@@ -56,8 +56,9 @@ collocated responder    checks each tile request against the tiles that the CTU
 MV and writeback sinks  drive ``mv_ready`` and ``wb_ready`` in patterns set by the
                         run, collect beats and rebuild the motion field
 APB master              programs PIC_SIZE, tables and CTRL on pclk, keeps the
-                        expected register contents, and checks read data and
-                        PSLVERR
+                        expected register contents, checks read data and
+                        PSLVERR, and checks that both are low while PREADY is
+                        low
 reset driver            applies ``rst_n`` and ``presetn`` for 40 ns at any
                         cycle, alone or together, and resets the stream sources
                         and sinks with ``rst_n``
@@ -73,12 +74,15 @@ field, so the stream is one a decoder could send. A run ends with
 ``BENCH PASS`` only when all checks passed and all expected beats arrived.
 Figures are printed as ``FIGURE name value``, and the sign-off command
 records them as ``bench_name``. Each run must finish within 40 seconds.
+Every wait in the testbench is for a condition that cannot already have
+passed. The collocated responder judges no request before the first reset,
+because a block that starts from a random state can raise ``colreq_valid``.
 
 Runs
 ====
 
-The runs are named by their plusargs. The last column gives the result in the
-sign-off testbench run on commit 241a82b.
+The runs are named by their plusargs. The last column gives the result in
+run r04.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +104,9 @@ sign-off testbench run on commit 241a82b.
    * - ``+test=stalls``
      - Random gaps on all input streams and random ``mv_ready``,
        ``wb_ready`` and ``colreq_ready``, in B and P slices, with backward
-       prediction off, and with slice fields and table bank changing from CU
-       to CU.
+       prediction off, with slice fields and table bank changing from CU to
+       CU, and with one slice per CTU, B and P in turn, where neighbours in
+       another slice are unavailable.
      - ``index_to_mv_cycles``
      - S1
      - pass
@@ -140,16 +145,20 @@ sign-off testbench run on commit 241a82b.
    * - ``+test=tiles``
      - A core reset followed by CTU 0 with a temporal CU whose index must be
        taken within 800 cycles. A picture two tiles wide with a rightward
-       shift in the left tile's right column. Two 128x128 temporal CUs
-       followed by 8x8 CUs, and a CTU of 128x64 temporal CUs, counting
-       expansion and idle cycles.
+       shift in the left tile's right column. A 32x32 temporal CU whose
+       expansion reads wait for tile columns still being written. Two
+       128x128 temporal CUs followed by 8x8 CUs, and a CTU of 128x64
+       temporal CUs, counting expansion and idle cycles. A 64x64 temporal CU
+       that reads its own and the right tile from buffers of two
+       generations at one subblock per cycle.
      - ``tile_fill_cycles``, ``lane_idle_cycles``, ``index_to_mv_cycles``
      - R5, R8, S2
      - pass
    * - ``+test=apbreset``
      - Odd and even numbers of accesses, then each reset alone at 40 ns, with
        all registers read back in the first access after release. Each reset
-       alone in every clk and pclk cycle of an APB read and of a write.
+       alone in every clk and pclk cycle of an APB read and of a write, with
+       all registers read back after the trials.
      -
      - R6, S3
      - pass
@@ -160,12 +169,13 @@ sign-off testbench run on commit 241a82b.
        start in the first cycle after each reset ends.
      - ``index_to_mv_cycles``
      - S3, S4
-     - fail
+     - pass
    * - ``+test=edges``
      - Picture right and bottom edges that are not CTU multiples, every CU
        size from 8 to 128 each way, ``max_cand`` 1 to 5, SbCol clipping by
        large shifts, CP4 at the CTU row and picture edges, saturating MVs and
-       scale factors, and a factor of 128 against odd MVs, which gives
+       scale factors, temporal CUs whose intra subblocks take the centre
+       motion alone, and a factor of 128 against odd MVs, which gives
        products exactly half-way between two results.
      - ``index_to_mv_cycles``
      -
@@ -178,7 +188,17 @@ sign-off testbench run on commit 241a82b.
        busy bank and PIC_SIZE writes while busy.
      - ``index_to_mv_cycles``
      - S5
-     - fail
+     - pass
+
+Earlier runs of ``+test=errors`` and ``+test=resets`` failed on two design
+faults. A PIC_SIZE write was accepted while a list was still being built,
+and the latency was 9 cycles after an ``mv_ready`` stall. Both were fixed, in
+commits 12a9c0d and 241a82b.
+
+A seed sweep of the testbench of run r04, which is not among the recorded
+runs, passed all 132 of its runs. It ran each of the eleven runs with seeds
+1 to 6, drawn as the sign-off command draws them, from an all-ones start and
+from a random start.
 
 Figures
 =======
@@ -190,36 +210,38 @@ Figures
    * - Figure
      - Definition
      - Target
-     - Measured on 241a82b
+     - Measured in run r04
    * - ``cu8_interval_cycles``
      - mean gap, in clk cycles, between the last-beat acceptances of
        consecutive independent 8x8 merge CU commands
-     - 8
-     - 16.49 (``+test=workload``, 63 gaps), missed
+     - at most 8
+     - 7.67 (``+test=workload``, 63 gaps)
    * - ``dep_cu8_interval_cycles``
      - mean gap between the index handshakes of consecutive CUs of a z-order
        chain named by tag
      - 16 (plan)
-     - 44.32 (``+test=workload``, 63 gaps), missed
+     - 42.44 (``+test=workload``, 63 gaps), missed
    * - ``index_to_mv_cycles``
      - largest count of clk edges from an index handshake to the CU's first
        MV beat with ``mv_ready`` high. The testbench fails on any count other
        than 8.
      - 8 (at most 9)
-     - 8 in every run
+     - 8 in each of the ten runs that take indices
    * - ``tile_fill_cycles``
      - mean gap from a tile request's acceptance to its 128th response beat
      - none
-     - 385 (``+test=tiles``)
+     - 409.5 (``+test=tiles``)
    * - ``lane_idle_cycles``
      - output cycles without a beat from the first of two 128x128 temporal
        CUs to the last of the 64 8x8 CUs behind them
      - none
-     - 719 (``+test=tiles``)
+     - 349 (``+test=tiles``)
 
-The testbench prints the two intervals but does not fail on them. The run
-``+test=depchain`` prints a dependent interval of 46.44 cycles over 63 CUs
-as a message, not as a figure.
+The testbench prints the two intervals but does not fail on them. The
+sign-off command judges ``cu8_interval_cycles`` and ``index_to_mv_cycles``
+against their targets, and both passed in run r04. In the same run,
+``+test=depchain`` printed a dependent interval of 43.49 cycles over 63 CUs as
+a message, not as a figure.
 
 Coverage and mutants
 ====================
@@ -229,11 +251,82 @@ branch coverage from RTL freeze, both by the sign-off command. A surviving
 mutant is answered with a better test, and the design is never changed to
 remove one. An exclusion from coverage carries its reason.
 
-In the sign-off run on commit 241a82b the general set caught 29 of 30
-mutants (96.7%, at least 85% required) and the control set 18 of 20 (90%, at
-least 70% required). Three mutants of the general set and one of the control
-set were proved equivalent and are not counted. The three survivors are
-listed under "Known misses". Coverage has not been run.
+In run r04 coverage reached 100% of lines (1,915) and 100% of branches (776),
+against 90% required. One exclusion leaves out 2 points in ``amc_temporal``,
+the branch taken when an expansion read is absent. Such a read is absent only
+for a CU without its own tile or for a point past the CTU with no right tile.
+Neither can occur, because the first command after reset is a CTU start,
+SbCol needs its own tile, and a point past the CTU lies inside the picture,
+where the CTU start must name the right tile. The sign-off configuration
+records this reason.
+
+The general set of mutants, drawn over all modules, had 30 of 30 caught
+(100%, at least 85% required), and the control set 19 of 20 (95%, at least
+70% required). Three mutants of the general set were proved equivalent and
+are not counted. The survivor is listed under "Known misses".
+
+Sign-off
+========
+
+The checks in the table passed in run r04, with the limits given. The
+design, lock and size checks passed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Result in run r04
+     - Limits
+   * - bench
+     - 15 of 15 items, all eleven runs pass
+     -
+   * - gatesim
+     - 22 of 22 items
+     - The eleven runs on the synthesized and the final netlist, each from
+       seeds 1 to 3 and from an all-ones start.
+   * - coverage, mutants, goals
+     - as above
+     - Mutant runs start from all ones.
+   * - equiv
+     - final against synthesized netlist, all proved
+     - Compared with ``scan_en`` low only, and ``scan_out`` not compared.
+   * - rtl
+     - netlist against the RTL, all outputs proved
+     - Not a full proof. 1,073 of 61,438 compare points (temporal product
+       stages of the lanes) rest on 64 random runs of 20,000 cycles.
+   * - structure, crossings
+     - pass
+     - Passed on commit 3d423a3, once the fixed and unread port bits and the
+       crossings were listed. Shift mode was not searched for crossings.
+   * - slack, clocks
+     - both modes at SS, TT and FF. Setup +24.6 ps (SS), hold +2.7 ps (FF),
+       port-register skew 8.3 ps (SS, at most 45 ps)
+     - Paths through the SRAMs use their typical timing views.
+   * - sdc, constrained, exceptions, electrical
+     - pass
+     -
+   * - power, ir
+     - 44.7 mW (``+test=workload``, TT), IR drop 0.69% (VDD) and 0.64% (VSS)
+     - Estimates. SRAM power comes from the requirements, and the activity
+       is from a run without cell delays, so glitch power is left out.
+   * - drc
+     - no markers in the judged rules
+     - The deck ran on 92 of the die's 459 windows. 64,597 markers in 15
+       rules that stock blocks also break are not judged. The SRAMs have no
+       layout and are seen as their LEF pins.
+   * - lvs
+     - no shorts or opens
+     - The kit has no LVS deck. Metal and vias were traced to the cell pins,
+       and no device was extracted.
+   * - placement, macros, grid, routing
+     - pass
+     -
+
+The antenna check did not apply, because the kit has no antenna rules, and
+the frozen-file check found nothing to check, because the configuration
+freezes no files. The reports of run r04 hold no result for the rebuilt,
+levels and faults checks.
 
 Own scripts
 ===========
@@ -252,84 +345,73 @@ on.
      - State
    * - floorplan check (in CI)
      - The placed design and the flow's settings against the floorplan and
-       scan targets: utilization per region, channel blockages, pin sides and
-       the north-edge order, macro places and orientations, the clock pin's
-       place, the eight chains and their clocks, signal layers up to M7 and
-       supply pins on M9.
-     - a flipped macro, a pin out of order (not yet shown)
-     - passes on run r02
+       scan targets: utilization overall and per region, keep-outs, pin
+       sides and the north-edge order, macro places and orientations, the
+       clock pin's place, the eight chains and their clocks, signal layers up
+       to M7 and supply pins on M9, and an SLVT share of at most 35%.
+     - a CPMV macro turned to R0 and clk moved to y = 60 um (shown, three
+       misses)
+     - passes on run r02, runs in CI on the placed design
    * - scan shift simulation
      - In shift mode, a pattern through every chain of the scanned netlist,
        checked at ``scan_out`` after the chain's length, with the inversion of
        each stage.
      - a broken chain
-     - not yet run
+     - not written
    * - four-state reset simulation
      - From an unknown state, each reset at its minimum length alone and
        together. No control output (valid, ready, PREADY, PSLVERR) is unknown
        after reset.
      - a flop without reset on a control path
-     - not yet run
+     - not written
    * - latency report
      - The index-to-first-MV count per selection kind from the workload run,
        for hand-off.
      - a missing figure
-     - not yet run
-   * - fanout report
-     - On the routed design, the sink pins reached through buffers from every
-       register that feeds the crossbar or the lanes, at most 32.
-     - a limit of 1
-     - not yet run
-   * - SLVT share
-     - Cells by threshold voltage in the final netlist, SLVT at most 35%.
-     - a limit of 0%
-     - not yet run on a final netlist
+     - not written
+   * - fanout report (``make fanout-report``)
+     - On the finished layout, the sink pins reached through buffers from
+       every register that feeds the crossbar or the lanes, at most 32.
+     - a limit of 8 (shown, 1,001 registers over)
+     - passes on run r04: none of 6,559 registers over 32, the widest at 32
+   * - port-register skew report
+     - Skew between the port registers of each clock at every corner, at
+       most 45 ps (5% of the period) for clk.
+     - a limit of 0 ps
+     - not written
    * - layout tables (``doc/gen_layout_tables.py --check``)
      - The bit-layout tables of the interface specification against the
        package ``amc_pkg``.
      - a package with one field widened (shown, exit 1)
      - passes
 
-Skew at port registers (45 ps, 5% of the period) is measured by the sign-off
-clock check at every corner, so the project keeps no script for it. The block
-is flat, so there is no timing across a hierarchy to check. The floorplan
-check of run r02 reads 8,186 SLVT cells of 99,632 (8.2%) after placement.
+The block is flat, so there is no timing across a hierarchy to check. The
+floorplan check of run r02 reads 8,186 SLVT cells of 99,632 (8.2%) after
+placement. The final netlist of run r04 holds 10,326 SLVT cells of 103,674
+(9.96%), counted from its cell names outside the floorplan check.
 
-Not yet run
-===========
+Not run
+=======
 
-The sign-off command has run only its testbench and mutant checks on commit
-241a82b. Coverage, the testbench on the netlists, equivalence, clock-domain
-crossings, timing in both modes, power, IR drop, DRC and LVS have no recorded
-run yet. The flow is recorded through placement (run r02), so the clock tree,
-routing and the hand-off views are open, and so are the own scripts marked
-above. The model's self-test (``tests/model``) passed its 290 checks in a run
-made after commit 241a82b that is not among the recorded runs.
+The own scripts marked "not written" above have not run. The model's self-test
+(``tests/model``) passed its 290 checks in a run made after commit 241a82b
+that is not among the recorded runs.
 
 Known misses
 ============
 
-* ``+test=errors`` fails. A PIC_SIZE write made just after a merge CU was
-  accepted, with its index held back, ends OKAY and is performed (PIC_SIZE
-  then reads 0x00400040 instead of 0x01000100). Reading the RTL of commit
-  241a82b shows that the idle condition behind STATUS.idle does not count a
-  CU whose list is still being built. The busy-bank checks of the same run
-  report no error.
-* ``+test=resets`` fails. Its third mid-traffic case waits for a writeback
-  beat before it resets the core, and none came within 20,000 cycles,
-  although no MV or writeback beat was outstanding (31 merge CUs accepted and
-  31 indices taken). The core reset of that case was applied with no
-  writeback pending, so a core reset during expansion and writeback is not
-  yet covered. The later cases of the run (an APB reset in mid-traffic and
-  both resets together) report no error.
-* The independent 8x8 interval is 16.49 cycles against 8. In the RTL of
-  commit 241a82b the constructed builder takes a descriptor only after the
-  bottom-right motion (CP4) of the one before has arrived from the temporal
-  unit, which is one limit on the interval. No run yet shows how much of the
-  gap it explains.
-* The dependent 8x8 interval is 44.32 cycles against the plan's 16. Its cause
-  has not been established.
-* Three mutants survive and each needs a better test: ``u_apb.acknowledged``
-  stuck at 1 where it loads ``apb_prdata``, the ``desc_valid`` condition that
-  loads the temporal unit's ``desc_from_l0`` stuck at 1, and ``f0_valid``
-  stuck at 0 where it sets ``f1_active`` in the list unit.
+* The dependent 8x8 interval is 42.44 cycles in run r04 against the plan's
+  16. It is kept as an open item.
+* Control mutant 101 of run r04 survives. It holds ``u_list.f0_valid`` at 0
+  in the logic of ``u_list.f1_active``. The fault shows only from a zero or
+  random start state, while mutant runs start from all ones, so a test is
+  needed that exposes it from an all-ones start.
+* A second draw of the mutants (seed 2), which is not among the recorded
+  runs, left four survivors that each need a better test:
+
+  * mutant 7 changes a clip constant in the neighbour evaluation, and why no
+    run catches it is not explained
+  * mutant 8 needs an APB access inside a synchronizer window, which an APB
+    master coming out of reset cannot start
+  * mutant 25 only powers an idle SRAM
+  * mutant 107 clears motion that is read only for broken tag names.
