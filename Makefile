@@ -169,6 +169,21 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV) $(DESIGN) $(EQUIV_NETLIST) $(RTL_FILES))
 	@grep "^equivalence:" $(EQUIV_DIR)/equiv.log
 
+# a pattern shifted through every scan chain of the finished netlist
+SCAN_DIR ?= build/scan
+SCAN_THREADS ?= 4
+FINAL_NETLIST := $(FLOW_BUILD)/finish/$(DESIGN)_final.v
+CHAINS := $(FLOW_BUILD)/stitch/$(DESIGN)_chains.txt
+
+$(FINAL_NETLIST): $(FINAL)
+$(CHAINS): $(STITCHED)
+
+.PHONY: scan-shift
+scan-shift: $(FINAL_NETLIST) $(CHAINS) tests/scan/amc_scan_tb.sv
+	$(call run,$(SCAN_DIR)/scan_shift.log,SCAN_DIR=$(SCAN_DIR) SCAN_THREADS=$(SCAN_THREADS) \
+	  $(SCAN_SHIFT) $(FINAL_NETLIST) $(CHAINS))
+	@grep "^scan:" $(SCAN_DIR)/scan_shift.log
+
 clean:
 	rm -rf $(FLOW_BUILD)
 
@@ -202,8 +217,17 @@ fanout-report: $(FINAL_DEF)
 	$(call run,$(FLOW_BUILD)/finish/fanout_report.log,$(LAYOUT) flow/report_fanout.tcl)
 	@grep "^fanout:" $(FLOW_BUILD)/finish/fanout_report.log
 
+# four-state simulation of the RTL: no control output is unknown after both
+# resets of their minimum length from an unknown start
+.PHONY: reset-sim
+reset-sim:
+	@mkdir -p build/reset-sim
+	@cd build/reset-sim && $(SIM) --top amc_reset_tb $(abspath $(RTL_FILES) $(wildcard tb/models/*.sv) tests/reset/amc_reset_tb.sv) \
+	  > run.log 2>&1 || { tail -n 20 run.log; echo "reset-sim: failed"; exit 1; }
+	@grep "^reset:" build/reset-sim/run.log
+
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report
+signoff: gds check-floorplan fanout-report reset-sim
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 
