@@ -2,3 +2,6 @@
 # its benches in its own simulator)
 SIM_TOOL = poppy
 SIM = $(SIM_TOOL) sim
+
+# shift through every scan chain of a netlist in the simulator
+SCAN_SHIFT = tools/scan_shift.sh
