@@ -228,6 +228,6 @@ reset-sim:
 
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report reset-sim
+signoff: gds check-floorplan fanout-report reset-sim scan-shift
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 

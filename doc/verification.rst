@@ -352,12 +352,14 @@ on.
      - a CPMV macro turned to R0 and clk moved to y = 60 um (shown, three
        misses)
      - passes on run r02, runs in CI on the placed design
-   * - scan shift simulation
-     - In shift mode, a pattern through every chain of the scanned netlist,
-       checked at ``scan_out`` after the chain's length, with the inversion of
-       each stage.
-     - a broken chain
-     - not written
+   * - scan shift simulation (``make scan-shift``)
+     - In shift mode, 6,000 pseudo-random bits through all eight chains of
+       the finished netlist at once, checked at ``scan_out`` after each
+       chain's length with its inversion, and each length measured.
+     - a chain link tied to 0, a link from another chain, an added
+       inverter, a scan enable tied low, a wrong length (each shown)
+     - passes on the finished netlist of run r04: lengths 2,817 (chains 0 to
+       5), 2,811 and 82
    * - four-state reset simulation (``make reset-sim``)
      - From an unknown start, both resets at their minimum length (40 ns),
        then no control output (ready and valid of every port, PREADY,
