@@ -8,7 +8,12 @@ configuration was being completed: the layout, logic, timing and deck
 checks, the function checks (bench, coverage, mutants, gate-level
 simulation, goals), and structure and crossings again once the fixed and
 unread port bits and the crossings were listed (commit 3d423a3). A whole
-run with ``--record`` on that commit wrote ``runs/signoff.csv``.
+run with ``--record`` on that commit then gave the verdict below and wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS amc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The first global route of this RTL left one horizontal track of overflow
 over the crossbar at the core centre (gcell at 131.7, 98.0 um), and the
