@@ -8,7 +8,7 @@ arrives, and expands the chosen candidate into one motion vector per 4x4
 subblock (or per 8x8 temporal subblock) for motion compensation. It is one flat
 ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
-![Placed amc](doc/amc_layout.png)
+![Routed amc, M6 and M7 wiring over the SRAMs along the south edge](doc/amc_layout.png)
 
 The routed layout of the frozen RTL passed the whole sign-off command in run
 r04 (**SIGNOFF PASS**, 28 checks passed, the others not applicable), and the
@@ -38,7 +38,7 @@ views, which have a typical view only (so paths through them are estimates).
 | outline about 1.6:1, long side north, 54% start | core 261.2 x 163.4 um (1.60:1), 57.3% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
 | static IR drop at most 2% per rail | VDD 0.69%, VSS 0.64% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | 0 registers over 32 (finishing stage count) | met, own report not written |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,559 over 32, the widest at 32 (`make fanout-report`) | met |
 | DRC, LVS, equivalence, crossings, coverage, mutants | all pass; 100% lines and branches; 30/30 and 19/20 mutants | met |
 | sign-off | SIGNOFF PASS in run r04 (frozen, antenna, rebuilt, levels, faults and record not applicable) | passed |
 
