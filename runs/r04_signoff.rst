@@ -66,6 +66,17 @@ the lanes' temporal product stages) with 20,000 random cycles. Hold is the
 tightest margin: 2.7 ps on a collocated response register into an SRAM
 write-data pin at FF.
 
-Not run: the project's own scan shift simulation, four-state reset
-simulation, and the separate latency, fanout and port-skew reports
-(listed in the open items).
+A rebuild of commit 9e8b84e from a clean checkout through ``make signoff``
+(40 minutes on a loaded machine) gave every figure of this run exactly and
+passed the same 28 checks. Its record check failed, because
+``runs/signoff.csv`` was committed later:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for amc: run once with --record, and commit it
+   SIGNOFF FAIL amc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks were added to ``make signoff`` after that commit
+and ran on this run's layout: the fanout report, the four-state reset
+simulation and the scan shift simulation pass.

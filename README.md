@@ -12,10 +12,12 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 The routed layout of the frozen RTL passed the whole sign-off command in run
 r04 (**SIGNOFF PASS**, 28 checks passed, the others not applicable), and the
-project's own checks pass on it. The design counts as signed off once a
-rebuild from a clean checkout through `make signoff` gives the same verdict;
-the last such rebuild had not ended when these figures were taken. One figure
-of the plan is missed and stands in `signoff/pending`. The table gives the
+project's own checks pass on it. A rebuild from a clean checkout of commit
+9e8b84e through `make signoff` reproduced every figure of run r04 exactly and
+passed the same 28 checks; its record check failed only because
+`runs/signoff.csv` was committed after that commit, so the design counts as
+signed off once a clean rebuild of the current commit confirms the verdict.
+One figure of the plan is missed and stands in `signoff/pending`. The table gives the
 targets of the requirements against the measured figures.
 
 Figures come from sign-off run r04 on commit 3d423a3 (RTL of 71a0e4a), at the
