@@ -235,8 +235,8 @@ if {$channel_share > $target_channel_utilization} {
 }
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "utilization: %.1f%% of the core (cells %.1f um2, macros %.1f um2)" \
-  [expr {100 * $utilization}] $cell_area $macro_area]
+puts [format "utilization: %.1f%% of the core (cells %.1f um2, macros %.1f um2), %+.1f points from the %.0f%% start" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * ($utilization - $core_utilization)}] [expr {100 * $core_utilization}]]
 lassign $target_utilization low high
 if {$utilization < $low || $utilization > $high} {
   miss [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]

@@ -35,8 +35,12 @@ set func_sdc constraints/amc_func.sdc
 set sram_masters {fakeram_256x128 fakeram_256x64}
 
 # floorplan
-# core width and height in um; empty derives them from the synthesized area
-set core_size {}
+# core width and height in um, fixed at RTL freeze: 54% of the frozen
+# netlist's cells, scan swap and SRAMs at 1.6:1 (die 265.518 x 167.670 um,
+# 44,519 um2), so that a later RTL change does not move the outline; empty
+# derives them from the synthesized area at core_utilization
+set core_size {261.198 163.350}
+# the start utilization that sized the core
 set core_utilization 0.54
 set core_aspect 1.6
 # a multiple of the row height and of the M4 pitch, so SRAM pins land on tracks

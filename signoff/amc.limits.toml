@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 cells
+# planned size: 91,297 cells synthesized at two lanes, rounded up
 cells = 100000
 
 [limits]
@@ -92,6 +92,40 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# west edge, clock and reset inputs in functional mode
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# west edge, scan chain ends in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.365]
+load_ff = 10
+
 # every port in scan shift
 [[timing.port]]
 name = "*"
@@ -113,3 +147,8 @@ max = 8
 [[goal]]
 figure = "bench_index_to_mv_cycles"
 max = 9
+
+# outline at RTL freeze: 54% of the frozen netlist's area with scan flops and SRAMs, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 44600

@@ -30,42 +30,6 @@ sdc = ["constraints/amc_func.sdc"]
 name = "shift"
 sdc = ["constraints/amc_shift.sdc"]
 
-# the locked port entries leave the functional mode's clock and reset inputs
-# without a driver; these give them the driver of every other port
-[[timing.port]]
-name = "clk"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "pclk"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "presetn"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_L"
-
-# the locked functional entries leave the scan ports out; in this mode they
-# take the core-clock budget of the other ports
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.365]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.365]
-load_ff = 10
-
 [[coverage.exclude]]
 module = "amc_temporal"
 text = ["if (exp_q_absent[1]) begin"]
