@@ -176,6 +176,14 @@ package amc_model_pkg;
 
   // one merge CU as the model tracks it
 
+  // which builder gave a list entry
+  typedef enum int {
+    ORIGIN_ZERO,
+    ORIGIN_TEMPORAL,
+    ORIGIN_INHERITED,
+    ORIGIN_CONSTRUCTED
+  } origin_e;
+
   class amc_cu;
     cmd_merge_t cmd;
     cu_info_t info;
@@ -187,6 +195,7 @@ package amc_model_pkg;
     bit built;
     bit selected;
     cand_t list[NCAND];
+    origin_e origin[NCAND];
     cand_t chosen;
     int chosen_index;
 
@@ -525,6 +534,20 @@ package amc_model_pkg;
       return 1'b1;
     endfunction
 
+    // builder of each entry of the head list
+    function bit head_origin(output origin_e origin[NCAND]);
+      foreach (origin[k]) begin
+        origin[k] = ORIGIN_ZERO;
+      end
+      if (waiting_cus.size() == 0 || !waiting_cus[0].built) begin
+        return 1'b0;
+      end
+      foreach (origin[k]) begin
+        origin[k] = waiting_cus[0].origin[k];
+      end
+      return 1'b1;
+    endfunction
+
     function int table_users(bit bank);
       int count;
       count = 0;
@@ -843,25 +866,30 @@ package amc_model_pkg;
       count = 0;
       if (sbcol_valid) begin
         cu.list[count] = sbcol;
+        cu.origin[count] = ORIGIN_TEMPORAL;
         count = count + 1;
       end
       if (left_valid) begin
         cu.list[count] = left;
+        cu.origin[count] = ORIGIN_INHERITED;
         count = count + 1;
       end
       if (above_valid) begin
         cu.list[count] = above;
+        cu.origin[count] = ORIGIN_INHERITED;
         count = count + 1;
       end
       for (int c = 0; c < 6 && count < NCAND; c++) begin
         if (cons_valid[c]) begin
           cu.list[count] = cons[c];
+          cu.origin[count] = ORIGIN_CONSTRUCTED;
           count = count + 1;
         end
       end
       for (int k = 0; k < NCAND; k++) begin
         if (k >= count || k >= int'(cu.info.slice.max_cand)) begin
           cu.list[k] = zero;
+          cu.origin[k] = ORIGIN_ZERO;
         end
         cu.list[k] = with_fallback(cu, cu.list[k]);
       end

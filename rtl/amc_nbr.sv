@@ -73,8 +73,8 @@ module amc_nbr
   logic [7:0] cu_height;
   logic signed [POS_W:0] cu_x;
   logic signed [POS_W:0] cu_y;
-  logic [NNB-1:0][POS_W:0] point_x;
-  logic [NNB-1:0][POS_W:0] point_y;
+  logic [NNB-1:0][POS_W:0] arrive_x;
+  logic [NNB-1:0][POS_W:0] arrive_y;
 
   assign cu_width = 8'd1 << raw_cmd.log2_w;
   assign cu_height = 8'd1 << raw_cmd.log2_h;
@@ -82,38 +82,91 @@ module amc_nbr
   assign cu_y = {1'b0, raw_cmd.y};
 
   always_comb begin
-    point_x[NB_A0] = cu_x - 14'sd1;
-    point_y[NB_A0] = cu_y + {6'd0, cu_height};
-    point_x[NB_A1] = cu_x - 14'sd1;
-    point_y[NB_A1] = cu_y + {6'd0, cu_height} - 14'sd1;
-    point_x[NB_A2] = cu_x - 14'sd1;
-    point_y[NB_A2] = cu_y;
-    point_x[NB_B0] = cu_x + {6'd0, cu_width};
-    point_y[NB_B0] = cu_y - 14'sd1;
-    point_x[NB_B1] = cu_x + {6'd0, cu_width} - 14'sd1;
-    point_y[NB_B1] = cu_y - 14'sd1;
-    point_x[NB_B2] = cu_x - 14'sd1;
-    point_y[NB_B2] = cu_y - 14'sd1;
-    point_x[NB_B3] = cu_x;
-    point_y[NB_B3] = cu_y - 14'sd1;
+    arrive_x[NB_A0] = cu_x - 14'sd1;
+    arrive_y[NB_A0] = cu_y + {6'd0, cu_height};
+    arrive_x[NB_A1] = cu_x - 14'sd1;
+    arrive_y[NB_A1] = cu_y + {6'd0, cu_height} - 14'sd1;
+    arrive_x[NB_A2] = cu_x - 14'sd1;
+    arrive_y[NB_A2] = cu_y;
+    arrive_x[NB_B0] = cu_x + {6'd0, cu_width};
+    arrive_y[NB_B0] = cu_y - 14'sd1;
+    arrive_x[NB_B1] = cu_x + {6'd0, cu_width} - 14'sd1;
+    arrive_y[NB_B1] = cu_y - 14'sd1;
+    arrive_x[NB_B2] = cu_x - 14'sd1;
+    arrive_y[NB_B2] = cu_y - 14'sd1;
+    arrive_x[NB_B3] = cu_x;
+    arrive_y[NB_B3] = cu_y - 14'sd1;
+  end
+
+  // the selection of this cycle is seen before it reaches the tag table
+  tag_entry_t [NTAGS-1:0] store_now;
+  logic [NTAGS-1:0][2:0] pending_now;
+  logic [NTAGS-1:0] tag_down;
+
+  always_comb begin
+    for (int t = 0; t < NTAGS; t++) begin
+      tag_down[t] = sel_valid & (sel.info.tag == TAG_W'(t)) & (pending[t] != 3'd0);
+      pending_now[t] = pending[t] - {2'd0, tag_down[t]};
+      store_now[t] = tag_store[t];
+      if (sel_valid & (sel.info.tag == TAG_W'(t))) begin
+        store_now[t].cand = sel.cand;
+        store_now[t].x = sel.info.x[6:0];
+        store_now[t].y = sel.info.y[6:0];
+        store_now[t].log2_w = sel.info.log2_w;
+        store_now[t].log2_h = sel.info.log2_h;
+      end
+    end
   end
 
   // fields named by tag: nb positions first, then inherited positions
   logic [NFIELD-1:0] tagged_mask;
+  logic [NFIELD-1:0][2:0] field_position;
+  logic [NFIELD-1:0][TAG_W-1:0] arrive_tag;
+  logic [NFIELD-1:0][TAG_W-1:0] field_tag;
+  logic [NFIELD-1:0] field_ready;
+  logic [NFIELD-1:0] field_temporal;
 
   always_comb begin
     for (int p = 0; p < NNB; p++) begin
       tagged_mask[p] = (raw_cmd.nb[p].state == NB_TAGGED);
+      field_position[p] = 3'(p);
     end
     for (int k = 0; k < NIH; k++) begin
       tagged_mask[NNB + k] = (raw_cmd.ih[k].kind == IH_TAGGED);
+      field_position[NNB + k] = 3'(ih_position(k));
+    end
+    for (int f = 0; f < NFIELD; f++) begin
+      arrive_tag[f] = raw_cmd.nb[field_position[f]].tag;
+    end
+  end
+
+  logic started;
+
+  // the command is held at the head while it resolves, so its points and tags are registered on arrival
+  logic [NNB-1:0][POS_W:0] point_x;
+  logic [NNB-1:0][POS_W:0] point_y;
+  logic [POS_W-8:0] ctu_x;
+  logic [POS_W-8:0] ctu_y;
+
+  always_ff @(posedge clk) begin
+    if (raw_valid & ~started) begin
+      point_x <= arrive_x;
+      point_y <= arrive_y;
+      field_tag <= arrive_tag;
+      ctu_x <= raw_cmd.x[POS_W-1:7];
+      ctu_y <= raw_cmd.y[POS_W-1:7];
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < NFIELD; f++) begin
+      field_ready[f] = ~member[field_tag[f]] | (pending_now[field_tag[f]] == 3'd0);
+      field_temporal[f] = (f < NNB) & member[field_tag[f]] & (store_now[field_tag[f]].cand.kind == CAND_TEMPORAL);
     end
   end
 
   // resolution state
-  logic started;
   logic [NFIELD-1:0] todo;
-  logic sub_list;
   logic busy;
   logic arrive;
   logic pass;
@@ -123,103 +176,161 @@ module amc_nbr
   logic [NNB-1:0] res_avail;
   rs_field_t [NIH-1:0] res_ih;
 
-  // field under resolution
-  logic [3:0] cur_field;
+  // Fields resolve out of order: each path takes the lowest field that can go now, so a field whose named CU
+  // was selected long ago does not wait behind one that names the CU still in flight.
+  logic [NFIELD-1:0] affine_open;
+  logic [NFIELD-1:0] temporal_open;
+  logic affine_any;
+  logic [3:0] affine_field;
+  logic temporal_any;
+  logic [3:0] temporal_pick;
+
+  assign affine_open = {NFIELD{started}} & todo & field_ready & ~field_temporal;
+  assign temporal_open = {NFIELD{started}} & todo & field_ready & field_temporal;
+  assign affine_any = (affine_open != '0);
+  assign temporal_any = (temporal_open != '0);
+
+  always_comb begin
+    affine_field = 4'd0;
+    temporal_pick = 4'd0;
+    for (int f = NFIELD - 1; f >= 0; f--) begin
+      if (affine_open[f]) begin
+        affine_field = 4'(f);
+      end
+      if (temporal_open[f]) begin
+        temporal_pick = 4'(f);
+      end
+    end
+  end
+
+  // geometry of a named CU against the point of a field
+  function automatic logic contains(logic [2:0] log2_w, logic [2:0] log2_h, logic [POS_W:0] px, logic [POS_W:0] py,
+                                    logic [POS_W-1:0] nx, logic [POS_W-1:0] ny);
+    logic signed [POS_W:0] dx;
+    logic signed [POS_W:0] dy;
+    logic [7:0] width;
+    logic [7:0] height;
+    dx = px - {1'b0, nx};
+    dy = py - {1'b0, ny};
+    width = 8'd1 << log2_w;
+    height = 8'd1 << log2_h;
+    return ~dx[POS_W] & ~dy[POS_W] & (dx < {6'd0, width}) & (dy < {6'd0, height});
+  endfunction
+
+  // affine path: broken names, inherited fields and affine selections
   logic [2:0] cur_position;
   logic cur_is_ih;
   logic [TAG_W-1:0] cur_tag;
   tag_entry_t cur_entry;
-  cand_list_t cur_list;
   logic [POS_W-1:0] named_x;
   logic [POS_W-1:0] named_y;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [POS_W:0] rel_x;
   logic signed [POS_W:0] rel_y;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0] named_width;
   logic [7:0] named_height;
   logic holds;
   logic temporal;
 
-  always_comb begin
-    cur_field = 4'd0;
-    for (int f = NFIELD - 1; f >= 0; f--) begin
-      if (todo[f]) begin
-        cur_field = 4'(f);
-      end
-    end
-  end
-
-  always_comb begin
-    cur_is_ih = (cur_field >= 4'(NNB));
-    cur_position = 3'(cur_field);
-    for (int k = 0; k < NIH; k++) begin
-      if (cur_field == 4'(NNB + k)) begin
-        cur_position = 3'(ih_position(k));
-      end
-    end
-  end
-
-  assign cur_tag = raw_cmd.nb[cur_position].tag;
-  assign cur_entry = tag_store[cur_tag];
-  assign cur_list = sub_list ? cur_entry.cand.l1 : cur_entry.cand.l0;
-  assign named_x = {raw_cmd.x[POS_W-1:7], cur_entry.x};
-  assign named_y = {raw_cmd.y[POS_W-1:7], cur_entry.y};
+  assign cur_is_ih = (affine_field >= 4'(NNB));
+  assign cur_position = field_position[affine_field];
+  assign cur_tag = field_tag[affine_field];
+  assign cur_entry = store_now[cur_tag];
+  assign named_x = {ctu_x, cur_entry.x};
+  assign named_y = {ctu_y, cur_entry.y};
   assign rel_x = point_x[cur_position] - {1'b0, named_x};
   assign rel_y = point_y[cur_position] - {1'b0, named_y};
   assign named_width = 8'd1 << cur_entry.log2_w;
   assign named_height = 8'd1 << cur_entry.log2_h;
-  assign holds = ~rel_x[POS_W] & ~rel_y[POS_W] & (rel_x < {6'd0, named_width}) & (rel_y < {6'd0, named_height});
+  assign holds = contains(cur_entry.log2_w, cur_entry.log2_h, point_x[cur_position], point_y[cur_position], named_x, named_y);
   assign temporal = (cur_entry.cand.kind == CAND_TEMPORAL);
 
-  // decision for the field under resolution
-  logic working;
   logic name_broken;
-  logic name_waits;
   logic do_error;
   logic do_ih;
   logic do_eval;
-  logic do_tev;
-  logic field_done;
 
-  assign working = started & (todo != '0);
-  assign name_broken = ~member[cur_tag] | ((pending[cur_tag] == 3'd0) & ~holds);
-  assign name_waits = member[cur_tag] & (pending[cur_tag] != 3'd0);
-  assign do_error = working & name_broken;
-  assign do_ih = working & ~name_broken & ~name_waits & cur_is_ih;
-  assign do_eval = working & ~name_broken & ~name_waits & ~cur_is_ih & ~temporal;
-  assign tev_req_valid = working & ~name_broken & ~name_waits & ~cur_is_ih & temporal;
-  assign do_tev = tev_req_valid & tev_req_ready;
-  assign field_done = do_error | do_ih | (do_eval & sub_list) | do_tev;
+  assign name_broken = ~member[cur_tag] | ~holds;
+  assign do_error = affine_any & name_broken;
+  assign do_ih = affine_any & ~name_broken & cur_is_ih;
+  assign do_eval = affine_any & ~name_broken & ~cur_is_ih;
+
+  // temporal path: one temporal selection at a time, held from the request to the response
+  logic temporal_busy;
+  logic [3:0] temporal_held;
+  logic [3:0] temporal_field;
+  logic [2:0] temporal_position;
+  logic [TAG_W-1:0] temporal_tag;
+  tag_entry_t temporal_entry;
+  logic [POS_W-1:0] temporal_x;
+  logic [POS_W-1:0] temporal_y;
+  logic temporal_holds;
+  logic temporal_start;
+  logic temporal_error;
+  logic do_tev;
+  logic [2:0] held_position;
+
+  assign temporal_field = temporal_busy ? temporal_held : temporal_pick;
+  assign temporal_position = field_position[temporal_field];
+  assign temporal_tag = field_tag[temporal_field];
+  assign temporal_entry = store_now[temporal_tag];
+  assign temporal_x = {ctu_x, temporal_entry.x};
+  assign temporal_y = {ctu_y, temporal_entry.y};
+  assign temporal_holds = contains(temporal_entry.log2_w, temporal_entry.log2_h, point_x[temporal_position],
+                                   point_y[temporal_position], temporal_x, temporal_y);
+  assign temporal_start = ~temporal_busy & temporal_any & temporal_holds;
+  assign temporal_error = ~temporal_busy & temporal_any & ~temporal_holds;
+  assign tev_req_valid = temporal_busy | temporal_start;
+  // the response comes only to a held request, so it is decoded from the held field alone
+  assign do_tev = temporal_busy & tev_req_ready;
+  assign held_position = field_position[temporal_held];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      temporal_busy <= 1'b0;
+    end else if (do_tev) begin
+      temporal_busy <= 1'b0;
+    end else if (temporal_start) begin
+      temporal_busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (temporal_start) begin
+      temporal_held <= temporal_pick;
+    end
+  end
 
   // temporal evaluation request, stable while the field waits for ready
   always_comb begin
-    tev_req_sel.cand = cur_entry.cand;
+    tev_req_sel.cand = temporal_entry.cand;
     tev_req_sel.info.col = raw_col_stamp;
     tev_req_sel.info.cpmv_bank = raw_cpmv_bank;
     tev_req_sel.info.slice = raw_cmd.slice;
-    tev_req_sel.info.log2_h = cur_entry.log2_h;
-    tev_req_sel.info.log2_w = cur_entry.log2_w;
-    tev_req_sel.info.y = named_y;
-    tev_req_sel.info.x = named_x;
-    tev_req_sel.info.tag = cur_tag;
+    tev_req_sel.info.log2_h = temporal_entry.log2_h;
+    tev_req_sel.info.log2_w = temporal_entry.log2_w;
+    tev_req_sel.info.y = temporal_y;
+    tev_req_sel.info.x = temporal_x;
+    tev_req_sel.info.tag = temporal_tag;
   end
 
-  assign tev_req_x = point_x[cur_position][POS_W-1:0];
-  assign tev_req_y = point_y[cur_position][POS_W-1:0];
+  assign tev_req_x = point_x[temporal_position][POS_W-1:0];
+  assign tev_req_y = point_y[temporal_position][POS_W-1:0];
 
-  // affine evaluator, one list of one point per cycle
+  // affine evaluator, both lists of one point per cycle
   logic a_valid;
   logic [2:0] a_position;
-  logic a_list;
-  logic a_pred;
-  logic [3:0] a_ref;
   logic a_six;
   logic [2:0] a_log2_w;
   logic [2:0] a_log2_h;
-  mv_t a_cpmv0;
-  mv_t a_cpmv1;
-  mv_t a_cpmv2;
-  logic [7:0] a_px;
-  logic [7:0] a_py;
+  logic [1:0] a_pred;
+  logic [1:0][3:0] a_ref;
+  mv_t [1:0] a_cpmv0;
+  mv_t [1:0] a_cpmv1;
+  mv_t [1:0] a_cpmv2;
+  logic [1:0][7:0] a_px;
+  logic [1:0][7:0] a_py;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,24 +340,28 @@ module amc_nbr
     end
   end
 
+  // loaded for every field of the path, so that the load does not wait for the containment test
   always_ff @(posedge clk) begin
-    if (do_eval) begin
+    if (affine_any) begin
       a_position <= cur_position;
-      a_list <= sub_list;
-      a_pred <= cur_list.pred;
-      a_ref <= cur_list.ref_idx;
       a_six <= (cur_entry.cand.kind == CAND_AFFINE6);
       a_log2_w <= cur_entry.log2_w;
       a_log2_h <= cur_entry.log2_h;
-      a_cpmv0 <= cur_list.cpmv0;
-      a_cpmv1 <= cur_list.cpmv1;
-      a_cpmv2 <= cur_list.cpmv2;
-      if (cur_list.fallback) begin
-        a_px <= named_width >> 1;
-        a_py <= named_height >> 1;
-      end else begin
-        a_px <= {1'b0, rel_x[6:2], 2'b10};
-        a_py <= {1'b0, rel_y[6:2], 2'b10};
+      for (int l = 0; l < 2; l++) begin
+        cand_list_t list;
+        list = l[0] ? cur_entry.cand.l1 : cur_entry.cand.l0;
+        a_pred[l] <= list.pred;
+        a_ref[l] <= list.ref_idx;
+        a_cpmv0[l] <= list.cpmv0;
+        a_cpmv1[l] <= list.cpmv1;
+        a_cpmv2[l] <= list.cpmv2;
+        if (list.fallback) begin
+          a_px[l] <= named_width >> 1;
+          a_py[l] <= named_height >> 1;
+        end else begin
+          a_px[l] <= {1'b0, rel_x[6:2], 2'b10};
+          a_py[l] <= {1'b0, rel_y[6:2], 2'b10};
+        end
       end
     end
   end
@@ -254,32 +369,36 @@ module amc_nbr
   // gradients
   logic [2:0] a_shift_w;
   logic [2:0] a_shift_h;
-  logic signed [18:0] a_diff_hx;
-  logic signed [18:0] a_diff_vx;
-  logic signed [18:0] a_diff_hy;
-  logic signed [18:0] a_diff_vy;
-  logic signed [18:0] a_diff_nvx;
+  logic signed [1:0][18:0] a_diff_hx;
+  logic signed [1:0][18:0] a_diff_vx;
+  logic signed [1:0][18:0] a_diff_hy;
+  logic signed [1:0][18:0] a_diff_vy;
+  logic signed [1:0][18:0] a_diff_nvx;
 
   assign a_shift_w = 3'd7 - a_log2_w;
   assign a_shift_h = 3'd7 - a_log2_h;
-  assign a_diff_hx = $signed({a_cpmv1.x[MV_W-1], a_cpmv1.x}) - $signed({a_cpmv0.x[MV_W-1], a_cpmv0.x});
-  assign a_diff_vx = $signed({a_cpmv1.y[MV_W-1], a_cpmv1.y}) - $signed({a_cpmv0.y[MV_W-1], a_cpmv0.y});
-  assign a_diff_nvx = $signed({a_cpmv0.y[MV_W-1], a_cpmv0.y}) - $signed({a_cpmv1.y[MV_W-1], a_cpmv1.y});
-  assign a_diff_hy = $signed({a_cpmv2.x[MV_W-1], a_cpmv2.x}) - $signed({a_cpmv0.x[MV_W-1], a_cpmv0.x});
-  assign a_diff_vy = $signed({a_cpmv2.y[MV_W-1], a_cpmv2.y}) - $signed({a_cpmv0.y[MV_W-1], a_cpmv0.y});
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      a_diff_hx[l] = $signed({a_cpmv1[l].x[MV_W-1], a_cpmv1[l].x}) - $signed({a_cpmv0[l].x[MV_W-1], a_cpmv0[l].x});
+      a_diff_vx[l] = $signed({a_cpmv1[l].y[MV_W-1], a_cpmv1[l].y}) - $signed({a_cpmv0[l].y[MV_W-1], a_cpmv0[l].y});
+      a_diff_nvx[l] = $signed({a_cpmv0[l].y[MV_W-1], a_cpmv0[l].y}) - $signed({a_cpmv1[l].y[MV_W-1], a_cpmv1[l].y});
+      a_diff_hy[l] = $signed({a_cpmv2[l].x[MV_W-1], a_cpmv2[l].x}) - $signed({a_cpmv0[l].x[MV_W-1], a_cpmv0[l].x});
+      a_diff_vy[l] = $signed({a_cpmv2[l].y[MV_W-1], a_cpmv2[l].y}) - $signed({a_cpmv0[l].y[MV_W-1], a_cpmv0[l].y});
+    end
+  end
 
   logic b_valid;
   logic [2:0] b_position;
-  logic b_list;
-  logic b_pred;
-  logic [3:0] b_ref;
-  mv_t b_base;
-  logic signed [23:0] b_dhx;
-  logic signed [23:0] b_dvx;
-  logic signed [23:0] b_dhy;
-  logic signed [23:0] b_dvy;
-  logic [7:0] b_px;
-  logic [7:0] b_py;
+  logic [1:0] b_pred;
+  logic [1:0][3:0] b_ref;
+  mv_t [1:0] b_base;
+  logic signed [1:0][23:0] b_dhx;
+  logic signed [1:0][23:0] b_dvx;
+  logic signed [1:0][23:0] b_dhy;
+  logic signed [1:0][23:0] b_dvy;
+  logic [1:0][7:0] b_px;
+  logic [1:0][7:0] b_py;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,20 +411,21 @@ module amc_nbr
   always_ff @(posedge clk) begin
     if (a_valid) begin
       b_position <= a_position;
-      b_list <= a_list;
       b_pred <= a_pred;
       b_ref <= a_ref;
       b_base <= a_cpmv0;
       b_px <= a_px;
       b_py <= a_py;
-      b_dhx <= 24'(a_diff_hx) <<< a_shift_w;
-      b_dvx <= 24'(a_diff_vx) <<< a_shift_w;
-      if (a_six) begin
-        b_dhy <= 24'(a_diff_hy) <<< a_shift_h;
-        b_dvy <= 24'(a_diff_vy) <<< a_shift_h;
-      end else begin
-        b_dhy <= 24'(a_diff_nvx) <<< a_shift_w;
-        b_dvy <= 24'(a_diff_hx) <<< a_shift_w;
+      for (int l = 0; l < 2; l++) begin
+        b_dhx[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
+        b_dvx[l] <= 24'($signed(a_diff_vx[l])) <<< a_shift_w;
+        if (a_six) begin
+          b_dhy[l] <= 24'($signed(a_diff_hy[l])) <<< a_shift_h;
+          b_dvy[l] <= 24'($signed(a_diff_vy[l])) <<< a_shift_h;
+        end else begin
+          b_dhy[l] <= 24'($signed(a_diff_nvx[l])) <<< a_shift_w;
+          b_dvy[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
+        end
       end
     end
   end
@@ -313,14 +433,13 @@ module amc_nbr
   // products
   logic c_valid;
   logic [2:0] c_position;
-  logic c_list;
-  logic c_pred;
-  logic [3:0] c_ref;
-  mv_t c_base;
-  logic signed [32:0] c_hx;
-  logic signed [32:0] c_hy;
-  logic signed [32:0] c_vx;
-  logic signed [32:0] c_vy;
+  logic [1:0] c_pred;
+  logic [1:0][3:0] c_ref;
+  mv_t [1:0] c_base;
+  logic signed [1:0][32:0] c_hx;
+  logic signed [1:0][32:0] c_hy;
+  logic signed [1:0][32:0] c_vx;
+  logic signed [1:0][32:0] c_vy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,25 +452,25 @@ module amc_nbr
   always_ff @(posedge clk) begin
     if (b_valid) begin
       c_position <= b_position;
-      c_list <= b_list;
       c_pred <= b_pred;
       c_ref <= b_ref;
       c_base <= b_base;
-      c_hx <= b_dhx * $signed({1'b0, b_px});
-      c_hy <= b_dhy * $signed({1'b0, b_py});
-      c_vx <= b_dvx * $signed({1'b0, b_px});
-      c_vy <= b_dvy * $signed({1'b0, b_py});
+      for (int l = 0; l < 2; l++) begin
+        c_hx[l] <= $signed(b_dhx[l]) * $signed({1'b0, b_px[l]});
+        c_hy[l] <= $signed(b_dhy[l]) * $signed({1'b0, b_py[l]});
+        c_vx[l] <= $signed(b_dvx[l]) * $signed({1'b0, b_px[l]});
+        c_vy[l] <= $signed(b_dvy[l]) * $signed({1'b0, b_py[l]});
+      end
     end
   end
 
   // sums
   logic d_valid;
   logic [2:0] d_position;
-  logic d_list;
-  logic d_pred;
-  logic [3:0] d_ref;
-  logic signed [34:0] d_sum_x;
-  logic signed [34:0] d_sum_y;
+  logic [1:0] d_pred;
+  logic [1:0][3:0] d_ref;
+  logic signed [1:0][34:0] d_sum_x;
+  logic signed [1:0][34:0] d_sum_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,53 +483,88 @@ module amc_nbr
   always_ff @(posedge clk) begin
     if (c_valid) begin
       d_position <= c_position;
-      d_list <= c_list;
       d_pred <= c_pred;
       d_ref <= c_ref;
-      d_sum_x <= $signed({{10{c_base.x[MV_W-1]}}, c_base.x, 7'd0}) + $signed({{2{c_hx[32]}}, c_hx}) + $signed({{2{c_hy[32]}}, c_hy});
-      d_sum_y <= $signed({{10{c_base.y[MV_W-1]}}, c_base.y, 7'd0}) + $signed({{2{c_vx[32]}}, c_vx}) + $signed({{2{c_vy[32]}}, c_vy});
+      for (int l = 0; l < 2; l++) begin
+        d_sum_x[l] <= $signed({{10{c_base[l].x[MV_W-1]}}, c_base[l].x, 7'd0}) + $signed({{2{c_hx[l][32]}}, c_hx[l]}) +
+                      $signed({{2{c_hy[l][32]}}, c_hy[l]});
+        d_sum_y[l] <= $signed({{10{c_base[l].y[MV_W-1]}}, c_base[l].y, 7'd0}) + $signed({{2{c_vx[l][32]}}, c_vx[l]}) +
+                      $signed({{2{c_vy[l][32]}}, c_vy[l]});
+      end
     end
   end
 
   // round, clip and store
-  list_motion_t d_motion;
+  motion_t d_motion;
 
   always_comb begin
     d_motion = '0;
-    if (d_pred) begin
-      d_motion.pred = 1'b1;
-      d_motion.ref_idx = d_ref;
-      d_motion.mv.x = round_clip(d_sum_x);
-      d_motion.mv.y = round_clip(d_sum_y);
+    if (d_pred[0]) begin
+      d_motion.l0.pred = 1'b1;
+      d_motion.l0.ref_idx = d_ref[0];
+      d_motion.l0.mv.x = round_clip(d_sum_x[0]);
+      d_motion.l0.mv.y = round_clip(d_sum_y[0]);
     end
+    if (d_pred[1]) begin
+      d_motion.l1.pred = 1'b1;
+      d_motion.l1.ref_idx = d_ref[1];
+      d_motion.l1.mv.x = round_clip(d_sum_x[1]);
+      d_motion.l1.mv.y = round_clip(d_sum_y[1]);
+    end
+  end
+
+  // a broken name clears its motion a cycle later, which keeps the containment test off the wide write enable
+  logic clear_valid;
+  logic [2:0] clear_position;
+  logic temporal_clear_valid;
+  logic [2:0] temporal_clear_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+      temporal_clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= do_error & ~cur_is_ih;
+      temporal_clear_valid <= temporal_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_position <= cur_position;
+    temporal_clear_position <= temporal_position;
   end
 
   // the temporal unit answers in the cycle in which it takes the request
   always_ff @(posedge clk) begin
-    if (do_error & ~cur_is_ih) begin
-      res_motion[cur_position] <= '0;
+    if (clear_valid) begin
+      res_motion[clear_position] <= '0;
+    end
+    if (temporal_clear_valid) begin
+      res_motion[temporal_clear_position] <= '0;
     end
     if (d_valid) begin
-      if (d_list) begin
-        res_motion[d_position].l1 <= d_motion;
-      end else begin
-        res_motion[d_position].l0 <= d_motion;
-      end
+      res_motion[d_position] <= d_motion;
     end
-    if (tev_rsp_valid) begin
-      res_motion[cur_position] <= tev_rsp_motion;
+    if (temporal_busy & tev_rsp_valid) begin
+      res_motion[held_position] <= tev_rsp_motion;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (working & ~cur_is_ih) begin
+    if (affine_any & ~cur_is_ih) begin
       res_avail[cur_position] <= ~name_broken;
+    end
+    if (temporal_error) begin
+      res_avail[temporal_position] <= 1'b0;
+    end
+    if (temporal_start) begin
+      res_avail[temporal_position] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < NIH; k++) begin
-      if (working & (cur_field == 4'(NNB + k))) begin
+      if (affine_any & (affine_field == 4'(NNB + k))) begin
         res_ih[k] <= '0;
         if (do_ih & ~temporal) begin
           res_ih[k].kind <= RS_MEM;
@@ -422,7 +576,32 @@ module amc_nbr
   end
 
   // sequencing
-  assign busy = (todo != '0) | a_valid | b_valid | c_valid | d_valid;
+  logic [NFIELD-1:0] done_mask;
+
+  always_comb begin
+    done_mask = '0;
+    if (affine_any) begin
+      done_mask[affine_field] = 1'b1;
+    end
+    if (temporal_error) begin
+      done_mask[temporal_pick] = 1'b1;
+    end
+    if (do_tev) begin
+      done_mask[temporal_held] = 1'b1;
+    end
+  end
+
+  // a result that lands this cycle goes straight into the descriptor
+  logic [NFIELD-1:0] landing;
+
+  always_comb begin
+    landing = '0;
+    if (do_tev) begin
+      landing[temporal_held] = 1'b1;
+    end
+  end
+
+  assign busy = ((todo & ~landing) != '0) | a_valid | b_valid | c_valid | clear_valid | temporal_clear_valid;
   assign desc_valid = raw_valid & (started ? ~busy : (tagged_mask == '0));
   assign raw_ready = desc_ready & (started ? ~busy : (tagged_mask == '0));
   assign arrive = raw_valid & ~started;
@@ -432,7 +611,6 @@ module amc_nbr
     if (!rst_n) begin
       started <= 1'b0;
       todo <= '0;
-      sub_list <= 1'b0;
     end else begin
       if (pass) begin
         started <= 1'b0;
@@ -440,11 +618,8 @@ module amc_nbr
         started <= 1'b1;
         todo <= tagged_mask;
       end
-      if (field_done) begin
-        todo[cur_field] <= 1'b0;
-        sub_list <= 1'b0;
-      end else if (do_eval) begin
-        sub_list <= 1'b1;
+      if (started) begin
+        todo <= todo & ~done_mask;
       end
     end
   end
@@ -461,12 +636,10 @@ module amc_nbr
   end
 
   logic [NTAGS-1:0] tag_up;
-  logic [NTAGS-1:0] tag_down;
 
   always_comb begin
     for (int t = 0; t < NTAGS; t++) begin
       tag_up[t] = pass & (raw_cmd.tag == TAG_W'(t));
-      tag_down[t] = sel_valid & (sel.info.tag == TAG_W'(t)) & (pending[t] != 3'd0);
     end
   end
 
@@ -476,7 +649,7 @@ module amc_nbr
       member <= '0;
     end else begin
       for (int t = 0; t < NTAGS; t++) begin
-        pending[t] <= pending[t] + {2'd0, tag_up[t]} - {2'd0, tag_down[t]};
+        pending[t] <= pending_now[t] + {2'd0, tag_up[t]};
         if (tag_up[t]) begin
           member[t] <= 1'b1;
         end else if (arrive & raw_ctu_first) begin
@@ -490,7 +663,7 @@ module amc_nbr
     if (!rst_n) begin
       err_tag <= 1'b0;
     end else begin
-      err_tag <= do_error;
+      err_tag <= do_error | temporal_error;
     end
   end
 
@@ -514,6 +687,12 @@ module amc_nbr
         NB_TAGGED: begin
           desc.nb_avail[p] = res_avail[p];
           desc.nb_motion[p] = res_motion[p];
+          if (d_valid & (d_position == 3'(p))) begin
+            desc.nb_motion[p] = d_motion;
+          end
+          if (temporal_busy & tev_rsp_valid & (held_position == 3'(p))) begin
+            desc.nb_motion[p] = tev_rsp_motion;
+          end
         end
         default: begin
           desc.nb_avail[p] = 1'b0;

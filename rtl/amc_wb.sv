@@ -198,21 +198,12 @@ module amc_wb
     wb_data = beat;
   end
 
-  // selection to the tag table, one cycle after the record write
-  logic sel_valid_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sel_valid_q <= 1'b0;
-    end else begin
-      sel_valid_q <= chosen_valid;
-    end
-  end
-
-  assign sel_valid = sel_valid_q;
+  // selection to the tag table in the cycle of the record write; a builder reads the record only after the
+  // naming CU has left tag resolution, two cycles later at the earliest
+  assign sel_valid = chosen_valid;
   assign sel.cand = chosen_cand;
   assign sel.info = chosen_info;
 
-  assign idle = ~wb_valid & ~(|left_read_q) & ~(|above_read_q) & ~sel_valid_q;
+  assign idle = ~wb_valid & ~(|left_read_q) & ~(|above_read_q) & ~chosen_valid;
 
 endmodule
