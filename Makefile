@@ -152,9 +152,12 @@ picture-final: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_BUILD)/finish/$(DESIGN)_final.png \
 	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1
 
-# the small picture at the head of the README
+# the small picture at the head of the README: cells by unit, SRAMs, pin
+# groups and the M9 straps
+DOC_PICTURE ?= doc/amc_layout.png
+
 doc-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/amc_layout.png PICTURE_WIDTH=640 PICTURE_LAYERS="M6 M7" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=640 PICTURE_LAYERS=M9 PICTURE_UNITS=1 \
 	  $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/finish/doc_picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
@@ -228,6 +231,77 @@ reset-sim:
 
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report reset-sim scan-shift
+signoff: gds check-floorplan fanout-report reset-sim scan-shift views reports
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# hand-off views and reports
+HANDOFF_THREADS ?= 4
+VIEWS := $(FLOW_BUILD)/views
+REPORTS := $(FLOW_BUILD)/reports
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+COMMITTED_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS)
+
+.PHONY: views views-commit reports report-excerpts
+
+# one session a corner; the slow one also writes the abstract
+$(eval $(call inputs,views,$(FINAL) $(FINAL_NETLIST) $(GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/views_check.tcl $(FLOW_COMMON)))
+$(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/inputs.sha256
+	$(call run,$(VIEWS)/views_ss.log,VIEWS_CORNER=ss FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_ss.lib
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/inputs.sha256
+	$(call run,$(VIEWS)/views_$*.log,VIEWS_CORNER=$* FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/views.tcl)
+
+$(VIEWS)/check.log: $(COMMITTED_VIEWS)
+	@cp $(GDS) $(VIEWS)/$(DESIGN).gds
+	@cp $(FINAL_NETLIST) $(VIEWS)/$(DESIGN).v
+	@cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	@for corner in $(VIEW_CORNERS); do \
+	  for side in block model; do \
+	    log=$(VIEWS)/check_$${side}_$$corner.log; \
+	    VIEWS_CORNER=$$corner VIEWS_SIDE=$$side FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/views_check.tcl > $$log 2>&1 \
+	      || { tail -n 40 $$log; echo "views: read-back at $$corner failed ($$log)"; exit 1; }; \
+	  done; \
+	done
+	@cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_model_$(corner).log) | grep "^views:" > $@
+	@grep -v "^views: M[0-9] obstructed" $@
+	@ls -l $(VIEWS) | grep -v "\.log$$\|\.txt$$\|inputs"
+
+views: $(VIEWS)/check.log
+
+# the four views that are committed, stamped with their generator
+views-commit: views
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
+
+$(eval $(call inputs,reports,$(FINAL) $(FINAL_DEF) $(FUNC_SDC) flow/report_clock.tcl flow/report_pins.tcl flow/report_fanout.tcl flow/fanout.tcl flow/pin_order.txt $(FLOW_CORNERS)))
+$(REPORTS)/$(DESIGN)_clock.rpt: $(REPORTS)/inputs.sha256
+	@rm -f $@ $@.new
+	@header=1; for corner in $(VIEW_CORNERS); do \
+	  log=$(REPORTS)/clock_$$corner.log; \
+	  REPORT_CORNER=$$corner REPORT_HEADER=$$header FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/report_clock.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; echo "reports: clock report at $$corner failed ($$log)"; exit 1; }; \
+	  grep "^clock:" $$log | sed "s/^clock: //" >> $@.new; \
+	  header=0; \
+	done
+	@mv $@.new $@
+
+$(REPORTS)/$(DESIGN)_fanout.rpt: $(REPORTS)/inputs.sha256
+	$(call run,$(REPORTS)/fanout.log,FANOUT_DEF=$(FINAL_DEF) FANOUT_REPORT=$@ $(LAYOUT) flow/report_fanout.tcl)
+
+$(REPORTS)/$(DESIGN)_pins.rpt: $(REPORTS)/inputs.sha256
+	$(call run,$(REPORTS)/pins.log,$(LAYOUT) flow/report_pins.tcl)
+	@grep "^pins:" $(REPORTS)/pins.log | sed "s/^pins: //" > $@
+
+REPORT_FILES := $(REPORTS)/$(DESIGN)_clock.rpt $(REPORTS)/$(DESIGN)_fanout.rpt $(REPORTS)/$(DESIGN)_pins.rpt
+
+reports: $(REPORT_FILES)
+	@for report in $(REPORT_FILES); do echo "$$report:"; head -n 12 $$report; done
+
+# head lines of each report and the read-back table, for a run record
+report-excerpts: reports views
+	@$(PYTHON_EXE) flow/excerpts.py $(REPORT_FILES) $(VIEWS)/check.log > $(REPORTS)/excerpts.txt
+	@cat $(REPORTS)/excerpts.txt
 

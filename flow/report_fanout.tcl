@@ -28,20 +28,32 @@ foreach inst [feeding_registers $block $copy_targets] {
 if {![llength $counts]} {
   fail "no register feeds $copy_targets in $def_file"
 }
-set counts [lsort -integer -decreasing -index 1 $counts]
-
-puts "fanout: $def_file"
-puts "fanout: [llength $counts] registers feed the crossbar or the lanes, limit $limit sink pins"
-foreach entry [lrange $counts 0 9] {
-  puts [format "fanout: %4d  %s" [lindex $entry 1] [lindex $entry 0]]
-}
+set counts [lsort -integer -decreasing -index 1 [lsort -index 0 $counts]]
 set over 0
 foreach entry $counts {
   if {[lindex $entry 1] > $limit} {
     incr over
   }
 }
+
+puts "fanout: $def_file"
+puts "fanout: [llength $counts] registers feed the crossbar or the lanes, limit $limit sink pins"
+foreach entry [lrange $counts 0 9] {
+  puts [format "fanout: %4d  %s" [lindex $entry 1] [lindex $entry 0]]
+}
 puts "fanout: $over registers over $limit sink pins"
+
+# every register, the widest first, when a report file is named
+if {[info exists ::env(FANOUT_REPORT)]} {
+  set file [open $::env(FANOUT_REPORT) w]
+  puts $file "$def_file"
+  puts $file "[llength $counts] registers feed the crossbar or the lanes, limit $limit sink pins, $over over it"
+  puts $file "sink pins after routing, through buffers and inverters, and register:"
+  foreach entry $counts {
+    puts $file [format "%4d  %s" [lindex $entry 1] [string map {\\ ""} [lindex $entry 0]]]
+  }
+  close $file
+}
 if {$over} {
   fail "$over registers that feed the crossbar or the lanes reach over $limit sink pins"
 }

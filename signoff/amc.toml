@@ -112,3 +112,12 @@ names = [
   "colrsp_data[252]", "colrsp_data[253]", "colrsp_data[254]", "colrsp_data[255]",
 ]
 reason = "apb_pwdata[15] and [31:29] fall outside every register field, and colrsp_data bits 42 to 63 of each 64-bit collocated word are its pad, which the tile memory does not store"
+
+# hand-off views, committed from make views-commit and rebuilt by make views
+[[rebuilt]]
+committed = "views/amc.lef"
+built = "build/amc/views/amc.lef"
+
+[[rebuilt]]
+committed = "views/amc_*.lib"
+built = "build/amc/views/amc_*.lib"
