@@ -229,9 +229,28 @@ reset-sim:
 	  > run.log 2>&1 || { tail -n 20 run.log; echo "reset-sim: failed"; exit 1; }
 	@grep "^reset:" build/reset-sim/run.log
 
+# every bench run with the checks of tag resolution bound in, and the cycle
+# account of the dependent loop from a trace of the z-order chain of the
+# depchain run
+LOOP_DIR ?= build/loop
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: loop-check
+loop-check:
+	@rm -rf $(LOOP_DIR) && mkdir -p $(LOOP_DIR)
+	@tests/loop/bench_build.sh $(LOOP_DIR) || { tail -n 20 $(LOOP_DIR)/build.log; echo "loop-check: build failed"; exit 1; }
+	@for run in $(BENCH_RUNS); do \
+	  $(LOOP_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.909 > $(LOOP_DIR)/$$run.log 2>&1; \
+	  grep -q "^BENCH PASS" $(LOOP_DIR)/$$run.log || { grep "FAIL" $(LOOP_DIR)/$$run.log | head -n 5; echo "loop-check: $$run failed"; exit 1; }; \
+	  echo "loop-check: $$run passed"; \
+	done
+	@$(LOOP_DIR)/obj/bench +verilator+seed+1 +test=depchain +period_ns=0.909 +trace > $(LOOP_DIR)/trace.log 2>&1
+	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
+	@tail -n 4 $(LOOP_DIR)/loop_account.txt
+
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report reset-sim scan-shift views reports
+signoff: gds check-floorplan fanout-report reset-sim scan-shift loop-check views reports
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # hand-off views and reports

@@ -16,7 +16,10 @@ package amc_tb_pkg;
     PICK_AFFINE,
     PICK_SIX,
     PICK_FIXED,
-    PICK_BAD
+    PICK_BAD,
+    PICK_INHERITED,
+    PICK_CONSTRUCTED,
+    PICK_ZERO
   } pick_e;
 
   typedef enum int {
@@ -756,12 +759,23 @@ package amc_tb_pkg;
       return cmd;
     endfunction
 
-    function int pick_index(pick_e pick, int max_cand);
+    function int pick_raw(pick_e pick, int max_cand);
       cand_t list[NCAND];
       cu_info_t info;
+      origin_e origin[NCAND];
+      origin_e wanted;
       int real_count;
       void'(model.head_list(list, info));
+      void'(model.head_origin(origin));
+      wanted = (pick == PICK_INHERITED) ? ORIGIN_INHERITED : ((pick == PICK_CONSTRUCTED) ? ORIGIN_CONSTRUCTED : ORIGIN_ZERO);
       case (pick)
+        PICK_INHERITED, PICK_CONSTRUCTED, PICK_ZERO: begin
+          for (int k = 0; k < max_cand; k++) begin
+            if (origin[k] == wanted) begin
+              return k;
+            end
+          end
+        end
         PICK_FIXED: return next_fixed_index;
         PICK_BAD: return range(max_cand, 7);
         PICK_TEMPORAL: begin
@@ -801,6 +815,20 @@ package amc_tb_pkg;
         end
       endcase
       return range(0, max_cand - 1);
+    endfunction
+
+    // the builder that gave the entry of the last pick
+    origin_e picked_origin;
+
+    function int pick_index(pick_e pick, int max_cand);
+      origin_e origin[NCAND];
+      int index;
+      index = pick_raw(pick, max_cand);
+      picked_origin = ORIGIN_ZERO;
+      if (model.head_origin(origin) && index >= 0 && index < NCAND) begin
+        picked_origin = origin[index];
+      end
+      return index;
     endfunction
 
     // sends a merge CU command and its index, and records the motion that results

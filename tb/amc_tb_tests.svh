@@ -256,6 +256,128 @@
                        NAMES_TAGGED, PICK_LISTED, 1'b0);
     end
     segment_end("chains under back-pressure", 30000);
+
+    // chains of 4, 16 and 64 CUs with mv_ready stalls, in a new picture
+    mv_ready_pct = 50;
+    wb_ready_pct = 100;
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    chain_of(0, 0, 4);
+    chain_of(32, 0, 16);
+    chain_of(64, 0, 64);
+    mv_ready_pct = 100;
+
+    // the CU in flight named at each position, selecting each kind of candidate
+    named_pairs();
+  endtask
+
+  // a z-order chain of 8x8 CUs; its interval is printed on its own
+  task automatic chain_of(int x0, int y0, int count);
+    longint sum_before;
+    int count_before;
+    int x;
+    int y;
+    drain("before a chain", 20000);
+    chain_last = -1;
+    chain_serial = -10;
+    sum_before = chain_sum;
+    count_before = chain_count;
+    for (int n = 0; n < count; n++) begin
+      zorder8(x0, y0, n, x, y);
+      stim.place_merge(x, y, 3, 3, NAMES_TAGGED, PICK_LISTED, 1'b1);
+    end
+    segment_end($sformatf("chain of %0d CUs", count), 30000);
+    $display("depchain: chain of %0d CUs with mv_ready stalls, interval %0.2f cycles over %0d CUs", count,
+             mean(chain_sum - sum_before, chain_count - count_before), chain_count - count_before);
+  endtask
+
+  // P is the CU in flight, N names it at one position; C, left of P, gives P an affine neighbour
+  task automatic named_pair(int rx, int ry, int position, pick_e pick, ref int reached[NNB][4]);
+    int px;
+    int py;
+    int plog2_w;
+    int plog2_h;
+    int nx;
+    int ny;
+    px = rx + 8;
+    py = ry;
+    plog2_w = 3;
+    plog2_h = 3;
+    nx = px + 8;
+    ny = py;
+    case (position)
+      NB_A0: begin
+        plog2_h = 4;
+      end
+      NB_B0: begin
+        plog2_w = 4;
+        nx = px;
+        ny = py + 8;
+      end
+      NB_B1: begin
+        nx = px;
+        ny = py + 8;
+      end
+      NB_B2: begin
+        ny = py + 8;
+      end
+      default: begin
+      end
+    endcase
+    stim.place_merge(rx, ry, 3, 4, NAMES_TAGGED, PICK_AFFINE, 1'b0);
+    stim.place_merge(px, py, plog2_w, plog2_h, NAMES_TAGGED, pick, 1'b0);
+    if (stim.picked_origin == pick_origin(pick)) begin
+      reached[position][pick_origin(pick)] = reached[position][pick_origin(pick)] + 1;
+    end
+    stim.place_merge(nx, ny, 3, 3, NAMES_TAGGED, PICK_LISTED, 1'b0);
+  endtask
+
+  function automatic origin_e pick_origin(pick_e pick);
+    case (pick)
+      PICK_TEMPORAL: return ORIGIN_TEMPORAL;
+      PICK_INHERITED: return ORIGIN_INHERITED;
+      PICK_CONSTRUCTED: return ORIGIN_CONSTRUCTED;
+      default: return ORIGIN_ZERO;
+    endcase
+  endfunction
+
+  task automatic named_pairs();
+    int positions[5] = '{NB_A0, NB_A1, NB_B0, NB_B1, NB_B2};
+    pick_e picks[4] = '{PICK_INHERITED, PICK_CONSTRUCTED, PICK_TEMPORAL, PICK_ZERO};
+    string names[NNB] = '{"A0", "A1", "A2", "B0", "B1", "B2", "B3"};
+    int reached[NNB][4];
+    int region;
+    int rx;
+    int ry;
+    foreach (reached[p, k]) begin
+      reached[p][k] = 0;
+    end
+    region = 0;
+    for (int round = 0; round < 2; round++) begin
+      foreach (positions[p]) begin
+        foreach (picks[k]) begin
+          if (region % 16 == 0) begin
+            stim.ctu_start(1 - (region / 16) % 2, region / 32 + (region / 16) % 2, 1'b0);
+          end
+          rx = 128 * (1 - (region / 16) % 2) + 32 * (region % 4);
+          ry = 128 * (region / 32 + (region / 16) % 2) + 32 * ((region / 4) % 4);
+          named_pair(rx, ry, positions[p], picks[k], reached);
+          region = region + 1;
+        end
+      end
+    end
+    segment_end("in-flight CU named at each position", 40000);
+    foreach (positions[p]) begin
+      $display("depchain: %s named in flight, selections reached: inherited %0d, constructed %0d, temporal %0d, zero %0d",
+               names[positions[p]], reached[positions[p]][ORIGIN_INHERITED], reached[positions[p]][ORIGIN_CONSTRUCTED],
+               reached[positions[p]][ORIGIN_TEMPORAL], reached[positions[p]][ORIGIN_ZERO]);
+      foreach (picks[k]) begin
+        if (reached[positions[p]][pick_origin(picks[k])] == 0) begin
+          fail($sformatf("in-flight CU named at %s: no selection from the %s builder was made", names[positions[p]],
+                         pick_origin(picks[k]).name()));
+        end
+      end
+    end
   endtask
 
   // CTU starts, buffers and tiles
