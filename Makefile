@@ -191,7 +191,8 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 # checks that continuous integration runs, in this order: the testbench,
-# coverage and mutants under the sign-off command, the model's self-test, the layout tables
+# coverage and mutants under the sign-off command, the tag resolution checks
+# and loop account, the model's self-test, the layout tables
 # of the interface document, the flow through placement with its floorplan
 # check, equivalence of the placed netlist and the early sign-off
 SIGNOFF_OUT ?= build/signoff
@@ -199,7 +200,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci function model-test layout-tables
 
-ci: function model-test layout-tables place check-floorplan equiv early
+ci: function loop-check model-test layout-tables place check-floorplan equiv early
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function

@@ -203,3 +203,157 @@ sign-off). A row marked open has not been run.
        motion, with no wait for a record.
      - ``+test=depchain``
      - passed
+
+Dependent-CU loop change
+========================
+
+The change of the dependent-CU loop after RTL freeze (run r05) was reviewed
+before its RTL was committed, by working concrete cases through the change
+described under "Neighbours named by tag" in the Canmore-AMC specification
+and through its draft RTL. F1 to F17 are the findings. No functional fault
+was found. F12 was a fault of the documents, and the others are risks or
+cases that held. The review read the RTL and did not simulate it; the status
+gives the run that shows each result now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - No.
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - F1
+     - A CU in flight named at A0, A1, B0, B1 or B2, and at the inherited
+       positions, by the next CU.
+     - case held
+     - k fields naming the CU in flight issue one per cycle from the cycle
+       after the selection, and the descriptor passes when the last result
+       lands.
+     - ``+test=depchain`` (each position, in flight), ``make loop-check``
+       account
+     - passed in run r06; no check of the exact pass cycle was written
+   * - F2
+     - The named CU selects an inherited, constructed (4 and 6 parameters),
+       temporal or zero candidate. The two-list evaluator now picks the
+       fallback centre per list in one pass.
+     - case held
+     - A zero entry is an affine selection and writes its record. A temporal
+       selection goes to the temporal path and gives no inherited source.
+     - ``+test=depchain`` (each position with each kind, two of each)
+     - passed in run r06; a named CU with different fallback flags per list
+       was not set up on purpose
+   * - F3
+     - The temporal unit reads the request in every state until it answers.
+     - case held
+     - The temporal path holds its field from the request to the response.
+     - ``make loop-check``, request held until taken
+     - passed in run r06, failed on a mutated design (run r05)
+   * - F4
+     - ``rst_n`` in mid-chain.
+     - case held
+     - The state that holds names, counts and requests is reset, and every
+       name is broken until a CU with its tag passes again.
+     - ``+test=resets``, four-state reset simulation
+     - passed in run r06; a reset in each cycle of a named pair was not run
+   * - F5
+     - ``mv_ready`` low during a chain.
+     - case held
+     - The selection and the record write do not wait for the lanes, so a
+       stall only delays the next ``midx_ready``.
+     - chains of 4, 16 and 64 CUs in ``+test=depchain``, ``make
+       loop-check`` (selection three cycles after its index)
+     - passed in run r06
+   * - F6
+     - A CTU start between the CU in flight and the CU that names it.
+     - case held
+     - The name is broken at once with ERROR.tag, as before the change. A
+       later CU that reuses the tag is waited for in order.
+     - ``+test=depchain`` (CTU starts between chains and pairs),
+       ``+test=ctu``
+     - passed in run r06; the case of a reused tag behind a held index was
+       not written
+   * - F7
+     - Two fields of one CU name the same CU; with a temporal selection they
+       take the temporal unit in turn.
+     - risk
+     - Correct. A chain whose CUs select SbCol and are named at two
+       positions takes about 46 cycles.
+     - ``+test=depchain`` (temporal neighbour named by tag)
+     - passed in run r06; the throughput is part of the listed miss
+   * - F8
+     - A field naming an older CU while a lower field waits for the CU in
+       flight, and a reused tag.
+     - case held
+     - No selection with that tag can arrive while the CU is at the head, so
+       the order of resolution changes no result.
+     - dense chains of ``+test=depchain`` and ``+test=workload``
+     - passed in run r06
+   * - F9
+     - Broken names while other fields wait.
+     - case held
+     - A name broken by containment of a temporal selection resolves on the
+       temporal path, once it is free. The specification was aligned.
+     - ``+test=errors``, ``+test=depchain``
+     - passed in run r06
+   * - F10
+     - Two fields completing in one cycle.
+     - case held
+     - Each result goes to its own position.
+     - ``make loop-check``, two results never on one position
+     - passed in run r06, failed on a mutated design (run r05)
+   * - F11
+     - The tag table overwritten while a name is resolved.
+     - risk
+     - The invariant is now checked: no selection arrives for a tag with
+       none pending, and no count reaches seven.
+     - ``make loop-check``
+     - passed in run r06, failed on a mutated design (run r05)
+   * - F12
+     - The selection now arrives in the cycle of its record write. Three
+       statements of the documents said it came after.
+     - fault (documents)
+     - The specification and the interface specification now give the same
+       cycle, and why the read still follows the write.
+     - ``make loop-check``, record written by the time its name resolves
+     - fixed; passed in run r06, failed on a mutated design (run r05)
+   * - F13
+     - The longer resolution path and the crossbar's valid now driving the
+       tag table.
+     - risk
+     - Synthesis missed the clock by 251 ps through the forwarded selection.
+       The response is decoded from the held field, the head's points and
+       tags are registered, and the clear of a broken name is delayed.
+     - synthesis, placement and sign-off timing; fanout report
+     - fixed; setup met in run r06
+   * - F14
+     - An early temporal name holds the temporal unit while the CU before
+       is still in the builders.
+     - risk
+     - No deadlock, since both CUs share one stamp. The descriptor-to-index
+       path can grow.
+     - ``make loop-check`` account
+     - never over 22 cycles in the depchain chain (run r05); no chain was
+       built to provoke it
+   * - F15
+     - The expected interval was one cycle short.
+     - risk (figure)
+     - Documents give the measured figure of a named run.
+     - ``+test=workload``
+     - 29.98 cycles in run r05
+   * - F16
+     - The order of resolution is not visible at the ports, so mutants of it
+       survive output comparisons.
+     - risk
+     - The checks of ``make loop-check`` see the timing of the selection and
+       requests, not the order of fields.
+     - ``make loop-check``
+     - open, such a mutant changes only the loop account
+   * - F17
+     - The change alters the architecture and needs entries here.
+     - process
+     - This table.
+     - -
+     - done

@@ -368,9 +368,11 @@ follows.
        neighbour unit and the builders, so those CUs read the memory as it
        was before the record and later CUs read the record.
    * - Record write against an inherited read of the same address
-     - The record is written before the CU's selection is released to the
-       neighbour unit and before its first writeback beat. A read made for a
-       CU that follows the rules above returns the new record.
+     - The record is written in the cycle in which the CU's selection is
+       released to the neighbour unit and before its first writeback beat.
+       A CU that names it reads the record only after leaving the neighbour
+       unit, at least two cycles later, so a read made for a CU that follows
+       the rules above returns the new record.
    * - Tile write against a temporal read
      - A read waits until the column of its generation is written and does
        not return another generation's data. The order of reads and writes

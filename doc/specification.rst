@@ -303,7 +303,8 @@ Neighbours named by tag
 
 A neighbour field in state NB_TAGGED, and an inherited source of kind
 IH_TAGGED at the same position, name an earlier merge CU by its tag. The
-neighbour unit resolves names in command order by these rules:
+neighbour unit holds the merge CUs in command order and resolves the names of
+the CU at its head by these rules:
 
 * A name refers to the newest earlier merge CU that carried the tag. A CU may
   name its own tag, which then refers to the previous holder of the tag.
@@ -328,6 +329,28 @@ The named CU's selection then gives the neighbour's motion at its position
 
 A temporal selection writes no record, so a CU that names it never waits for
 one.
+
+The names of one CU resolve out of order. Each cycle the neighbour unit takes
+the lowest field whose name can be resolved, either because every earlier CU
+with its tag has been selected or because the name is broken, so a field that
+names a CU selected long before does not wait behind one that names the CU
+still in flight. Two paths work side by side:
+
+* The affine path takes one field per cycle: every inherited source, every
+  name with no CU resolved since the CTU start, and every neighbour whose
+  named CU has an affine selection. A broken name resolves at once. The
+  evaluator computes both lists of the position in one pass and returns them
+  4 cycles later.
+* The temporal path takes the neighbours whose named CU has a temporal
+  selection, one at a time. A named CU that does not contain the position
+  breaks the name at once. Otherwise the path keeps its request to the
+  temporal unit unchanged until the motion returns, about 10 cycles later.
+
+A selection reaches the neighbour unit in cycle 3 after its index handshake,
+the cycle in which its record is written, and a field that names it can
+resolve in that cycle. The descriptor passes to the builders as soon as the
+last result lands, in the cycle that it lands. The order in which the fields
+of one CU resolve changes no output.
 
 Expansion
 =========
@@ -405,9 +428,9 @@ Cycle  Stage
        with its CU fields
 3      copies valid, gradients and base per lane, first subblock positions
        issued (centre positions for a list with its fallback flag set), CPMV
-       record written for an affine selection
-4      products registered, selection passed to the neighbour unit,
-       writeback beats offered from this cycle on
+       record written for an affine selection, selection passed to the
+       neighbour unit
+4      products registered, writeback beats offered from this cycle on
 5      sums registered
 6      round and clip to 18 bits, lane output register
 7      beat packing
@@ -442,22 +465,26 @@ Throughput
 The plan accepts one 8x8 merge CU every 8 cycles when its neighbours carry
 final motion, and closes the loop from one index handshake to the next within
 16 cycles when each CU names the one before it by tag (8x8 CUs in z-order).
-The design as built meets neither. The sign-off testbench run on commit
-241a82b measured, in its run ``+test=workload``:
+The testbench run ``+test=workload`` of run r05 measured:
 
 ================================================  ==============  ========
 Figure                                            Plan            Measured
 ================================================  ==============  ========
-independent 8x8 CUs, cycles per CU                8               16.49
-8x8 CUs in z-order named by tag, cycles per CU    16              44.32
+independent 8x8 CUs, cycles per CU                8               7.67
+8x8 CUs in z-order named by tag, cycles per CU    16              29.98
 index handshake to first MV beat, cycles          8 (at most 9)   8
 ================================================  ==============  ========
 
 An 8x8 CU holds 64 luma samples, and one pipe's share of the required rate is
-2 samples per cycle. Independent CUs at 16.49 cycles still move 3.9 samples
-per cycle, but z-order chains at 44.32 cycles move 1.4, below the share. Both
-intervals are known misses, listed with the definitions of the figures in the
-Canmore-AMC test plan.
+2 samples per cycle, which is 32 cycles per 8x8 CU. Independent CUs move 8.3
+samples per cycle. z-order chains at 29.98 cycles move 2.1, just above the
+share, and miss the plan's loop. The loop is 3 cycles from the index to the
+selection, 4 to 8 cycles of resolution for affine names (about 10 more for
+each temporal one), and 22 cycles from the descriptor to the next index,
+which the inherited projection (14 cycles), the temporal unit's CP4 (12
+cycles) with the constructed builder after it, the five list steps and the
+fallback flags before ``midx_ready`` take. The miss is listed with the
+definitions of the figures in the Canmore-AMC test plan.
 
 Memories
 ========
@@ -496,8 +523,10 @@ and affine record uses the bank of its stamp.
 
 Records are written in two ways. An affine selection writes both lists
 (including a list with ``pred`` 0) in cycle 3 of its expansion, before its
-first writeback beat is offered and before its selection is passed to the
-neighbour unit. An affine record command is written once no earlier merge CU
+first writeback beat is offered and in the cycle in which its selection is
+passed to the neighbour unit. A builder reads that record only after the
+naming CU has left the neighbour unit, at least two cycles later, so the read
+follows the write. An affine record command is written once no earlier merge CU
 is still in the neighbour unit or a builder, because a CTU start may have made
 the bank that such a CU reads the current bank. Its fields are stored as
 given, without the clamping that merge CU fields get, and ``cpmv2`` of a

@@ -57,3 +57,9 @@ models and the descriptor queue hold about 10,000 bits. Inferred clock
 gating removes the multiplexers (75,624 cells at 2 lanes) but was not taken
 into the flow yet, because the equivalence and RTL checks would then need
 the gating hints of synthesis; it is listed as the main lever on area.
+
+Synthesis gave only its estimate of the worst slack for each lane count
+(-90 ps at two lanes). Its path reports were not kept, and the runs of
+commit 7518236 cannot be repeated by ``make``, whose synthesis target came
+later, so this record has no worst setup or hold paths. Hold is not timed
+before the clock tree.

@@ -43,6 +43,21 @@ utilization             55.8%          54% start
 SLVT share              8.2%           <= 35%
 ======================  =============  ==============
 
-Not checked here: hold (clocks are ideal), clock skew and insertion, and
+The worst setup paths of the placement report (func, SS, ideal clocks), from
+a repeat of this run with ``make place`` on commit 6b36ac8 that gave the same
+area and worst slack:
+
+.. code-block:: text
+
+   +41.9 ps  g_lane[0].u_lane.g_temporal.factor_q[1]$_DFF_P_ -> g_lane[0].u_lane.stage4_prod_a_x[28]$_DFF_P_
+   +44.0 ps  u_nbr.b_px[2]$_DFFE_PP_ -> u_nbr.c_vx[32]$_DFFE_PP_
+   +44.3 ps  u_nbr.b_px[2]$_DFFE_PP_ -> u_nbr.c_vx[31]$_DFFE_PP_
+   +44.5 ps  g_lane[0].u_lane.half_x_q[3]$_DFF_P_ -> g_lane[0].u_lane.stage4_prod_a_x[30]$_DFF_P_
+
+The placement report's worst hold path, before any hold repair and with
+ideal clocks, runs from ``midx_value[1]`` to ``u_xbar.index_q[1]`` at -3.0 ps.
+Hold is repaired after the clock tree, so this figure decides nothing.
+
+Not checked here: hold with built clocks, clock skew and insertion, and
 routing. The two south regions hold only SRAMs, so their logic utilization
 is zero by design.

@@ -48,3 +48,5 @@ index to MV     8 cycles                8 cycles
 Later runs under the sign-off command, from random starts, found a 9-cycle
 latency after an mv_ready stall just before the handshake (fixed in 241a82b)
 and a PIC_SIZE write accepted while a list was still being built.
+
+This run was of the testbench alone, so it has no setup or hold paths.

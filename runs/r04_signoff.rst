@@ -56,6 +56,26 @@ mutants                30/30, 19/20   >= 26/30, 14/20
 index to first MV      8 cycles       <= 9
 =====================  =============  ===============
 
+The paths that limit the clock, from the sign-off timing of this run
+(``flow/worst_paths.py`` on its timing folder):
+
+.. code-block:: text
+
+   setup, func, SS:
+     +24.6 ps  u_inherit_left.p1_hi1[3]$_DFFE_PP_ -> u_inherit_left.p2_raw0[39]$_DFFE_PP_
+     +26.7 ps  g_lane[0].u_lane.stage4_prod_b_y[0]$_DFF_P_ -> g_lane[0].u_lane.stage5_y[31]$_DFF_P_
+     +27.0 ps  u_inherit_left.p1_hi1[3]$_DFFE_PP_ -> u_inherit_left.p2_raw0[40]$_DFFE_PP_
+     +27.4 ps  u_inherit_above.p1_lo2[0]$_DFFE_PP_ -> u_inherit_above.p2_raw0[22]$_DFFE_PP_
+   hold, func, FF:
+      +2.7 ps  u_colrsp_port.out_data[94]$_DFFE_PP_ -> u_col_buf1_l1.u_macro
+      +6.7 ps  u_temporal.half_l1[10]$_DFFE_PP_ -> u_col_buf1_l1.u_macro
+      +7.9 ps  u_temporal.exp_b_addr[6]$_DFFE_PP_ -> u_col_buf0_l1.u_macro
+     +10.7 ps  u_cmd_in.entry_data[247]$_DFFE_PP_ -> u_cpmv_bank1_l1.u_macro
+
+Setup is limited by the sums of the inherited projection and the lanes'
+products, hold by register-to-SRAM inputs, whose pins all lie on the
+macros' west edge.
+
 The DRC deck also left 64,597 markers in 15 rules that stock blocks break
 too, which it does not judge. The IR drop and power rest on the SRAMs' typical views and the figures of
 the requirements (1.6 mW per 256x128, 0.9 mW per 256x64), so they are
