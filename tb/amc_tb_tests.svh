@@ -269,6 +269,61 @@
 
     // the CU in flight named at each position, selecting each kind of candidate
     named_pairs();
+
+    // a temporal selection named at a position it does not contain, after other names resolved
+    broken_temporal_name();
+  endtask
+
+  // A0 and A1 name the temporal CU T, B2 names the affine CU above it, and B0 names T outside it. B0 breaks
+  // only once the temporal evaluations of A0 and A1 have landed, and its motion is cleared after theirs.
+  task automatic broken_temporal_name();
+    cmd_merge_t cmd;
+    pic_config cfg;
+    int above_tag;
+    int temporal_tag;
+    int reached;
+    reached = 0;
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 256;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    for (int trial = 0; trial < 8; trial++) begin
+      int x;
+      int y;
+      x = 32 * (trial % 4);
+      y = 16 + 48 * (trial / 4);
+      stim.place_merge(x, y - 16, 4, 4, NAMES_TAGGED, PICK_AFFINE, 1'b0);
+      above_tag = stim.cus[stim.last_cu].tag;
+      stim.place_merge(x, y, 4, 4, NAMES_TAGGED, PICK_TEMPORAL, 1'b0);
+      temporal_tag = stim.cus[stim.last_cu].tag;
+      if (stim.picked_origin != ORIGIN_TEMPORAL) begin
+        continue;
+      end
+      reached = reached + 1;
+      cmd = '0;
+      cmd.x = POS_W'(x + 16);
+      cmd.y = POS_W'(y);
+      cmd.log2_w = 3'd3;
+      cmd.log2_h = 3'd3;
+      cmd.slice = stim.cfg.slice;
+      cmd.nb[NB_A0].state = NB_TAGGED;
+      cmd.nb[NB_A0].tag = TAG_W'(temporal_tag);
+      cmd.nb[NB_A1].state = NB_TAGGED;
+      cmd.nb[NB_A1].tag = TAG_W'(temporal_tag);
+      cmd.nb[NB_B0].state = NB_TAGGED;
+      cmd.nb[NB_B0].tag = TAG_W'(temporal_tag);
+      cmd.nb[NB_B2].state = NB_TAGGED;
+      cmd.nb[NB_B2].tag = TAG_W'(above_tag);
+      cmd.ih[IH_B2].kind = IH_TAGGED;
+      void'(stim.place_merge_command(cmd, (trial % 2) ? PICK_CONSTRUCTED : PICK_TEMPORAL));
+    end
+    segment_end("temporal selection named outside it", 20000);
+    if (reached < 4) begin
+      fail($sformatf("temporal selection named outside it: only %0d temporal selections were made", reached));
+    end
   endtask
 
   // a z-order chain of 8x8 CUs; its interval is printed on its own
