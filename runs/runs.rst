@@ -13,4 +13,6 @@ r01  7518236  synthesis      -90 est.  -    -        -         -    21,227      
 r02  6b36ac8  placement      +41.95    0    ideal    -         -    23,549        placement at two lanes
 r03  7518236  testbench      -         -    -        -         -    -             first testbench runs on the RTL
 r04  3d423a3  GDS, sign-off  +24.6     0    +2.7     0         0    24,282        full flow and sign-off of the frozen RTL
+r05  5140c99  testbench      -         -    -        -         -    -             dependent-CU loop, two attempts
+r06  ed6dfd4  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        sign-off of the reworked loop, views
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
