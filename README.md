@@ -8,47 +8,62 @@ arrives, and expands the chosen candidate into one motion vector per 4x4
 subblock (or per 8x8 temporal subblock) for motion compensation. It is one flat
 ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
-![Routed amc, M6 and M7 wiring over the SRAMs along the south edge](doc/amc_layout.png)
+![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-The routed layout of the frozen RTL passed the whole sign-off command in run
-r04 (**SIGNOFF PASS**, 28 checks passed, the others not applicable), and the
-project's own checks pass on it. A rebuild from a clean checkout of commit
-9e8b84e through `make signoff` reproduced every figure of run r04 exactly and
-passed the same 28 checks; its record check failed only because
-`runs/signoff.csv` was committed after that commit, so the design counts as
-signed off once a clean rebuild of the current commit confirms the verdict.
-One figure of the plan is missed and stands in `signoff/pending`. The table gives the
-targets of the requirements against the measured figures.
+The routed layout passed the whole sign-off command in run r06 on commit
+ed6dfd4 (**SIGNOFF PASS**, 29 checks passed, the others not applicable). The
+table gives the targets of the requirements against the measured figures of
+that run, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner for hold, with 5% on-chip variation, extracted parasitics and the 10%
+derate on the SRAM views. Testbench figures come from its run
+``+test=workload``.
 
-Figures come from sign-off run r04 on commit 3d423a3 (RTL of 71a0e4a), at the
-slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with
-5% on-chip variation, extracted parasitics and the 10% derate on the SRAM
-views, which have a typical view only (so paths through them are estimates).
-
-| target (requirements) | measured | |
+| target (requirements) | measured, run r06 (commit ed6dfd4) | |
 |---|---|---|
-| core clock 909 ps, setup at SS | +24.6 ps worst slack (func), +135 ps (shift) | met |
-| hold at FF | +2.7 ps worst slack, both modes | met |
+| core clock 909 ps, setup at SS | +16.7 ps worst slack (func), +98.4 ps (shift) | met |
+| hold at FF | +3.6 ps worst slack, both modes | met |
 | APB at 200 MHz, asynchronous | crossings listed and bounded to 909 ps; no negative slack | met |
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
-| port registers within 45 ps of the mean clock arrival | 8.3 ps at SS | met |
-| merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU (testbench, all runs) | met |
-| one 8x8 CU accepted every 8 cycles | 7.67 cycles (testbench workload run) | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 42.44 cycles | missed, listed |
-| about 50,000 cells | 91,297 synthesized, 103,674 placed | over the estimate, under the 100,000 ceiling |
-| SLVT at most 35% of cells | 9.96% | met |
-| outline about 1.6:1, long side north, 54% start | core 261.2 x 163.4 um (1.60:1), 57.3% after routing | met |
+| port registers within 45 ps of the mean clock arrival | 4.3 ps at SS | met |
+| merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
+| one 8x8 CU accepted every 8 cycles | 7.67 cycles | met |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (run r05), below the pipe's share of 32 | missed, listed |
+| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 96,546 synthesized, 112,571 placed | under the plan |
+| SLVT at most 35% of cells | 12.6% after placement | met |
+| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 58.0% after placement, 60.3% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
-| static IR drop at most 2% per rail | VDD 0.69%, VSS 0.64% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,559 over 32, the widest at 32 (`make fanout-report`) | met |
-| DRC, LVS, equivalence, crossings, coverage, mutants | all pass; 100% lines and branches; 30/30 and 19/20 mutants | met |
-| sign-off | SIGNOFF PASS in run r04 (frozen, antenna, rebuilt, levels, faults and record not applicable) | passed |
+| static IR drop at most 2% per rail | VDD 0.81%, VSS 0.60% | met (estimate) |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
+| DRC, LVS, equivalence, crossings | all pass | met |
+| coverage and mutants | 99.70% lines, 99.63% branches; 29/30 and 18/20 mutants | met |
+| hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
-Where the sign-off command reads figures of the typical-only SRAM views (paths
-through the SRAMs, power, IR drop) they are estimates. The figures of run r04
-are kept in `runs/signoff.csv`, which `signoff run signoff/amc.toml --record`
-writes; later runs are held within 2% of it. The records in `runs/` explain
-each run that decided something.
+Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
+power, IR drop) it is an estimate. The sign-off figures are kept in
+`runs/signoff.csv`, which `signoff run signoff/amc.toml --record` writes, and
+later runs are held within 2% of it. `runs/` explains each run that decided
+something, and `doc/integration.rst` gives what a chip team needs to place
+the block.
+
+### Closed and open
+
+Closed: function against the specification in eleven testbench runs, the
+outline, floorplan, power grid, scan (eight chains, shifted through every
+chain), clock trees, routing, the GDS merge, the hand-off views and the
+latency, clock, fanout and pin reports, and the whole sign-off.
+
+Open:
+
+- The dependent-CU loop takes 29.98 cycles against the plan's 16
+  (`signoff/pending`). Two attempts are recorded in run r05. The 22 cycles
+  from a CU's descriptor through the builders, the list and the crossbar to
+  its next index remain.
+- Bit-exactness rests on this team's reading of H.266 in the specification.
+  It was not compared with a reference decoder.
+- The SRAM views are typical only and have no layout, so SRAM timing, power
+  and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
+- Mutants 90 and 101 of the sign-off draw survive (see run r06).
+- Hold at FF leaves 3.6 ps at sign-off, from a register into an SRAM input.
 
 ## Layout of the repository
 
@@ -77,13 +92,20 @@ The test command is
 
     make ci
 
-It runs the testbench, coverage and the mutant check under the sign-off command, the
-reference model's self-test, the layout tables of the interface
-specification, the flow through placement with the floorplan check, the
-equivalence of the placed netlist with the RTL and the early sign-off of the
-placed design. `make` alone builds through placement; `make gds` continues
-through scan stitching, clock trees, routing and the GDS merge, and
-`make signoff` runs the project's own checks (floorplan check, fanout report,
-four-state reset simulation, scan shift through every chain) and then the
-whole sign-off on that layout. Results go to `build/`, which is best made a
-link to a folder outside the checkout.
+It runs the testbench, coverage and the mutant check under the sign-off
+command, the testbench again with the checks of tag resolution bound in and
+the cycle account of the dependent loop (`make loop-check`), the reference
+model's self-test, the layout tables of the interface specification, the
+flow through placement with the floorplan check, the equivalence of the
+placed netlist with the RTL and the early sign-off of the placed design.
+
+`make` alone builds through placement; `make gds` continues through scan
+stitching, clock trees, routing and the GDS merge. `make views` writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+constraints) into `build/amc/views/` and reads the LEF and Liberty back, and
+`make views-commit` copies the LEF and Liberty into `views/`. `make reports`
+writes the clock, fanout and pin reports into `build/amc/reports/`. `make
+signoff` runs the project's own checks (floorplan check, fanout report,
+four-state reset simulation, scan shift through every chain, loop check,
+views and reports) and then the whole sign-off on that layout. Results go to
+`build/`, which is best made a link to a folder outside the checkout.
