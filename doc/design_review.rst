@@ -9,12 +9,10 @@ case held for the plan, and each is answered in the design as described in the
 Canmore-AMC specification and interface specification.
 
 Testbench runs are named by their plusargs. A flow run is named by the check
-that reads it. The status of a testbench run is its result in the sign-off
-testbench run on commit 241a82b, and the Canmore-AMC test plan gives the
-details of each failure; in sign-off run r04 (commit 3d423a3) every
-testbench run passed. Layout results come from run r01 (trial synthesis),
-run r02 (placement at ``LANES = 2``) and run r04 (routed layout and
-sign-off). A row marked open has not been run.
+that reads it. Each status gives the run that shows the result now: the
+testbench runs, the project's own checks and the layout results of sign-off
+run r06 (commit ed6dfd4), and the loop figures of run r05. A row marked open
+has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +33,8 @@ sign-off). A row marked open has not been run.
        upstream never waits. The loop from one index to the next is at most
        16 cycles for dependent CUs and 8 for independent ones.
      - ``+test=depchain``, ``+test=workload``
-     - both pass, with the intervals missed (16.49 cycles for independent
-       and 44.32 for dependent 8x8 CUs)
+     - both passed in run r06; 7.67 cycles for independent 8x8 CUs (met)
+       and 29.98 for dependent ones (run r05, missed and listed)
    * - R2
      - The last CU of a CTU takes its index after the next CTU start. Its
        record lands in the bank that has just become current, and a 64x64
@@ -45,7 +43,7 @@ sign-off). A row marked open has not been run.
      - Each merge CU and affine record is stamped at acceptance with its
        bank and buffers, and all accesses use the stamp.
      - ``+test=ctu``
-     - passed
+     - passed in run r06
    * - R3
      - A 16x16 bi-predicted four-parameter entry with CPMVs (0, 0) and
        (2048, 0) must fall back to the centre MV (1024, 1024). Testing this
@@ -54,7 +52,7 @@ sign-off). A row marked open has not been run.
      - The list unit computes the fallback flag per entry and list before
        the index, and the sequencer issues centre positions in cycle 3.
      - ``+test=fallback``, ``+test=workload``
-     - passed
+     - passed in run r06
    * - R4
      - ``wb_ready`` is low for 40 cycles while 8x8 affine CUs take an index
        every 8 cycles. A writeback copy is overwritten, or the pipe stalls
@@ -63,7 +61,7 @@ sign-off). A row marked open has not been run.
      - ``midx_ready`` also requires room for the CU's record and beats in
        the writeback unit. Record writes do not wait for ``wb_ready``.
      - ``+test=wbstall``
-     - passed
+     - passed in run r06
    * - R5
      - After reset, CTU 0 switches to an empty buffer and requests only the
        tile of CTU 1, so the first temporal CU never completes its list. At a
@@ -72,7 +70,7 @@ sign-off). A row marked open has not been run.
      - A CTU start names the tiles that the CTU needs, and the temporal unit
        requests each one that it does not hold.
      - ``+test=tiles``
-     - passed
+     - passed in run r06
    * - R6
      - ``rst_n`` alone clears the core end of the APB bridge while the APB
        end keeps its toggle. A held write is performed again after release,
@@ -82,7 +80,7 @@ sign-off). A row marked open has not been run.
        own synchronizer, and the core-reset status decides PSLVERR ahead of
        any acknowledge.
      - ``+test=apbreset``
-     - passed
+     - passed in run r06
    * - R7
      - With 84 um SRAMs along the south edge of a core about 140 um tall, the
        band above the CPMV banks would hold the west strip, command ingress,
@@ -92,8 +90,8 @@ sign-off). A row marked open has not been run.
      - Lanes, temporal unit and sequencer are placed in the gap. The merge
        index pins, list slots and crossbar sit over the centre.
      - utilization per region in the floorplan check after placement
-     - passed in run r02 (south-centre 47.9%, west strip 42.7%, north
-       band 52.2%)
+     - passed in run r06 (south-centre 52.6%, west strip 49.5%, north
+       band 54.4%)
    * - R8
      - Single-port macros give one temporal subblock per cycle, and a tile of
        128 beats takes 256 write cycles. Waiting for whole tiles left the
@@ -103,8 +101,8 @@ sign-off). A row marked open has not been run.
        ``LANES``. Tiles are written column by column and each column is
        released when complete.
      - ``+test=tiles``
-     - passed, with a tile fill of 385 cycles and 719 idle lane cycles,
-       for which no target is set
+     - passed in run r06, with a tile fill of 414 cycles and 344 idle lane
+       cycles, for which no target is set
    * - R9
      - The cell estimate left out 1,020 port flops and their buffers, 768
        capture flops, the crossbar copies and about 4,000 SRAM hold buffers.
@@ -114,16 +112,16 @@ sign-off). A row marked open has not been run.
        by 162.540 um).
      - trial synthesis cells and flops per module, cell count after hold
        repair
-     - trial synthesis run (r01, 88,599 cells); after hold repair and
-       routing 103,674 cells in run r04
+     - 96,546 cells synthesized and 112,571 after hold repair and routing
+       in run r06
    * - R10
      - The fakeram views charge 1.345 pJ on every clock edge, about 3 mW per
        macro with no access, on top of the 1.6 and 0.9 mW of the requirement.
      - moderate
      - Each SRAM wrapper gates the macro clock with its access enable.
      - sign-off power and IR drop, read per macro
-     - passed in run r04 (44.7 mW on the workload, 12.8 mW of it in the
-       macros; IR drop 0.69% on VDD); an estimate, since the macro views are
+     - passed in run r06 (47.4 mW on the workload, 13.1 mW of it in the
+       macros; IR drop 0.81% on VDD); an estimate, since the macro views are
        typical only
    * - R11
      - A clock entry at mid-height of the west edge lies beside the westernmost
@@ -135,8 +133,8 @@ sign-off). A row marked open has not been run.
        Port registers are held within 45 ps of the mean of all flops.
      - clock pin place in the floorplan check, port skew in the sign-off
        clock check at SS and FF
-     - clock pin passed in run r02 (y = 109.98 um); port skew passed in run
-       r04 (8.3 ps at SS, 6.1 ps at FF, against 45 ps)
+     - passed in run r06 (clock pin at y = 109.98 um; port skew 4.3 ps at
+       SS and FF, against 45 ps)
    * - S1
      - CU0's lane results pass while its beats wait in the packer with
        ``mv_ready`` low. CU1 arrives later and names CU0 by tag, but nothing
@@ -145,7 +143,7 @@ sign-off). A row marked open has not been run.
      - The neighbour unit keeps each tag's selection until the tag is reused
        and evaluates the named CU's motion from it when needed.
      - ``+test=depchain``, ``+test=stalls``
-     - passed
+     - passed in run r06
    * - S2
      - Buffer 0 is assigned tile N+2 while a CU stamped with it needs CP4 in
        that tile's column 0. The refill waits for that CU, which waits for
@@ -156,7 +154,7 @@ sign-off). A row marked open has not been run.
        generation's column, and a refill waits only for CUs of the old
        generation.
      - ``+test=tiles``, ``+test=ctu``
-     - passed
+     - passed in run r06
    * - S3
      - A reset asserted asynchronously into logic of the other, running
        domain. PREADY and PSLVERR can sample different values, so a lost
@@ -168,8 +166,7 @@ sign-off). A row marked open has not been run.
        requests and acknowledges are blocked before the toggles clear. Each
        reset is at least 8 pclk cycles long.
      - ``+test=apbreset``, ``+test=resets``, four-state reset simulation
-     - ``+test=apbreset`` passed, ``+test=resets`` failed, four-state
-       reset simulation open
+     - passed in run r06
    * - S4
      - ``rst_n`` alone is pulsed after 40 of a tile's 128 response beats. The
        88 left over are written as the first beats of the next tile. A
@@ -180,8 +177,7 @@ sign-off). A row marked open has not been run.
        source, merge index source and collocated responder to reset with
        ``rst_n``. The block drops partial commands and outstanding requests.
      - ``+test=resets``
-     - failed, the core reset during expansion and writeback was not
-       reached
+     - passed in run r06
    * - S5
      - Firmware reloads a table bank once a slice's commands are all
        accepted, while a late index still needs that bank. A temporal
@@ -191,8 +187,7 @@ sign-off). A row marked open has not been run.
      - A count of CUs in flight per table bank, busy bits in STATUS, and
        PSLVERR on a write to a busy bank.
      - ``+test=errors``
-     - failed on the PIC_SIZE check, the busy-bank checks report no
-       error
+     - passed in run r06
    * - S6
      - CU1 names CU0 by tag, and CU0 selects the subblock temporal candidate,
        which writes no record. CU1 waits for a record forever and
@@ -202,7 +197,7 @@ sign-off). A row marked open has not been run.
        selection gives no inherited candidate and its subblock temporal
        motion, with no wait for a record.
      - ``+test=depchain``
-     - passed
+     - passed in run r06
 
 Dependent-CU loop change
 ========================
