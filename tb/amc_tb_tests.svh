@@ -272,6 +272,48 @@
 
     // a temporal selection named at a position it does not contain, after other names resolved
     broken_temporal_name();
+
+    // CP4 of back-to-back CUs whose slices differ in the collocated list choice
+    corner_slices();
+  endtask
+
+  // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
+  // Each CU flips col_from_l0 and arrives while the temporal unit is still busy with the one before.
+  task automatic corner_slices();
+    pic_config cfg;
+    int reached;
+    reached = 0;
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    cfg.slice.b_slice = 1'b1;
+    cfg.slice.tmvp_en = 1'b1;
+    cfg.slice.sbtmvp_en = 1'b1;
+    cfg.slice.six_param_en = 1'b1;
+    cfg.slice.no_backward_pred = 1'b0;
+    cfg.slice.max_cand = 3'd5;
+    configure(cfg, 32);
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 16; n++) begin
+        stim.cfg.slice.col_from_l0 = n[0] ^ round[0];
+        stim.place_merge(8 * n + 128 * round, 0, 3, 3, NAMES_FINAL, PICK_CONSTRUCTED, 1'b0);
+        if (stim.picked_origin == ORIGIN_CONSTRUCTED) begin
+          reached = reached + 1;
+        end
+      end
+      if (round == 0) begin
+        stim.ctu_start(1, 0, 1'b0);
+      end
+    end
+    segment_end("CP4 with the collocated list choice flipping per CU", 20000);
+    $display("depchain: %0d of 32 CUs along the top row selected a constructed candidate", reached);
+    if (reached < 8) begin
+      fail($sformatf("CP4 with the collocated list choice flipping per CU: only %0d constructed selections", reached));
+    end
   endtask
 
   // A0 and A1 name the temporal CU T, B2 names the affine CU above it, and B0 names T outside it. B0 breaks
