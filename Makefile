@@ -191,8 +191,8 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 # checks that continuous integration runs, in this order: the testbench,
-# coverage and mutants under the sign-off command, the tag resolution checks
-# and loop account, the model's self-test, the layout tables
+# coverage and mutants under the sign-off command, the tag resolution checks,
+# loop account and latency report, the model's self-test, the layout tables
 # of the interface document, the flow through placement with its floorplan
 # check, equivalence of the placed netlist and the early sign-off
 SIGNOFF_OUT ?= build/signoff
@@ -200,7 +200,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci function model-test layout-tables
 
-ci: function loop-check model-test layout-tables place check-floorplan equiv early
+ci: function latency-report model-test layout-tables place check-floorplan equiv early
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
@@ -249,9 +249,17 @@ loop-check:
 	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
 	@tail -n 4 $(LOOP_DIR)/loop_account.txt
 
+# merge index to first MV of every CU of every bench run, by kind and size,
+# from the runs of the loop check
+.PHONY: latency-report
+latency-report: loop-check
+	@python3 tests/latency/latency_report.py $(LOOP_DIR) $(BENCH_RUNS) > $(LOOP_DIR)/latency_report.txt \
+	  || { cat $(LOOP_DIR)/latency_report.txt; echo "latency-report: failed"; exit 1; }
+	@cat $(LOOP_DIR)/latency_report.txt
+
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report reset-sim scan-shift loop-check views reports
+signoff: gds check-floorplan fanout-report reset-sim scan-shift latency-report views reports
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # hand-off views and reports

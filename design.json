@@ -74,7 +74,8 @@
       "+test=apbreset",
       "+test=resets",
       "+test=edges",
-      "+test=errors"
+      "+test=errors",
+      "+test=clips"
     ]
   },
   "spec": "doc/specification.rst",

@@ -249,6 +249,8 @@ package amc_model_pkg;
     wb_beat_t expected_wb[$];
 
     mv_beat_t last_mv[$];
+    // kind, lists, fallback and size of each selected CU that expands, in index order
+    string selected_kind[$];
     wb_beat_t last_wb[$];
     cand_t last_list[NCAND];
     cu_info_t last_info;
@@ -279,6 +281,7 @@ package amc_model_pkg;
       err_index = 1'b0;
       err_tag = 1'b0;
       expected_mv.delete();
+      selected_kind.delete();
       expected_wb.delete();
       last_mv.delete();
       last_wb.delete();
@@ -467,6 +470,27 @@ package amc_model_pkg;
 
     // selection and expansion
 
+    protected function string kind_of(amc_cu cu);
+      string kind;
+      string lists;
+      if (cu.origin[cu.chosen_index] == ORIGIN_ZERO) begin
+        kind = "zero";
+      end else if (cu.chosen.kind == CAND_TEMPORAL) begin
+        kind = "temporal";
+      end else if (cu.chosen.kind == CAND_AFFINE6) begin
+        kind = "affine6";
+      end else begin
+        kind = "affine4";
+      end
+      if (cu.chosen.l0.pred && cu.chosen.l1.pred) begin
+        lists = "bi";
+      end else begin
+        lists = "uni";
+      end
+      return $sformatf("kind=%s lists=%s fallback=%0d size=%0dx%0d", kind, lists,
+                       cu.chosen.l0.fallback || cu.chosen.l1.fallback, 1 << cu.info.log2_w, 1 << cu.info.log2_h);
+    endfunction
+
     function int select(int index);
       amc_cu cu;
       int chosen;
@@ -496,6 +520,9 @@ package amc_model_pkg;
         expand_affine(cu);
       end
       cu.selected = 1'b1;
+      if (last_mv.size() > 0) begin
+        selected_kind.push_back(kind_of(cu));
+      end
 
       foreach (cu.list[k]) begin
         last_list[k] = cu.list[k];

@@ -118,6 +118,7 @@ module amc_tb;
   int chain_serial = -10;
   longint chain_sum = 0;
   int chain_count = 0;
+  longint chain_worst = 0;
   int latency_max = 0;
   int latency_count = 0;
 
@@ -260,6 +261,9 @@ module amc_tb;
         if (index_current.chain && index_current.serial == chain_serial + 1 && chain_last >= 0) begin
           chain_sum = chain_sum + (cycle - chain_last);
           chain_count = chain_count + 1;
+          if (cycle - chain_last > chain_worst) begin
+            chain_worst = cycle - chain_last;
+          end
         end
         if (index_current.chain) begin
           chain_serial = index_current.serial;
@@ -409,6 +413,9 @@ module amc_tb;
           fail("MV beat of a CU whose index was not taken");
         end else begin
           latency = int'(cycle - pending_index[0]);
+          $display("LATENCY %s cycles=%0d stalled=%0d",
+                   (model.selected_kind.size() > 0) ? model.selected_kind.pop_front() : "kind=unknown",
+                   latency, !pending_ok[0]);
           if (pending_ok[0]) begin
             if (latency != LATENCY) begin
               fail($sformatf("index to first MV beat took %0d cycles with mv_ready high, not %0d", latency,
@@ -895,6 +902,7 @@ module amc_tb;
   endfunction
 
   `include "amc_tb_tests.svh"
+  `include "amc_tb_clips.svh"
 
   // run control
 
@@ -923,6 +931,7 @@ module amc_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "depchain": test_depchain();
+      "clips": test_clips();
       "ctu": test_ctu();
       "fallback": test_fallback();
       "wbstall": test_wbstall();

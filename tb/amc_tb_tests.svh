@@ -62,6 +62,7 @@
     end
     $display("FIGURE cu8_interval_cycles %0.2f", mean(free8_sum, free8_count));
     $display("FIGURE dep_cu8_interval_cycles %0.2f", mean(chain_sum, chain_count));
+    $display("FIGURE dep_cu8_interval_worst_cycles %0d", chain_worst);
     $display("workload: %0d independent and %0d dependent 8x8 intervals, %0d CUs", free8_count, chain_count,
              index_taken);
   endtask
