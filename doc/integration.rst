@@ -2,70 +2,165 @@
 Canmore-AMC integration notes
 ==============================
 
-``amc`` is a flat ASAP7 hard macro, one instance per decoder pipe. Its north
-edge abuts the prediction cluster and carries all wide ports. APB, clocks,
-resets and scan enter on the west edge. The port behaviour is given in the
-Canmore-AMC interface specification, and the function in the Canmore-AMC
-specification.
+``amc`` is a flat ASAP7 hard macro with eight SRAMs, clocked at 909 ps, and
+one instance sits in each decoder pipe. Its north edge abuts the prediction
+cluster and carries all wide ports. APB, clocks, resets and scan enter on the
+west edge. The port behaviour is given in the Canmore-AMC interface
+specification and the function in the Canmore-AMC specification.
 
-The core measures 259.848 um by 162.540 um and the die 264.168 um by
-166.860 um, with a margin of 2.16 um on each side (run r02). The derivation is
-given under "Floorplan" in the Canmore-AMC specification. Positions below are
-in um from the die's south-west corner. The LEF view is the reference for the
-final size and all pin positions.
+All figures below are from run r06, the final layout and its sign-off, unless
+another run is named. Positions are in um from the die's south-west corner.
 
-North edge
-==========
+Outline
+=======
 
-The pins lie on M5 and are placed in this order, west to east. Within a
-group, valid comes first, then ready, then the data bits from bit 0 upward.
+=========================  ==========================
+Figure                     Run r06
+=========================  ==========================
+die                        265.518 um by 167.670 um
+core                       261.198 um by 163.350 um
+margin from die to core    2.16 um on each side
+utilization after routing  60.3%
+=========================  ==========================
 
-=====  ===================  ================================================  =====
-Order  Interface            Pins, west to east                                Count
-=====  ===================  ================================================  =====
-1      command              cmd_valid, cmd_ready, cmd_data[0] to [255]        258
-2      merge index          midx_valid, midx_ready, midx_value[0] to [2]      5
-3      collocated request   colreq_valid, colreq_ready, colreq_data[0]        34
-                            to [31]
-4      collocated response  colrsp_valid, colrsp_ready, colrsp_data[0]        258
-                            to [255]
-5      MV output            mv_valid, mv_ready, mv_data[0] to [255]           258
-6      writeback            wb_valid, wb_ready, wb_data[0] to [127]           130
-=====  ===================  ================================================  =====
+The derivation of the outline is given under "Floorplan" in the Canmore-AMC
+specification. The SRAMs stand along the south edge, the CPMV macros in the
+south-west corner and the collocated macros in the south-east corner.
 
-The 943 pins are grouped rather than spread evenly, with 2 um between
-groups. The command pins are packed from x = 4.16 um toward the merge index
-pins, which are centred over the core at x = 132.08 um (run r02), near the
-list slots and crossbar that they steer. The other groups spread east from
-there to x = 260.0 um.
+Pins
+====
 
-West edge
-=========
+``flow/pin_order.txt`` holds the pin groups and their order. The pins report of
+run r06 (``build/amc/reports/amc_pins.rpt``) gives the centre of every pin.
+Within a group, valid comes first, then ready, then the data bits from bit 0
+upward.
 
-The pins lie on M4 at a pitch of 0.288 um, in three groups with 2 um between
-them, south to north. The CPMV macros occupy the west edge below
-y = 86.16 um, so the pins start above them.
+The 943 north pins lie on M5 with their centres at y = 167.470 um, in this
+order from west to east:
 
-=====  ============  ======================================================  ===============
-Order  Group         Pins, south to north                                    From y (about)
-=====  ============  ======================================================  ===============
-1      scan          scan_en, scan_in[0] to [7], scan_out[0] to [7]          90.2
-2      core clock    rst_n, clk                                              109.7
-3      APB           pclk, presetn, apb_psel, apb_penable, apb_pwrite,       112.0
-                     apb_paddr[0] to [11], apb_pwdata[0] to [31],
-                     apb_prdata[0] to [31], apb_pready, apb_pslverr
-=====  ============  ======================================================  ===============
+=====  ===================  ==================================================  =====  =========  =========
+Order  Group                Pins, west to east                                  Count  From x     To x
+=====  ===================  ==================================================  =====  =========  =========
+1      command              cmd_valid, cmd_ready, cmd_data[0] to [255]          258    4.140      130.428
+2      merge index          midx_valid, midx_ready, midx_value[0] to [2]        5      132.396    133.116
+3      collocated request   colreq_valid, colreq_ready, colreq_data[0] to [31]  34     135.132    140.940
+4      collocated response  colrsp_valid, colrsp_ready, colrsp_data[0] to       258    142.956    188.412
+                            [255]
+5      MV output            mv_valid, mv_ready, mv_data[0] to [255]             258    190.380    235.836
+6      writeback            wb_valid, wb_ready, wb_data[0] to [127]             130    237.852    260.652
+=====  ===================  ==================================================  =====  =========  =========
 
-``clk`` is placed at y = 109.98 um (run r02), above the CPMV macros, where the
-clock trunk starts. The APB group ends near y = 136 um.
+The command pins are spread at about 0.49 um so that the merge index pins come
+over the centre of the core, near the list slots and crossbar that they steer.
+The other groups are packed at 0.144 um to 0.192 um.
 
-Supplies
-========
+The 102 west pins lie on M4 with their centres at x = 0.200 um and a pitch of
+0.288 um, in this order from south to north:
 
-``VDD`` and ``VSS`` are brought out as the block's M9 straps, and the chip grid
-connects to them there. Inside, the cells take their rails on M1 and M2, and
-straps run on M5 to M9 over the core and the SRAMs. Signals use M1 to M7
-only.
+=====  ===========  ======================================================  =====  =========  =========
+Order  Group        Pins, south to north                                    Count  From y     To y
+=====  ===========  ======================================================  =====  =========  =========
+1      scan         scan_en, scan_in[0] to [7], scan_out[0] to [7]          17     90.156     94.764
+2      core clock   rst_n, clk                                              2      109.692    109.980
+3      APB          pclk, presetn, apb_psel, apb_penable, apb_pwrite,       83     111.996    135.612
+                    apb_paddr[0] to [11], apb_pwdata[0] to [31],
+                    apb_prdata[0] to [31], apb_pready, apb_pslverr
+=====  ===========  ======================================================  =====  =========  =========
+
+The west pins start above the CPMV macros, which reach y = 86.16 um. ``clk`` enters at y = 109.980 um,
+where the clock trunk starts eastward above those macros.
+
+``make reports`` checks the placement while it writes the pins report. It
+fails when a pin is off its group's edge, out of the written order along the
+edge, or in no group, and when the north groups are not in the order above.
+Run r06 reports all 1,045 pins on their edges in the written order, with the
+north groups in the expected order.
+
+Clocks
+======
+
+=====  ====  ===================  ========  ===============================
+Clock  Port  Functional           Shift     Relation
+=====  ====  ===================  ========  ===============================
+clk    clk   909 ps (1.1 GHz)     10 ns     pipe clock
+pclk   pclk  5 ns (200 MHz)       10 ns     APB clock, asynchronous to clk
+=====  ====  ===================  ========  ===============================
+
+Neither clock is divided or generated inside the block. The uncertainty is
+27 ps for setup and 8 ps for hold.
+
+The insertion delays below are taken from the clock port to each clock pin
+(rising edge, midway between the early and late arrival with the 5% derates)
+on the final layout with extracted parasitics and propagated clocks. Skew is
+the spread over the set. The last column gives the largest distance of the
+set from the mean of all registers of that clock. Port registers are those
+that take data from an input port or drive an output port through logic
+alone. The source is the clock report of run r06
+(``build/amc/reports/amc_clock.rpt``), in ps.
+
+======  =====  ===============  ======  =====  =====  =====  =====  =========
+Corner  Clock  Set              Pins    Min    Mean   Max    Skew   From mean
+======  =====  ===============  ======  =====  =====  =====  =====  =========
+SS      clk    all registers    20,630  296.2  302.9  366.3  70.1   63.4
+SS      clk    port registers   1,396   297.1  302.6  307.4  10.2   5.7
+SS      clk    SRAM clock pins  8       361.3  363.3  366.3  5.0    63.4
+SS      pclk   all registers    84      127.9  129.4  130.8  2.9    1.5
+SS      pclk   port registers   77      127.9  129.4  130.8  2.9    1.5
+TT      clk    all registers    20,630  223.9  229.0  273.8  49.9   44.8
+TT      clk    port registers   1,396   225.3  228.8  232.1  6.8    3.7
+TT      clk    SRAM clock pins  8       269.9  271.4  273.8  3.9    44.8
+TT      pclk   all registers    84      94.7   95.7   96.7   2.0    1.0
+TT      pclk   port registers   77      94.7   95.7   96.7   2.0    1.0
+FF      clk    all registers    20,630  181.6  187.9  222.3  40.7   34.4
+FF      clk    port registers   1,396   184.1  187.8  190.6  6.5    3.9
+FF      clk    SRAM clock pins  8       218.9  220.3  222.3  3.4    34.4
+FF      pclk   all registers    84      75.5   76.7   77.8   2.3    1.3
+FF      pclk   port registers   77      75.5   76.7   77.8   2.3    1.3
+======  =====  ===============  ======  =====  =====  =====  =====  =========
+
+No SRAM is clocked by pclk. The port registers must arrive within 45 ps (5%
+of the clk period) of the mean of all registers, and the worst is 5.7 ps at
+SS. The SRAM clock pins arrive about 60 ps after the mean at SS, because their
+clock gates are joined to register leaf nets after the tree is built.
+
+Port budgets
+============
+
+A budget is the part of the cycle that the chip side takes, for inputs and
+outputs alike. It counts from the mean clock arrival at the block's registers
+in the table above. Every data port is registered next to its pins inside the
+block.
+
+===================================  =====  ==========  ==========  ================
+Ports                                Clock  Functional  Shift       Driver and load
+===================================  =====  ==========  ==========  ================
+command (cmd_*)                      clk    365 ps      2.5 ns      BUFx4, 4 fF
+merge index (midx_*)                 clk    500 ps      2.5 ns      BUFx4, 4 fF
+collocated request (colreq_*)        clk    365 ps      2.5 ns      BUFx4, 4 fF
+collocated response (colrsp_*)       clk    410 ps      2.5 ns      BUFx4, 4 fF
+MV output (mv_*)                     clk    365 ps      2.5 ns      BUFx4, 4 fF
+writeback (wb_*)                     clk    365 ps      2.5 ns      BUFx4, 4 fF
+APB (apb_*)                          pclk   2.5 ns      2.5 ns      BUFx4, 10 fF
+scan_in and scan_out [0] to [6]      clk    365 ps      2.5 ns      BUFx4, 10 fF
+scan_in[7], scan_out[7]              pclk   2.5 ns      2.5 ns      BUFx4, 10 fF
+scan_en                              none   held at 0   held at 1   BUFx4
+rst_n, presetn                       none   909 ps      held at 1   BUFx4
+===================================  =====  ==========  ==========  ================
+
+The driver is ``BUFx4_ASAP7_75t_L`` on every input. The loads are those of the
+functional constraints, and the shift constraints put 10 fF on every output.
+In the functional mode the chains carry nothing, yet their ends are timed to
+the budget of their clock. ``rst_n`` and ``presetn`` are bounded to 909 ps
+from the pin to the first stage of their synchronizer, without clock latency
+and with no hold check.
+
+Supplies and IR drop
+====================
+
+``VDD`` and ``VSS`` are the block's only supplies, at 0.63 V (SS), 0.70 V (TT)
+and 0.77 V (FF), and the SRAMs share them. Each is brought out as 12 M9 straps,
+1.6 um wide, running north to south at a pitch of 21.6 um, and the chip grid
+connects to them there. Signals use M1 to M7 only.
 
 =====  ===========================  =========  =========
 Layer  Use                          Width, um  Pitch, um
@@ -79,93 +174,251 @@ M8     straps                       1.6        21.6
 M9     straps, block supply pins    1.6        21.6
 =====  ===========================  =========  =========
 
-The block meets a static IR drop of 2% per rail on its grid. Drops at the chip
-level add to it, so the chip grid must keep its share separate from the
-block's 2%.
+The static IR drop limit is 2% of the supply per rail, and the drop of the
+chip grid up to the block's M9 pins adds to the drop inside the block. The
+block's share is its drop measured by sign-off from ideal supplies at its M9
+pins, and the chip grid is left 2% less that share. Inside the block the plan
+gives 1% to the M1 and M2 rails, 0.5% to M5 to M7 and 0.5% to M8 and M9.
 
-Clocks and modes
-================
+====  ==================  =========================
+Rail  Block's drop        Left to the chip grid
+====  ==================  =========================
+VDD   0.81% (5.65 mV)     1.19%
+VSS   0.60% (4.23 mV)     1.39%
+====  ==================  =========================
 
-=====  ===================  =========================  ========================
-Clock  Functional           Shift                      Source
-=====  ===================  =========================  ========================
-clk    909 ps (1.1 GHz)     10 ns (100 MHz)            pipe clock
-pclk   5 ns (200 MHz)       10 ns (100 MHz)            APB clock, asynchronous
-=====  ===================  =========================  ========================
-
-Neither clock is divided or generated inside the block, so every port is timed
-to ``clk`` or ``pclk`` as it enters. ``scan_en`` selects the mode. It is held
-at 0 in functional operation and at 1 for scan shift, when the clock gates
-pass the clock and both resets are held inactive inside the block. There are eight chains (``scan_in[k]`` to
-``scan_out[k]``), chains 0 to 6 on clk and chain 7 on pclk.
-
-Timing budgets
-==============
-
-Each budget is the part of the cycle that the chip side may take, for inputs
-and outputs alike, counted from the mean clock arrival at the block's
-registers. The block's clock insertion delay is given in its Liberty views.
-
-=====================  =====  ==========  ====================================
-Interface              Clock  Budget      Block's share of the cycle
-=====================  =====  ==========  ====================================
-command                clk    365 ps      544 ps
-merge index            clk    500 ps      409 ps
-collocated request     clk    365 ps      544 ps
-collocated response    clk    410 ps      499 ps
-MV output              clk    365 ps      544 ps
-writeback              clk    365 ps      544 ps
-APB                    pclk   2.5 ns      2.5 ns
-all ports, shift       both   2.5 ns      7.5 ns
-=====================  =====  ==========  ====================================
-
-Every data port is registered next to its pins inside the block.
+The block's figure is an estimate, because it rests on the power of the
+typical-only SRAM views (see "Typical-only SRAM views").
 
 Resets
 ======
 
-Both resets are asserted asynchronously and released through synchronizers
-inside the block, so the chip needs no synchronizer of its own. Each reset
-must be held low for at least 8 pclk cycles (40 ns), alone or together. The
-block's handshake outputs are low from the moment ``rst_n`` falls. For up to
-about 17 ns after ``rst_n`` rises, APB accesses to core registers still end
-with PSLVERR.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asserted asynchronously and released through synchronizers inside the block,
+so the chip needs no synchronizer for them. Each reset must be held low for
+at least 8 pclk cycles (40 ns, or 44 clk cycles), alone or together. The
+reasons are given under "Minimum reset length" in the Canmore-AMC
+specification.
 
-The chip must reset, together with ``rst_n``, the logic behind the core-clock
-ports:
+Every handshake output (``cmd_ready``, ``midx_ready``, ``colreq_valid``,
+``colrsp_ready``, ``mv_valid`` and ``wb_valid``) is low from the moment
+``rst_n`` falls. After ``rst_n`` rises, an APB access to a core register still
+ends with PSLVERR for up to 2 clk and 3 pclk cycles (about 17 ns).
 
-* the command source, which drops a partly sent command
-* the merge index source, which drops its pending indices
-* the collocated responder, which drops its outstanding requests and beats
-* the MV and writeback sinks, which drop a CU's output cut short.
+The neighbours of the core-clock ports must be reset with ``rst_n``, because
+neither stream has framing and leftover beats would be taken as new commands
+or tile data:
 
-``presetn`` resets the APB master with the block's APB slave, and a ``presetn``
-alone keeps every core register. After ``rst_n``, firmware writes PIC_SIZE and
-the scale tables, sets CTRL.enable, and the first command is a CTU start of a
-new picture (``pic_start`` set).
+========================  ==================================================
+Neighbour                 Drops on ``rst_n``
+========================  ==================================================
+command source            a partly sent command
+merge index source        its pending indices
+collocated responder      its outstanding requests and response beats
+MV sink                   the output of a CU that was cut short
+writeback sink            the beats of a CU that was cut short
+========================  ==================================================
+
+``presetn`` alone keeps every core register. An APB transfer whose access
+phase begins while the APB domain is still in reset is held with PREADY low
+and then completes. After ``rst_n``, firmware writes PIC_SIZE and the scale
+tables and then sets CTRL.enable, and the first command must be a CTU start
+with ``pic_start`` set.
 
 Hand-off views
 ==============
 
-The Makefile builds all views from the routed database. No view has been
-built from a recorded run yet, because the flow has been recorded only
-through placement (run r02).
+The LEF and the three Liberty views are committed under ``views/`` and are
+the copies that run r06 built. ``make views`` builds every view from the
+routed database into ``build/amc/views/`` and reads them back.
 
-===============  ==============================================================
-View             Content
-===============  ==============================================================
-GDS              the layout, merged with the cell and macro layouts
-LEF              abstract with pins, obstructions and the M9 supply pins
-Liberty          timing and power at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-                 FF (0.77 V, 0 C)
-netlist          the final gate-level Verilog
-SPEF             parasitics extracted from the final layout
-SDC              constraints of the func and shift modes
-pin order        the north-edge order of this document, as built
-latency report   merge index to first MV, per selection kind
-fanout report    sink pins per register that feeds the crossbar or the lanes
-===============  ==============================================================
+=======  ====================================  ===================================================
+View     File                                  Content
+=======  ====================================  ===================================================
+GDS      ``build/amc/views/amc.gds``           the layout merged with the cell layouts, with the
+                                               SRAMs as empty cells
+LEF      ``views/amc.lef``                     abstract of 265.518 um by 167.670 um with 1,045
+                                               signal pins, obstructions on M1 to M7 and the M9
+                                               supply pins
+Liberty  ``views/amc_ss.lib``                  timing model at SS (0.63 V, 100 C)
+Liberty  ``views/amc_tt.lib``                  timing model at TT (0.70 V, 25 C)
+Liberty  ``views/amc_ff.lib``                  timing model at FF (0.77 V, 0 C)
+netlist  ``build/amc/views/amc.v``             final gate-level Verilog
+SPEF     ``build/amc/views/amc_ss.spef``,      parasitics of the final layout, alike at the three
+         ``amc_tt.spef``, ``amc_ff.spef``      corners because the kit has one set of rules
+SDC      ``build/amc/views/amc_func.sdc``      functional mode
+SDC      ``build/amc/views/amc_shift.sdc``     scan shift mode
+=======  ====================================  ===================================================
 
-The SRAM macros have a typical view only, so their timing in the SS and FF
-Liberty views is the typical figure with a 10% derate. Those figures, and
-power that depends on the macros, are estimates.
+The abstract obstructs 92.0% of the block on M1, 86.2% on M4 and 54.6% on M7.
+The Liberty views hold timing and pin capacitance but no power, so the block's
+power is the figure under "Sign-off figures".
+
+The Liberty views are written from the functional constraints alone, without
+their ``set_driving_cell`` line, because the writer would add the clock port's
+driver to every arc. The 159 output bits that are driven to 0
+(``mv_data[31:23]`` and ``mv_data[255:106]`` at two lanes) have no arc.
+
+The SDC files are the block's constraints, for timing the netlist with its
+SPEF flat in the chip. They take each budget from the mean clock arrival through ``at_mean_arrival``, which the
+sign-off command's SDC procedures provide, and they propagate the clocks only
+when ``clock_tree_built`` is set to 1 before they are read.
+
+Read-back check
+---------------
+
+At each corner ``make views`` times the Liberty model with the abstract in a
+small top, and times the netlist with its SPEF under the same constraints. It
+compares 56 figures: setup and hold of the first and last timed input of each
+pin group, the least and greatest clock-to-output of the first and last
+output, and the least and greatest clock tree delay of both clocks. Both sides
+see a 4 fF load and ideal input slews, and a figure may differ by 5 ps or 1%,
+whichever is larger. It also compares the position and layer of every pin of
+the abstract with the layout. The check fails on any difference.
+
+In run r06 (``build/amc/views/check.log``) all 56 figures agree at SS, TT
+and FF. The largest difference is 4.49 ps at SS, on the setup of
+``midx_valid``, where the model is the more pessimistic. All 1,045 pins of
+the abstract match the layout.
+
+Reading the timing models
+-------------------------
+
+The top must read the Liberty views as the read-back does:
+
+* Time the block with propagated clocks. The model's arcs start at the clock
+  port and hold the block's clock tree delay, which ideal clocks would drop.
+* Apply a 5% cell derate (0.95 early, 1.05 late). The model's delays and its
+  clock tree delays are written without the block's 5% derates, while its
+  setup and hold checks include them.
+* Add the clock uncertainty of the top, since the model holds none.
+* Note that the model leaves out the exceptions between clk and pclk (the
+  ``set_max_delay`` of 909 ps between the clocks, without clock latency and
+  with no hold check), so it may be too tight on paths between the two
+  clocks. The block's sign-off times those paths with the exceptions.
+
+Sign-off figures
+================
+
+The sign-off command ran on the final layout of run r06 with extracted
+parasitics, 5% on-chip variation and a 10% derate on the SRAMs. Its report
+gives the worst slack of each mode and corner:
+
+=====  ======  ===============  ==============
+Mode   Corner  Setup slack, ps  Hold slack, ps
+=====  ======  ===============  ==============
+func   SS      +16.7            +34.2
+func   TT      +185.4           +21.8
+func   FF      +250.7           +3.6
+shift  SS      +98.4            +34.2
+shift  TT      +336.0           +21.8
+shift  FF      +469.5           +3.6
+=====  ======  ===============  ==============
+
+=========================  ====================================================
+Figure                     Run r06
+=========================  ====================================================
+verdict                    SIGNOFF PASS (frozen, antenna, levels, faults and
+                           record not applicable)
+power                      47.41 mW at TT in the workload run, 13.10 mW of it
+                           in the SRAMs
+=========================  ====================================================
+
+The worst hold path at FF ends at a data input of an SRAM (``u_col_buf1_l1``),
+so that figure, like every path through the SRAMs and the power, is an
+estimate (see "Typical-only SRAM views"). The power takes its activity
+from a run without cell delays and leaves out glitch power.
+
+Scan
+====
+
+``scan_en`` selects the mode. It is held at 0 in functional operation and at
+1 for scan shift. While it is 1, the clock gates pass the clock through their
+test enable and the reset synchronizers hold both resets inactive inside the
+block. The shift constraints also take ``rst_n`` and ``presetn`` at 1, so both
+should be held high while the chains shift. Both clocks run at 10 ns in
+shift.
+
+=====  =====  ========================  ======
+Chain  Clock  Ports                     Flops
+=====  =====  ========================  ======
+0      clk    scan_in[0], scan_out[0]   2,928
+1      clk    scan_in[1], scan_out[1]   2,928
+2      clk    scan_in[2], scan_out[2]   2,928
+3      clk    scan_in[3], scan_out[3]   2,928
+4      clk    scan_in[4], scan_out[4]   2,928
+5      clk    scan_in[5], scan_out[5]   2,928
+6      clk    scan_in[6], scan_out[6]   2,926
+7      pclk   scan_in[7], scan_out[7]   82
+=====  =====  ========================  ======
+
+The lengths are those of the stitch list of run r06
+(``build/amc/stitch/amc_chains.txt``), 20,576 flops in all. No chain changes
+clock. One load takes 2,928 shifts, or 29.28 us at 100 MHz. The four flops of
+the two reset synchronizers have an asynchronous reset and are on no chain.
+
+The kit's scan flop (SDFH) has only an inverted output, so every stage of a
+chain inverts the bit that it passes on. A bit leaves a chain of odd length
+inverted. Every chain of run r06 has an even length, so ``scan_out`` repeats
+``scan_in`` after the chain's length, and the value that a flop holds
+alternates in polarity along the chain. Pattern generation must model the
+inversion of each stage.
+
+The port registers are scan flops, so the handshake and data outputs follow
+the shifted data while ``scan_en`` is 1. The neighbours must not take
+transfers from the block during shift.
+
+The scan shift simulation (``make scan-shift``) shifts 6,000 pseudo-random
+bits through all eight chains of the final netlist at once and checks each
+chain's output, its inversion and its measured length. It passed on the final
+netlist of run r06 with the lengths above. Equivalence of the netlist is
+proved with ``scan_en`` at 0 only, so the scan path rests on this simulation.
+A capture cycle has ``scan_en`` at 0, where the functional constraints apply.
+
+Typical-only SRAM views
+=======================
+
+The ASAP7 SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have a
+typical view only. These figures rest on it and are estimates:
+
+* Paths that start or end at an SRAM. Sign-off times them with the typical
+  view and a 10% derate (0.90 early, 1.10 late) at every corner.
+* The SRAM timing in the SS and FF Liberty views of the block, which is the
+  same typical figure with the same derate.
+* Power. Each ``fakeram_256x128`` is counted at 1.6 mW and each
+  ``fakeram_256x64`` at 0.9 mW on top of what its view charges.
+* The static IR drop, which follows from that power.
+
+The SRAMs also have no layout in the kit, so the GDS holds them as empty cells
+and the layout checks take them as black boxes drawn by their LEF pins.
+
+Known limits
+============
+
+The workload run of the testbench (``+test=workload``) in run r05 measured:
+
+================================================  ==============  ========
+Figure                                            Plan            Measured
+================================================  ==============  ========
+independent 8x8 CUs, cycles per CU                8               7.67
+8x8 CUs in z-order named by tag, cycles per CU    16              29.98
+index handshake to first MV beat, cycles          at most 9       8
+================================================  ==============  ========
+
+When each 8x8 CU names the one before it by tag, the interval is 29.98 cycles
+against the plan's 16. This is still inside the pipe's share of the required
+rate, which is 2 samples per cycle or 32 cycles per 8x8 CU. The cause is the
+path from a CU's descriptor to its next index, which takes 22 cycles through
+the builders, the list and the crossbar. The index to the selection adds 3
+cycles and the resolution of affine names 4 to 8 more, with about 10 more
+for each name of a temporal selection. The breakdown is given
+under "Throughput" in the Canmore-AMC specification, and the miss stays open.
+
+The results are bit-exact to H.266 as the Canmore-AMC specification reads the
+standard's subblock merge derivation. The testbench compares the block with a
+reference model written from that specification. No comparison against a
+reference decoder has been made, so a misreading of the standard common to
+the specification and the model would not be found.
+
+The proof that the final netlist equals the RTL is not complete. In run r06,
+1,195 of 63,803 compare points rest on 64 random runs of 20,000 cycles.

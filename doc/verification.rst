@@ -6,9 +6,9 @@ Canmore-AMC test plan
 self-checking top-level testbench that is written from the Canmore-AMC
 specification and interface specification independently of the RTL. The
 flow's own checks and the sign-off command cover the netlist and the layout.
-The results quoted here come from sign-off run r04 on commit 3d423a3, which
-took the RTL of commit 71a0e4a through the whole flow to GDS and ran the
-testbench of commit 898ef91, and from the floorplan check of run r02.
+The results quoted here come from sign-off run r06, which took the RTL and
+testbench of commit ed6dfd4 through the whole flow to GDS, and from the runs
+of the testbench named in each place.
 
 Reference model
 ===============
@@ -210,7 +210,7 @@ Figures
    * - Figure
      - Definition
      - Target
-     - Measured in run r04
+     - Measured in run r06
    * - ``cu8_interval_cycles``
      - mean gap, in clk cycles, between the last-beat acceptances of
        consecutive independent 8x8 merge CU commands
@@ -220,28 +220,66 @@ Figures
      - mean gap between the index handshakes of consecutive CUs of a z-order
        chain named by tag
      - 16 (plan)
-     - 42.44 (``+test=workload``, 63 gaps), missed
+     - 29.98 (``+test=workload``, 63 gaps), missed
+   * - ``dep_cu8_interval_worst_cycles``
+     - largest of those gaps
+     - none
+     - 44 (``+test=workload``, testbench of commit f330c7b)
    * - ``index_to_mv_cycles``
      - largest count of clk edges from an index handshake to the CU's first
        MV beat with ``mv_ready`` high. The testbench fails on any count other
        than 8.
      - 8 (at most 9)
-     - 8 in each of the ten runs that take indices
+     - 8 in each run that takes indices
    * - ``tile_fill_cycles``
      - mean gap from a tile request's acceptance to its 128th response beat
      - none
-     - 409.5 (``+test=tiles``)
+     - 414 (``+test=tiles``)
    * - ``lane_idle_cycles``
      - output cycles without a beat from the first of two 128x128 temporal
        CUs to the last of the 64 8x8 CUs behind them
      - none
-     - 349 (``+test=tiles``)
+     - 344 (``+test=tiles``)
 
 The testbench prints the two intervals but does not fail on them. The
 sign-off command judges ``cu8_interval_cycles`` and ``index_to_mv_cycles``
-against their targets, and both passed in run r04. In the same run,
-``+test=depchain`` printed a dependent interval of 43.49 cycles over 63 CUs as
+against their targets, and both passed in run r06. In the same run,
+``+test=depchain`` printed a dependent interval of 30.40 cycles over 63 CUs as
 a message, not as a figure.
+
+Dependent loop, limits and latency
+==================================
+
+``+test=depchain`` names a CU still in flight at A0, A1, B0, B1 and B2 while
+that CU selects an inherited, a constructed, a temporal and a zero candidate
+(two of each in run r06), runs z-order chains of 4, 16 and 64 CUs with
+``mv_ready`` low half the time, names a temporal selection at a position it
+does not contain after two of its positions have resolved, and sends CUs
+along a CTU's top row whose slices flip ``col_from_l0`` while the temporal
+unit is busy.
+
+``+test=clips`` drives motion at and beyond -131072 and 131071 through every
+clip: the neighbour evaluator (a model inherited from the row above whose
+rotation passes the limits inside the CU, named by the next CU), the
+inherited projection, the constructed corners, Const6 from final corners that
+pass the limits, the temporal scaling with extreme scale factors, and the
+lanes. Each of the twelve saturated values, changed by one, fails the run.
+
+``make loop-check`` runs every testbench run again with ``tb/amc_trace.sv``
+bound in. It checks that a selection reaches tag resolution three cycles
+after its index, that no selection arrives for a tag with none pending, that
+a temporal evaluation request holds until taken, that two results never land
+on one position in a cycle, and that a record named by tag is written by the
+time its name resolves. Each check failed on a mutated design (run r05).
+With ``+trace`` it prints the loop cycle by cycle, and
+``tests/loop/loop_account.py`` gives the account of run r05.
+
+Every CU prints its merge-index-to-first-MV latency with the kind, lists,
+fallback flag and size of its selection. ``make latency-report`` tabulates
+them over every run and fails when an unstalled CU differs from the others
+or takes more than 9 cycles; a log with one line changed to 10 cycles failed
+it. On the testbench of commit f330c7b it gives 8 cycles for each of
+2,193 CUs over twelve runs, in every kind and size.
 
 Coverage and mutants
 ====================
@@ -251,8 +289,12 @@ branch coverage from RTL freeze, both by the sign-off command. A surviving
 mutant is answered with a better test, and the design is never changed to
 remove one. An exclusion from coverage carries its reason.
 
-In run r04 coverage reached 100% of lines (1,915) and 100% of branches (776),
-against 90% required. One exclusion leaves out 2 points in ``amc_temporal``,
+In run r06 coverage reached 99.70% of lines and 99.63% of branches, against
+90% required (100% and 100% in run r04, before the loop change). The mutant
+check caught 29 of 30 and 18 of 20. Survivor 20 (the position that a broken
+temporal name clears) and survivor 90 (the temporal unit loading its
+``col_from_l0`` flag on every cycle) were answered by the two depchain
+segments above, each shown to fail the mutated design. One exclusion leaves out 2 points in ``amc_temporal``,
 the branch taken when an expansion read is absent. Such a read is absent only
 for a CU without its own tile or for a point past the CTU with no right tile.
 Neither can occur, because the first command after reset is a CTU start,
@@ -401,17 +443,19 @@ that is not among the recorded runs.
 Known misses
 ============
 
-* The dependent 8x8 interval is 42.44 cycles in run r04 against the plan's
-  16. It is kept as an open item.
-* Control mutant 101 of run r04 survives. It holds ``u_list.f0_valid`` at 0
+* The dependent 8x8 interval is 29.98 cycles (run r05) against the plan's
+  16, below the pipe's share of 32. It is kept as an open item.
+* Control mutant 101 survives in runs r04 and r06. It holds ``u_list.f0_valid`` at 0
   in the logic of ``u_list.f1_active``. The fault shows only from a zero or
   random start state, while mutant runs start from all ones, so a test is
   needed that exposes it from an all-ones start.
 * A second draw of the mutants (seed 2), which is not among the recorded
   runs, left four survivors that each need a better test:
 
-  * mutant 7 changes a clip constant in the neighbour evaluation, and why no
-    run catches it is not explained
+  * mutant 7 changes a clip constant in the neighbour evaluation, because no
+    run saturated that clip; ``+test=clips`` now saturates it on both sides
+    (shown by changing each saturated value by one), and the seed-2 draw was
+    not repeated
   * mutant 8 needs an APB access inside a synchronizer window, which an APB
     master coming out of reset cannot start
   * mutant 25 only powers an idle SRAM

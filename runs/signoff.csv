@@ -1,6 +1,7 @@
 name,figure,value
 amc,bench_cu8_interval_cycles,7.67
 amc,bench_dep_cu8_interval_cycles,29.98
+amc,bench_dep_cu8_interval_worst_cycles,44
 amc,bench_index_to_mv_cycles,8
 amc,bench_lane_idle_cycles,344
 amc,bench_tile_fill_cycles,414
