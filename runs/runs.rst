@@ -15,4 +15,5 @@ r03  7518236  testbench      -         -    -        -         -    -           
 r04  3d423a3  GDS, sign-off  +24.6     0    +2.7     0         0    24,282        full flow and sign-off of the frozen RTL
 r05  5140c99  testbench      -         -    -        -         -    -             dependent-CU loop, two attempts
 r06  ed6dfd4  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        sign-off of the reworked loop, views
+r07  4668c1a  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild by make signoff
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
