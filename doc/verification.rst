@@ -294,7 +294,10 @@ In run r06 coverage reached 99.70% of lines and 99.63% of branches, against
 check caught 29 of 30 and 18 of 20. Survivor 20 (the position that a broken
 temporal name clears) and survivor 90 (the temporal unit loading its
 ``col_from_l0`` flag on every cycle) were answered by the two depchain
-segments above, each shown to fail the mutated design. One exclusion leaves out 2 points in ``amc_temporal``,
+segments above, each shown to fail the mutated design. In run r07, with
+those tests and ``+test=clips``, coverage reached 100% of lines and branches
+and the mutant check caught 30 of 30 and 19 of 20, leaving control mutant
+101. One exclusion leaves out 2 points in ``amc_temporal``,
 the branch taken when an expansion read is absent. Such a read is absent only
 for a CU without its own tile or for a point past the CTU with no right tile.
 Neither can occur, because the first command after reset is a CTU start,
