@@ -10,15 +10,16 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-The routed layout passed the whole sign-off command in run r06 on commit
-ed6dfd4 (**SIGNOFF PASS**, 29 checks passed, the others not applicable). The
-table gives the targets of the requirements against the measured figures of
-that run, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+`make signoff` from a clean checkout of commit 4668c1a rebuilt the block and
+passed the whole sign-off command (run r07, **SIGNOFF PASS**, 30 checks
+passed, the others not applicable), with the same figures as run r06 on
+commit ed6dfd4. The table gives the targets of the requirements against the
+measured figures of those runs, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% on-chip variation, extracted parasitics and the 10%
 derate on the SRAM views. Testbench figures come from its run
 ``+test=workload``.
 
-| target (requirements) | measured, run r06 (commit ed6dfd4) | |
+| target (requirements) | measured, runs r06 and r07 (commits ed6dfd4, 4668c1a) | |
 |---|---|---|
 | core clock 909 ps, setup at SS | +16.7 ps worst slack (func), +98.4 ps (shift) | met |
 | hold at FF | +3.6 ps worst slack, both modes | met |
@@ -35,7 +36,7 @@ derate on the SRAM views. Testbench figures come from its run
 | static IR drop at most 2% per rail | VDD 0.81%, VSS 0.60% | met (estimate) |
 | no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 99.70% lines, 99.63% branches; 29/30 and 18/20 mutants | met |
+| coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r07) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -44,6 +45,22 @@ power, IR drop) it is an estimate. The sign-off figures are kept in
 later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
+
+### Release 1.0
+
+Release 1.0 is commit 4668c1a, the commit that run r07 signed off; the
+commits after it change only the README, the documentation and the list of
+checks in `make ci`. `signoff run signoff/amc.toml --release` was started on
+commit c1f99eb with the layout of run r07 and had not ended when this work
+stopped, so the release has no verdict. After 3,435 s it had passed design,
+placement, crossings, grid, bench, macros, electrical, parasitics, slack,
+corners, power, gatesim, ir and rtl; drc, routing, mutants, equiv, clocks,
+sdc and the release bars had not reported. Release 1.0 is therefore not
+released: the release run must be repeated to its end. The pending row
+(dependent_interval) stands open, and a release bar allows nothing open, so
+the release is expected to fail on it.
+
+Open at release: every item of the list below.
 
 ### Closed and open
 
@@ -62,7 +79,12 @@ Open:
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
-- Mutants 90 and 101 of the sign-off draw survive (see run r06).
+- Control mutant 101 survives (run r07). It shows only from a start state
+  other than the all-ones start of the mutant runs.
+- The project's own equivalence of the placed netlist with the RTL (`make
+  equiv`) ends without an answer since the loop change and is out of
+  `make ci` (see `tools/README.rst`). The sign-off command's equivalence and
+  RTL checks pass.
 - Hold at FF leaves 3.6 ps at sign-off, from a register into an SRAM input.
 
 ## Layout of the repository
