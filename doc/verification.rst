@@ -263,7 +263,10 @@ clip: the neighbour evaluator (a model inherited from the row above whose
 rotation passes the limits inside the CU, named by the next CU), the
 inherited projection, the constructed corners, Const6 from final corners that
 pass the limits, the temporal scaling with extreme scale factors, and the
-lanes. Each of the twelve saturated values, changed by one, fails the run.
+lanes. Each of the twelve saturated values, changed by one in its function
+(so in every copy at once), fails the run. Not every copy saturates: the
+neighbour evaluator's clip is reached in L0 only, so a fault in one L1 copy
+goes unseen (see Known misses).
 
 ``make loop-check`` runs every testbench run again with ``tb/amc_trace.sv``
 bound in. It checks that a selection reaches tag resolution three cycles
@@ -448,17 +451,22 @@ Known misses
 
 * The dependent 8x8 interval is 29.98 cycles (run r05) against the plan's
   16, below the pipe's share of 32. It is kept as an open item.
-* Control mutant 101 survives in runs r04 and r06. It holds ``u_list.f0_valid`` at 0
+* The independent 8x8 interval of 7.67 cycles holds for the default seed,
+  which sign-off uses. The workload run with ``+seed=2`` gave 11.03 cycles
+  and with ``+seed=3`` 10.00, against the target of 8. Those runs were made
+  after run r07 and are not among the recorded runs.
+* Control mutant 101 survives in runs r04, r06 and r07. It holds ``u_list.f0_valid`` at 0
   in the logic of ``u_list.f1_active``. The fault shows only from a zero or
   random start state, while mutant runs start from all ones, so a test is
   needed that exposes it from an all-ones start.
 * A second draw of the mutants (seed 2), which is not among the recorded
   runs, left four survivors that each need a better test:
 
-  * mutant 7 changes a clip constant in the neighbour evaluation, because no
-    run saturated that clip; ``+test=clips`` now saturates it on both sides
-    (shown by changing each saturated value by one), and the seed-2 draw was
-    not repeated
+  * mutant 7 changes the lower limit of the neighbour evaluator's copy for
+    the L1 y component. ``+test=clips`` saturates the evaluator's clip on
+    both sides only in L0 (its directed case is a P slice), so it does not
+    catch this mutant, which survives when the seed-2 draw is repeated. A
+    bi-predicted directed case that catches it was written but not committed.
   * mutant 8 needs an APB access inside a synchronizer window, which an APB
     master coming out of reset cannot start
   * mutant 25 only powers an idle SRAM

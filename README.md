@@ -79,6 +79,11 @@ Open:
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
+- The independent 8x8 interval of 7.67 cycles is for the default seed. The
+  workload run with seeds 2 and 3 gave 11.03 and 10.00 cycles, against the
+  target of 8 (test plan, Known misses).
+- The clips run saturates the neighbour evaluator only in L0. A fault in one
+  L1 copy of that clip goes unseen (test plan, Known misses).
 - Control mutant 101 survives (run r07). It shows only from a start state
   other than the all-ones start of the mutant runs.
 - The project's own equivalence of the placed netlist with the RTL (`make
