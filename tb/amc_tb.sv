@@ -205,6 +205,7 @@ module amc_tb;
           end
           if (cmd_current.free8 && free8_previous && free8_last >= 0) begin
             free8_sum = free8_sum + (cycle - free8_last);
+            $display("INTERVAL cu8 serial=%0d cycles=%0d", cmd_current.serial, cycle - free8_last);
             free8_count = free8_count + 1;
           end
           free8_previous = cmd_current.free8;

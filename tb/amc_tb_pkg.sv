@@ -190,6 +190,9 @@ package amc_tb_pkg;
 
     col_style styles[int];
 
+    // collocated words set by a test, by picture, position and list
+    col_word_t col_fixed[longint];
+
     // pending controls for the next placed CU
     int next_after_index;
     int next_gap;
@@ -233,6 +236,15 @@ package amc_tb_pkg;
 
     // collocated picture
 
+    function longint fixed_key(int picture, int x8, int y8, bit list);
+      return (((longint'(picture) * 2 + longint'(list)) * 4096 + longint'(x8)) * 4096) + longint'(y8);
+    endfunction
+
+    function void fix_col_word(int picture, int x8, int y8, bit list, col_word_t word);
+      col_fixed[fixed_key(picture, x8, y8, list)] = word;
+      model.set_col_word(picture, x8, y8, list, word);
+    endfunction
+
     function col_word_t col_word(int picture, int x8, int y8, bit list);
       col_word_t word;
       col_style style;
@@ -241,6 +253,9 @@ package amc_tb_pkg;
       int x;
       int y;
       word = '0;
+      if (col_fixed.exists(fixed_key(picture, x8, y8, list))) begin
+        return col_fixed[fixed_key(picture, x8, y8, list)];
+      end
       if (!styles.exists(picture)) begin
         return word;
       end

@@ -9,6 +9,7 @@ LIMIT = 9
 LINE = re.compile(r"LATENCY kind=(affine4|affine6|temporal|zero) lists=(uni|bi) fallback=([01]) "
                   r"size=(\d+)x(\d+) cycles=(\d+) stalled=([01])$")
 FIGURE = re.compile(r"FIGURE (\S+) (\S+)$")
+INTERVAL = re.compile(r"INTERVAL cu8 serial=(\d+) cycles=(\d+)$")
 
 
 def main():
@@ -20,6 +21,7 @@ def main():
     by_kind = collections.defaultdict(list)
     by_size = collections.defaultdict(list)
     figures = {}
+    intervals = collections.Counter()
     stalled = 0
     empty = 0
     for run in runs:
@@ -42,6 +44,12 @@ def main():
                 name = "zero" if kind == "zero" else f"{kind} {lists}" + (" fallback" if fallback == "1" else "")
                 by_kind[name].append(int(cycles))
                 by_size[f"{width}x{height}"].append(int(cycles))
+            elif line.startswith("INTERVAL") and run == "workload":
+                match = INTERVAL.match(line)
+                if not match:
+                    faults.append(f"{log}: unparsed line: {line}")
+                    continue
+                intervals[int(match.group(2))] += 1
             elif line.startswith("FIGURE"):
                 match = FIGURE.match(line)
                 if match:
@@ -77,6 +85,16 @@ def main():
             faults.append(f"FIGURE {key[1]} is missing from the {key[0]} run")
         else:
             print(f"latency: {label}: {figures[key]} cycles ({key[0]} run)")
+
+    # the mean above includes the waits of the first CUs for the collocated tile
+    if not intervals:
+        faults.append("the workload run printed no INTERVAL line")
+    else:
+        spread = ", ".join(f"{cycles} cycles x{count}" for cycles, count in sorted(intervals.items()))
+        common = intervals.most_common(1)[0]
+        print(f"latency: independent 8x8 intervals: {spread}")
+        print(f"latency: independent 8x8 interval, most common: {common[0]} cycles "
+              f"({common[1]} of {sum(intervals.values())})")
 
     for fault in faults[:20]:
         print(f"latency: FAIL {fault}")
