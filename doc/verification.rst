@@ -259,14 +259,47 @@ along a CTU's top row whose slices flip ``col_from_l0`` while the temporal
 unit is busy.
 
 ``+test=clips`` drives motion at and beyond -131072 and 131071 through every
-clip: the neighbour evaluator (a model inherited from the row above whose
-rotation passes the limits inside the CU, named by the next CU), the
-inherited projection, the constructed corners, Const6 from final corners that
-pass the limits, the temporal scaling with extreme scale factors, and the
-lanes. Each of the twelve saturated values, changed by one in its function
-(so in every copy at once), fails the run. Not every copy saturates: the
-neighbour evaluator's clip is reached in L0 only, so a fault in one L1 copy
-goes unseen (see Known misses).
+clip. Its first part runs chains of extreme motion named by tag, a model
+inherited from the row above whose rotation passes the limits inside the CU,
+and Const6 from final corners that pass the limits. Each of the twelve
+saturated values, changed by one in its function (so in every copy at once),
+fails the run. Its directed part then passes each clip on each side, in
+every list, component and lane in which the RTL has its own copy:
+
+=====================================  =============================================
+Clip                                   Directed case
+=====================================  =============================================
+neighbour evaluator (``amc_nbr``)      a bi-predicted six-parameter 32x32 CU whose
+                                       model passes the limits just outside it is
+                                       named at B2 by a CU in flight, which selects
+                                       Const6 with that motion as CPMV 0
+inherited projection, left and above   CUs right of and below that CU select its
+(``amc_inherit``)                      inherited candidate, whose corners all lie
+                                       past the limits
+Const2, Const3 and Const4              six CUs with CP4 at the limits select each
+(``amc_construct``)                    combination, with corners that push the sum
+                                       past them
+Const6 (``amc_construct``)             final B2 and A1 whose rotation passes the
+                                       limits in both components
+temporal scaling (``amc_temporal``)    collocated words at the limits with factors
+                                       4095 and -4096, as CP4 and as the centre
+                                       motion of a SbCol selection
+lanes, affine and scaled               Const5 rotations and the CUs above, whose
+(``amc_lane``)                         subblocks pass the limits in both lanes, and
+                                       a SbCol selection scaled past them
+collocated position (``amc_temporal``) motion shifts of -131072 and 131071 that move
+                                       the SbCol point before the CTU and past its
+                                       reach of 131 samples
+=====================================  =============================================
+
+Every case is built with both sign patterns. The run computes the unclipped
+value at each of the 37 clips from the reference model's selections and fails
+unless all 74 sides were passed, and each CU must select the planned entry,
+so that the clipped value reaches the writeback or MV port. A copy of the RTL
+in which only the L1 y copy of the neighbour evaluator's clip returns
+-131071 for its lower limit fails the run (``writeback beat mismatch``), while
+the testbench before the directed part passes it. That run was made in the
+project's simulator build of ``make loop-check``, outside the recorded runs.
 
 ``make loop-check`` runs every testbench run again with ``tb/amc_trace.sv``
 bound in. It checks that a selection reaches tag resolution three cycles
@@ -282,7 +315,13 @@ fallback flag and size of its selection. ``make latency-report`` tabulates
 them over every run and fails when an unstalled CU differs from the others
 or takes more than 9 cycles; a log with one line changed to 10 cycles failed
 it. On the testbench of commit f330c7b it gives 8 cycles for each of
-2,193 CUs over twelve runs, in every kind and size.
+2,193 CUs over twelve runs, in every kind and size, and with the directed
+clip cases (commit a31a84d) 8 cycles for each of 2,216 CUs.
+
+The workload run also prints one ``INTERVAL cu8`` line for each independent
+8x8 interval, and the latency report gives their spread. It fails when the
+workload run has no such line or a line cannot be read (both shown on a
+doctored log).
 
 Coverage and mutants
 ====================
@@ -453,8 +492,19 @@ Known misses
   16, below the pipe's share of 32. It is kept as an open item.
 * The independent 8x8 interval of 7.67 cycles holds for the default seed,
   which sign-off uses. The workload run with ``+seed=2`` gave 11.03 cycles
-  and with ``+seed=3`` 10.00, against the target of 8. Those runs were made
-  after run r07 and are not among the recorded runs.
+  and with ``+seed=3`` 10.00, against the target of 8. The mean includes the
+  start of a picture, where the two tiles of the first CTU arrive at one
+  beat every two cycles and a CU whose SbCol point lies in a column not yet
+  written waits for it. The shift of that point comes from the random motion
+  of A1, so the waits depend on the seed. With seeds 1 to 6 (commit a31a84d,
+  ``INTERVAL`` lines and a count of response beats, outside the recorded
+  runs) every interval over 8 cycles ended while the first two tiles were
+  arriving, by the 144th of their 256 beats, and every other interval was 4,
+  6 or 7 cycles. The two longest (245 cycles with seed 2 and 150 with
+  seed 3) ended once the first columns of the right tile had arrived, which
+  a SbCol point shifted past the CTU reads. The figure is kept as measured.
+  The steady rate meets the target, but the testbench has no run that
+  measures the interval away from a picture start.
 * Control mutant 101 survives in runs r04, r06 and r07. It holds ``u_list.f0_valid`` at 0
   in the logic of ``u_list.f1_active``. The fault shows only from a zero or
   random start state, while mutant runs start from all ones, so a test is
@@ -463,10 +513,10 @@ Known misses
   runs, left four survivors that each need a better test:
 
   * mutant 7 changes the lower limit of the neighbour evaluator's copy for
-    the L1 y component. ``+test=clips`` saturates the evaluator's clip on
-    both sides only in L0 (its directed case is a P slice), so it does not
-    catch this mutant, which survives when the seed-2 draw is repeated. A
-    bi-predicted directed case that catches it was written but not committed.
+    the L1 y component. The first part of ``+test=clips`` saturates that clip
+    only in L0 (its case is a P slice). The directed part added in commit
+    a31a84d passes every copy on both sides, and a copy of the RTL with this
+    fault fails it, but the seed-2 draw has not been repeated on that commit.
   * mutant 8 needs an APB access inside a synchronizer window, which an APB
     master coming out of reset cannot start
   * mutant 25 only powers an idle SRAM

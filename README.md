@@ -81,9 +81,9 @@ Open:
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
 - The independent 8x8 interval of 7.67 cycles is for the default seed. The
   workload run with seeds 2 and 3 gave 11.03 and 10.00 cycles, against the
-  target of 8 (test plan, Known misses).
-- The clips run saturates the neighbour evaluator only in L0. A fault in one
-  L1 copy of that clip goes unseen (test plan, Known misses).
+  target of 8. Every interval over 8 cycles falls while the first two tiles
+  of the picture arrive, and the others are 4, 6 or 7 cycles, but no run
+  measures the interval away from a picture start (test plan, Known misses).
 - Control mutant 101 survives (run r07). It shows only from a start state
   other than the all-ones start of the mutant runs.
 - The project's own equivalence of the placed netlist with the RTL (`make
@@ -121,10 +121,12 @@ The test command is
 
 It runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again with the checks of tag resolution bound in and
-the cycle account of the dependent loop (`make loop-check`), the reference
-model's self-test, the layout tables of the interface specification, the
-flow through placement with the floorplan check, the equivalence of the
-placed netlist with the RTL and the early sign-off of the placed design.
+the cycle account of the dependent loop (`make loop-check`), the latency
+report, the reference model's self-test, the layout tables of the interface
+specification, the flow through placement with the floorplan check, and the
+early sign-off of the placed design. The equivalence of the placed netlist
+with the RTL (`make equiv`) is left out while it ends without an answer (see
+`tools/README.rst`).
 
 `make` alone builds through placement; `make gds` continues through scan
 stitching, clock trees, routing and the GDS merge. `make views` writes the
