@@ -330,8 +330,8 @@ REPORT_FILES := $(REPORTS)/$(DESIGN)_clock.rpt $(REPORTS)/$(DESIGN)_fanout.rpt $
 reports: $(REPORT_FILES)
 	@for report in $(REPORT_FILES); do echo "$$report:"; head -n 12 $$report; done
 
-# head lines of each report and the read-back table, for a run record
-report-excerpts: reports views
-	@$(PYTHON_EXE) flow/excerpts.py $(REPORT_FILES) $(VIEWS)/check.log > $(REPORTS)/excerpts.txt
+# head lines of each report, the latency report and the read-back table, for a run record
+report-excerpts: reports views latency-report
+	@$(PYTHON_EXE) flow/excerpts.py $(REPORT_FILES) $(LOOP_DIR)/latency_report.txt $(VIEWS)/check.log > $(REPORTS)/excerpts.txt
 	@cat $(REPORTS)/excerpts.txt
 
