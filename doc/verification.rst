@@ -7,8 +7,9 @@ self-checking top-level testbench that is written from the Canmore-AMC
 specification and interface specification independently of the RTL. The
 flow's own checks and the sign-off command cover the netlist and the layout.
 The results quoted here come from sign-off run r06, which took the RTL and
-testbench of commit ed6dfd4 through the whole flow to GDS, and from the runs
-of the testbench named in each place.
+testbench of commit ed6dfd4 through the whole flow to GDS, from run r09,
+which rebuilt and signed off commit bb416f0 with the directed clip cases,
+and from the runs of the testbench named in each place.
 
 Reference model
 ===============
@@ -82,7 +83,7 @@ Runs
 ====
 
 The runs are named by their plusargs. The last column gives the result in
-run r04.
+run r04, and for ``+test=clips``, which came later, in run r09.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,14 @@ run r04.
        busy bank and PIC_SIZE writes while busy.
      - ``index_to_mv_cycles``
      - S5
+     - pass
+   * - ``+test=clips``
+     - MVs and CPMVs at and beyond -131072 and 131071 through every clip,
+       first in chains of extreme motion and then in directed cases that
+       pass each copy of each clip on each side (see "Dependent loop,
+       limits and latency").
+     - ``index_to_mv_cycles``
+     -
      - pass
 
 Earlier runs of ``+test=errors`` and ``+test=resets`` failed on two design
@@ -339,7 +348,8 @@ temporal name clears) and survivor 90 (the temporal unit loading its
 segments above, each shown to fail the mutated design. In run r07, with
 those tests and ``+test=clips``, coverage reached 100% of lines and branches
 and the mutant check caught 30 of 30 and 19 of 20, leaving control mutant
-101. One exclusion leaves out 2 points in ``amc_temporal``,
+101. Run r09, with the directed clip cases of commit a31a84d, gave the same
+coverage (1,993 lines, 805 branches) and mutant figures. One exclusion leaves out 2 points in ``amc_temporal``,
 the branch taken when an expansion read is absent. Such a read is absent only
 for a CU without its own tile or for a point past the CTU with no right tile.
 Neither can occur, because the first command after reset is a CTU start,
@@ -505,19 +515,19 @@ Known misses
   a SbCol point shifted past the CTU reads. The figure is kept as measured.
   The steady rate meets the target, but the testbench has no run that
   measures the interval away from a picture start.
-* Control mutant 101 survives in runs r04, r06 and r07. It holds ``u_list.f0_valid`` at 0
+* Control mutant 101 survives in runs r04, r06, r07 and r09. It holds ``u_list.f0_valid`` at 0
   in the logic of ``u_list.f1_active``. The fault shows only from a zero or
   random start state, while mutant runs start from all ones, so a test is
   needed that exposes it from an all-ones start.
-* A second draw of the mutants (seed 2), which is not among the recorded
-  runs, left four survivors that each need a better test:
+* A second draw of the mutants (``--seed 2``), run on commit bb416f0 beside
+  run r09, caught 28 of 30 (2 proved equivalent) and 20 of 20. Mutant 24, a
+  constant of the neighbour evaluator's clip, is caught by ``+test=clips``.
+  It had survived the same draw on commit 4668c1a, before the directed part
+  was added (outside the recorded runs). Two survivors each need a better
+  test:
 
-  * mutant 7 changes the lower limit of the neighbour evaluator's copy for
-    the L1 y component. The first part of ``+test=clips`` saturates that clip
-    only in L0 (its case is a P slice). The directed part added in commit
-    a31a84d passes every copy on both sides, and a copy of the RTL with this
-    fault fails it, but the seed-2 draw has not been repeated on that commit.
-  * mutant 8 needs an APB access inside a synchronizer window, which an APB
-    master coming out of reset cannot start
-  * mutant 25 only powers an idle SRAM
-  * mutant 107 clears motion that is read only for broken tag names.
+  * mutant 8 holds the APB reset off in the logic of ``pslverr``. It needs
+    an APB access inside a synchronizer window, which an APB master coming
+    out of reset cannot start.
+  * mutant 27 enables an SRAM while it is idle. No port shows it, and the
+    command did not set it aside.

@@ -16,4 +16,6 @@ r04  3d423a3  GDS, sign-off  +24.6     0    +2.7     0         0    24,282      
 r05  5140c99  testbench      -         -    -        -         -    -             dependent-CU loop, two attempts
 r06  ed6dfd4  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        sign-off of the reworked loop, views
 r07  4668c1a  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild by make signoff
+r08  c1f99eb  release run    +16.7     0    +3.6     0         0    25,583        release bars on the r07 layout: PASS
+r09  bb416f0  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild with directed clip cases
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
