@@ -10,16 +10,16 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit 4668c1a rebuilt the block and
-passed the whole sign-off command (run r07, **SIGNOFF PASS**, 30 checks
-passed, the others not applicable), with the same figures as run r06 on
-commit ed6dfd4. The table gives the targets of the requirements against the
+`make signoff` from a clean checkout of commit bb416f0 rebuilt the block and
+passed the whole sign-off command (run r09, **SIGNOFF PASS**, 30 checks
+passed, the others not applicable), with the same layout figures as run r06
+on commit ed6dfd4 and run r07 on commit 4668c1a. The table gives the targets of the requirements against the
 measured figures of those runs, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% on-chip variation, extracted parasitics and the 10%
 derate on the SRAM views. Testbench figures come from its run
 ``+test=workload``.
 
-| target (requirements) | measured, runs r06 and r07 (commits ed6dfd4, 4668c1a) | |
+| target (requirements) | measured, runs r06 and r09 (commits ed6dfd4, bb416f0) | |
 |---|---|---|
 | core clock 909 ps, setup at SS | +16.7 ps worst slack (func), +98.4 ps (shift) | met |
 | hold at FF | +3.6 ps worst slack, both modes | met |
@@ -27,7 +27,7 @@ derate on the SRAM views. Testbench figures come from its run
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
 | port registers within 45 ps of the mean clock arrival | 4.3 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles | 7.67 cycles | met |
+| one 8x8 CU accepted every 8 cycles | 7.67 cycles (default seed; see Open) | met |
 | z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (run r05), below the pipe's share of 32 | missed, listed |
 | about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 96,546 synthesized, 112,571 placed | under the plan |
 | SLVT at most 35% of cells | 12.6% after placement | met |
@@ -36,7 +36,7 @@ derate on the SRAM views. Testbench figures come from its run
 | static IR drop at most 2% per rail | VDD 0.81%, VSS 0.60% | met (estimate) |
 | no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r07) | met |
+| coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r09) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -48,23 +48,24 @@ the block.
 
 ### Release 1.0
 
-Release 1.0 is commit 4668c1a, the commit that run r07 signed off; the
-commits after it change only the README, the documentation and the list of
-checks in `make ci`. `signoff run signoff/amc.toml --release` was started on
-commit c1f99eb with the layout of run r07 and had not ended when this work
-stopped, so the release has no verdict. After 3,435 s it had passed design,
-placement, crossings, grid, bench, macros, electrical, parasitics, slack,
-corners, power, gatesim, ir and rtl; drc, routing, mutants, equiv, clocks,
-sdc and the release bars had not reported. Release 1.0 is therefore not
-released: the release run must be repeated to its end. The pending row
-(dependent_interval) stands open, and a release bar allows nothing open, so
-the release is expected to fail on it.
+Release 1.0 is commit bb416f0. `make signoff` from a clean checkout of it
+gave **SIGNOFF PASS** (run r09), and `signoff run signoff/amc.toml
+--release` on that layout then gave **SIGNOFF PASS** with the release bars
+(run r10, 30 checks passed, the others not applicable). The commits after
+bb416f0 change only the README, the run records, the test plan and the
+report-excerpts target of the Makefile.
+
+An earlier release run on commit c1f99eb, with the layout of run r07, had
+not ended when that work was landed. It later gave SIGNOFF PASS as well
+(run r08). The README had then expected it to fail on the open row of
+`signoff/pending`, which was wrong: that row is one of the project's own
+items, which the command does not judge.
 
 Open at release: every item of the list below.
 
 ### Closed and open
 
-Closed: function against the specification in eleven testbench runs, the
+Closed: function against the specification in twelve testbench runs, the
 outline, floorplan, power grid, scan (eight chains, shifted through every
 chain), clock trees, routing, the GDS merge, the hand-off views and the
 latency, clock, fanout and pin reports, and the whole sign-off.
@@ -84,8 +85,15 @@ Open:
   target of 8. Every interval over 8 cycles falls while the first two tiles
   of the picture arrive, and the others are 4, 6 or 7 cycles, but no run
   measures the interval away from a picture start (test plan, Known misses).
-- Control mutant 101 survives (run r07). It shows only from a start state
-  other than the all-ones start of the mutant runs.
+- Control mutant 101 survives (runs r07 and r09). It shows only from a start
+  state other than the all-ones start of the mutant runs. A second draw
+  (`--seed 2`, commit bb416f0) leaves mutants 8 (an APB reset held off,
+  which needs an access inside a synchronizer window) and 27 (an SRAM
+  enabled while idle).
+- Tests proposed by the design review that are not written: the exact pass
+  cycle of tag resolution (F1), mixed fallback flags per list (F2), a reset
+  in each cycle of a named pair (F4), a reused tag behind a held index (F6)
+  and a chain that provokes contention for the temporal unit (F14).
 - The project's own equivalence of the placed netlist with the RTL (`make
   equiv`) ends without an answer since the loop change and is out of
   `make ci` (see `tools/README.rst`). The sign-off command's equivalence and
