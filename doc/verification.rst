@@ -380,8 +380,9 @@ design, lock and size checks passed as well.
      -
    * - gatesim
      - 22 of 22 items
-     - The eleven runs on the synthesized and the final netlist, each from
-       seeds 1 to 3 and from an all-ones start.
+     - Every run on the synthesized and the final netlist, each from seeds
+       1 to 3 and from an all-ones start. Run r09, with twelve runs, passed
+       24 of 24 items (bench 16 of 16).
    * - coverage, mutants, goals
      - as above
      - Mutant runs start from all ones.
