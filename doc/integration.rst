@@ -411,8 +411,7 @@ CTU arrive at one response beat every two cycles (at least 512 cycles), and
 a CU whose temporal candidate reads a column not yet written waits for it.
 Away from those waits the interval was 4, 6 or 7 cycles. With other seeds of
 the testbench, which change the neighbour motion that shifts the SbCol
-point, the mean was up to 11.03 cycles (test plan, Known misses). The top can
-shorten the wait by answering the first requests of a picture early.
+point, the mean was up to 11.03 cycles (test plan, Known misses).
 
 When each 8x8 CU names the one before it by tag, the interval is 29.98 cycles
 against the plan's 16. This is still inside the pipe's share of the required
