@@ -125,9 +125,11 @@ command, which is the project's sign-off.
 
 The test command is
 
-    make ci
+    make -j 2 ci
 
-It runs the testbench, coverage and the mutant check under the sign-off
+which took 12 minutes 41 seconds in a run of `.ci/run` on a clean copy of
+the tree that introduced `-j 2`, alone on the project's 15-core machine. It
+runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again with the checks of tag resolution bound in and
 the cycle account of the dependent loop (`make loop-check`), the latency
 report, the reference model's self-test, the layout tables of the interface
