@@ -52,8 +52,9 @@ Release 1.0 is commit bb416f0. `make signoff` from a clean checkout of it
 gave **SIGNOFF PASS** (run r09), and `signoff run signoff/amc.toml
 --release` on that layout then gave **SIGNOFF PASS** with the release bars
 (run r10, 30 checks passed, the others not applicable). The commits after
-bb416f0 change only the README, the run records, the test plan and the
-report-excerpts target of the Makefile.
+bb416f0 change only the README, the run records, the test plan, the
+integration notes, the report-excerpts target of the Makefile, and `.ci/run`,
+which now runs the CI targets two at a time.
 
 An earlier release run on commit c1f99eb, with the layout of run r07, had
 not ended when that work was landed. It later gave SIGNOFF PASS as well
