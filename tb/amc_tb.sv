@@ -114,6 +114,9 @@ module amc_tb;
   bit free8_previous = 1'b0;
   longint free8_sum = 0;
   int free8_count = 0;
+  bit free8_steady = 1'b0;
+  longint steady_sum = 0;
+  int steady_count = 0;
   longint chain_last = -1;
   int chain_serial = -10;
   longint chain_sum = 0;
@@ -203,9 +206,17 @@ module amc_tb;
           if (cmd_current.serial >= 0) begin
             merge_accepted = cmd_current.serial + 1;
           end
-          if (cmd_current.free8 && free8_previous && free8_last >= 0) begin
+          if (cmd_current.free8 && free8_previous && free8_last >= 0 && free8_steady) begin
+            if (response_active || response_queue.size() > 0 || stim.tiles.size() > 0) begin
+              fail($sformatf("steady 8x8 interval of CU %0d measured while a tile is requested or arriving",
+                             cmd_current.serial));
+            end
+            steady_sum = steady_sum + (cycle - free8_last);
+            $display("INTERVAL cu8 serial=%0d cycles=%0d part=steady", cmd_current.serial, cycle - free8_last);
+            steady_count = steady_count + 1;
+          end else if (cmd_current.free8 && free8_previous && free8_last >= 0) begin
             free8_sum = free8_sum + (cycle - free8_last);
-            $display("INTERVAL cu8 serial=%0d cycles=%0d", cmd_current.serial, cycle - free8_last);
+            $display("INTERVAL cu8 serial=%0d cycles=%0d part=start", cmd_current.serial, cycle - free8_last);
             free8_count = free8_count + 1;
           end
           free8_previous = cmd_current.free8;

@@ -57,14 +57,37 @@
     stim.random_picture(cfg, 2);
     segment_end("workload, P slice", 20000);
 
-    if (free8_count == 0 || chain_count == 0) begin
+    // independent 8x8 CUs in steady state
+    // Both tiles are written before the first command, so no CU of the segment waits for a column. The
+    // CTU start names no right tile, which lies past the picture's right edge.
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 128;
+    configure(cfg, 8);
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    stim.ctu_start(1, 0, 1'b0);
+    drain("workload, tiles before the steady CUs", 4000);
+    wait_cycles(8);
+    mv_ready_pct = 100;
+    free8_previous = 1'b0;
+    free8_steady = 1'b1;
+    block8(128, 0, NAMES_FINAL, PICK_LISTED, 1'b0);
+    block8(192, 0, NAMES_FINAL, PICK_LISTED, 1'b0);
+    block8(128, 64, NAMES_FINAL, PICK_LISTED, 1'b0);
+    block8(192, 64, NAMES_FINAL, PICK_LISTED, 1'b0);
+    segment_end("workload, steady 8x8 CUs", 20000);
+    free8_steady = 1'b0;
+
+    if (free8_count == 0 || steady_count == 0 || chain_count == 0) begin
       fail("workload: no interval measured");
     end
-    $display("FIGURE cu8_interval_cycles %0.2f", mean(free8_sum, free8_count));
+    $display("FIGURE cu8_interval_cycles %0.2f", mean(steady_sum, steady_count));
+    $display("FIGURE cu8_interval_picture_start_cycles %0.2f", mean(free8_sum, free8_count));
     $display("FIGURE dep_cu8_interval_cycles %0.2f", mean(chain_sum, chain_count));
     $display("FIGURE dep_cu8_interval_worst_cycles %0d", chain_worst);
-    $display("workload: %0d independent and %0d dependent 8x8 intervals, %0d CUs", free8_count, chain_count,
-             index_taken);
+    $display("workload: %0d steady and %0d other independent and %0d dependent 8x8 intervals, %0d CUs",
+             steady_count, free8_count, chain_count, index_taken);
   endtask
 
   // slice fields and picks drawn again for every CU

@@ -9,7 +9,7 @@ LIMIT = 9
 LINE = re.compile(r"LATENCY kind=(affine4|affine6|temporal|zero) lists=(uni|bi) fallback=([01]) "
                   r"size=(\d+)x(\d+) cycles=(\d+) stalled=([01])$")
 FIGURE = re.compile(r"FIGURE (\S+) (\S+)$")
-INTERVAL = re.compile(r"INTERVAL cu8 serial=(\d+) cycles=(\d+)$")
+INTERVAL = re.compile(r"INTERVAL cu8 serial=(\d+) cycles=(\d+) part=(steady|start)$")
 
 
 def main():
@@ -21,7 +21,7 @@ def main():
     by_kind = collections.defaultdict(list)
     by_size = collections.defaultdict(list)
     figures = {}
-    intervals = collections.Counter()
+    intervals = {"steady": collections.Counter(), "start": collections.Counter()}
     stalled = 0
     empty = 0
     for run in runs:
@@ -49,7 +49,7 @@ def main():
                 if not match:
                     faults.append(f"{log}: unparsed line: {line}")
                     continue
-                intervals[int(match.group(2))] += 1
+                intervals[match.group(3)][int(match.group(2))] += 1
             elif line.startswith("FIGURE"):
                 match = FIGURE.match(line)
                 if match:
@@ -78,7 +78,9 @@ def main():
     if every and max(every) > LIMIT:
         faults.append(f"a CU took {max(every)} cycles, over {LIMIT}")
 
-    for key, label in ((("workload", "cu8_interval_cycles"), "independent 8x8 interval"),
+    for key, label in ((("workload", "cu8_interval_cycles"), "independent 8x8 interval, steady state"),
+                       (("workload", "cu8_interval_picture_start_cycles"),
+                        "independent 8x8 interval, with picture starts"),
                        (("workload", "dep_cu8_interval_cycles"), "dependent 8x8 interval, mean"),
                        (("workload", "dep_cu8_interval_worst_cycles"), "dependent 8x8 interval, worst")):
         if key not in figures:
@@ -86,15 +88,17 @@ def main():
         else:
             print(f"latency: {label}: {figures[key]} cycles ({key[0]} run)")
 
-    # the mean above includes the waits of the first CUs for the collocated tile
-    if not intervals:
-        faults.append("the workload run printed no INTERVAL line")
-    else:
-        spread = ", ".join(f"{cycles} cycles x{count}" for cycles, count in sorted(intervals.items()))
-        common = intervals.most_common(1)[0]
-        print(f"latency: independent 8x8 intervals: {spread}")
-        print(f"latency: independent 8x8 interval, most common: {common[0]} cycles "
-              f"({common[1]} of {sum(intervals.values())})")
+    # the steady part has every tile written; the other part includes the waits for the first tiles
+    for part, label in (("steady", "steady state"), ("start", "with picture starts")):
+        counts = intervals[part]
+        if not counts:
+            faults.append(f"the workload run printed no INTERVAL line of the {part} part")
+            continue
+        spread = ", ".join(f"{cycles} cycles x{count}" for cycles, count in sorted(counts.items()))
+        common = counts.most_common(1)[0]
+        print(f"latency: independent 8x8 intervals, {label}: {spread}")
+        print(f"latency: independent 8x8 interval, {label}, most common: {common[0]} cycles "
+              f"({common[1]} of {sum(counts.values())}), longest: {max(counts)} cycles")
 
     for fault in faults[:20]:
         print(f"latency: FAIL {fault}")
