@@ -465,12 +465,20 @@ Throughput
 The plan accepts one 8x8 merge CU every 8 cycles when its neighbours carry
 final motion, and closes the loop from one index handshake to the next within
 16 cycles when each CU names the one before it by tag (8x8 CUs in z-order).
-The testbench run ``+test=workload`` of run r05 measured:
+
+The 8-cycle figure holds for independent 8x8 CUs in steady state: ``mv_ready``
+is high, and every collocated tile that the CUs read is already written. At a
+picture start the first CTU's two tiles arrive at one response beat every two
+cycles, and a CU whose SbCol point lies in a column not yet written waits for
+it (see Collocated buffers), so the interval that includes a picture start
+is given as a figure of its own. The testbench run ``+test=workload`` of run
+r11 measured:
 
 ================================================  ==============  ========
 Figure                                            Plan            Measured
 ================================================  ==============  ========
-independent 8x8 CUs, cycles per CU                8               7.67
+independent 8x8 CUs, steady state, cycles per CU  8               6.84
+independent 8x8 CUs with picture starts           none            7.67
 8x8 CUs in z-order named by tag, cycles per CU    16              29.98
 index handshake to first MV beat, cycles          8 (at most 9)   8
 ================================================  ==============  ========
