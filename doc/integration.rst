@@ -395,23 +395,27 @@ and the layout checks take them as black boxes drawn by their LEF pins.
 Known limits
 ============
 
-The workload run of the testbench (``+test=workload``) in run r05 measured:
+The workload run of the testbench (``+test=workload``) in run r11 measured:
 
-================================================  ==============  ========
-Figure                                            Plan            Measured
-================================================  ==============  ========
-independent 8x8 CUs, cycles per CU                8               7.67
-8x8 CUs in z-order named by tag, cycles per CU    16              29.98
-index handshake to first MV beat, cycles          at most 9       8
-================================================  ==============  ========
+==================================================  ==============  ========
+Figure                                              Plan            Measured
+==================================================  ==============  ========
+independent 8x8 CUs, steady state, cycles per CU    8               6.84
+independent 8x8 CUs with picture starts             none            7.67
+8x8 CUs in z-order named by tag, cycles per CU      16              29.98
+index handshake to first MV beat, cycles            at most 9       8
+==================================================  ==============  ========
 
-The independent figure is a mean over the first 64 CUs of a picture, which
-include waits for the collocated data. The two tiles of a picture's first
-CTU arrive at one response beat every two cycles (at least 512 cycles), and
-a CU whose temporal candidate reads a column not yet written waits for it.
-Away from those waits the interval was 4, 6 or 7 cycles. With other seeds of
-the testbench, which change the neighbour motion that shifts the SbCol
-point, the mean was up to 11.03 cycles (test plan, Known misses).
+The steady figure is taken over 256 independent 8x8 CUs sent once every
+collocated tile that they read is written, with ``mv_ready`` high. The
+figure with picture starts also holds the first CUs of each picture, which
+wait for the collocated data. The two tiles of a picture's first CTU arrive
+at one response beat every two cycles (at least 512 cycles), and a CU whose
+temporal candidate reads a column not yet written waits for it. With seeds
+1 to 6 of the testbench, which change the neighbour motion that shifts the
+SbCol point, the figure with picture starts ranged from 7.48 to 11.03
+cycles and the steady figure from 6.68 to 6.81 (Canmore-AMC test plan,
+Figures).
 
 When each 8x8 CU names the one before it by tag, the interval is 29.98 cycles
 against the plan's 16. This is still inside the pipe's share of the required
