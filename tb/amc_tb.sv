@@ -1,5 +1,10 @@
 module amc_tb;
 
+  // the bench sets its own time unit, because at a precision of 1 ns the
+  // clock half-periods round to zero and time never advances
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import amc_pkg::*;
   import amc_model_pkg::*;
   import amc_tb_pkg::*;
