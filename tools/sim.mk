@@ -3,5 +3,9 @@
 SIM_TOOL = poppy
 SIM = $(SIM_TOOL) sim
 
+# one run of the top-level testbench, from an argument file and plusargs
+BENCH_THREADS ?= 2
+BENCH_SIM = $(SIM) --threads $(BENCH_THREADS) --seed 1
+
 # shift through every scan chain of a netlist in the simulator
 SCAN_SHIFT = tools/scan_shift.sh
