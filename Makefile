@@ -236,18 +236,31 @@ reset-sim:
 # account of the dependent loop from a trace of the z-order chain of the
 # depchain run
 LOOP_DIR ?= build/loop
+LOOP_TIMEOUT ?= 300
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# one bench run, which passes on exit 0 with BENCH PASS in its log and fails
+# after LOOP_TIMEOUT seconds
+define bench_run
+	start=$$(date +%s%N); \
+	timeout $(LOOP_TIMEOUT) $(BENCH_SIM) -f $(LOOP_DIR)/bench.f +test=$(1) +period_ns=0.909 $(2) > $(3) 2>&1; \
+	status=$$?; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	if [ $$status -eq 124 ]; then echo "loop-check: $(1)$(if $(2), $(2)) timed out after $(LOOP_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(3); then \
+	  grep "FAIL\|error" $(3) | head -n 5; echo "loop-check: $(1)$(if $(2), $(2)) failed (exit $$status)"; exit 1; \
+	fi; \
+	echo "loop-check: $(1)$(if $(2), $(2)) passed in $$(( tenths / 10 )).$$(( tenths % 10 )) s"
+endef
 
 .PHONY: loop-check
 loop-check:
 	@rm -rf $(LOOP_DIR) && mkdir -p $(LOOP_DIR)
-	@tests/loop/bench_build.sh $(LOOP_DIR) || { tail -n 20 $(LOOP_DIR)/build.log; echo "loop-check: build failed"; exit 1; }
+	@tests/loop/bench_build.sh $(LOOP_DIR)/bench.f
 	@for run in $(BENCH_RUNS); do \
-	  $(LOOP_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.909 > $(LOOP_DIR)/$$run.log 2>&1; \
-	  grep -q "^BENCH PASS" $(LOOP_DIR)/$$run.log || { grep "FAIL" $(LOOP_DIR)/$$run.log | head -n 5; echo "loop-check: $$run failed"; exit 1; }; \
-	  echo "loop-check: $$run passed"; \
+	  $(call bench_run,$$run,,$(LOOP_DIR)/$$run.log); \
 	done
-	@$(LOOP_DIR)/obj/bench +verilator+seed+1 +test=depchain +period_ns=0.909 +trace > $(LOOP_DIR)/trace.log 2>&1
+	@$(call bench_run,depchain,+trace,$(LOOP_DIR)/trace.log)
 	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
 	@tail -n 4 $(LOOP_DIR)/loop_account.txt
 
