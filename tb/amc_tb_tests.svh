@@ -1238,6 +1238,9 @@
     wait (!poll_running);
     restart_after_core_reset(cfg, "both resets in mid-traffic");
     check_all_registers("after both resets");
+
+    // each reset in every cycle of a named pair
+    pair_resets();
   endtask
 
   // picture edges, every CU size, list lengths, clipping and saturation
