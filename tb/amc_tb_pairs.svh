@@ -182,3 +182,51 @@
                kinds[kind], trials, window, calibrated);
     end
   endtask
+
+  // an early temporal name
+
+  function automatic void trace_mark(string name);
+    if ($test$plusargs("trace")) begin
+      $display("TRACE %0d %s name=temporal_hold", cycle, name);
+    end
+  endfunction
+
+  // Each CU of a column beside the temporal CU T names T at A0, A1, A2 and B2 and the CU above it at B1 and
+  // B3. Its names of T resolve as soon as the CU above leaves the neighbour unit, so their evaluations take
+  // the temporal unit while that CU is still in the builders.
+  task automatic temporal_hold();
+    pic_config cfg;
+    pick_e picks[2] = '{PICK_CONSTRUCTED, PICK_TEMPORAL};
+    int temporal_count;
+    int reached[2];
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    configure(cfg, 32);
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    trace_mark("chain_begin");
+    temporal_count = 0;
+    reached = '{0, 0};
+    for (int column = 0; column < 4; column++) begin
+      stim.place_merge(32 * column, 0, 3, 6, NAMES_TAGGED, PICK_TEMPORAL, 1'b0);
+      if (model.last_mv[0].temporal) begin
+        temporal_count = temporal_count + 1;
+      end
+      for (int n = 0; n < 7; n++) begin
+        stim.place_merge(32 * column + 8, 8 * n, 3, 3, NAMES_TAGGED, picks[n % 2], 1'b0);
+        if (stim.picked_origin == pick_origin(picks[n % 2])) begin
+          reached[n % 2] = reached[n % 2] + 1;
+        end
+      end
+    end
+    segment_end("temporal names held beside the CU in the builders", 20000);
+    trace_mark("chain_end");
+    $display("depchain: temporal hold, %0d of 4 columns beside a temporal selection, %0d of 16 constructed and %0d of 12 temporal selections",
+             temporal_count, reached[0], reached[1]);
+    if (temporal_count < 4 || reached[0] < 8 || reached[1] < 6) begin
+      fail("temporal names held beside the CU in the builders: the planned selections were not made");
+    end
+  endtask

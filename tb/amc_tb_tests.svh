@@ -276,6 +276,9 @@
 
     // CP4 of back-to-back CUs whose slices differ in the collocated list choice
     corner_slices();
+
+    // names of a temporal selection evaluated while the CU before is in the builders
+    temporal_hold();
   endtask
 
   // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
