@@ -233,8 +233,9 @@ reset-sim:
 	@grep "^reset:" build/reset-sim/run.log
 
 # every bench run with the checks of tag resolution bound in, and the cycle
-# account of the dependent loop from a trace of the z-order chain of the
-# depchain run
+# account of the dependent loop from a trace of the depchain run, for its
+# z-order chain and for the chain whose temporal names are evaluated while
+# the CU before is in the builders
 LOOP_DIR ?= build/loop
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
@@ -250,6 +251,8 @@ loop-check:
 	@$(LOOP_DIR)/obj/bench +verilator+seed+1 +test=depchain +period_ns=0.909 +trace > $(LOOP_DIR)/trace.log 2>&1
 	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
 	@tail -n 4 $(LOOP_DIR)/loop_account.txt
+	@python3 tests/loop/loop_account.py --chain temporal_hold $(LOOP_DIR)/trace.log > $(LOOP_DIR)/loop_account_temporal_hold.txt
+	@tail -n 2 $(LOOP_DIR)/loop_account_temporal_hold.txt
 
 # merge index to first MV of every CU of every bench run, by kind and size,
 # from the runs of the loop check

@@ -1,18 +1,17 @@
 #!/usr/bin/env python3
 """Cycle account of the dependent loop from a traced depchain run."""
+import argparse
 import re
 import statistics
 import sys
 
 STEPS = ("index", "sel_valid", "desc_take", "midx_ready")
+BUILDERS = ("left_result", "above_result", "constructed_result", "temporal_result")
 
 
-def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: loop_account.py TRACE_LOG [FIRST_INDICES]")
-    limit = int(sys.argv[2]) if len(sys.argv) == 3 else None
+def read_events(path):
     events = []
-    with open(sys.argv[1]) as log:
+    with open(path) as log:
         for line in log:
             if not line.startswith("TRACE "):
                 continue
@@ -20,12 +19,21 @@ def main():
             if not match:
                 sys.exit(f"loop: unparsed trace line: {line.strip()}")
             events.append((int(match.group(1)), match.group(2), match.group(3).strip()))
-    indices = [cycle for cycle, name, _ in events if name == "index"]
-    if limit is not None:
-        indices = indices[:limit]
-    if len(indices) < 2:
-        sys.exit("loop: fewer than two index handshakes in the trace")
+    return events
 
+
+def chain_span(events, name):
+    begins = [cycle for cycle, kind, rest in events if kind == "chain_begin" and rest == f"name={name}"]
+    ends = [cycle for cycle, kind, rest in events if kind == "chain_end" and rest == f"name={name}"]
+    if len(begins) != 1 or len(ends) != 1 or ends[0] <= begins[0]:
+        sys.exit(f"loop: chain {name} not found in the trace ({len(begins)} begin and {len(ends)} end marks)")
+    return begins[0], ends[0]
+
+
+# One row per index whose selection was followed by the next CU's descriptor before the next index. In a
+# chain with CUs that name nothing, a later descriptor can pass before that index, so the first one after
+# the selection is taken there.
+def account(events, indices, first_take):
     rows = []
     for first, second in zip(indices, indices[1:]):
         span = [(cycle, name) for cycle, name, _ in events if first <= cycle < second]
@@ -33,21 +41,63 @@ def main():
         takes = [cycle for cycle, name in span if name == "desc_take" and selection is not None and cycle >= selection]
         if selection is None or not takes:
             continue
-        take = takes[-1]
+        take = takes[0] if first_take else takes[-1]
         fields = sum(1 for cycle, name in span if name in ("nbr_eval", "nbr_tev") and cycle >= selection)
-        rows.append((second - first, selection - first, take - selection, second - take, fields))
+        results = [next((cycle for cycle, name in span if name == builder and cycle > take), None) for builder in BUILDERS]
+        held = 0
+        if None not in results:
+            held = sum(1 for cycle, name in span if name == "nbr_tev" and take < cycle <= max(results))
+        rows.append((second - first, selection - first, take - selection, second - take, fields, held))
+    return rows
+
+
+def summary(values):
+    return "mean %.2f, min %d, max %d" % (statistics.mean(values), min(values), max(values))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("trace")
+    parser.add_argument("first_indices", nargs="?", type=int)
+    parser.add_argument("--chain", help="account only the indices between the chain's begin and end marks")
+    args = parser.parse_args()
+    events = read_events(args.trace)
+    indices = [cycle for cycle, name, _ in events if name == "index"]
+    if args.chain:
+        begin, end = chain_span(events, args.chain)
+        indices = [cycle for cycle in indices if begin <= cycle <= end]
+    if args.first_indices is not None:
+        indices = indices[:args.first_indices]
+    if len(indices) < 2:
+        sys.exit("loop: fewer than two index handshakes in the trace")
+
+    rows = account(events, indices, bool(args.chain))
     if not rows:
         sys.exit("loop: no index was followed by a descriptor after its selection")
 
-    print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection")
+    if not args.chain:
+        print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection")
+        for row in rows:
+            print("loop: %8d  %12d  %10d  %19d  %22d" % row[:5])
+        intervals = [row[0] for row in rows]
+        print("loop: %d dependent indices, interval mean %.2f, worst %d, best %d cycles" %
+              (len(rows), statistics.mean(intervals), max(intervals), min(intervals)))
+        for column, name in ((1, "index to selection"), (2, "selection to descriptor"), (3, "descriptor to next index")):
+            print("loop: %s: %s" % (name, summary([row[column] for row in rows])))
+        return
+
+    # a temporal name of the next CU evaluated after this CU's descriptor and before its last builder result
+    print("loop: chain %s, cycles %d to %d, %d indices" % (args.chain, begin, end, len(indices)))
+    print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection  held_evaluations")
     for row in rows:
-        print("loop: %8d  %12d  %10d  %19d  %22d" % row)
-    intervals = [row[0] for row in rows]
-    print("loop: %d dependent indices, interval mean %.2f, worst %d, best %d cycles" %
-          (len(rows), statistics.mean(intervals), max(intervals), min(intervals)))
-    for column, name in ((1, "index to selection"), (2, "selection to descriptor"), (3, "descriptor to next index")):
-        values = [row[column] for row in rows]
-        print("loop: %s: mean %.2f, min %d, max %d" % (name, statistics.mean(values), min(values), max(values)))
+        print("loop: %8d  %12d  %10d  %19d  %22d  %16d" % row)
+    held = [row for row in rows if row[5] > 0]
+    if not held:
+        sys.exit(f"loop: chain {args.chain}: no temporal name was evaluated while the CU before it was in the builders")
+    print("loop: chain %s, %d dependent indices, descriptor to next index: %s" %
+          (args.chain, len(rows), summary([row[3] for row in rows])))
+    print("loop: chain %s, %d indices with a temporal name evaluated in the builders, descriptor to next index: %s" %
+          (args.chain, len(held), summary([row[3] for row in held])))
 
 
 if __name__ == "__main__":
