@@ -50,7 +50,7 @@
   endtask
 
   // the command port and the APB master both offer a transfer in the first cycle of their clock after release
-  task automatic resume_after_reset(pic_config cfg, bit core, string what);
+  task automatic resume_after_reset(bit core, string what);
     logic [31:0] read;
     bit error;
     bit dropped;
@@ -127,7 +127,7 @@
     end else begin
       void'(place_reset_pair(what));
     end
-    resume_after_reset(cfg, core, what);
+    resume_after_reset(core, what);
     `AMC_WAIT(outputs_done(), 4000, what)
     if (!core && last_cycle.size() > named) begin
       window = last_cycle[named] - offer;
