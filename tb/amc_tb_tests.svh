@@ -299,6 +299,9 @@
 
     // CP4 of back-to-back CUs whose slices differ in the collocated list choice
     corner_slices();
+
+    // names of a temporal selection evaluated while the CU before is in the builders
+    temporal_hold();
   endtask
 
   // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
@@ -1261,6 +1264,9 @@
     wait (!poll_running);
     restart_after_core_reset(cfg, "both resets in mid-traffic");
     check_all_registers("after both resets");
+
+    // each reset in every cycle of a named pair
+    pair_resets();
   endtask
 
   // picture edges, every CU size, list lengths, clipping and saturation
