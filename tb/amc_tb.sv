@@ -130,6 +130,15 @@ module amc_tb;
   int latency_max = 0;
   int latency_count = 0;
 
+  // collocated responder state
+  tile_item response_queue[$];
+  longint request_cycle[$];
+  longint fill_sum = 0;
+  int fill_count = 0;
+  tile_item response_current = null;
+  bit response_active = 1'b0;
+  int response_beat = 0;
+
   // per CU output record, in CU order since the last core reset
   longint index_cycle[$];
   longint first_cycle[$];
@@ -312,14 +321,6 @@ module amc_tb;
   end
 
   // collocated responder
-
-  tile_item response_queue[$];
-  longint request_cycle[$];
-  longint fill_sum = 0;
-  int fill_count = 0;
-  tile_item response_current = null;
-  bit response_active = 1'b0;
-  int response_beat = 0;
 
   function automatic logic [255:0] response_data(tile_item tile, int beat);
     int x8;
