@@ -276,6 +276,9 @@
 
     // CP4 of back-to-back CUs whose slices differ in the collocated list choice
     corner_slices();
+
+    // pass cycles by position, fallback flags per list, a tag reused after a CTU start
+    named_cases();
   endtask
 
   // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
