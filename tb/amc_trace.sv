@@ -7,6 +7,7 @@ module amc_trace;
 
   initial begin
     enabled = $test$plusargs("trace");
+    amc_tb.trace_bound = 1'b1;
   end
 
   logic [1:0] slots_before;
@@ -187,6 +188,179 @@ module amc_trace;
           miss($sformatf("an inherited field named tag %0d before that selection's record was written",
                          amc_tb.dut.u_nbr.cur_tag));
         end
+      end
+    end
+  end
+
+  // Descriptor pass cycle. A CU with names passes in the cycle in which its last result lands: an evaluated
+  // neighbour 4 cycles after its field, a temporal one with its response, an inherited field or a broken
+  // inherited name one cycle after it, and a broken neighbour name two cycles after it, because its clear is
+  // registered once more.
+  int unselected[NTAGS];
+  bit land_open;
+  int land_fields;
+  int land_count;
+  longint land_cycle;
+  longint valid_cycle;
+  bit expected_valid;
+
+  // the naming CU that a named-CU segment asked to follow
+  bit watch_open;
+  int watch_named;
+  int watch_other;
+  string watch_mode;
+  string watch_what;
+  int watch_waiting;
+  longint watch_arrive;
+  longint watch_select;
+  longint watch_named_first;
+  longint watch_other_first;
+
+  int descriptors_checked = 0;
+  int resolutions_checked = 0;
+
+  final begin
+    $display("TRACE-CHECK %0d descriptors with names passed on their last result, %0d resolutions checked against earlier CUs of their tag",
+             descriptors_checked, resolutions_checked);
+  end
+
+  function automatic void land(longint at);
+    land_count = land_count + 1;
+    if (at > land_cycle) begin
+      land_cycle = at;
+    end
+  endfunction
+
+  // a field naming the tag resolves this cycle, so once a CU with the tag has passed since the CTU start,
+  // every earlier CU with the tag must be selected by now
+  task automatic resolve(int tag);
+    int left;
+    resolutions_checked = resolutions_checked + 1;
+    left = unselected[tag];
+    if (amc_tb.dut.sel_valid && amc_tb.dut.sel.info.tag == TAG_W'(tag)) begin
+      left = left - 1;
+    end
+    if (amc_tb.dut.u_nbr.member[tag] && left != 0) begin
+      miss($sformatf("a field named tag %0d resolved with %0d earlier CUs of the tag unselected", tag, left));
+    end
+    if (watch_open && tag == watch_named && watch_named_first < 0) begin
+      watch_named_first = amc_tb.cycle;
+    end
+    if (watch_open && tag == watch_other && watch_other_first < 0) begin
+      watch_other_first = amc_tb.cycle;
+    end
+  endtask
+
+  task automatic watch_pass();
+    longint offset;
+    offset = valid_cycle - watch_select;
+    if (watch_mode == "broken") begin
+      if (watch_named_first != watch_arrive + 1) begin
+        miss($sformatf("%s: the broken name resolved %0d cycles after arrival, not 1", watch_what,
+                       watch_named_first - watch_arrive));
+      end
+      $display("NAMED %s: arrived in cycle %0d with %0d CU of the tag unselected, name broken in cycle %0d, descriptor in cycle %0d",
+               watch_what, watch_arrive, watch_waiting, watch_named_first, valid_cycle);
+      return;
+    end
+    if (watch_select < 0 || watch_named_first != watch_select) begin
+      miss($sformatf("%s: the name resolved in cycle %0d, not in cycle %0d of the last selection of its tag",
+                     watch_what, watch_named_first, watch_select));
+    end
+    if (watch_mode == "affine" && offset != 4) begin
+      miss($sformatf("%s: descriptor %0d cycles after the selection, not 4", watch_what, offset));
+    end
+    if (watch_mode == "reused") begin
+      if (watch_waiting != 2) begin
+        miss($sformatf("%s: %0d CUs of the tag unselected on arrival, not 2", watch_what, watch_waiting));
+      end
+      if (watch_other_first < 0 || watch_other_first >= watch_named_first) begin
+        miss($sformatf("%s: the field naming the selected CU resolved in cycle %0d, not before cycle %0d",
+                       watch_what, watch_other_first, watch_named_first));
+      end
+    end
+    $display("NAMED %s: %0d CUs of the tag unselected on arrival, selection in cycle %0d, descriptor %0d cycles later",
+             watch_what, watch_waiting, watch_select, offset);
+  endtask
+
+  always @(posedge amc_tb.dut.clk) begin
+    if (!amc_tb.dut.core_rst_n) begin
+      foreach (unselected[t]) begin
+        unselected[t] = 0;
+      end
+      land_open = 1'b0;
+      watch_open = 1'b0;
+    end else begin
+      if (amc_tb.dut.u_nbr.arrive && amc_tb.dut.u_nbr.tagged_mask != '0) begin
+        land_open = 1'b1;
+        land_fields = $countones(amc_tb.dut.u_nbr.tagged_mask);
+        land_count = 0;
+        land_cycle = amc_tb.cycle + 1;
+        valid_cycle = -1;
+        if (amc_tb.named_watches.size() > 0 && int'(amc_tb.dut.u_nbr.raw_cmd.x) == amc_tb.named_watches[0].x &&
+            int'(amc_tb.dut.u_nbr.raw_cmd.y) == amc_tb.named_watches[0].y) begin
+          watch_open = 1'b1;
+          watch_named = amc_tb.named_watches[0].named_tag;
+          watch_other = amc_tb.named_watches[0].other_tag;
+          watch_mode = amc_tb.named_watches[0].mode;
+          watch_what = amc_tb.named_watches[0].what;
+          void'(amc_tb.named_watches.pop_front());
+          watch_waiting = unselected[watch_named];
+          watch_arrive = amc_tb.cycle;
+          watch_select = -1;
+          watch_named_first = -1;
+          watch_other_first = -1;
+          if (watch_mode != "broken" && watch_waiting == 0) begin
+            miss($sformatf("%s: the named CU was selected before the naming CU arrived", watch_what));
+          end
+        end
+      end else if (land_open) begin
+        if (amc_tb.dut.u_nbr.affine_any) begin
+          resolve(int'(amc_tb.dut.u_nbr.cur_tag));
+          if (amc_tb.dut.u_nbr.do_eval) begin
+            land(amc_tb.cycle + 4);
+          end else if (amc_tb.dut.u_nbr.cur_is_ih) begin
+            land(amc_tb.cycle + 1);
+          end else begin
+            land(amc_tb.cycle + 2);
+          end
+        end
+        if (amc_tb.dut.u_nbr.temporal_start || amc_tb.dut.u_nbr.temporal_error) begin
+          resolve(int'(amc_tb.dut.u_nbr.temporal_tag));
+        end
+        if (amc_tb.dut.u_nbr.temporal_error) begin
+          land(amc_tb.cycle + 2);
+        end
+        if (amc_tb.dut.u_nbr.do_tev) begin
+          land(amc_tb.cycle);
+        end
+        expected_valid = land_count == land_fields && amc_tb.cycle >= land_cycle;
+        if (amc_tb.dut.desc_valid !== expected_valid) begin
+          miss($sformatf("descriptor valid %b, expected %b: %0d of %0d results, the last landing in cycle %0d",
+                         amc_tb.dut.desc_valid, expected_valid, land_count, land_fields, land_cycle));
+        end
+        if (amc_tb.dut.desc_valid && valid_cycle < 0) begin
+          valid_cycle = amc_tb.cycle;
+        end
+        if (amc_tb.dut.desc_take) begin
+          land_open = 1'b0;
+          descriptors_checked = descriptors_checked + 1;
+          if (watch_open) begin
+            watch_pass();
+            watch_open = 1'b0;
+          end
+        end
+      end
+
+      // own count of the CUs of each tag that passed and wait for their selection
+      if (amc_tb.dut.sel_valid && unselected[amc_tb.dut.sel.info.tag] > 0) begin
+        unselected[amc_tb.dut.sel.info.tag] = unselected[amc_tb.dut.sel.info.tag] - 1;
+        if (watch_open && int'(amc_tb.dut.sel.info.tag) == watch_named && unselected[watch_named] == 0) begin
+          watch_select = amc_tb.cycle;
+        end
+      end
+      if (amc_tb.dut.desc_take) begin
+        unselected[amc_tb.dut.desc.info.tag] = unselected[amc_tb.dut.desc.info.tag] + 1;
       end
     end
   end
