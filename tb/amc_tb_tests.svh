@@ -302,6 +302,9 @@
 
     // names of a temporal selection evaluated while the CU before is in the builders
     temporal_hold();
+
+    // pass cycles by position, fallback flags per list, a tag reused after a CTU start
+    named_cases();
   endtask
 
   // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
