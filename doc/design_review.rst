@@ -227,9 +227,11 @@ gives the run that shows each result now.
      - k fields naming the CU in flight issue one per cycle from the cycle
        after the selection, and the descriptor passes when the last result
        lands.
-     - ``+test=depchain`` (each position, in flight), ``make loop-check``
-       account
-     - passed in run r06; no check of the exact pass cycle was written
+     - ``+test=depchain`` (each position, in flight, named at that position
+       alone), ``make loop-check`` (descriptor passes in the cycle that its
+       last result lands)
+     - passed in run r11; a copy whose descriptor passes one cycle late
+       fails the loop check
    * - F2
      - The named CU selects an inherited, constructed (4 and 6 parameters),
        temporal or zero candidate. The two-list evaluator now picks the
@@ -237,9 +239,10 @@ gives the run that shows each result now.
      - case held
      - A zero entry is an affine selection and writes its record. A temporal
        selection goes to the temporal path and gives no inherited source.
-     - ``+test=depchain`` (each position with each kind, two of each)
-     - passed in run r06; a named CU with different fallback flags per list
-       was not set up on purpose
+     - ``+test=depchain`` (each position with each kind, two of each, and a
+       bi-predicted named CU with the fallback in L0 alone and in L1 alone)
+     - passed in run r11; a copy that takes the L0 flag for both lists
+       fails it
    * - F3
      - The temporal unit reads the request in every state until it answers.
      - case held
@@ -251,8 +254,10 @@ gives the run that shows each result now.
      - case held
      - The state that holds names, counts and requests is reset, and every
        name is broken until a CU with its tag passes again.
-     - ``+test=resets``, four-state reset simulation
-     - passed in run r06; a reset in each cycle of a named pair was not run
+     - ``+test=resets`` (each reset alone and both in every cycle of a named
+       pair), four-state reset simulation
+     - passed in run r11; a copy whose ``midx_ready`` is not held low in
+       reset fails it
    * - F5
      - ``mv_ready`` low during a chain.
      - case held
@@ -266,10 +271,10 @@ gives the run that shows each result now.
      - case held
      - The name is broken at once with ERROR.tag, as before the change. A
        later CU that reuses the tag is waited for in order.
-     - ``+test=depchain`` (CTU starts between chains and pairs),
-       ``+test=ctu``
-     - passed in run r06; the case of a reused tag behind a held index was
-       not written
+     - ``+test=depchain`` (CTU starts between chains and pairs, and a tag
+       reused behind a held index), ``+test=ctu``
+     - passed in run r11; copies that keep the name across the CTU start or
+       resolve it on the first selection of its tag fail it
    * - F7
      - Two fields of one CU name the same CU; with a temporal selection they
        take the temporal unit in turn.
@@ -329,9 +334,11 @@ gives the run that shows each result now.
      - risk
      - No deadlock, since both CUs share one stamp. The descriptor-to-index
        path can grow.
-     - ``make loop-check`` account
-     - never over 22 cycles in the depchain chain (run r05); no chain was
-       built to provoke it
+     - ``+test=depchain`` (columns of CUs naming a temporal selection),
+       ``make loop-check`` account of that chain
+     - 22 cycles in each of 28 indices, 24 of them with a temporal name
+       evaluated while the CU before was in the builders (run r11). The
+       growth was not provoked
    * - F15
      - The expected interval was one cycle short.
      - risk (figure)

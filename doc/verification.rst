@@ -116,7 +116,8 @@ run r04, and for ``+test=clips``, which came later, in run r09.
      - z-order 8x8 chains named by tag, commands sent before the previous
        index, neighbours named after their MVs passed the lanes with
        ``mv_ready`` low, named CUs that select the temporal candidate, and
-       chains under back-pressure.
+       chains under back-pressure. The review's cases F1, F2, F6 and F14
+       (see "Dependent loop, limits and latency").
      - ``index_to_mv_cycles``
      - R1, S1, S6
      - pass
@@ -168,7 +169,10 @@ run r04, and for ``+test=clips``, which came later, in run r09.
      - Each reset alone and both together at 40 ns, in mid-traffic: during a
        tile response, inside a merge CU command, during expansion and
        writeback, and an APB reset while the core runs. Commands and accesses
-       start in the first cycle after each reset ends.
+       start in the first cycle after each reset ends. Then each reset alone
+       and both together in every clk cycle from the first command beat of a
+       CU that names the CU before it by tag to that CU's last MV beat (32 to
+       34 cycles, F4).
      - ``index_to_mv_cycles``
      - S3, S4
      - pass
@@ -300,6 +304,62 @@ does not contain after two of its positions have resolved, and sends CUs
 along a CTU's top row whose slices flip ``col_from_l0`` while the temporal
 unit is busy.
 
+The run then builds the cases of the design review that no run had covered:
+
+* Columns of seven 8x8 CUs stand beside an 8x64 temporal selection, and each
+  CU names it at A0, A1, A2 and B2 and the CU above at B1 and B3, so that a
+  temporal name of the next CU is evaluated while its predecessor is still
+  in the builders (F14).
+* The CU in flight is named by the next CU at one position alone (A0, A1,
+  A2, B0, B1, B2 or B3, and the inherited source at the inherited
+  positions), once with an affine and once with a temporal selection, while
+  every other neighbour carries final motion. The naming command is taken
+  before the named CU's index in every pair (F1).
+* A bi-predicted 16x16 CU whose L0 falls back to the centre MV and whose L1
+  does not, and the reverse, is named at A1 (four parameters) and B1 (six
+  parameters) by a CU that selects Const1 and so takes that corner from the
+  named CU in both lists (F2).
+* A CU takes tag 5 and its index is held across a CTU start. A CU that
+  names tag 5 then breaks at once, and ERROR reads 4 (tag) with the index
+  still held. A later CU takes tag 5 again, and a fourth CU names it at A1
+  together with the breaking CU at B1 (F6).
+
+Each case checks every MV and writeback beat against the model. Copies of
+the RTL with one fault each (kept outside the repository, testbenches of
+commits ae6ac9f and 7711818) gave:
+
+===============================================  =========================================================
+Fault                                            First failure
+===============================================  =========================================================
+descriptor passes one cycle after its last       ``make loop-check``: descriptor valid 0, expected 1 (the
+result (F1)                                      testbench runs pass, since the ports do not show it)
+L0 fallback flag used for both lists (F2)        writeback beat mismatch (also four other runs, through
+                                                 random stimulus)
+name kept across the CTU start (F6)              ERROR with P's index held reads 0, expected 4 (this case
+                                                 alone)
+name resolved on the first selection of its      writeback beat mismatch, cpmv2 of N2 taken from the
+tag (F6)                                         earlier CU (this case alone)
+evaluation of a temporal name with the next      no progress in the temporal-hold chain
+generation (F14)
+``midx_ready`` not held low by the core reset    merge index accepted while rst_n is low (the reset sweep
+(F4)                                             over a named pair alone)
+===============================================  =========================================================
+
+The F14 chain shows no growth of the path from descriptor to next index:
+``make loop-check`` gives 22 cycles for each of its 28 indices, in 24 of
+which an evaluation of the next CU landed while the CU was in the builders.
+The builder's four passes leave the shared pass register in the four cycles
+after the descriptor, before the first evaluation reaches it.
+
+Two weaknesses of these cases are known. A copy in which the pending counts
+of tag resolution are not cleared by ``rst_n`` fails earlier segments of
+``+test=resets`` before the F4 sweep starts, so no fault of a named pair's
+state has been shown to fail the sweep alone. The evaluation of a temporal
+name with the current stamp instead of the CU's own is equivalent to the
+design, because the command queue keeps a merge CU at its head until its
+descriptor passes, so a CTU start cannot move the stamp during an
+evaluation and no chain can show it.
+
 ``+test=clips`` drives motion at and beyond -131072 and 131071 through every
 clip. Its first part runs chains of extreme motion named by tag, a model
 inherited from the row above whose rotation passes the limits inside the CU,
@@ -308,31 +368,31 @@ saturated values, changed by one in its function (so in every copy at once),
 fails the run. Its directed part then passes each clip on each side, in
 every list, component and lane in which the RTL has its own copy:
 
-=====================================  =============================================
-Clip                                   Directed case
-=====================================  =============================================
-neighbour evaluator (``amc_nbr``)      a bi-predicted six-parameter 32x32 CU whose
-                                       model passes the limits just outside it is
-                                       named at B2 by a CU in flight, which selects
-                                       Const6 with that motion as CPMV 0
-inherited projection, left and above   CUs right of and below that CU select its
-(``amc_inherit``)                      inherited candidate, whose corners all lie
-                                       past the limits
-Const2, Const3 and Const4              six CUs with CP4 at the limits select each
-(``amc_construct``)                    combination, with corners that push the sum
-                                       past them
-Const6 (``amc_construct``)             final B2 and A1 whose rotation passes the
-                                       limits in both components
-temporal scaling (``amc_temporal``)    collocated words at the limits with factors
-                                       4095 and -4096, as CP4 and as the centre
-                                       motion of a SbCol selection
-lanes, affine and scaled               Const5 rotations and the CUs above, whose
-(``amc_lane``)                         subblocks pass the limits in both lanes, and
-                                       a SbCol selection scaled past them
-collocated position (``amc_temporal``) motion shifts of -131072 and 131071 that move
-                                       the SbCol point before the CTU and past its
-                                       reach of 131 samples
-=====================================  =============================================
+=======================================  =============================================
+Clip                                     Directed case
+=======================================  =============================================
+neighbour evaluator (``amc_nbr``)        a bi-predicted six-parameter 32x32 CU whose
+                                         model passes the limits just outside it is
+                                         named at B2 by a CU in flight, which selects
+                                         Const6 with that motion as CPMV 0
+inherited projection, left and above     CUs right of and below that CU select its
+(``amc_inherit``)                        inherited candidate, whose corners all lie
+                                         past the limits
+Const2, Const3 and Const4                six CUs with CP4 at the limits select each
+(``amc_construct``)                      combination, with corners that push the sum
+                                         past them
+Const6 (``amc_construct``)               final B2 and A1 whose rotation passes the
+                                         limits in both components
+temporal scaling (``amc_temporal``)      collocated words at the limits with factors
+                                         4095 and -4096, as CP4 and as the centre
+                                         motion of a SbCol selection
+lanes, affine and scaled                 Const5 rotations and the CUs above, whose
+(``amc_lane``)                           subblocks pass the limits in both lanes, and
+                                         a SbCol selection scaled past them
+collocated position (``amc_temporal``)   motion shifts of -131072 and 131071 that move
+                                         the SbCol point before the CTU and past its
+                                         reach of 131 samples
+=======================================  =============================================
 
 Every case is built with both sign patterns. The run computes the unclipped
 value at each of the 37 clips from the reference model's selections and fails
@@ -343,14 +403,32 @@ in which only the L1 y copy of the neighbour evaluator's clip returns
 the testbench before the directed part passes it. That run was made in the
 project's simulator build of ``make loop-check``, outside the recorded runs.
 
-``make loop-check`` runs every testbench run again with ``tb/amc_trace.sv``
-bound in. It checks that a selection reaches tag resolution three cycles
-after its index, that no selection arrives for a tag with none pending, that
-a temporal evaluation request holds until taken, that two results never land
+``make loop-check`` runs every testbench run again in the project's
+simulator with ``tb/amc_trace.sv`` bound in, one simulator call a run, and
+fails on a non-zero exit, a missing ``BENCH PASS`` line or a run over 300 s.
+It checks that a selection reaches tag resolution three cycles after its
+index, that no selection arrives for a tag with none pending, that a
+temporal evaluation request holds until taken, that two results never land
 on one position in a cycle, and that a record named by tag is written by the
-time its name resolves. Each check failed on a mutated design (run r05).
-With ``+trace`` it prints the loop cycle by cycle, and
-``tests/loop/loop_account.py`` gives the account of run r05.
+time its name resolves. Each of these checks failed on a mutated design (run
+r05). It also checks that a CU with names passes to the builders in exactly
+the cycle in which its last result lands, and that no name resolves while an
+earlier CU of its tag is unselected. For the review cases it checks 4 cycles
+from the selection to the descriptor for every affine name, the broken name
+one cycle after its arrival, and the reused tag resolved on its last
+selection. With ``+trace`` it prints the loop cycle by cycle, and
+``tests/loop/loop_account.py`` gives the account of the first 64 dependent
+indices and, separately, of the F14 chain. The script fails when the chain
+is missing from the trace or none of its evaluations lands in the builders
+(both shown on doctored traces).
+
+The project's simulator and Verilator draw different random streams from
+the same seed, so the loop check's counts and intervals differ from the
+figures of the sign-off command's Verilator runs. In run r11 the loop
+account gave a worst interval of 72 cycles, where Verilator gives 44. Its
+fourth CU waited 65 cycles from its descriptor to the next index, because
+the temporal unit's CP4 came 55 cycles after the descriptor, while the
+picture's first tiles were still arriving.
 
 Every CU prints its merge-index-to-first-MV latency with the kind, lists,
 fallback flag and size of its selection. ``make latency-report`` tabulates
