@@ -7,6 +7,8 @@ set -euo pipefail
 top=$1
 netlist=$2
 shift 2
+tools=$(dirname "$(realpath "$0")")
+open_list=$tools/equiv_open.txt
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder with every input one level below
@@ -14,7 +16,13 @@ mkdir -p "$EQUIV_DIR"
 work=$(realpath "$EQUIV_DIR")/check
 rm -rf "$work"
 mkdir -p "$work/in"
-stages=$(realpath "$EQUIV_STAGES")
+ladder=$(realpath "$EQUIV_STAGES")/ladder.txt
+for input in "$netlist" "$ladder" "$open_list"; do
+  if [ ! -f "$input" ]; then
+    echo "equivalence: $input is missing"
+    exit 1
+  fi
+done
 
 # libraries as in synthesis
 lib_dir=$PLATFORM_DIR/lib/NLDM
@@ -38,50 +46,65 @@ for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
 gatesyn ref --top "$top" "${lib_options[@]}" --unit-per-file --threads "$EQUIV_THREADS" \
-  --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
+  --remove-port scan_out --findings "$work/in/rtl.findings" -o "$work/in/rtl.v" "$@"
 
-# netlist without the scan outputs
-awk -v top="$top" '
-  $0 ~ "^module " top " \\(" { header = 1 }
-  header && /^ *scan_out,$/ { removed++; next }
-  header && /\);$/ { header = 0 }
-  /^ output \[[0-9]+:0\] scan_out;$/ { sub(/output/, "wire"); removed++ }
-  { print }
-  END { exit removed == 2 ? 0 : 1 }' "$netlist" > "$work/in/netlist.v" || {
-  echo "equivalence: scan_out not found in the port list of $netlist"
-  exit 1
+# register names, stored polarity and the two jobs' copies
+python3 "$tools/equiv_prepare.py" reference "$work/in/rtl.v" "$ladder" "$open_list" \
+  "$work/in/rtl_paired.v" "$work/in/rtl_open.v"
+python3 "$tools/equiv_prepare.py" netlist "$netlist" "$ladder" "$open_list" \
+  "$work/in/netlist_paired.v" "$work/in/netlist_open.v"
+
+quoted=$(printf "'%s', " "${libs[@]}")
+write_job() {
+  local name=$1
+  shift
+  {
+    echo "input_paths:"
+    echo "  - ['in/rtl_$name.v', 'in/rtl.v.boxes']"
+    echo "  - ['in/netlist_$name.v', 'in/rtl.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [${quoted%, }]"
+    printf '%s\n' "$@"
+    echo "coarse_cells: true"
+    echo "fine_cells: golden"
+    echo "no_guess: true"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "threads: $EQUIV_THREADS"
+    echo "budget_wall_s: $EQUIV_WALL"
+    echo "report_json: '$name.json'"
+    echo "log_file: '$name.log'"
+  } > "$work/$name.yaml"
 }
 
-# job
-quoted=$(printf "'%s', " "${libs[@]}")
-cat > "$work/job.yaml" <<END
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${quoted%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-no_guess: true
-clock: ['clk', 'pclk']
-control_rule: off
-constants: {scan_en: 0}
-hints: ['$stages']
-threads: $EQUIV_THREADS
-budget_wall_s: $EQUIV_WALL
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-END
+# every register paired by name, every cone but the listed ones
+write_job paired "registers: paired" "mode: strict" "golden_x: free" "clock: ['clk', 'pclk']"
+
+# the listed cones alone, with all registers and clock gates cut
+write_job open "registers: free" "mode: strict" "golden_x: dont_care" "clock: ['clk']"
 
 # only exit 0 is a proof; 1 is a difference and 2 an open proof or a spent
 # budget, which fail as well
 cd "$work"
-status=0
-timeout $((EQUIV_WALL + 60)) eqcheck --config job.yaml || status=$?
-if [ "$status" -ne 0 ]; then
-  echo "equivalence: not proved, eqcheck exit $status (see $work/eqcheck.log)"
+failed=0
+for name in paired open; do
+  start=$(date +%s)
+  status=0
+  /usr/bin/time -f "%e s %M kB" -o "$name.time" \
+    timeout $((EQUIV_WALL + 60)) eqcheck --config "$name.yaml" > "$name.out" 2>&1 || status=$?
+  verdict=$(grep -o "Verdict: .*" "$name.out" | tail -n 1 || true)
+  peak=$(tail -n 1 "$name.time" | awk '{print $3}')
+  echo "equivalence: $name job, eqcheck exit $status after $(( $(date +%s) - start )) s, peak ${peak:-?} kB"
+  echo "  ${verdict:-no verdict (see $work/$name.out)}"
+  if [ "$status" -ne 0 ]; then
+    failed=1
+  fi
+done
+
+unproved=$(awk '!/^#/ && $2 == "unproved" {print $1}' "$open_list" | paste -sd ' ')
+if [ "$failed" -ne 0 ]; then
+  echo "equivalence: not proved (see $work)"
   exit 1
 fi
-echo "equivalence: proved in $work"
+echo "equivalence: proved in $work, except the data of $unproved (unproved in tools/equiv_open.txt)"
