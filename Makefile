@@ -170,7 +170,7 @@ $(EQUIV_DIR)/$(DESIGN)_placed.v: $(PLACED) flow/write_netlist.tcl
 equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(call run,$(EQUIV_DIR)/equiv.log,EQUIV_DIR=$(EQUIV_DIR) EQUIV_STAGES=$(FLOW_BUILD)/synth/stages \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV) $(DESIGN) $(EQUIV_NETLIST) $(RTL_FILES))
-	@grep "^equivalence:" $(EQUIV_DIR)/equiv.log
+	@grep "^equivalence:\|^  Verdict" $(EQUIV_DIR)/equiv.log
 
 # a pattern shifted through every scan chain of the finished netlist
 SCAN_DIR ?= build/scan
@@ -194,15 +194,15 @@ clean:
 # coverage and mutants under the sign-off command, the tag resolution checks,
 # loop account and latency report, the model's self-test, the layout tables
 # of the interface document, the flow through placement with its floorplan
-# check and the early sign-off; the equivalence of the placed netlist with the
-# RTL (make equiv) ends without an answer since the loop change and is left
-# out until it proves again (tools/README.rst)
+# check and the early sign-off, and the equivalence of the placed netlist with
+# the RTL, which leaves the registers listed as unproved in
+# tools/equiv_open.txt out (tools/README.rst)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci function model-test layout-tables
 
-ci: function latency-report model-test layout-tables place check-floorplan early
+ci: function latency-report model-test layout-tables place check-floorplan early equiv
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
