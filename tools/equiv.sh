@@ -16,7 +16,7 @@ mkdir -p "$EQUIV_DIR"
 work=$(realpath "$EQUIV_DIR")/check
 rm -rf "$work"
 mkdir -p "$work/in"
-ladder=$(realpath "$EQUIV_STAGES")/ladder.txt
+ladder=$(realpath -m "$EQUIV_STAGES")/ladder.txt
 for input in "$netlist" "$ladder" "$open_list"; do
   if [ ! -f "$input" ]; then
     echo "equivalence: $input is missing"
