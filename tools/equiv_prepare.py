@@ -11,6 +11,12 @@
 # a new input (hold_N) in both designs. The open copies cut every register and
 # clock gate into inputs (state_N, gate_N) and bring out the data of the
 # registers marked open (data_N).
+#
+# A bound of OPEN_LIST (REGISTER low_while BIT..) keeps the open copies out of
+# states that reset never leads to: there the register reads low while all the
+# named bits are high. The reference copy also brings out bound_check_N, high
+# when the next state keeps to the bound, and the netlist copy ties it high, so
+# the open job proves that the bound holds from one cycle to the next.
 
 import re
 import sys
@@ -38,16 +44,24 @@ for line in open(ladder_file):
         fail(f"{source} is {fate} ({polarity}) in {ladder_file}, which is not handled")
 
 index = {instance: number for number, instance in enumerate(sorted(i for i, _ in kept.values()))}
+inverted_by_name = dict(kept.values())
 
 # registers held in the paired job, and those of them that the open job proves
 held = set()
 opened = set()
+bounds = {}
 for line in open(list_file):
     words = line.split("#")[0].split()
     if not words:
         continue
+    if len(words) > 2 and words[1] == "low_while":
+        names = [kept[bit][0] for bit in words if bit in kept]
+        if len(names) != len(words) - 1:
+            fail(f"line '{line.strip()}' of {list_file} names a bit that synthesis did not keep")
+        bounds[names[0]] = names[1:]
+        continue
     if len(words) != 2 or words[1] not in ("open", "unproved"):
-        fail(f"line '{line.strip()}' of {list_file} is not a register and open or unproved")
+        fail(f"line '{line.strip()}' of {list_file} is not a register and open or unproved, or a bound")
     prefix, kind = words
     matches = {i for s, (i, _) in kept.items() if s == prefix or s.startswith(prefix + "[") or s.startswith(prefix + ".")}
     if not matches:
@@ -57,6 +71,54 @@ for line in open(list_file):
         opened |= matches
 
 text = open(input_file).read()
+
+
+class Gates:
+    def __init__(self, style):
+        self.style = style
+        self.lines = []
+        self.count = 0
+
+    def cell(self, kind, inputs):
+        self.count += 1
+        output = f"bound_net_{self.count}"
+        self.lines.append(f"  wire {output};")
+        pins = ", ".join(f".{pin}({net})" for pin, net in zip("AB", inputs))
+        cell = {"reference": {"not": "\\$_NOT_ ", "and": "\\$_AND_ "},
+                "netlist": {"not": "INVx1_ASAP7_75t_L", "and": "AND2x2_ASAP7_75t_L"}}[self.style][kind]
+        self.lines.append(f"  {cell} bound_cell_{self.count} ({pins}, .Y({output}));")
+        return output
+
+    def all_high(self, nets):
+        result = nets[0]
+        for net in nets[1:]:
+            result = self.cell("and", [result, net])
+        return result
+
+    def logical(self, name):
+        state = f"state_{index[name]}"
+        return self.cell("not", [state]) if inverted_by_name[name] else state
+
+    def bounds(self):
+        # the bounded register as it is read: low while all its bits are high
+        for name, bits in sorted(bounds.items()):
+            number = index[name]
+            tripped = self.all_high([self.logical(bit) for bit in bits])
+            value = self.cell("and", [self.logical(name), self.cell("not", [tripped])])
+            stored = self.cell("not", [value]) if inverted_by_name[name] else value
+            self.lines.append(f"  wire bound_{number};")
+            self.lines.append(f"  assign bound_{number} = {stored};")
+
+
+def add_logic(text, logic):
+    # wires go first, because the logic reads nets that the design declares further down
+    end = list(re.finditer(r"^endmodule", text, re.M))
+    header = re.search(r"^module \w+ ?\(.*?\);\n", text, re.M | re.S)
+    if len(end) != 1 or not header:
+        fail("the design is not one flat module")
+    wires = "".join(line + "\n" for line in logic if line.startswith("  wire "))
+    cells = "".join(line + "\n" for line in logic if not line.startswith("  wire "))
+    return text[:header.end()] + wires + text[header.end():end[0].start()] + cells + text[end[0].start():]
 
 # clock gates are library cells under the same names in both designs
 gate_names = sorted(set(re.findall(r"^ {1,2}ICG\w+ \\(\S+)  \(", text, re.M)))
@@ -99,6 +161,7 @@ def reference(text):
         return [(name, bit) for bit in range(int(low), int(high) + 1)]
 
     used = set()
+    data_bits = {}
     counts = {"kept": 0, "removed": 0}
     written = {"paired": [], "open": []}
 
@@ -159,7 +222,8 @@ def reference(text):
                 value = ((reset_value >> bit) & 1) ^ inverted
                 paired.append(f"  \\$_DFF_{edge}{level}{value}_  \\{name}  (.C({pins['CLK']}), .R({pins['ARST']}), "
                               f".D({loaded}), .Q({stored}));")
-            cut.append(f"  assign {stored} = state_{number};")
+            data_bits[name] = data_bit
+            cut.append(f"  assign {stored} = {'bound' if name in bounds else 'state'}_{number};")
             if name in opened:
                 cut.append(f"  assign data_{number} = {data_bit};")
         written["paired"].append("\n".join(common + paired) + "\n")
@@ -185,6 +249,14 @@ def reference(text):
     open_text, count = gate_pattern.subn(gate, open_text)
     if count != len(gates) or re.search(r"^  ICG", open_text, re.M):
         fail("a clock gate of the reference is not understood")
+
+    # next state against the bounds
+    logic = Gates("reference")
+    logic.bounds()
+    for name, bits in sorted(bounds.items()):
+        tripped = logic.all_high([data_bits[name]] + [data_bits[bit] for bit in bits])
+        logic.lines.append(f"  assign bound_check_{index[name]} = {logic.cell('not', [tripped])};")
+    open_text = add_logic(open_text, logic.lines)
     print(f"reference: {cells} register cells, {counts['kept']} bits under the names of their flip-flops, "
           f"{counts['removed']} removed by synthesis and written as x")
     return paired_text, open_text
@@ -212,7 +284,8 @@ def netlist(text):
         paired = block
         if name in held:
             paired = re.sub(r"\.D\([^()]*\)", f".D(hold_{number})", block)
-        cut = [f" BUFx2_ASAP7_75t_L state_{number}_buffer (.A(state_{number}), .Y({pins['QN']}));"]
+        state = f"bound_{number}" if name in bounds else f"state_{number}"
+        cut = [f" BUFx2_ASAP7_75t_L state_{number}_buffer (.A({state}), .Y({pins['QN']}));"]
         if name in opened:
             cut.append(f" BUFx2_ASAP7_75t_L data_{number}_buffer (.A({pins['D']}), .Y(data_{number}));")
         cells["paired"].append(paired)
@@ -236,6 +309,13 @@ def netlist(text):
     open_text, count = re.subn(r"^ ICG\w+ \\(\S+)  \([^;]*?\);", gate, open_text, flags=re.M | re.S)
     if count != len(gates):
         fail("a clock gate of the netlist is not understood")
+
+    # the bounds, and their checks tied high
+    logic = Gates("netlist")
+    logic.bounds()
+    for name in sorted(bounds):
+        logic.lines.append(f"  TIEHIx1_ASAP7_75t_L bound_check_cell_{index[name]} (.H(bound_check_{index[name]}));")
+    open_text = add_logic(open_text, logic.lines)
     print(f"netlist: {len(found)} flip-flops found by name")
     return paired_text, open_text
 
@@ -245,7 +325,8 @@ paired_ports = [("input", f"hold_{number}") for number in sorted(index[name] for
 open_ports = [("input", f"state_{number}") for number in range(len(index))]
 open_ports += [("input", f"gate_{number}") for number in range(len(gates))]
 open_ports += [("output", f"data_{number}") for number in sorted(index[name] for name in opened)]
+open_ports += [("output", f"bound_check_{number}") for number in sorted(index[name] for name in bounds)]
 open(paired_file, "w").write(add_ports(paired_text, paired_ports) if paired_ports else paired_text)
 open(open_file, "w").write(add_ports(open_text, open_ports))
 print(f"{side}: {len(held)} register bits held in the paired job, {len(opened)} of them compared in the open job, "
-      f"{len(held) - len(opened)} unproved")
+      f"{len(held) - len(opened)} unproved, {len(bounds)} bounded")
