@@ -81,8 +81,9 @@ write_job() {
 # every register paired by name, every cone but the listed ones
 write_job paired "registers: paired" "mode: strict" "golden_x: free" "clock: ['clk', 'pclk']"
 
-# the listed cones alone, with all registers and clock gates cut
-write_job open "registers: free" "mode: strict" "golden_x: dont_care" "clock: ['clk']"
+# the listed cones alone, with all registers and clock gates cut, and the bound
+# of equiv_open.txt checked from one cycle to the next
+write_job open "registers: free" "mode: strict" "golden_x: free" "clock: ['clk']"
 
 # only exit 0 is a proof; 1 is a difference and 2 an open proof or a spent
 # budget, which fail as well
@@ -107,4 +108,9 @@ if [ "$failed" -ne 0 ]; then
   echo "equivalence: not proved (see $work)"
   exit 1
 fi
-echo "equivalence: proved in $work, except the data of $unproved (unproved in tools/equiv_open.txt)"
+bounds=$(awk '!/^#/ && $2 == "low_while" {print $1}' "$open_list" | paste -sd ' ')
+if [ -n "$unproved" ]; then
+  echo "equivalence: proved in $work, except the data of $unproved (unproved in tools/equiv_open.txt)"
+else
+  echo "equivalence: proved in $work, in states that keep the bound of ${bounds:-no register} (tools/equiv_open.txt)"
+fi
