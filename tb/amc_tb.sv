@@ -904,6 +904,7 @@ module amc_tb;
 
   `include "amc_tb_tests.svh"
   `include "amc_tb_clips.svh"
+  `include "amc_tb_apb.svh"
 
   // run control
 

@@ -1088,6 +1088,8 @@
       end
     end
     check_all_registers("after the reset trials");
+
+    test_release_order();
   endtask
 
   // resets in mid-traffic
