@@ -923,6 +923,7 @@ module amc_tb;
   `include "amc_tb_clips.svh"
   `include "amc_tb_pairs.svh"
   `include "amc_tb_named.svh"
+  `include "amc_tb_apb.svh"
 
   // run control
 

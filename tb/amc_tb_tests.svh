@@ -1117,6 +1117,8 @@
       end
     end
     check_all_registers("after the reset trials");
+
+    test_release_order();
   endtask
 
   // resets in mid-traffic
