@@ -321,7 +321,8 @@ Figure                     Run r06
 verdict                    SIGNOFF PASS (frozen, antenna, levels, faults and
                            record not applicable)
 power                      47.41 mW at TT in the workload run, 13.10 mW of it
-                           in the SRAMs
+                           in the SRAMs (47.96 mW and 13.20 mW with the steady
+                           segment of the workload run of run r11)
 =========================  ====================================================
 
 The worst hold path at FF ends at a data input of an SRAM (``u_col_buf1_l1``),

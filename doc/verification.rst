@@ -161,7 +161,10 @@ run r04, and for ``+test=clips``, which came later, in run r09.
      - Odd and even numbers of accesses, then each reset alone at 40 ns, with
        all registers read back in the first access after release. Each reset
        alone in every clk and pclk cycle of an APB read and of a write, with
-       all registers read back after the trials.
+       all registers read back after the trials. Both resets together, with
+       ``rst_n`` released from 16 clk cycles before ``presetn`` to 12 after
+       it, each with a read and a write whose access phase begins while the
+       APB domain is still in reset.
      -
      - R6, S3
      - pass
@@ -289,9 +292,9 @@ none  6.84            7.67                         4 x3, 6 x33, 7 x219
 6     6.75            7.48                         4 x3, 6 x55, 7 x197
 ====  ==============  ===========================  ===================
 
-The seeds are given with ``+seed=N`` to the workload run of the Verilator
-build of ``make loop-check`` (testbench of run r11). Sign-off runs it
-without ``+seed``.
+The seeds were given with ``+seed=N`` to the workload run of the Verilator
+build that the sign-off command made in run r11. Sign-off runs it without
+``+seed``.
 
 Dependent loop, limits and latency
 ==================================
@@ -436,7 +439,9 @@ them over every run and fails when an unstalled CU differs from the others
 or takes more than 9 cycles; a log with one line changed to 10 cycles failed
 it. On the testbench of commit f330c7b it gives 8 cycles for each of
 2,193 CUs over twelve runs, in every kind and size, and with the directed
-clip cases (commit a31a84d) 8 cycles for each of 2,216 CUs.
+clip cases (commit a31a84d) 8 cycles for each of 2,216 CUs. Since the loop
+check runs in the project's simulator, whose stimulus differs, it gives 8
+cycles for each of 2,823 CUs (testbench of run r11).
 
 The workload run also prints one ``INTERVAL cu8`` line for each independent
 8x8 interval, marked as part of the steady segment or not, and the latency
@@ -463,7 +468,8 @@ segments above, each shown to fail the mutated design. In run r07, with
 those tests and ``+test=clips``, coverage reached 100% of lines and branches
 and the mutant check caught 30 of 30 and 19 of 20, leaving control mutant
 101. Run r09, with the directed clip cases of commit a31a84d, gave the same
-coverage (1,993 lines, 805 branches) and mutant figures. One exclusion leaves out 2 points in ``amc_temporal``,
+coverage (1,993 lines, 805 branches) and mutant figures, and so did run r11
+with the cases of release 1.1. One exclusion leaves out 2 points in ``amc_temporal``,
 the branch taken when an expansion read is absent. Such a read is absent only
 for a CU without its own tile or for a point past the CTU with no right tile.
 Neither can occur, because the first command after reset is a CTU start,
@@ -474,7 +480,85 @@ records this reason.
 The general set of mutants, drawn over all modules, had 30 of 30 caught
 (100%, at least 85% required), and the control set 19 of 20 (95%, at least
 70% required). Three mutants of the general set were proved equivalent and
-are not counted. The survivor is listed under "Known misses".
+are not counted.
+
+Both draws were run on the testbench of commit 3a99699 (run r11, the second
+draw with ``--seed 2``):
+
+============  =============================  =============================  ========
+Draw          General set                    Control set                    Survivor
+============  =============================  =============================  ========
+default       30 of 30, 3 proved equivalent  19 of 20                       101
+``--seed 2``  29 of 30, 2 proved equivalent  20 of 20, 2 proved equivalent  27
+============  =============================  =============================  ========
+
+Surviving mutants
+-----------------
+
+Mutant 8 of the second draw holds the APB reset at 1 in the logic of
+``pslverr``. It shows only where the access phase of a transfer meets a core
+reset that the pclk domain still sees, while the APB domain is in reset.
+The earlier trials applied each reset alone, and their master started its
+access only after the APB reset had ended, so none opened that window.
+``+test=apbreset`` now asserts both resets together and releases ``rst_n``
+from 16 clk cycles before ``presetn`` to 12 after it, each offset with a read
+and a write whose setup phase falls in the first pclk cycle after
+``presetn`` rises. The testbench drives that transfer itself on the falling
+edges of pclk. A refused transfer must end with PSLVERR and data 0 in its
+third access cycle, and PSLVERR and PRDATA must stay low until PREADY. The
+mutant fails it (``pslverr 1 and prdata 00000000 with pready low in access
+cycle 2``). The offset between the clk and pclk edges comes from the slow
+drift of the testbench clocks, about 1 ps every 10 ns, and is not set by
+the trials.
+
+Control mutant 101 holds ``u_list.f0_valid`` at 0 in the logic of
+``u_list.f1_active``, which has no reset. From the all-ones start of the
+mutant runs no sequence at the ports shows it:
+
+* From all ones, ``f1_active`` holds 2'b11 through reset.
+* An entry is shifted into a slot in cycle n. In cycle n+1 f0 reads it, and
+  the design loads ``f1_active[L]`` with ``f0_affine & pred[L]``. The flag
+  reaches ``f3_active`` in n+3, and ``fallback[slot][entry]`` is written at
+  the end of n+4.
+* The mutated flag can differ only for a list with ``pred`` 0 or for a
+  temporal entry, and no consumer reads it there. The sequencer
+  (``chosen_two``, ``chosen_first``) issues only predicted lists to the
+  lanes. For a temporal selection both lanes take the temporal branch in
+  cycle 4 (``temporal_q``) and drop the affine products that ``half_x`` and
+  ``half_y`` feed, and at LANES = 2 no lane is affine only. The record and
+  the writeback beat carry no fallback bit. ``u_nbr`` uses the flag only in
+  ``a_px`` and ``a_py``, and ``d_motion`` keeps a list only where ``d_pred``
+  is set. A temporal named selection goes through the temporal unit, which
+  does not read the flag.
+
+From a zero start the flag is lost on every predicted list, and
+``+test=fallback`` and ``+test=workload`` fail (``MV beat mismatch``). On the
+mutant from all ones, all twelve runs passed at seeds 1 to 4.
+
+Mutant 27 of the second draw holds ``u_temporal.read_any[1]`` at 1 in the
+enable of buffer 1's macros, so ``u_col_buf1_l0`` and ``u_col_buf1_l1`` are
+enabled in every cycle. No sequence at the ports shows it, from any start:
+
+* Their write enable is still ``write_any[1]``, so no write happens while
+  idle and the contents do not change.
+* An idle cycle c reads the default address (``half_addr`` or the beat
+  address), and the wrapper's ``rdata`` takes that word in cycle c+2.
+* Every consumer samples ``rdata`` only two cycles after its own read, in
+  the same cycle in both designs. ``exp_pair`` is written to ``exp_fifo`` on
+  ``exp_q_valid[1]`` with ``exp_q_buf[1]``, ``pick_w0`` and ``pick_w1`` are
+  used on ``stage_valid[1]`` with ``stage_buf[1]``, and ``hold_w0`` and
+  ``hold_w1`` load only with list 0.
+* A read in cycle c is unchanged, so the consumed word is the same. Values
+  taken in cycles without a valid (``mul_*``, ``round_*``) are masked by
+  ``round_valid`` and by ``pred``.
+
+The only effects are the macro clock running while idle and reads that no
+output uses. The command's analysis that sets such a mutant aside was still
+running when its time limit cut it off, so the mutant counts as a survivor.
+On the mutant, all twelve runs passed at seeds 1 to 4 from all ones, and
+``+test=tiles`` and ``+test=workload`` from a zero start.
+
+Mutants 101 and 27 stay listed survivors (see "Known misses").
 
 Sign-off
 ========
@@ -615,19 +699,17 @@ Known misses
 
 * The dependent 8x8 interval is 29.98 cycles (run r05) against the plan's
   16, below the pipe's share of 32. It is kept as an open item.
-* Control mutant 101 survives in runs r04, r06, r07 and r09. It holds ``u_list.f0_valid`` at 0
-  in the logic of ``u_list.f1_active``. The fault shows only from a zero or
-  random start state, while mutant runs start from all ones, so a test is
-  needed that exposes it from an all-ones start.
-* A second draw of the mutants (``--seed 2``), run on commit bb416f0 beside
-  run r09, caught 28 of 30 (2 proved equivalent) and 20 of 20. Mutant 24, a
-  constant of the neighbour evaluator's clip, is caught by ``+test=clips``.
-  It had survived the same draw on commit 4668c1a, before the directed part
-  was added (outside the recorded runs). Two survivors each need a better
-  test:
-
-  * mutant 8 holds the APB reset off in the logic of ``pslverr``. It needs
-    an APB access inside a synchronizer window, which an APB master coming
-    out of reset cannot start.
-  * mutant 27 enables an SRAM while it is idle. No port shows it, and the
-    command did not set it aside.
+* Control mutant 101 survives the default draw (runs r04, r06, r07, r09
+  and r11), and mutant 27 the draw with ``--seed 2``. No sequence at the
+  ports shows either from the mutant runs' all-ones start (see "Surviving
+  mutants").
+* The F14 chain did not make the path from descriptor to next index grow
+  (22 cycles at every index), so the growth that the design review
+  foresaw was never provoked.
+* No fault of a named pair's state has been shown to fail the F4 reset
+  sweep alone (see "Dependent loop, limits and latency").
+* A descriptor that passes one cycle late is seen only by the bound checks
+  of ``make loop-check``. The sign-off command's testbench runs cannot see
+  it at the ports.
+* The mutant trials of mutant 8 rely on the drift of the testbench clocks
+  for the offsets between clk and pclk edges, which the trials do not set.

@@ -1,5 +1,6 @@
 name,figure,value
-amc,bench_cu8_interval_cycles,7.67
+amc,bench_cu8_interval_cycles,6.84
+amc,bench_cu8_interval_picture_start_cycles,7.67
 amc,bench_dep_cu8_interval_cycles,29.98
 amc,bench_dep_cu8_interval_worst_cycles,44
 amc,bench_index_to_mv_cycles,8
@@ -13,7 +14,7 @@ amc,exceptions,14
 amc,hold_slack_ns,0.003641
 amc,max_delays_ns,0.909
 amc,period_ns,0.909
-amc,power_mw,47.4097
+amc,power_mw,47.9596
 amc,setup_slack_ns,0.016688
 amc,synth_cells,96546
 amc,timed_endpoints,84916

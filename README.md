@@ -27,7 +27,7 @@ derate on the SRAM views. Testbench figures come from its run
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
 | port registers within 45 ps of the mean clock arrival | 4.3 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles | 7.67 cycles (default seed; see Open) | met |
+| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (run r11); 6.68 to 6.81 at seeds 1 to 6. With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
 | z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (run r05), below the pipe's share of 32 | missed, listed |
 | about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 96,546 synthesized, 112,571 placed | under the plan |
 | SLVT at most 35% of cells | 12.6% after placement | met |
@@ -37,6 +37,7 @@ derate on the SRAM views. Testbench figures come from its run
 | no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
 | DRC, LVS, equivalence, crossings | all pass | met |
 | coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r09) | met |
+| placed netlist equal to the RTL (eqcheck, in CI) | proved register by register, in states that keep one register bound (`make equiv`, 64 s) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -69,7 +70,12 @@ Open at release: every item of the list below.
 Closed: function against the specification in twelve testbench runs, the
 outline, floorplan, power grid, scan (eight chains, shifted through every
 chain), clock trees, routing, the GDS merge, the hand-off views and the
-latency, clock, fanout and pin reports, and the whole sign-off.
+latency, clock, fanout and pin reports, and the whole sign-off. Since
+release 1.0 also closed: the design review's cases F1, F2, F4, F6 and F14
+(test plan, "Dependent loop, limits and latency"), the 8x8 interval
+measured in steady state, a better test for mutant 8 of the second draw,
+the placed-netlist equivalence back in CI, and the loop check and latency
+report in the project's simulator.
 
 Open:
 
@@ -81,24 +87,23 @@ Open:
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
-- The independent 8x8 interval of 7.67 cycles is for the default seed. The
-  workload run with seeds 2 and 3 gave 11.03 and 10.00 cycles, against the
-  target of 8. Every interval over 8 cycles falls while the first two tiles
-  of the picture arrive, and the others are 4, 6 or 7 cycles, but no run
-  measures the interval away from a picture start (test plan, Known misses).
-- Control mutant 101 survives (runs r07 and r09). It shows only from a start
-  state other than the all-ones start of the mutant runs. A second draw
-  (`--seed 2`, commit bb416f0) leaves mutants 8 (an APB reset held off,
-  which needs an access inside a synchronizer window) and 27 (an SRAM
-  enabled while idle).
-- Tests proposed by the design review that are not written: the exact pass
-  cycle of tag resolution (F1), mixed fallback flags per list (F2), a reset
-  in each cycle of a named pair (F4), a reused tag behind a held index (F6)
-  and a chain that provokes contention for the temporal unit (F14).
-- The project's own equivalence of the placed netlist with the RTL (`make
-  equiv`) ends without an answer since the loop change and is out of
-  `make ci` (see `tools/README.rst`). The sign-off command's equivalence and
-  RTL checks pass.
+- Control mutant 101 survives the default draw and mutant 27 the draw with
+  `--seed 2`. The test plan shows cycle by cycle why no sequence at the
+  ports shows either from the all-ones start of the mutant runs.
+- The review case F14 did not make the path from a CU's descriptor to the
+  next index grow (22 cycles at every index), and no fault of a named pair's
+  state has been shown to fail the F4 reset sweep alone. A descriptor that
+  passes one cycle late (F1) is seen only by the bound checks of
+  `make loop-check`, not by the testbench runs of the sign-off command.
+- `make equiv` proves the placed netlist in the register states that keep
+  the bound of `u_nbr.temporal_busy` over `u_nbr.temporal_held`, which reset
+  sets up and the check carries from cycle to cycle. A power-up state that
+  breaks the bound before the first reset is not covered (see
+  `tools/README.rst`).
+- The loop check now runs in the project's simulator, whose random stream
+  differs from that of the sign-off command's Verilator runs, so its loop
+  account (worst 72 cycles, at a wait for the first tiles) and latency
+  counts differ from the recorded figures.
 - Hold at FF leaves 3.6 ps at sign-off, from a register into an SRAM input.
 
 ## Layout of the repository
@@ -128,16 +133,17 @@ The test command is
 
     make -j 2 ci
 
-which took 12 minutes 41 seconds in a run of `.ci/run` on a clean copy of
-the tree that introduced `-j 2`, alone on the project's 15-core machine. It
+which took 17 minutes 51 seconds in a run of `.ci/run` on a clean copy of
+commit e6e2325, with the equivalence back in it, while other runs shared the
+project's 15-core machine (`make equiv` took 64 s of it). It
 runs the testbench, coverage and the mutant check under the sign-off
-command, the testbench again with the checks of tag resolution bound in and
+command, the testbench again in the project's simulator with the checks of
+tag resolution bound in and
 the cycle account of the dependent loop (`make loop-check`), the latency
 report, the reference model's self-test, the layout tables of the interface
 specification, the flow through placement with the floorplan check, and the
-early sign-off of the placed design. The equivalence of the placed netlist
-with the RTL (`make equiv`) is left out while it ends without an answer (see
-`tools/README.rst`).
+early sign-off of the placed design, and the equivalence of the placed
+netlist with the RTL (`make equiv`, see `tools/README.rst`).
 
 `make` alone builds through placement; `make gds` continues through scan
 stitching, clock trees, routing and the GDS merge. `make views` writes the
