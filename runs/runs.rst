@@ -20,4 +20,6 @@ r08  c1f99eb  release run    +16.7     0    +3.6     0         0    25,583      
 r09  bb416f0  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild with directed clip cases
 r10  bb416f0  release run    +16.7     0    +3.6     0         0    25,583        release 1.0: PASS
 r11  3a99699  testbench      -         -    -        -         -    -             release 1.1 testbench figures recorded
+r12  eb24769  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild of release 1.1: PASS
+r13  eb24769  release run    +16.7     0    +3.6     0         0    25,583        release 1.1: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

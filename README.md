@@ -10,16 +10,16 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit bb416f0 rebuilt the block and
-passed the whole sign-off command (run r09, **SIGNOFF PASS**, 30 checks
-passed, the others not applicable), with the same layout figures as run r06
-on commit ed6dfd4 and run r07 on commit 4668c1a. The table gives the targets of the requirements against the
-measured figures of those runs, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+`make signoff` from a clean checkout of commit eb24769 (release 1.1) rebuilt
+the block and passed the whole sign-off command (run r12, **SIGNOFF PASS**,
+30 checks passed, the others not applicable), with the same layout figures
+as runs r06, r07 and r09. The table gives the targets of the requirements
+against the measured figures of those runs, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% on-chip variation, extracted parasitics and the 10%
 derate on the SRAM views. Testbench figures come from its run
 ``+test=workload``.
 
-| target (requirements) | measured, runs r06 and r09 (commits ed6dfd4, bb416f0) | |
+| target (requirements) | measured, runs r06, r09 and r12 (commits ed6dfd4, bb416f0, eb24769) | |
 |---|---|---|
 | core clock 909 ps, setup at SS | +16.7 ps worst slack (func), +98.4 ps (shift) | met |
 | hold at FF | +3.6 ps worst slack, both modes | met |
@@ -37,7 +37,7 @@ derate on the SRAM views. Testbench figures come from its run
 | no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
 | DRC, LVS, equivalence, crossings | all pass | met |
 | coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r09) | met |
-| placed netlist equal to the RTL (eqcheck, in CI) | proved register by register, in states that keep one register bound (`make equiv`, 64 s) | met |
+| placed netlist equal to the RTL, in CI | proved register by register, in states that keep one register bound (`make equiv`, 64 s) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -46,6 +46,34 @@ power, IR drop) it is an estimate. The sign-off figures are kept in
 later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
+
+### Release 1.1
+
+Release 1.1 is commit eb24769. `make signoff` from a clean checkout of it
+gave **SIGNOFF PASS** (run r12), and `signoff run signoff/amc.toml
+--release` on that layout then gave **SIGNOFF PASS** with the release bars
+(run r13, 30 checks passed, the others not applicable). Its testbench figures
+were recorded in run r11. Since release 1.0:
+
+- `cu8_interval_cycles` is measured in steady state, on 256 independent 8x8
+  CUs sent once the tiles they read are written (6.84 cycles). The figure
+  with picture starts is printed apart (7.67 cycles), and the specification
+  defines both.
+- The design review's cases F1, F2, F4, F6 and F14 are written into the
+  depchain and resets runs, each shown to fail on an RTL copy with its
+  fault, and the loop check checks the descriptor's pass cycle.
+- The APB trials release `rst_n` and `presetn` apart with a transfer held
+  over the release, which catches mutant 8 of the second draw. Mutants 101
+  and 27 stay listed survivors, with the reason in the test plan.
+- `make equiv` proves the placed netlist register by register and is back
+  in `make ci`.
+- The testbench sets its own time unit. Without it the simulator stopped at
+  its start, since the half periods of clk rounded to zero. The loop check
+  and latency report now run in the simulator.
+
+The RTL, constraints and flow did not change, and the layout repeated
+exactly. The commits after eb24769 change only the README, the run records
+and the tools notes. Open at release: every item of the list below.
 
 ### Release 1.0
 
@@ -63,7 +91,8 @@ not ended when that work was landed. It later gave SIGNOFF PASS as well
 `signoff/pending`, which was wrong: that row is one of the project's own
 items, which the command does not judge.
 
-Open at release: every item of the list below.
+Open at that release: the list below as it then stood, with the items that
+release 1.1 closed.
 
 ### Closed and open
 
