@@ -162,9 +162,10 @@ The test command is
 
     make -j 2 ci
 
-which took 17 minutes 51 seconds in a run of `.ci/run` on a clean copy of
-commit e6e2325, with the equivalence back in it, while other runs shared the
-project's 15-core machine (`make equiv` took 64 s of it). It
+which took 19 minutes 34 seconds in a run of `.ci/run` on a clean copy of
+commit 672af7c, alone on the project's 15-core machine. The mutant check is
+the longest part (1,172 s), and `make equiv` runs beside it in about a
+minute. It
 runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again in the project's simulator with the checks of
 tag resolution bound in and
