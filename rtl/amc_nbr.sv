@@ -258,7 +258,7 @@ module amc_nbr
 
   // temporal path: one temporal selection at a time, held from the request to the response
   logic temporal_busy;
-  logic [3:0] temporal_held;
+  logic [2:0] temporal_held;
   logic [3:0] temporal_field;
   logic [2:0] temporal_position;
   logic [TAG_W-1:0] temporal_tag;
@@ -271,7 +271,7 @@ module amc_nbr
   logic do_tev;
   logic [2:0] held_position;
 
-  assign temporal_field = temporal_busy ? temporal_held : temporal_pick;
+  assign temporal_field = temporal_busy ? {1'b0, temporal_held} : temporal_pick;
   assign temporal_position = field_position[temporal_field];
   assign temporal_tag = field_tag[temporal_field];
   assign temporal_entry = store_now[temporal_tag];
@@ -297,8 +297,10 @@ module amc_nbr
   end
 
   always_ff @(posedge clk) begin
+    // only the seven nb fields are temporal, so three bits index them and every
+    // value, also at power-up, lies inside the twelve fields
     if (temporal_start) begin
-      temporal_held <= temporal_pick;
+      temporal_held <= temporal_pick[2:0];
     end
   end
 
