@@ -1,6 +1,7 @@
 # gatesyn tools/synth.tcl RTL_FILES..
 # reads PLATFORM_DIR, SYNTH_DIR, SYNTH_SDC, SYNTH_THREADS, SYNTH_TOP and
-# SYNTH_KEEP_HIERARCHY (for the count by unit) from the environment
+# SYNTH_KEEP_HIERARCHY (for the count by unit) and SYNTH_INFER_GATES (for the
+# bound on gating) from the environment
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -34,6 +35,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# gates inferred on register enables, for the bound on what gates in the RTL can save
+if {[info exists ::env(SYNTH_INFER_GATES)] && $::env(SYNTH_INFER_GATES)} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L
+}
+
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
   set_keep_hierarchy -all
 }
@@ -47,3 +53,4 @@ report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 5 > $out_dir/paths.rpt
 write_netlist $out_dir/${top}_synth.v
+write_register_record -flat $out_dir/registers.txt
