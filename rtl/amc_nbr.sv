@@ -3,6 +3,7 @@ module amc_nbr
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic raw_valid,
   output logic raw_ready,
@@ -589,7 +590,7 @@ module amc_nbr
       done_mask[temporal_pick] = 1'b1;
     end
     if (do_tev) begin
-      done_mask[temporal_held] = 1'b1;
+      done_mask[{1'b0, temporal_held}] = 1'b1;
     end
   end
 
@@ -599,7 +600,7 @@ module amc_nbr
   always_comb begin
     landing = '0;
     if (do_tev) begin
-      landing[temporal_held] = 1'b1;
+      landing[{1'b0, temporal_held}] = 1'b1;
     end
   end
 
