@@ -92,6 +92,7 @@ module amc
   amc_skid #(.W(256)) u_cmd_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_en   (scan_en),
     .in_valid  (cmd_valid & cmd_port_open),
     .in_ready  (cmd_port_ready),
     .in_data   (cmd_data),
@@ -107,6 +108,7 @@ module amc
   amc_skid #(.W(256)) u_colrsp_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_en   (scan_en),
     .in_valid  (colrsp_valid),
     .in_ready  (colrsp_port_ready),
     .in_data   (colrsp_data),
@@ -122,6 +124,7 @@ module amc
   amc_skid #(.W(32)) u_colreq_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_en   (scan_en),
     .in_valid  (colreq_i_valid),
     .in_ready  (colreq_i_ready),
     .in_data   (colreq_i_data),
@@ -137,6 +140,7 @@ module amc
   amc_skid #(.W(128)) u_wb_port (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_en   (scan_en),
     .in_valid  (wb_i_valid),
     .in_ready  (wb_i_ready),
     .in_data   (wb_i_data),
@@ -171,6 +175,7 @@ module amc
     .pclk             (pclk),
     .apb_rst_n        (apb_rst_n),
     .core_rst_n_async (core_rst_n),
+    .test_en          (scan_en),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -244,6 +249,7 @@ module amc
   amc_cmd_in u_cmd_in (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_en        (scan_en),
     .enable         (core_enable),
     .pin_take       (cmd_valid & cmd_ready),
     .pin_opcode     (cmd_data[1:0]),
@@ -294,6 +300,7 @@ module amc
   amc_nbr u_nbr (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_en        (scan_en),
     .raw_valid      (raw_valid),
     .raw_ready      (raw_ready),
     .raw_cmd        (raw_cmd),
@@ -353,6 +360,7 @@ module amc
   amc_inherit #(.ABOVE(0)) u_inherit_left (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .desc_valid    (desc_take),
     .desc_ready    (left_desc_ready),
     .desc          (desc),
@@ -372,6 +380,7 @@ module amc
   amc_inherit #(.ABOVE(1)) u_inherit_above (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .desc_valid    (desc_take),
     .desc_ready    (above_desc_ready),
     .desc          (desc),
@@ -399,6 +408,7 @@ module amc
   amc_construct u_construct (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_en    (scan_en),
     .desc_valid (desc_take),
     .desc_ready (cons_desc_ready),
     .desc       (desc),
@@ -443,6 +453,7 @@ module amc
   amc_temporal u_temporal (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .pic_width         (pic_width),
     .pic_height        (pic_height),
     .scale_table       (scale_table),
@@ -581,6 +592,7 @@ module amc
   amc_xbar u_xbar (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_en         (scan_en),
     .midx_valid      (midx_valid),
     .midx_ready      (midx_port_ready),
     .midx_value      (midx_value),
@@ -612,6 +624,7 @@ module amc
   amc_seq u_seq (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .pipe_en           (pipe_en),
     .slot_valid        (slot_valid),
     .slot_head         (slot_head),
@@ -682,6 +695,7 @@ module amc
   amc_mv_out u_mv_out (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_en        (scan_en),
     .lane_valid     (lane_out_valid),
     .lane_slot      (lane_out),
     .beat_valid     (beat_valid),
@@ -704,6 +718,7 @@ module amc
   amc_wb u_wb (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_en             (scan_en),
     .chosen_valid        (chosen_valid),
     .chosen_info         (chosen_info),
     .chosen_cand         (chosen_cand[LANES]),

@@ -4,6 +4,7 @@ module amc_apb
   input  logic pclk,
   input  logic apb_rst_n,
   input  logic core_rst_n_async,
+  input  logic test_en,
 
   input  logic apb_psel,
   input  logic apb_penable,

@@ -3,6 +3,7 @@ module amc_cmd_in
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic enable,
   input  logic pin_take,
   input  logic [1:0] pin_opcode,

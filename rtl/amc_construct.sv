@@ -3,6 +3,7 @@ module amc_construct
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic desc_valid,
   output logic desc_ready,

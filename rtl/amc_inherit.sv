@@ -5,6 +5,7 @@ module amc_inherit
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic desc_valid,
   output logic desc_ready,

@@ -3,6 +3,7 @@ module amc_mv_out
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic [LANES-1:0] lane_valid,
   input  mv_slot_t [LANES-1:0] lane_slot,

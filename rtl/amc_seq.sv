@@ -3,6 +3,7 @@ module amc_seq
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic pipe_en,
 
   input  logic [1:0] slot_valid,

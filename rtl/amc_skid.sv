@@ -3,6 +3,7 @@ module amc_skid #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic in_valid,
   output logic in_ready,

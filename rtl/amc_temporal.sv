@@ -3,6 +3,7 @@ module amc_temporal
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic [POS_W-1:0] pic_width,
   input  logic [POS_W-1:0] pic_height,

@@ -3,6 +3,7 @@ module amc_xbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
 
   input  logic midx_valid,
   output logic midx_ready,
