@@ -8,7 +8,6 @@ top=$1
 netlist=$2
 shift 2
 tools=$(dirname "$(realpath "$0")")
-open_list=$tools/equiv_open.txt
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder with every input one level below
@@ -17,7 +16,7 @@ work=$(realpath "$EQUIV_DIR")/check
 rm -rf "$work"
 mkdir -p "$work/in"
 ladder=$(realpath -m "$EQUIV_STAGES")/ladder.txt
-for input in "$netlist" "$ladder" "$open_list"; do
+for input in "$netlist" "$ladder"; do
   if [ ! -f "$input" ]; then
     echo "equivalence: $input is missing"
     exit 1
@@ -48,11 +47,9 @@ done
 gatesyn ref --top "$top" "${lib_options[@]}" --unit-per-file --threads "$EQUIV_THREADS" \
   --remove-port scan_out --findings "$work/in/rtl.findings" -o "$work/in/rtl.v" "$@"
 
-# register names, stored polarity and the two jobs' copies
-python3 "$tools/equiv_prepare.py" reference "$work/in/rtl.v" "$ladder" "$open_list" \
-  "$work/in/rtl_paired.v" "$work/in/rtl_open.v"
-python3 "$tools/equiv_prepare.py" netlist "$netlist" "$ladder" "$open_list" \
-  "$work/in/netlist_paired.v" "$work/in/netlist_open.v"
+# register names and stored polarity
+python3 "$tools/equiv_prepare.py" reference "$work/in/rtl.v" "$ladder" "$work/in/rtl_paired.v"
+python3 "$tools/equiv_prepare.py" netlist "$netlist" "$ladder" "$work/in/netlist_paired.v"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 write_job() {
@@ -78,39 +75,22 @@ write_job() {
   } > "$work/$name.yaml"
 }
 
-# every register paired by name, every cone but the listed ones
+# every register and clock gate paired by name
 write_job paired "registers: paired" "mode: strict" "golden_x: free" "clock: ['clk', 'pclk']"
-
-# the listed cones alone, with all registers and clock gates cut, and the bound
-# of equiv_open.txt checked from one cycle to the next
-write_job open "registers: free" "mode: strict" "golden_x: free" "clock: ['clk']"
 
 # only exit 0 is a proof; 1 is a difference and 2 an open proof or a spent
 # budget, which fail as well
 cd "$work"
-failed=0
-for name in paired open; do
-  start=$(date +%s)
-  status=0
-  /usr/bin/time -f "%e s %M kB" -o "$name.time" \
-    timeout $((EQUIV_WALL + 60)) eqcheck --config "$name.yaml" > "$name.out" 2>&1 || status=$?
-  verdict=$(grep -o "Verdict: .*" "$name.out" | tail -n 1 || true)
-  peak=$(tail -n 1 "$name.time" | awk '{print $3}')
-  echo "equivalence: $name job, eqcheck exit $status after $(( $(date +%s) - start )) s, peak ${peak:-?} kB"
-  echo "  ${verdict:-no verdict (see $work/$name.out)}"
-  if [ "$status" -ne 0 ]; then
-    failed=1
-  fi
-done
-
-unproved=$(awk '!/^#/ && $2 == "unproved" {print $1}' "$open_list" | paste -sd ' ')
-if [ "$failed" -ne 0 ]; then
+start=$(date +%s)
+status=0
+/usr/bin/time -f "%e s %M kB" -o paired.time \
+  timeout $((EQUIV_WALL + 60)) eqcheck --config paired.yaml > paired.out 2>&1 || status=$?
+verdict=$(grep -o "Verdict: .*" paired.out | tail -n 1 || true)
+peak=$(tail -n 1 paired.time | awk '{print $3}')
+echo "equivalence: paired job, eqcheck exit $status after $(( $(date +%s) - start )) s, peak ${peak:-?} kB"
+echo "  ${verdict:-no verdict (see $work/paired.out)}"
+if [ "$status" -ne 0 ]; then
   echo "equivalence: not proved (see $work)"
   exit 1
 fi
-bounds=$(awk '!/^#/ && $2 == "low_while" {print $1}' "$open_list" | paste -sd ' ')
-if [ -n "$unproved" ]; then
-  echo "equivalence: proved in $work, except the data of $unproved (unproved in tools/equiv_open.txt)"
-else
-  echo "equivalence: proved in $work, in states that keep the bound of ${bounds:-no register} (tools/equiv_open.txt)"
-fi
+echo "equivalence: proved in $work"
