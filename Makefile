@@ -195,7 +195,7 @@ clean:
 # loop account and latency report, the model's self-test, the layout tables
 # of the interface document, the flow through placement with its floorplan
 # check and the early sign-off, and the equivalence of the placed netlist with
-# the RTL, within the register bound of tools/equiv_open.txt
+# the RTL
 # (tools/README.rst)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 8
