@@ -263,6 +263,42 @@ foreach {name region} $regions {
   }
 }
 
+# APB bridge end in the west strip, within reach of the APB pins
+set apb_low {}
+set apb_high {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(apb_|pclk$|presetn$)} [$term getName]]} continue
+  lassign [box [$term getBBox]] x1 y1 x2 y2
+  lappend apb_low $y1
+  lappend apb_high $y2
+}
+set apb_cells 0
+set apb_outside 0
+if {![llength $apb_low]} {
+  miss "no APB pins found"
+} else {
+  set apb_box [list $core_lx [expr {[tcl::mathfunc::min {*}$apb_low] - $apb_region_reach}] \
+    $strip_ux [expr {[tcl::mathfunc::max {*}$apb_high] + $apb_region_reach}]]
+  foreach inst [$block getInsts] {
+    if {![regexp $apb_instances [$inst getName]]} continue
+    incr apb_cells
+    set cell [box [$inst getBBox]]
+    if {[overlap $cell $apb_box] < 0.99 * [overlap $cell $cell]} {
+      if {[incr apb_outside] <= 5} {
+        puts [format "apb: %s at %.2f %.2f lies outside the bridge's box" [$inst getName] [lindex $cell 0] [lindex $cell 1]]
+      }
+    }
+  }
+  puts [format "apb: %d cells of the bridge's pclk end, %d outside x %.2f to %.2f, y %.2f to %.2f um" \
+    $apb_cells $apb_outside {*}[lmap i {0 2 1 3} {lindex $apb_box $i}]]
+  if {$apb_cells == 0} {
+    miss "no cell of the APB bridge end matches $apb_instances"
+  }
+  if {$apb_outside} {
+    miss "$apb_outside cells of the APB bridge end lie outside the west strip beside the APB pins"
+  }
+}
+
 # pins: side and order from the pin order file
 proc pin_place {term} {
   set boxes {}

@@ -15,6 +15,46 @@ check_constraints
 set report_dir $build_dir/place
 file mkdir $report_dir
 
+# APB bridge end
+# the pclk half of the bridge is held in the west strip beside the APB pins,
+# so that the pclk tree and the APB port paths stay short
+set block [ord::get_db_block]
+set apb_low {}
+set apb_high {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(apb_|pclk$|presetn$)} [$term getName]]} continue
+  set box [$term getBBox]
+  lappend apb_low [$box yMin]
+  lappend apb_high [$box yMax]
+}
+if {$apb_low eq ""} {
+  fail "no APB pins found"
+}
+set core [$block getCoreArea]
+set region_lx [$core xMin]
+set region_ux [expr {[$core xMin] + [dbu $west_strip_width]}]
+set region_ly [expr {max([$core yMin], [tcl::mathfunc::min {*}$apb_low] - [dbu $apb_region_reach])}]
+set region_uy [expr {min([$core yMax], [tcl::mathfunc::max {*}$apb_high] + [dbu $apb_region_reach])}]
+set row [dbu $row_height]
+set region_ly [expr {($region_ly + $row - 1) / $row * $row}]
+set region_uy [expr {$region_uy / $row * $row}]
+set apb_region [odb::dbRegion_create $block apb_bridge]
+$apb_region setRegionType INCLUSIVE
+odb::dbBox_create $apb_region $region_lx $region_ly $region_ux $region_uy
+set apb_group [odb::dbGroup_create $apb_region apb_bridge]
+set apb_count 0
+foreach inst [$block getInsts] {
+  if {[regexp $apb_instances [$inst getName]]} {
+    $apb_group addInst $inst
+    incr apb_count
+  }
+}
+if {$apb_count == 0} {
+  fail "no cell of the APB bridge end matches $apb_instances"
+}
+puts [format "place: %d APB bridge cells held in x %.2f to %.2f, y %.2f to %.2f um" $apb_count \
+  [microns $region_lx] [microns $region_ux] [microns $region_ly] [microns $region_uy]]
+
 # global placement
 set start [clock seconds]
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad

@@ -98,6 +98,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
 set place_pad 1
+# the pclk end of the APB bridge, held within this reach of the APB pins
+set apb_instances {^u_(apb|rst_apb)\.}
+set apb_region_reach 12.0
 
 # scan stitching
 set scan_chain_file $build_dir/scan/${design}_chains.txt
