@@ -28,6 +28,23 @@ proc read_modes {} {
   set_mode func
 }
 
+# hold into the SRAM inputs is repaired against a larger uncertainty than
+# elsewhere, set on the SRAM clock pins in both modes while hold is repaired
+proc sram_hold_margin {extra} {
+  set pins {}
+  foreach inst [srams [ord::get_db_block]] {
+    lappend pins [get_pins "[$inst getName]/clk"]
+  }
+  if {![llength $pins]} {
+    fail "no SRAM clock pins found for the hold margin"
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] $pins
+  }
+  set_mode func
+}
+
 proc set_wires {} {
   source $::rc_script
   foreach {layer resistance} $::layer_resistance {

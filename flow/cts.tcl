@@ -56,6 +56,36 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_gates] SRAM clock gates off the tree, [llength $gated_nets] register clock gates"
 
+# register clock gates at the centroid of their flops, so that the tree
+# behind each gate is short and the gate's own branch is balanced against the
+# free flops around it
+set moved 0
+set travel 0.0
+foreach gated $gated_nets {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set gate [[driver_of $gated] getInst]
+  lassign [$gate getLocation] old_x old_y
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  place_at $gate [microns $x] [microns $y]
+  set travel [expr {$travel + abs($x - $old_x) + abs($y - $old_y)}]
+  incr moved
+}
+if {$moved} {
+  puts [format "cts: %d register clock gates placed at the centroid of their flops, %.1f um moved on average" \
+    $moved [microns [expr {$travel / $moved}]]]
+}
+
 # registers of the core clock, to find the leaf nets after the tree
 set core_sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -150,7 +180,9 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+sram_hold_margin $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+sram_hold_margin 0
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 puts "time: repair [expr {[clock seconds] - $start}] s"

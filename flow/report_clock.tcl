@@ -128,6 +128,52 @@ if {!$sram_pins} {
   lappend faults "no SRAM clock pin found"
 }
 
+# clock gate enables, timed as setup at the gate, which the tree reaches
+# ahead of its flops; and the gates' share of the flops
+set enable_slacks {}
+foreach pin [get_pins -quiet */ENA] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    lappend faults "clock gate enable [get_full_name $pin] is not timed"
+    continue
+  }
+  lappend enable_slacks [list $slack [get_full_name $pin]]
+}
+if {![llength $enable_slacks]} {
+  lappend faults "no clock gate enable found"
+} else {
+  set enable_slacks [lsort -real -index 0 $enable_slacks]
+  puts [format "clock: %-6s gate enables %d, worst setup slack %.1f ps" $corner [llength $enable_slacks] [lindex $enable_slacks 0 0]]
+  foreach entry [lrange $enable_slacks 0 4] {
+    puts [format "clock: %-6s   %8.1f ps  %s" $corner {*}$entry]
+  }
+}
+
+# hold into the SRAM inputs, against the sign-off bar and against the
+# flow's further repair margin
+set sram_hold {}
+foreach inst [srams [ord::get_db_block]] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    lappend sram_hold $slack
+  }
+}
+if {![llength $sram_hold]} {
+  lappend faults "no timed SRAM input for hold"
+} else {
+  set worst [tcl::mathfunc::min {*}$sram_hold]
+  set below_bar 0
+  set below_margin 0
+  foreach slack $sram_hold {
+    if {$slack < 0} { incr below_bar }
+    if {$slack < $sram_hold_margin} { incr below_margin }
+  }
+  puts [format "clock: %-6s SRAM input hold: %d pins, worst slack %.1f ps, %d below 0, %d below the %.0f ps repair margin" \
+    $corner [llength $sram_hold] $worst $below_bar $below_margin $sram_hold_margin]
+}
+
 # the timer's own skew between registers joined by a path, for comparison
 with_output_to_variable text {report_clock_skew -digits 1}
 set name ""

@@ -127,6 +127,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_pitch 44.0
 set setup_margin 5
 set hold_margin 15
+# the constraints' hold uncertainty in ps, and the further margin that the
+# repair keeps at the SRAM inputs, whose views are typical-only and give a
+# flat 50 ps hold time at every corner and slew
+set hold_uncertainty 8
+set sram_hold_margin 15
 
 # routing
 # global routing keeps more room on the crowded lower layers, which the
