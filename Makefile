@@ -275,6 +275,25 @@ latency-report: loop-check
 	  || { cat $(LOOP_DIR)/latency_report.txt; echo "latency-report: failed"; exit 1; }
 	@cat $(LOOP_DIR)/latency_report.txt
 
+# estimate of the clock power that the gates save on the workload run: the
+# share of cycles each gate is open, from the simulator, and the flops behind
+# it in the synthesized netlist, at the mean clock power of a flop (1.035 uW)
+# and of the leaf tree per flop (0.413 uW) in the sign-off power of run r11;
+# gates of release 1.1 are left out
+POWER_DIR ?= build/power
+OLD_GATES := ^(g_lane\[[0-9]+\]\.u_lane\.u_gate|u_list\.g_slot\[[0-9]+\]\.u_gate|u_regs\.g_bank\[[0-9]+\]\.u_table_gate|u_(cpmv_bank|col_buf)[0-9]_l[0-9]\.u_clock_gate)$$
+
+.PHONY: gate-estimate
+gate-estimate: $(NETLIST)
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@tests/loop/bench_build.sh $(POWER_DIR)/bench.f
+	@echo tests/power/amc_gate_duty.sv >> $(POWER_DIR)/bench.f
+	@$(BENCH_SIM) -f $(POWER_DIR)/bench.f +test=workload +period_ns=0.909 > $(POWER_DIR)/workload.log 2>&1 \
+	  && grep -q "^BENCH PASS" $(POWER_DIR)/workload.log || { tail -n 20 $(POWER_DIR)/workload.log; echo "gate-estimate: workload run failed"; exit 1; }
+	@python3 tests/power/gate_estimate.py $(POWER_DIR)/workload.log $(NETLIST) 1.035 0.413 '$(OLD_GATES)' > $(POWER_DIR)/estimate.txt \
+	  || { cat $(POWER_DIR)/estimate.txt; echo "gate-estimate: failed"; exit 1; }
+	@tail -n 1 $(POWER_DIR)/estimate.txt
+
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
 signoff: gds check-floorplan fanout-report reset-sim scan-shift latency-report views reports
