@@ -44,7 +44,9 @@ module amc_cmd_in
   localparam int ENTRY_W = 890;
 
   // queue of assembled commands
+  /* verilator lint_off MULTIDRIVEN */
   logic [DEPTH-1:0][ENTRY_W-1:0] entry_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic wr_ptr;
   logic rd_ptr;
   logic [1:0] count;
@@ -148,15 +150,24 @@ module amc_cmd_in
 
   assign beat_bad = (beat_opcode == OP_NOP) | (beat_fixed != cmd_data);
 
-  // beat capture
-  always_ff @(posedge clk) begin
-    if (beat_store) begin
-      case (beat_index)
-        2'd0: entry_data[wr_ptr][255:0] <= beat_fixed;
-        2'd1: entry_data[wr_ptr][511:256] <= beat_fixed;
-        2'd2: entry_data[wr_ptr][767:512] <= beat_fixed;
-        default: entry_data[wr_ptr][ENTRY_W-1:768] <= beat_fixed[ENTRY_W-769:0];
-      endcase
+  // beat capture, one gate per entry and beat
+  logic [DEPTH-1:0][BEATS_MERGE_CU-1:0] beat_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    for (genvar beat = 0; beat < BEATS_MERGE_CU; beat++) begin : g_beat
+      localparam int LOW = 256 * beat;
+      localparam int HIGH = (beat == BEATS_MERGE_CU - 1) ? ENTRY_W - 1 : LOW + 255;
+
+      amc_clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (beat_store & (wr_ptr == 1'(entry)) & (beat_index == 2'(beat))),
+        .test_en (test_en),
+        .gclk    (beat_clk[entry][beat])
+      );
+
+      always_ff @(posedge beat_clk[entry][beat]) begin
+        entry_data[entry][HIGH:LOW] <= beat_fixed[HIGH-LOW:0];
+      end
     end
   end
 
@@ -240,11 +251,19 @@ module amc_cmd_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!raw_valid_q) begin
-      raw_cpmv_bank <= cpmv_bank;
-      raw_col_stamp <= cur_col_stamp;
-    end
+  // stamps held while the CU waits
+  logic stamp_clk;
+
+  amc_clock_gate u_stamp_gate (
+    .clk     (clk),
+    .en      (~raw_valid_q),
+    .test_en (test_en),
+    .gclk    (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    raw_cpmv_bank <= cpmv_bank;
+    raw_col_stamp <= cur_col_stamp;
   end
 
   // the temporal unit counts a CU against the buffers in the cycle its stamp is taken
