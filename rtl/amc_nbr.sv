@@ -43,7 +43,9 @@ module amc_nbr
     cand_t cand;
   } tag_entry_t;
 
+  /* verilator lint_off MULTIDRIVEN */
   tag_entry_t [NTAGS-1:0] tag_store;
+  /* verilator lint_on MULTIDRIVEN */
   logic [NTAGS-1:0][2:0] pending;
   logic [NTAGS-1:0] member;
 
@@ -149,14 +151,21 @@ module amc_nbr
   logic [POS_W-8:0] ctu_x;
   logic [POS_W-8:0] ctu_y;
 
-  always_ff @(posedge clk) begin
-    if (raw_valid & ~started) begin
-      point_x <= arrive_x;
-      point_y <= arrive_y;
-      field_tag <= arrive_tag;
-      ctu_x <= raw_cmd.x[POS_W-1:7];
-      ctu_y <= raw_cmd.y[POS_W-1:7];
-    end
+  logic arrive_clk;
+
+  amc_clock_gate u_arrive_gate (
+    .clk     (clk),
+    .en      (raw_valid & ~started),
+    .test_en (test_en),
+    .gclk    (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    point_x <= arrive_x;
+    point_y <= arrive_y;
+    field_tag <= arrive_tag;
+    ctu_x <= raw_cmd.x[POS_W-1:7];
+    ctu_y <= raw_cmd.y[POS_W-1:7];
   end
 
   always_comb begin
@@ -173,9 +182,11 @@ module amc_nbr
   logic pass;
 
   // resolved values
+  /* verilator lint_off MULTIDRIVEN */
   motion_t [NNB-1:0] res_motion;
-  logic [NNB-1:0] res_avail;
   rs_field_t [NIH-1:0] res_ih;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [NNB-1:0] res_avail;
 
   // Fields resolve out of order: each path takes the lowest field that can go now, so a field whose named CU
   // was selected long ago does not wait behind one that names the CU still in flight.
@@ -343,28 +354,35 @@ module amc_nbr
     end
   end
 
+  logic stage_a_clk;
+
   // loaded for every field of the path, so that the load does not wait for the containment test
-  always_ff @(posedge clk) begin
-    if (affine_any) begin
-      a_position <= cur_position;
-      a_six <= (cur_entry.cand.kind == CAND_AFFINE6);
-      a_log2_w <= cur_entry.log2_w;
-      a_log2_h <= cur_entry.log2_h;
-      for (int l = 0; l < 2; l++) begin
-        cand_list_t list;
-        list = l[0] ? cur_entry.cand.l1 : cur_entry.cand.l0;
-        a_pred[l] <= list.pred;
-        a_ref[l] <= list.ref_idx;
-        a_cpmv0[l] <= list.cpmv0;
-        a_cpmv1[l] <= list.cpmv1;
-        a_cpmv2[l] <= list.cpmv2;
-        if (list.fallback) begin
-          a_px[l] <= named_width >> 1;
-          a_py[l] <= named_height >> 1;
-        end else begin
-          a_px[l] <= {1'b0, rel_x[6:2], 2'b10};
-          a_py[l] <= {1'b0, rel_y[6:2], 2'b10};
-        end
+  amc_clock_gate u_stage_a_gate (
+    .clk     (clk),
+    .en      (affine_any),
+    .test_en (test_en),
+    .gclk    (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    a_position <= cur_position;
+    a_six <= (cur_entry.cand.kind == CAND_AFFINE6);
+    a_log2_w <= cur_entry.log2_w;
+    a_log2_h <= cur_entry.log2_h;
+    for (int l = 0; l < 2; l++) begin
+      cand_list_t list;
+      list = l[0] ? cur_entry.cand.l1 : cur_entry.cand.l0;
+      a_pred[l] <= list.pred;
+      a_ref[l] <= list.ref_idx;
+      a_cpmv0[l] <= list.cpmv0;
+      a_cpmv1[l] <= list.cpmv1;
+      a_cpmv2[l] <= list.cpmv2;
+      if (list.fallback) begin
+        a_px[l] <= named_width >> 1;
+        a_py[l] <= named_height >> 1;
+      end else begin
+        a_px[l] <= {1'b0, rel_x[6:2], 2'b10};
+        a_py[l] <= {1'b0, rel_y[6:2], 2'b10};
       end
     end
   end
@@ -411,24 +429,31 @@ module amc_nbr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_position <= a_position;
-      b_pred <= a_pred;
-      b_ref <= a_ref;
-      b_base <= a_cpmv0;
-      b_px <= a_px;
-      b_py <= a_py;
-      for (int l = 0; l < 2; l++) begin
-        b_dhx[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
-        b_dvx[l] <= 24'($signed(a_diff_vx[l])) <<< a_shift_w;
-        if (a_six) begin
-          b_dhy[l] <= 24'($signed(a_diff_hy[l])) <<< a_shift_h;
-          b_dvy[l] <= 24'($signed(a_diff_vy[l])) <<< a_shift_h;
-        end else begin
-          b_dhy[l] <= 24'($signed(a_diff_nvx[l])) <<< a_shift_w;
-          b_dvy[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
-        end
+  logic stage_b_clk;
+
+  amc_clock_gate u_stage_b_gate (
+    .clk     (clk),
+    .en      (a_valid),
+    .test_en (test_en),
+    .gclk    (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk) begin
+    b_position <= a_position;
+    b_pred <= a_pred;
+    b_ref <= a_ref;
+    b_base <= a_cpmv0;
+    b_px <= a_px;
+    b_py <= a_py;
+    for (int l = 0; l < 2; l++) begin
+      b_dhx[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
+      b_dvx[l] <= 24'($signed(a_diff_vx[l])) <<< a_shift_w;
+      if (a_six) begin
+        b_dhy[l] <= 24'($signed(a_diff_hy[l])) <<< a_shift_h;
+        b_dvy[l] <= 24'($signed(a_diff_vy[l])) <<< a_shift_h;
+      end else begin
+        b_dhy[l] <= 24'($signed(a_diff_nvx[l])) <<< a_shift_w;
+        b_dvy[l] <= 24'($signed(a_diff_hx[l])) <<< a_shift_w;
       end
     end
   end
@@ -452,18 +477,25 @@ module amc_nbr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      c_position <= b_position;
-      c_pred <= b_pred;
-      c_ref <= b_ref;
-      c_base <= b_base;
-      for (int l = 0; l < 2; l++) begin
-        c_hx[l] <= $signed(b_dhx[l]) * $signed({1'b0, b_px[l]});
-        c_hy[l] <= $signed(b_dhy[l]) * $signed({1'b0, b_py[l]});
-        c_vx[l] <= $signed(b_dvx[l]) * $signed({1'b0, b_px[l]});
-        c_vy[l] <= $signed(b_dvy[l]) * $signed({1'b0, b_py[l]});
-      end
+  logic stage_c_clk;
+
+  amc_clock_gate u_stage_c_gate (
+    .clk     (clk),
+    .en      (b_valid),
+    .test_en (test_en),
+    .gclk    (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
+    c_position <= b_position;
+    c_pred <= b_pred;
+    c_ref <= b_ref;
+    c_base <= b_base;
+    for (int l = 0; l < 2; l++) begin
+      c_hx[l] <= $signed(b_dhx[l]) * $signed({1'b0, b_px[l]});
+      c_hy[l] <= $signed(b_dhy[l]) * $signed({1'b0, b_py[l]});
+      c_vx[l] <= $signed(b_dvx[l]) * $signed({1'b0, b_px[l]});
+      c_vy[l] <= $signed(b_dvy[l]) * $signed({1'b0, b_py[l]});
     end
   end
 
@@ -483,17 +515,24 @@ module amc_nbr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_valid) begin
-      d_position <= c_position;
-      d_pred <= c_pred;
-      d_ref <= c_ref;
-      for (int l = 0; l < 2; l++) begin
-        d_sum_x[l] <= $signed({{10{c_base[l].x[MV_W-1]}}, c_base[l].x, 7'd0}) + $signed({{2{c_hx[l][32]}}, c_hx[l]}) +
-                      $signed({{2{c_hy[l][32]}}, c_hy[l]});
-        d_sum_y[l] <= $signed({{10{c_base[l].y[MV_W-1]}}, c_base[l].y, 7'd0}) + $signed({{2{c_vx[l][32]}}, c_vx[l]}) +
-                      $signed({{2{c_vy[l][32]}}, c_vy[l]});
-      end
+  logic stage_d_clk;
+
+  amc_clock_gate u_stage_d_gate (
+    .clk     (clk),
+    .en      (c_valid),
+    .test_en (test_en),
+    .gclk    (stage_d_clk)
+  );
+
+  always_ff @(posedge stage_d_clk) begin
+    d_position <= c_position;
+    d_pred <= c_pred;
+    d_ref <= c_ref;
+    for (int l = 0; l < 2; l++) begin
+      d_sum_x[l] <= $signed({{10{c_base[l].x[MV_W-1]}}, c_base[l].x, 7'd0}) + $signed({{2{c_hx[l][32]}}, c_hx[l]}) +
+                    $signed({{2{c_hy[l][32]}}, c_hy[l]});
+      d_sum_y[l] <= $signed({{10{c_base[l].y[MV_W-1]}}, c_base[l].y, 7'd0}) + $signed({{2{c_vx[l][32]}}, c_vx[l]}) +
+                    $signed({{2{c_vy[l][32]}}, c_vy[l]});
     end
   end
 
@@ -537,19 +576,35 @@ module amc_nbr
     temporal_clear_position <= temporal_position;
   end
 
+  // resolved motion, one gate per position
   // the temporal unit answers in the cycle in which it takes the request
-  always_ff @(posedge clk) begin
-    if (clear_valid) begin
-      res_motion[clear_position] <= '0;
-    end
-    if (temporal_clear_valid) begin
-      res_motion[temporal_clear_position] <= '0;
-    end
-    if (d_valid) begin
-      res_motion[d_position] <= d_motion;
-    end
-    if (temporal_busy & tev_rsp_valid) begin
-      res_motion[held_position] <= tev_rsp_motion;
+  logic [NNB-1:0] motion_clk;
+
+  for (genvar p = 0; p < NNB; p++) begin : g_motion
+    logic clear_write;
+    logic eval_write;
+    logic temporal_write;
+
+    assign clear_write = (clear_valid & (clear_position == 3'(p))) |
+                         (temporal_clear_valid & (temporal_clear_position == 3'(p)));
+    assign eval_write = d_valid & (d_position == 3'(p));
+    assign temporal_write = temporal_busy & tev_rsp_valid & (held_position == 3'(p));
+
+    amc_clock_gate u_motion_gate (
+      .clk     (clk),
+      .en      (clear_write | eval_write | temporal_write),
+      .test_en (test_en),
+      .gclk    (motion_clk[p])
+    );
+
+    always_ff @(posedge motion_clk[p]) begin
+      if (temporal_write) begin
+        res_motion[p] <= tev_rsp_motion;
+      end else if (eval_write) begin
+        res_motion[p] <= d_motion;
+      end else begin
+        res_motion[p] <= '0;
+      end
     end
   end
 
@@ -565,15 +620,23 @@ module amc_nbr
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < NIH; k++) begin
-      if (affine_any & (affine_field == 4'(NNB + k))) begin
-        res_ih[k] <= '0;
-        if (do_ih & ~temporal) begin
-          res_ih[k].kind <= RS_MEM;
-          res_ih[k].bank <= raw_cpmv_bank;
-          res_ih[k].addr <= {cur_entry.y[6:3], cur_entry.x[6:3]};
-        end
+  // inherited results, one gate per field
+  logic [NIH-1:0] ih_clk;
+
+  for (genvar k = 0; k < NIH; k++) begin : g_ih
+    amc_clock_gate u_ih_gate (
+      .clk     (clk),
+      .en      (affine_any & (affine_field == 4'(NNB + k))),
+      .test_en (test_en),
+      .gclk    (ih_clk[k])
+    );
+
+    always_ff @(posedge ih_clk[k]) begin
+      res_ih[k] <= '0;
+      if (do_ih & ~temporal) begin
+        res_ih[k].kind <= RS_MEM;
+        res_ih[k].bank <= raw_cpmv_bank;
+        res_ih[k].addr <= {cur_entry.y[6:3], cur_entry.x[6:3]};
       end
     end
   end
@@ -627,14 +690,23 @@ module amc_nbr
     end
   end
 
-  // tag bookkeeping
-  always_ff @(posedge clk) begin
-    if (sel_valid) begin
-      tag_store[sel.info.tag].cand <= sel.cand;
-      tag_store[sel.info.tag].x <= sel.info.x[6:0];
-      tag_store[sel.info.tag].y <= sel.info.y[6:0];
-      tag_store[sel.info.tag].log2_w <= sel.info.log2_w;
-      tag_store[sel.info.tag].log2_h <= sel.info.log2_h;
+  // tag store, one gate per tag
+  logic [NTAGS-1:0] store_clk;
+
+  for (genvar t = 0; t < NTAGS; t++) begin : g_store
+    amc_clock_gate u_store_gate (
+      .clk     (clk),
+      .en      (sel_valid & (sel.info.tag == TAG_W'(t))),
+      .test_en (test_en),
+      .gclk    (store_clk[t])
+    );
+
+    always_ff @(posedge store_clk[t]) begin
+      tag_store[t].cand <= sel.cand;
+      tag_store[t].x <= sel.info.x[6:0];
+      tag_store[t].y <= sel.info.y[6:0];
+      tag_store[t].log2_w <= sel.info.log2_w;
+      tag_store[t].log2_h <= sel.info.log2_h;
     end
   end
 
