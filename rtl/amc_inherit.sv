@@ -142,33 +142,43 @@ module amc_inherit
   assign mem_origin_x = {cu_x[POS_W-1:7], 7'd0} - ((front_bank != cu_bank) ? 13'd128 : 13'd0);
   assign mem_origin_y = {cu_y[POS_W-1:7], 7'd0};
 
-  always_ff @(posedge clk) begin
-    if (desc_take) begin
-      front_found <= scan_found;
-      front_addr <= scan_field.addr;
-      front_bank <= scan_field.bank;
-      cu_x <= desc.info.x;
-      cu_y <= desc.info.y;
-      cu_log2_w <= desc.info.log2_w;
-      cu_log2_h <= desc.info.log2_h;
-      cu_bank <= desc.info.cpmv_bank;
-      src_cpmv0[0] <= desc.above.l0.mv_bl;
-      src_cpmv1[0] <= desc.above.l0.mv_br;
-      src_cpmv2[0] <= '0;
-      src_pred[0] <= desc.above.l0.pred;
-      src_ref[0] <= desc.above.l0.ref_idx;
-      src_cpmv0[1] <= desc.above.l1.mv_bl;
-      src_cpmv1[1] <= desc.above.l1.mv_br;
-      src_cpmv2[1] <= '0;
-      src_pred[1] <= desc.above.l1.pred;
-      src_ref[1] <= desc.above.l1.ref_idx;
-      src_log2_w <= desc.above.log2_w;
-      src_log2_h <= 3'd0;
-      src_six_model <= 1'b0;
-      src_six_cand <= desc.above.six_param;
-      src_x <= desc.above.x;
-      src_y <= desc.info.y;
-    end else if ((front_state == F_WAIT) & rd_data_valid) begin
+  // descriptor fields
+  logic front_clk;
+
+  amc_clock_gate u_front_gate (
+    .clk     (clk),
+    .en      (desc_take),
+    .test_en (test_en),
+    .gclk    (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    front_found <= scan_found;
+    front_addr <= scan_field.addr;
+    front_bank <= scan_field.bank;
+    cu_x <= desc.info.x;
+    cu_y <= desc.info.y;
+    cu_log2_w <= desc.info.log2_w;
+    cu_log2_h <= desc.info.log2_h;
+    cu_bank <= desc.info.cpmv_bank;
+  end
+
+  // neighbour model, from the row above or the record
+  logic record_take;
+  logic source_clk;
+
+  assign record_take = (front_state == F_WAIT) & rd_data_valid;
+
+  amc_clock_gate u_source_gate (
+    .clk     (clk),
+    .en      (desc_take | record_take),
+    .test_en (test_en),
+    .gclk    (source_clk)
+  );
+
+  // the record's select keeps desc_take, which is late, off the data multiplexers
+  always_ff @(posedge source_clk) begin
+    if (record_take) begin
       src_cpmv0[0] <= rd_l0.cpmv0;
       src_cpmv1[0] <= rd_l0.cpmv1;
       src_cpmv2[0] <= rd_l0.cpmv2;
@@ -185,6 +195,23 @@ module amc_inherit
       src_six_cand <= rd_l0.six_param;
       src_x <= mem_origin_x + {5'd0, front_addr[3:0], rd_l0.x4, 2'd0};
       src_y <= mem_origin_y + {5'd0, front_addr[7:4], rd_l0.y4, 2'd0};
+    end else begin
+      src_cpmv0[0] <= desc.above.l0.mv_bl;
+      src_cpmv1[0] <= desc.above.l0.mv_br;
+      src_cpmv2[0] <= '0;
+      src_pred[0] <= desc.above.l0.pred;
+      src_ref[0] <= desc.above.l0.ref_idx;
+      src_cpmv0[1] <= desc.above.l1.mv_bl;
+      src_cpmv1[1] <= desc.above.l1.mv_br;
+      src_cpmv2[1] <= '0;
+      src_pred[1] <= desc.above.l1.pred;
+      src_ref[1] <= desc.above.l1.ref_idx;
+      src_log2_w <= desc.above.log2_w;
+      src_log2_h <= 3'd0;
+      src_six_model <= 1'b0;
+      src_six_cand <= desc.above.six_param;
+      src_x <= desc.above.x;
+      src_y <= desc.info.y;
     end
   end
 
@@ -209,29 +236,36 @@ module amc_inherit
   logic [2:0] model_log2_w;
   logic [2:0] model_log2_h;
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      for (int list = 0; list < 2; list++) begin
-        model_base[list] <= src_cpmv0[list];
-        model_hx[list] <= 26'(mv_diff(src_cpmv1[list].x, src_cpmv0[list].x)) <<< src_shift_w;
-        model_vx[list] <= 26'(mv_diff(src_cpmv1[list].y, src_cpmv0[list].y)) <<< src_shift_w;
-        if (src_six_model) begin
-          model_hy[list] <= 26'(mv_diff(src_cpmv2[list].x, src_cpmv0[list].x)) <<< src_shift_h;
-          model_vy[list] <= 26'(mv_diff(src_cpmv2[list].y, src_cpmv0[list].y)) <<< src_shift_h;
-        end else begin
-          model_hy[list] <= 26'(mv_diff(src_cpmv0[list].y, src_cpmv1[list].y)) <<< src_shift_w;
-          model_vy[list] <= 26'(mv_diff(src_cpmv1[list].x, src_cpmv0[list].x)) <<< src_shift_w;
-        end
-        model_pred[list] <= src_pred[list] & front_found;
-        model_ref[list] <= (src_pred[list] & front_found) ? src_ref[list] : 4'd0;
+  logic model_clk;
+
+  amc_clock_gate u_model_gate (
+    .clk     (clk),
+    .en      (transfer),
+    .test_en (test_en),
+    .gclk    (model_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    for (int list = 0; list < 2; list++) begin
+      model_base[list] <= src_cpmv0[list];
+      model_hx[list] <= 26'(mv_diff(src_cpmv1[list].x, src_cpmv0[list].x)) <<< src_shift_w;
+      model_vx[list] <= 26'(mv_diff(src_cpmv1[list].y, src_cpmv0[list].y)) <<< src_shift_w;
+      if (src_six_model) begin
+        model_hy[list] <= 26'(mv_diff(src_cpmv2[list].x, src_cpmv0[list].x)) <<< src_shift_h;
+        model_vy[list] <= 26'(mv_diff(src_cpmv2[list].y, src_cpmv0[list].y)) <<< src_shift_h;
+      end else begin
+        model_hy[list] <= 26'(mv_diff(src_cpmv0[list].y, src_cpmv1[list].y)) <<< src_shift_w;
+        model_vy[list] <= 26'(mv_diff(src_cpmv1[list].x, src_cpmv0[list].x)) <<< src_shift_w;
       end
-      model_found <= front_found;
-      model_six <= src_six_cand & front_found;
-      model_dx <= $signed({1'b0, cu_x}) - $signed({1'b0, src_x});
-      model_dy <= $signed({1'b0, cu_y}) - $signed({1'b0, src_y});
-      model_log2_w <= cu_log2_w;
-      model_log2_h <= cu_log2_h;
+      model_pred[list] <= src_pred[list] & front_found;
+      model_ref[list] <= (src_pred[list] & front_found) ? src_ref[list] : 4'd0;
     end
+    model_found <= front_found;
+    model_six <= src_six_cand & front_found;
+    model_dx <= $signed({1'b0, cu_x}) - $signed({1'b0, src_x});
+    model_dy <= $signed({1'b0, cu_y}) - $signed({1'b0, src_y});
+    model_log2_w <= cu_log2_w;
+    model_log2_h <= cu_log2_h;
   end
 
   // projection, one component of one list per step
@@ -298,19 +332,26 @@ module amc_inherit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      p1_list <= issue_list;
-      p1_comp <= issue_comp;
-      p1_last <= (step == 2'd3);
-      p1_lo1 <= issue_a1 * $signed({1'b0, model_dx[6:0]});
-      p1_hi1 <= issue_a1 * $signed(model_dx[POS_W:7]);
-      p1_lo2 <= issue_a2 * $signed({1'b0, model_dy[6:0]});
-      p1_hi2 <= issue_a2 * $signed(model_dy[POS_W:7]);
-      p1_base0 <= issue_base0;
-      p1_base1 <= issue_base0 + (35'(issue_a1) <<< model_log2_w);
-      p1_base2 <= issue_base0 + (35'(issue_a2) <<< model_log2_h);
-    end
+  logic product_clk;
+
+  amc_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    p1_list <= issue_list;
+    p1_comp <= issue_comp;
+    p1_last <= (step == 2'd3);
+    p1_lo1 <= issue_a1 * $signed({1'b0, model_dx[6:0]});
+    p1_hi1 <= issue_a1 * $signed(model_dx[POS_W:7]);
+    p1_lo2 <= issue_a2 * $signed({1'b0, model_dy[6:0]});
+    p1_hi2 <= issue_a2 * $signed(model_dy[POS_W:7]);
+    p1_base0 <= issue_base0;
+    p1_base1 <= issue_base0 + (35'(issue_a1) <<< model_log2_w);
+    p1_base2 <= issue_base0 + (35'(issue_a2) <<< model_log2_h);
   end
 
   // sums at the three corners, each one adder tree
@@ -340,15 +381,22 @@ module amc_inherit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      p2_list <= p1_list;
-      p2_comp <= p1_comp;
-      p2_last <= p1_last;
-      p2_raw0 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base0);
-      p2_raw1 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base1);
-      p2_raw2 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base2);
-    end
+  logic sum_clk;
+
+  amc_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (p1_valid),
+    .test_en (test_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    p2_list <= p1_list;
+    p2_comp <= p1_comp;
+    p2_last <= p1_last;
+    p2_raw0 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base0);
+    p2_raw1 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base1);
+    p2_raw2 <= p1_lo1_wide + p1_hi1_wide + p1_lo2_wide + p1_hi2_wide + 43'(p1_base2);
   end
 
   // round, clip and place into the result
@@ -361,8 +409,6 @@ module amc_inherit
   assign p2_mv0 = round_clip(p2_raw0);
   assign p2_mv1 = round_clip(p2_raw1);
   assign p2_mv2 = round_clip(p2_raw2);
-  assign p2_pred = p2_list ? res.cand.l1.pred : res.cand.l0.pred;
-  assign p2_six = (res.cand.kind == CAND_AFFINE6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,41 +428,71 @@ module amc_inherit
     end
   end
 
+  // result fields, written once per CU
+  logic head_found;
+  cand_kind_e head_kind;
+  logic [1:0] head_pred;
+  logic [1:0][3:0] head_ref;
+
+  // no clock gate here, because res_ready from the list leaves its enable too little setup at a gate
   always_ff @(posedge clk) begin
     if (issue & (step == 2'd0)) begin
-      res.valid <= model_found;
-      res.cand.kind <= model_six ? CAND_AFFINE6 : CAND_AFFINE4;
-      res.cand.l0.fallback <= 1'b0;
-      res.cand.l0.pred <= model_pred[0];
-      res.cand.l0.ref_idx <= model_ref[0];
-      res.cand.l1.fallback <= 1'b0;
-      res.cand.l1.pred <= model_pred[1];
-      res.cand.l1.ref_idx <= model_ref[1];
+      head_found <= model_found;
+      head_kind <= model_six ? CAND_AFFINE6 : CAND_AFFINE4;
+      for (int list = 0; list < 2; list++) begin
+        head_pred[list] <= model_pred[list];
+        head_ref[list] <= model_ref[list];
+      end
     end
-    if (p2_valid) begin
-      case ({p2_list, p2_comp})
-        2'b00: begin
-          res.cand.l0.cpmv0.x <= p2_pred ? p2_mv0 : '0;
-          res.cand.l0.cpmv1.x <= p2_pred ? p2_mv1 : '0;
-          res.cand.l0.cpmv2.x <= (p2_pred & p2_six) ? p2_mv2 : '0;
-        end
-        2'b01: begin
-          res.cand.l0.cpmv0.y <= p2_pred ? p2_mv0 : '0;
-          res.cand.l0.cpmv1.y <= p2_pred ? p2_mv1 : '0;
-          res.cand.l0.cpmv2.y <= (p2_pred & p2_six) ? p2_mv2 : '0;
-        end
-        2'b10: begin
-          res.cand.l1.cpmv0.x <= p2_pred ? p2_mv0 : '0;
-          res.cand.l1.cpmv1.x <= p2_pred ? p2_mv1 : '0;
-          res.cand.l1.cpmv2.x <= (p2_pred & p2_six) ? p2_mv2 : '0;
-        end
-        default: begin
-          res.cand.l1.cpmv0.y <= p2_pred ? p2_mv0 : '0;
-          res.cand.l1.cpmv1.y <= p2_pred ? p2_mv1 : '0;
-          res.cand.l1.cpmv2.y <= (p2_pred & p2_six) ? p2_mv2 : '0;
-        end
-      endcase
+  end
+
+  // result corners, one entry per list and component
+  assign p2_pred = p2_list ? head_pred[1] : head_pred[0];
+  assign p2_six = (head_kind == CAND_AFFINE6);
+
+  logic [3:0][2:0][MV_W-1:0] corner_mv;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_corner
+    logic corner_clk;
+    logic [2:0][MV_W-1:0] mv;
+
+    amc_clock_gate u_corner_gate (
+      .clk     (clk),
+      .en      (p2_valid & ({p2_list, p2_comp} == 2'(entry))),
+      .test_en (test_en),
+      .gclk    (corner_clk)
+    );
+
+    always_ff @(posedge corner_clk) begin
+      mv[0] <= p2_pred ? p2_mv0 : '0;
+      mv[1] <= p2_pred ? p2_mv1 : '0;
+      mv[2] <= (p2_pred & p2_six) ? p2_mv2 : '0;
     end
+
+    assign corner_mv[entry] = mv;
+  end
+
+  always_comb begin
+    res.valid = head_found;
+    res.cand.kind = head_kind;
+    res.cand.l0.fallback = 1'b0;
+    res.cand.l0.pred = head_pred[0];
+    res.cand.l0.ref_idx = head_ref[0];
+    res.cand.l0.cpmv0.x = corner_mv[0][0];
+    res.cand.l0.cpmv1.x = corner_mv[0][1];
+    res.cand.l0.cpmv2.x = corner_mv[0][2];
+    res.cand.l0.cpmv0.y = corner_mv[1][0];
+    res.cand.l0.cpmv1.y = corner_mv[1][1];
+    res.cand.l0.cpmv2.y = corner_mv[1][2];
+    res.cand.l1.fallback = 1'b0;
+    res.cand.l1.pred = head_pred[1];
+    res.cand.l1.ref_idx = head_ref[1];
+    res.cand.l1.cpmv0.x = corner_mv[2][0];
+    res.cand.l1.cpmv1.x = corner_mv[2][1];
+    res.cand.l1.cpmv2.x = corner_mv[2][2];
+    res.cand.l1.cpmv0.y = corner_mv[3][0];
+    res.cand.l1.cpmv1.y = corner_mv[3][1];
+    res.cand.l1.cpmv2.y = corner_mv[3][2];
   end
 
   assign res_valid = res_valid_q;
