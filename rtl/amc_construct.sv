@@ -133,14 +133,27 @@ module amc_construct
     end
   end
 
+  // spare corners
+  logic spare_clk;
+
+  amc_clock_gate u_spare_gate (
+    .clk     (clk),
+    .en      (desc_valid & desc_ready),
+    .test_en (test_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= pick_motion;
+    spare_avail <= pick_avail;
+    spare_log2_w <= desc.info.log2_w;
+    spare_log2_h <= desc.info.log2_h;
+    spare_six_en <= desc.info.slice.six_param_en;
+  end
+
+  // no clock gate here, because res_ready from the list reaches corner_load through cp4_take
+  // and leaves too little setup at a gate
   always_ff @(posedge clk) begin
-    if (desc_valid & desc_ready) begin
-      spare <= pick_motion;
-      spare_avail <= pick_avail;
-      spare_log2_w <= desc.info.log2_w;
-      spare_log2_h <= desc.info.log2_h;
-      spare_six_en <= desc.info.slice.six_param_en;
-    end
     if (corner_load) begin
       corner <= spare;
       corner_avail <= spare_avail;
@@ -243,25 +256,32 @@ module amc_construct
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cp4_take) begin
-      for (int list = 0; list < 2; list++) begin
-        for (int n = 0; n < 4; n++) begin
-          r_mv[list][n] <= corner_list[list][n].mv;
-        end
-        for (int n = 0; n < 3; n++) begin
-          r_ref[list][n] <= corner_list[list][n].ref_idx;
-        end
-        r_const2_cpmv2[list] <= mv_add_sub_clip(corner_list[list][3].mv, corner_list[list][0].mv,
-                                                corner_list[list][1].mv);
-        r_const3_cpmv1[list] <= mv_add_sub_clip(corner_list[list][3].mv, corner_list[list][0].mv,
-                                                corner_list[list][2].mv);
-        r_const4_cpmv0[list] <= mv_add_sub_clip(corner_list[list][1].mv, corner_list[list][2].mv,
-                                                corner_list[list][3].mv);
-        r_const6_cpmv1[list] <= const6_mv[list];
+  logic result_clk;
+
+  amc_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (cp4_take),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    for (int list = 0; list < 2; list++) begin
+      for (int n = 0; n < 4; n++) begin
+        r_mv[list][n] <= corner_list[list][n].mv;
       end
-      r_use <= use_next;
+      for (int n = 0; n < 3; n++) begin
+        r_ref[list][n] <= corner_list[list][n].ref_idx;
+      end
+      r_const2_cpmv2[list] <= mv_add_sub_clip(corner_list[list][3].mv, corner_list[list][0].mv,
+                                              corner_list[list][1].mv);
+      r_const3_cpmv1[list] <= mv_add_sub_clip(corner_list[list][3].mv, corner_list[list][0].mv,
+                                              corner_list[list][2].mv);
+      r_const4_cpmv0[list] <= mv_add_sub_clip(corner_list[list][1].mv, corner_list[list][2].mv,
+                                              corner_list[list][3].mv);
+      r_const6_cpmv1[list] <= const6_mv[list];
     end
+    r_use <= use_next;
   end
 
   // candidates
