@@ -267,10 +267,20 @@ module amc_temporal
   assign own_gen_next = tile_gen[decide_own_buf] + {3'd0, decide_own_new};
   assign right_gen_next = tile_gen[decide_right_buf] + {3'd0, decide_right_new};
 
-  always_ff @(posedge clk) begin
+  logic stamp_clk;
+
+  // open in reset, which clears the stamp
+  amc_clock_gate u_stamp_gate (
+    .clk     (clk),
+    .en      (ctu_take | ~rst_n),
+    .test_en (test_en),
+    .gclk    (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
     if (!rst_n) begin
       cur_col_stamp <= '0;
-    end else if (ctu_take) begin
+    end else begin
       cur_col_stamp.own_valid <= 1'b1;
       cur_col_stamp.own_buf <= decide_own_buf;
       cur_col_stamp.own_gen <= own_gen_next;
@@ -405,43 +415,52 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_clk;
+  logic half_clk;
+
+  amc_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (fill_start | beat_take),
+    .test_en (test_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (fill_start) begin
       beat_index <= 7'd0;
-    end else if (beat_take) begin
+    end else begin
       beat_index <= beat_index + 7'd1;
     end
-    if (beat_take) begin
-      half_l0 <= word_of(colrsp_data[191:128]);
-      half_l1 <= word_of(colrsp_data[255:192]);
-      half_addr <= {beat_index[6:3], beat_index[2:0], 1'b1};
-      half_column_end <= beat_index[2:0] == 3'd7;
-      half_tile_end <= beat_index == 7'd127;
-    end
+  end
+
+  // second half of each beat
+  amc_clock_gate u_half_gate (
+    .clk     (clk),
+    .en      (beat_take),
+    .test_en (test_en),
+    .gclk    (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_l0 <= word_of(colrsp_data[191:128]);
+    half_l1 <= word_of(colrsp_data[255:192]);
+    half_addr <= {beat_index[6:3], beat_index[2:0], 1'b1};
+    half_column_end <= beat_index[2:0] == 3'd7;
+    half_tile_end <= beat_index == 7'd127;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_held <= '0;
-      tile_gen <= '0;
-      data_gen <= '0;
-      column_count <= '0;
       fill_busy <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (ctu_take && ((decide_own_new && decide_own_buf == b[0]) ||
                          (decide_right_new && decide_right_buf == b[0]))) begin
           tile_held[b] <= 1'b1;
-          tile_gen[b] <= tile_gen[b] + 4'd1;
           fill_busy[b] <= 1'b1;
         end else if (ctu_take && ctu_cmd.pic_start) begin
           tile_held[b] <= 1'b0;
-        end
-        if (fill_start && fill_head == b[0]) begin
-          data_gen[b] <= tile_gen[b];
-          column_count[b] <= 5'd0;
-        end else if (half_go && half_column_end && fill_head == b[0]) begin
-          column_count[b] <= column_count[b] + 5'd1;
         end
         if (fill_done && fill_head == b[0]) begin
           fill_busy[b] <= 1'b0;
@@ -450,15 +469,99 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ctu_take && decide_own_new) begin
-      tile_x[decide_own_buf] <= ctu_cmd.own_x;
-      tile_y[decide_own_buf] <= ctu_cmd.own_y;
+  for (genvar b = 0; b < 2; b++) begin : g_tile
+    logic own_load;
+    logic right_load;
+    logic tile_load;
+    logic fill_first;
+    logic column_step;
+    logic position_clk;
+    logic generation_clk;
+    logic data_clk;
+    logic column_clk;
+    logic [5:0] position_x;
+    logic [5:0] position_y;
+    logic [3:0] generation;
+    logic [3:0] filled_generation;
+    logic [4:0] columns;
+
+    assign own_load = ctu_take && decide_own_new && decide_own_buf == 1'(b);
+    assign right_load = ctu_take && decide_right_new && decide_right_buf == 1'(b);
+    assign tile_load = own_load || right_load;
+    assign fill_first = fill_start && fill_head == 1'(b);
+    assign column_step = half_go && half_column_end && fill_head == 1'(b);
+
+    // tile position
+    amc_clock_gate u_position_gate (
+      .clk     (clk),
+      .en      (tile_load),
+      .test_en (test_en),
+      .gclk    (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      if (right_load) begin
+        position_x <= ctu_cmd.right_x;
+        position_y <= ctu_cmd.right_y;
+      end else begin
+        position_x <= ctu_cmd.own_x;
+        position_y <= ctu_cmd.own_y;
+      end
     end
-    if (ctu_take && decide_right_new) begin
-      tile_x[decide_right_buf] <= ctu_cmd.right_x;
-      tile_y[decide_right_buf] <= ctu_cmd.right_y;
+
+    // generations and column count, open in reset
+    amc_clock_gate u_generation_gate (
+      .clk     (clk),
+      .en      (tile_load | ~rst_n),
+      .test_en (test_en),
+      .gclk    (generation_clk)
+    );
+
+    always_ff @(posedge generation_clk) begin
+      if (!rst_n) begin
+        generation <= '0;
+      end else begin
+        generation <= generation + 4'd1;
+      end
     end
+
+    amc_clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (fill_first | ~rst_n),
+      .test_en (test_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        filled_generation <= '0;
+      end else begin
+        filled_generation <= generation;
+      end
+    end
+
+    amc_clock_gate u_column_gate (
+      .clk     (clk),
+      .en      (fill_first | column_step | ~rst_n),
+      .test_en (test_en),
+      .gclk    (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      if (!rst_n) begin
+        columns <= '0;
+      end else if (fill_first) begin
+        columns <= 5'd0;
+      end else begin
+        columns <= columns + 5'd1;
+      end
+    end
+
+    assign tile_x[b] = position_x;
+    assign tile_y[b] = position_y;
+    assign tile_gen[b] = generation;
+    assign data_gen[b] = filled_generation;
+    assign column_count[b] = columns;
   end
 
   // expansion reads: place, memory, return FIFO
@@ -502,13 +605,23 @@ module amc_temporal
   assign exp_b_go = exp_b_valid && (exp_b_absent || (data_gen[exp_b_buf] == exp_b_gen &&
                                                      column_count[exp_b_buf] > {1'b0, exp_b_addr[7:4]}));
 
+  logic exp_b_clk;
+
+  amc_clock_gate u_exp_b_gate (
+    .clk     (clk),
+    .en      (exp_take),
+    .test_en (test_en),
+    .gclk    (exp_b_clk)
+  );
+
+  always_ff @(posedge exp_b_clk) begin
+    exp_b_absent <= exp_place.absent;
+    exp_b_buf <= exp_place.buffer;
+    exp_b_gen <= exp_place.gen;
+    exp_b_addr <= {exp_place.column, exp_place.row};
+  end
+
   always_ff @(posedge clk) begin
-    if (exp_take) begin
-      exp_b_absent <= exp_place.absent;
-      exp_b_buf <= exp_place.buffer;
-      exp_b_gen <= exp_place.gen;
-      exp_b_addr <= {exp_place.column, exp_place.row};
-    end
     exp_q_absent <= {exp_q_absent[0], exp_b_absent};
     exp_q_buf <= {exp_q_buf[0], exp_b_buf};
   end
@@ -561,10 +674,23 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (exp_q_valid[1]) begin
-      exp_fifo[exp_write_ptr] <= exp_pair;
+  // return FIFO, one gate per entry
+  for (genvar e = 0; e < EXP_DEPTH; e++) begin : g_exp_entry
+    logic entry_clk;
+    pair_t entry;
+
+    amc_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (exp_q_valid[1] & (exp_write_ptr == 2'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= exp_pair;
     end
+
+    assign exp_fifo[e] = entry;
   end
 
   assign exp_col_avail = exp_stored != 3'd0;
@@ -633,25 +759,32 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_valid) begin
-      desc_sbcol_en <= take_slice.tmvp_en && take_slice.sbtmvp_en;
-      desc_b_slice <= take_slice.b_slice;
-      desc_bank <= take_slice.table_bank;
-      desc_no_backward <= take_slice.no_backward_pred;
-      desc_from_l0 <= take_slice.col_from_l0;
-      desc_shift_x <= take_shift.x[MV_W-1:4];
-      desc_shift_y <= take_shift.y[MV_W-1:4];
-      desc_centre_x <= {1'b0, desc.info.x[6:0]} + {1'b0, take_width[7:1]};
-      desc_centre_y <= {1'b0, desc.info.y[6:0]} + {1'b0, take_height[7:1]};
-      desc_bound_x <= edge_bound(pic_width, desc.info.x, 8'd131);
-      desc_bound_y <= edge_bound(pic_height, desc.info.y, 8'd127);
-      desc_corner_ok <= take_slice.tmvp_en && take_right < {1'b0, pic_width} && take_bottom < {1'b0, pic_height} &&
-                        take_bottom[POS_W:7] == {1'b0, desc.info.y[POS_W-1:7]};
-      desc_corner_x <= {1'b0, desc.info.x[6:0]} + take_width;
-      desc_corner_y <= {1'b0, desc.info.y[6:0]} + take_height;
-      desc_stamp <= desc.info.col;
-    end
+  logic desc_clk;
+
+  amc_clock_gate u_desc_gate (
+    .clk     (clk),
+    .en      (desc_valid),
+    .test_en (test_en),
+    .gclk    (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_sbcol_en <= take_slice.tmvp_en && take_slice.sbtmvp_en;
+    desc_b_slice <= take_slice.b_slice;
+    desc_bank <= take_slice.table_bank;
+    desc_no_backward <= take_slice.no_backward_pred;
+    desc_from_l0 <= take_slice.col_from_l0;
+    desc_shift_x <= take_shift.x[MV_W-1:4];
+    desc_shift_y <= take_shift.y[MV_W-1:4];
+    desc_centre_x <= {1'b0, desc.info.x[6:0]} + {1'b0, take_width[7:1]};
+    desc_centre_y <= {1'b0, desc.info.y[6:0]} + {1'b0, take_height[7:1]};
+    desc_bound_x <= edge_bound(pic_width, desc.info.x, 8'd131);
+    desc_bound_y <= edge_bound(pic_height, desc.info.y, 8'd127);
+    desc_corner_ok <= take_slice.tmvp_en && take_right < {1'b0, pic_width} && take_bottom < {1'b0, pic_height} &&
+                      take_bottom[POS_W:7] == {1'b0, desc.info.y[POS_W-1:7]};
+    desc_corner_x <= {1'b0, desc.info.x[6:0]} + take_width;
+    desc_corner_y <= {1'b0, desc.info.y[6:0]} + take_height;
+    desc_stamp <= desc.info.col;
   end
 
   // builder job: centre and corner passes per list
@@ -723,19 +856,31 @@ module amc_temporal
     end
   end
 
+  logic job_clk;
+
+  amc_clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (job_load),
+    .test_en (test_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_b_slice <= desc_b_slice;
+    job_bank <= desc_bank;
+    job_no_backward <= desc_no_backward;
+    job_from_l0 <= desc_from_l0;
+    job_shift_x <= desc_shift_x;
+    job_shift_y <= desc_shift_y;
+    job_centre <= load_centre;
+    job_corner <= load_corner;
+  end
+
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_issued <= 1'b0;
       job_centre_landed <= 1'b0;
       job_index <= 2'd0;
-      job_b_slice <= desc_b_slice;
-      job_bank <= desc_bank;
-      job_no_backward <= desc_no_backward;
-      job_from_l0 <= desc_from_l0;
-      job_shift_x <= desc_shift_x;
-      job_shift_y <= desc_shift_y;
-      job_centre <= load_centre;
-      job_corner <= load_corner;
     end else begin
       if (centre_land) begin
         job_centre_landed <= 1'b1;
@@ -768,8 +913,17 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_free && tev_first) begin
+  logic pass_clk;
+
+  amc_clock_gate u_pass_gate (
+    .clk     (clk),
+    .en      ((pass_free & tev_first) | (pass_free & job_offer)),
+    .test_en (test_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (tev_first) begin
       pass_place <= tev_place;
       pass_ctrl.kind <= PASS_TEV;
       pass_ctrl.list <= tev_index;
@@ -777,7 +931,7 @@ module amc_temporal
       pass_ctrl.bank <= tev_req_sel.info.slice.table_bank;
       pass_ctrl.no_backward <= tev_req_sel.info.slice.no_backward_pred;
       pass_ctrl.from_l0 <= tev_req_sel.info.slice.col_from_l0;
-    end else if (pass_free && job_offer) begin
+    end else begin
       pass_place <= job_index[1] ? job_corner : job_centre;
       pass_ctrl.kind <= job_index[1] ? PASS_CORNER : PASS_CENTRE;
       pass_ctrl.list <= job_index[0];
@@ -882,11 +1036,18 @@ module amc_temporal
                && (pick_ctrl.kind == PASS_CORNER || pick_own || pick_ctrl.no_backward);
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1] && !pick_ctrl.list) begin
-      hold_w0 <= pick_w0;
-      hold_w1 <= pick_w1;
-    end
+  logic hold_clk;
+
+  amc_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (stage_valid[1] & ~pick_ctrl.list),
+    .test_en (test_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_w0 <= pick_w0;
+    hold_w1 <= pick_w1;
   end
 
   logic mul_valid;
@@ -989,32 +1150,82 @@ module amc_temporal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_valid && land_ctrl.kind == PASS_CENTRE && !land_ctrl.list) begin
-      assembly_l0 <= land_result;
-      assembly_l1 <= '0;
-      assembly_corner_l0 <= '0;
-      assembly_corner_l1 <= '0;
-      assembly_shift_x <= job_shift_x;
-      assembly_shift_y <= job_shift_y;
-    end
-    if (land_valid && land_ctrl.kind == PASS_CENTRE && land_ctrl.list) begin
-      assembly_l1 <= land_result;
-    end
-    if (land_valid && land_ctrl.kind == PASS_CORNER && !land_ctrl.list) begin
-      assembly_corner_l0 <= land_result;
-    end
-    if (land_valid && land_ctrl.kind == PASS_CORNER && land_ctrl.list) begin
-      assembly_corner_l1 <= land_result;
-    end
-    if (out_move) begin
-      out_l0 <= assembly_l0;
-      out_l1 <= assembly_l1;
-      out_corner_l0 <= assembly_corner_l0;
-      out_corner_l1 <= assembly_corner_l1;
-      out_shift_x <= assembly_shift_x;
-      out_shift_y <= assembly_shift_y;
-    end
+  // assembly, one gate per landing pass
+  logic centre_l1_land;
+  logic corner_l0_land;
+  logic corner_l1_land;
+  logic assembly_clk;
+  logic assembly_l1_clk;
+  logic corner_l0_clk;
+  logic corner_l1_clk;
+  logic out_clk;
+
+  assign centre_l1_land = land_valid && land_ctrl.kind == PASS_CENTRE && land_ctrl.list;
+  assign corner_l0_land = land_valid && land_ctrl.kind == PASS_CORNER && !land_ctrl.list;
+  assign corner_l1_land = land_valid && land_ctrl.kind == PASS_CORNER && land_ctrl.list;
+
+  amc_clock_gate u_assembly_gate (
+    .clk     (clk),
+    .en      (centre_land),
+    .test_en (test_en),
+    .gclk    (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    assembly_l0 <= land_result;
+    assembly_shift_x <= job_shift_x;
+    assembly_shift_y <= job_shift_y;
+  end
+
+  // the list 0 centre pass clears the other three results
+  amc_clock_gate u_assembly_l1_gate (
+    .clk     (clk),
+    .en      (centre_land | centre_l1_land),
+    .test_en (test_en),
+    .gclk    (assembly_l1_clk)
+  );
+
+  always_ff @(posedge assembly_l1_clk) begin
+    assembly_l1 <= centre_l1_land ? land_result : '0;
+  end
+
+  amc_clock_gate u_corner_l0_gate (
+    .clk     (clk),
+    .en      (centre_land | corner_l0_land),
+    .test_en (test_en),
+    .gclk    (corner_l0_clk)
+  );
+
+  always_ff @(posedge corner_l0_clk) begin
+    assembly_corner_l0 <= corner_l0_land ? land_result : '0;
+  end
+
+  amc_clock_gate u_corner_l1_gate (
+    .clk     (clk),
+    .en      (centre_land | corner_l1_land),
+    .test_en (test_en),
+    .gclk    (corner_l1_clk)
+  );
+
+  always_ff @(posedge corner_l1_clk) begin
+    assembly_corner_l1 <= corner_l1_land ? land_result : '0;
+  end
+
+  // output registers
+  amc_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_move),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_l0 <= assembly_l0;
+    out_l1 <= assembly_l1;
+    out_corner_l0 <= assembly_corner_l0;
+    out_corner_l1 <= assembly_corner_l1;
+    out_shift_x <= assembly_shift_x;
+    out_shift_y <= assembly_shift_y;
   end
 
   always_comb begin
@@ -1083,28 +1294,72 @@ module amc_temporal
     end
   end
 
+  logic tev_l0_land;
+  logic tev_l1_land;
+  logic tev_point_clk;
+  logic tev_place_clk;
+  logic tev_l0_clk;
+  logic tev_l1_clk;
+
+  assign tev_l0_land = land_valid && land_ctrl.kind == PASS_TEV && !land_ctrl.list;
+  assign tev_l1_land = land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.list;
+
+  amc_clock_gate u_tev_point_gate (
+    .clk     (clk),
+    .en      (tev_state == TEV_IDLE),
+    .test_en (test_en),
+    .gclk    (tev_point_clk)
+  );
+
+  always_ff @(posedge tev_point_clk) begin
+    tev_point_x <= {1'b0, tev_req_sel.info.x[6:0]} + {1'b0, tev_offset_x[6:3], 3'd4};
+    tev_point_y <= {1'b0, tev_req_sel.info.y[6:0]} + {1'b0, tev_offset_y[6:3], 3'd4};
+    tev_bound_x <= edge_bound(pic_width, tev_req_sel.info.x, 8'd131);
+    tev_bound_y <= edge_bound(pic_height, tev_req_sel.info.y, 8'd127);
+  end
+
+  amc_clock_gate u_tev_place_gate (
+    .clk     (clk),
+    .en      (tev_state == TEV_PLACE),
+    .test_en (test_en),
+    .gclk    (tev_place_clk)
+  );
+
+  always_ff @(posedge tev_place_clk) begin
+    tev_place <= locate(clip_offset(tev_point_x, tev_req_sel.cand.l0.cpmv1.x, tev_bound_x),
+                        clip_offset(tev_point_y, tev_req_sel.cand.l0.cpmv1.y, tev_bound_y), tev_req_sel.info.col);
+  end
+
   always_ff @(posedge clk) begin
-    if (tev_state == TEV_IDLE) begin
-      tev_point_x <= {1'b0, tev_req_sel.info.x[6:0]} + {1'b0, tev_offset_x[6:3], 3'd4};
-      tev_point_y <= {1'b0, tev_req_sel.info.y[6:0]} + {1'b0, tev_offset_y[6:3], 3'd4};
-      tev_bound_x <= edge_bound(pic_width, tev_req_sel.info.x, 8'd131);
-      tev_bound_y <= edge_bound(pic_height, tev_req_sel.info.y, 8'd127);
-    end
     if (tev_state == TEV_PLACE) begin
-      tev_place <= locate(clip_offset(tev_point_x, tev_req_sel.cand.l0.cpmv1.x, tev_bound_x),
-                          clip_offset(tev_point_y, tev_req_sel.cand.l0.cpmv1.y, tev_bound_y), tev_req_sel.info.col);
       tev_index <= 1'b0;
     end
     if (tev_state == TEV_ISSUE && pass_free && tev_first) begin
       tev_index <= 1'b1;
     end
-    if (land_valid && land_ctrl.kind == PASS_TEV && !land_ctrl.list) begin
-      tev_l0 <= land_result;
-      tev_l1 <= '0;
-    end
-    if (land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.list) begin
-      tev_l1 <= land_result;
-    end
+  end
+
+  amc_clock_gate u_tev_l0_gate (
+    .clk     (clk),
+    .en      (tev_l0_land),
+    .test_en (test_en),
+    .gclk    (tev_l0_clk)
+  );
+
+  always_ff @(posedge tev_l0_clk) begin
+    tev_l0 <= land_result;
+  end
+
+  // the list 0 pass clears the list 1 result
+  amc_clock_gate u_tev_l1_gate (
+    .clk     (clk),
+    .en      (tev_l0_land | tev_l1_land),
+    .test_en (test_en),
+    .gclk    (tev_l1_clk)
+  );
+
+  always_ff @(posedge tev_l1_clk) begin
+    tev_l1 <= tev_l1_land ? land_result : '0;
   end
 
   // with no list found the subblock takes the centre motion
