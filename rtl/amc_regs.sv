@@ -47,6 +47,9 @@ module amc_regs
   logic table_refused;
   logic error;
   logic [31:0] read_data;
+  logic reg_write;
+  logic pic_clk;
+  logic response_clk;
 
   logic [2:0] error_flags;
   logic [2:0] error_clear;
@@ -107,19 +110,31 @@ module amc_regs
   assign error = ~(reg_hit | table_hit) | pic_refused | table_refused;
 
   // control registers
+  assign reg_write = access & br_write & reg_hit & ~pic_refused;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_enable <= 1'b0;
+    end else if (reg_write & (reg_index == REG_CTRL[3:2])) begin
+      core_enable <= br_wdata[0];
+    end
+  end
+
+  // open in reset, which clears the picture size
+  amc_clock_gate u_pic_gate (
+    .clk     (clk),
+    .en      ((reg_write & (reg_index == REG_PIC_SIZE[3:2])) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (pic_clk)
+  );
+
+  always_ff @(posedge pic_clk) begin
+    if (!rst_n) begin
       pic_width <= '0;
       pic_height <= '0;
-    end else if (access & br_write & reg_hit & ~pic_refused) begin
-      if (reg_index == REG_CTRL[3:2]) begin
-        core_enable <= br_wdata[0];
-      end
-      if (reg_index == REG_PIC_SIZE[3:2]) begin
-        pic_width <= br_wdata[POS_W-1:0];
-        pic_height <= br_wdata[16+POS_W-1:16];
-      end
+    end else begin
+      pic_width <= br_wdata[POS_W-1:0];
+      pic_height <= br_wdata[16+POS_W-1:16];
     end
   end
 
@@ -138,20 +153,30 @@ module amc_regs
   for (genvar bank = 0; bank < 2; bank++) begin : g_busy
     logic increment;
     logic decrement;
+    logic count_clk;
+    logic [BUSY_W-1:0] count;
 
     assign increment = cu_accept & (cu_accept_bank == 1'(bank));
     assign decrement = cu_done & (cu_done_bank == 1'(bank));
 
-    always_ff @(posedge clk) begin
+    amc_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      ((increment & ~decrement) | (decrement & ~increment) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
-        busy_count[bank] <= '0;
-      end else if (increment & ~decrement) begin
-        busy_count[bank] <= busy_count[bank] + 1'b1;
-      end else if (decrement & ~increment) begin
-        busy_count[bank] <= busy_count[bank] - 1'b1;
+        count <= '0;
+      end else if (increment) begin
+        count <= count + 1'b1;
+      end else begin
+        count <= count - 1'b1;
       end
     end
 
+    assign busy_count[bank] = count;
     assign busy[bank] = |busy_count[bank];
   end
 
@@ -201,11 +226,16 @@ module amc_regs
   end
 
   // returned with the acknowledge
-  always_ff @(posedge clk) begin
-    if (access) begin
-      br_rdata <= read_data;
-      br_error <= error;
-    end
+  amc_clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (access),
+    .test_en (test_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    br_rdata <= read_data;
+    br_error <= error;
   end
 
 endmodule
