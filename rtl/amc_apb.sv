@@ -32,6 +32,7 @@ module amc_apb
   logic start;
   logic refuse;
   logic acknowledged;
+  logic request_clk;
 
   // no reset here, because the core's reset state must be current in the first
   // cycle after presetn
@@ -76,12 +77,17 @@ module amc_apb
   end
 
   // held while the request crosses
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      br_write <= apb_pwrite;
-      br_addr <= apb_paddr;
-      br_wdata <= apb_pwdata;
-    end
+  amc_clock_gate u_request_gate (
+    .clk     (pclk),
+    .en      (start),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    br_write <= apb_pwrite;
+    br_addr <= apb_paddr;
+    br_wdata <= apb_pwdata;
   end
 
   // completion, decided from the two synchronized bits in one cycle
