@@ -9,6 +9,7 @@ module amc_sram_256x64 (
 );
 
   logic macro_clk;
+  logic read_clk;
   logic read_pending;
   logic [63:0] macro_rdata;
 
@@ -34,10 +35,15 @@ module amc_sram_256x64 (
     read_pending <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  amc_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_pending),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
