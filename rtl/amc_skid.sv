@@ -18,6 +18,8 @@ module amc_skid #(
   logic [W-1:0] skid_data;
   logic take;
   logic load_out;
+  logic skid_clk;
+  logic out_clk;
 
   assign take = in_valid & in_ready;
   assign load_out = ~out_valid | out_ready;
@@ -37,16 +39,28 @@ module amc_skid #(
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (take & ~load_out) begin
-      skid_data <= in_data;
-    end
-    if (load_out & skid_valid) begin
-      out_data <= skid_data;
-    end else if (load_out & take) begin
-      out_data <= in_data;
-    end
+  // skid entry
+  amc_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (take & ~load_out),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  // output register
+  amc_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (load_out & (skid_valid | take)),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
 endmodule
