@@ -42,6 +42,8 @@ module amc_mv_out
   logic depart;
   logic port_free;
   logic [1:0] held_next;
+  logic port_clk;
+  logic skid_clk;
 
   assign accept = beat_valid & pipe_en;
   assign depart = mv_valid & mv_ready;
@@ -64,13 +66,28 @@ module amc_mv_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free & (skid_valid | accept)) begin
-      port_q <= skid_valid ? skid_q : packed_beat;
-    end
-    if (accept & ~(port_free & ~skid_valid)) begin
-      skid_q <= packed_beat;
-    end
+  // port register
+  amc_clock_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_free & (skid_valid | accept)),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_q <= skid_valid ? skid_q : packed_beat;
+  end
+
+  // skid entry
+  amc_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (accept & ~(port_free & ~skid_valid)),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= packed_beat;
   end
 
   always_comb begin
