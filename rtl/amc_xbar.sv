@@ -138,26 +138,50 @@ module amc_xbar
     end
   end
 
-  // chosen entry copies and CU fields
+  // chosen entry copies and CU fields, one gate per load register
   logic [LANES:0][CAND_W-1:0] copy_q;
   logic [INFO_W-1:0] info_q;
 
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy <= LANES; copy++) begin
-      for (int bit_index = 0; bit_index < CAND_W; bit_index++) begin
-        if (load_q[copy * CAND_CLONES + bit_index / CAND_SPAN]) begin
-          copy_q[copy][bit_index] <= picked[bit_index];
-        end
+  for (genvar copy = 0; copy <= LANES; copy++) begin : g_copy
+    for (genvar clone = 0; clone < CAND_CLONES; clone++) begin : g_clone
+      localparam int LOW = clone * CAND_SPAN;
+      localparam int HIGH = (LOW + CAND_SPAN < CAND_W) ? LOW + CAND_SPAN : CAND_W;
+      logic copy_clk;
+      logic [HIGH-LOW-1:0] copy_part;
+
+      amc_clock_gate u_copy_gate (
+        .clk     (clk),
+        .en      (load_q[copy * CAND_CLONES + clone]),
+        .test_en (test_en),
+        .gclk    (copy_clk)
+      );
+
+      always_ff @(posedge copy_clk) begin
+        copy_part <= picked[HIGH-1:LOW];
       end
+
+      assign copy_q[copy][HIGH-1:LOW] = copy_part;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bit_index = 0; bit_index < INFO_W; bit_index++) begin
-      if (load_q[(LANES + 1) * CAND_CLONES + bit_index / INFO_SPAN]) begin
-        info_q[bit_index] <= head_q[bit_index / INFO_SPAN] ? slot_info[1][bit_index] : slot_info[0][bit_index];
-      end
+  for (genvar clone = 0; clone < INFO_CLONES; clone++) begin : g_info
+    localparam int LOW = clone * INFO_SPAN;
+    localparam int HIGH = (LOW + INFO_SPAN < INFO_W) ? LOW + INFO_SPAN : INFO_W;
+    logic info_clk;
+    logic [HIGH-LOW-1:0] info_part;
+
+    amc_clock_gate u_info_gate (
+      .clk     (clk),
+      .en      (load_q[(LANES + 1) * CAND_CLONES + clone]),
+      .test_en (test_en),
+      .gclk    (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      info_part <= head_q[clone] ? slot_info[1][HIGH-1:LOW] : slot_info[0][HIGH-1:LOW];
     end
+
+    assign info_q[HIGH-1:LOW] = info_part;
   end
 
   always_comb begin
