@@ -179,48 +179,65 @@ module amc_seq
   logic next_list;
   logic cu_done_q;
   logic list1_loaded;
+  logic state_clk;
+  logic start_clk;
 
   assign next_list = (~issue_temporal & list_end & ~last_beat) | issue_list;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
       pending <= 1'b0;
-      base <= '0;
-      beats_left <= '0;
       cu_done_q <= 1'b0;
       list1_loaded <= 1'b0;
     end else begin
       pending <= (pending | chosen_valid) & ~starting;
       cu_done_q <= issue & last_beat;
       list1_loaded <= list_switch | (list1_loaded & ~starting);
-      if (issue) begin
-        active <= ~last_beat;
-        beats_left <= issue_left - 11'd1;
-        if (last_beat) begin
-          base <= '0;
-        end else if (issue_temporal) begin
-          base <= base + 10'd1;
-        end else if (list_end) begin
-          base <= '0;
-        end else begin
-          base <= base + 10'(LANES);
-        end
+    end
+  end
+
+  // issue position, clocked in reset so that it clears
+  amc_clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (issue | ~rst_n),
+    .test_en (test_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      base <= '0;
+      beats_left <= '0;
+    end else begin
+      active <= ~last_beat;
+      beats_left <= issue_left - 11'd1;
+      if (last_beat) begin
+        base <= '0;
+      end else if (issue_temporal) begin
+        base <= base + 10'd1;
+      end else if (list_end) begin
+        base <= '0;
+      end else begin
+        base <= base + 10'(LANES);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      active_list <= next_list;
-    end
-    if (starting) begin
-      active_info <= chosen_info;
-      active_temporal <= chosen_temporal;
-      active_two <= chosen_two;
-      active_ref[0] <= chosen_cand.l0.ref_idx;
-      active_ref[1] <= chosen_cand.l1.ref_idx;
-    end
+  // CU fields taken at the start
+  amc_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (starting),
+    .test_en (test_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    active_info <= chosen_info;
+    active_temporal <= chosen_temporal;
+    active_two <= chosen_two;
+    active_ref[0] <= chosen_cand.l0.ref_idx;
+    active_ref[1] <= chosen_cand.l1.ref_idx;
   end
 
   assign cu_done = cu_done_q;
@@ -230,6 +247,10 @@ module amc_seq
   logic [HEADER_W-1:0] header;
   logic [3:0] header_valid;
   logic [3:0][HEADER_W-1:0] header_q;
+  logic [3:0][HEADER_W-1:0] header_in;
+  logic [3:0] header_load;
+  logic [3:0] header_clk;
+  logic valid_clk;
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -246,23 +267,46 @@ module amc_seq
     header = beat[HEADER_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
+  // header valids, clocked in reset so that they clear
+  amc_clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (pipe_en | ~rst_n),
+    .test_en (test_en),
+    .gclk    (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       header_valid <= '0;
-    end else if (pipe_en) begin
+    end else begin
       header_valid <= {header_valid[2:0], issue};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      header_q[0] <= header;
+  // header stages
+  assign header_load = {{3{pipe_en}} & header_valid[2:0], issue};
+  assign header_in = {header_q[2:0], header};
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_header
+    logic [HEADER_W-1:0] stage_q;
+
+    amc_clock_gate u_header_gate (
+      .clk     (clk),
+      .en      (header_load[stage]),
+      .test_en (test_en),
+      .gclk    (header_clk[stage])
+    );
+
+    always_ff @(posedge header_clk[stage]) begin
+      stage_q <= header_in[stage];
     end
-    for (int stage = 1; stage < 4; stage++) begin
-      if (pipe_en & header_valid[stage - 1]) begin
-        header_q[stage] <= header_q[stage - 1];
-      end
-    end
+
+    assign header_q[stage] = stage_q;
+  end
+
+  // the list select loads on issue, like the first header stage
+  always_ff @(posedge header_clk[0]) begin
+    active_list <= next_list;
   end
 
   assign beat_valid = header_valid[3];
@@ -312,6 +356,7 @@ module amc_seq
   logic [2:0] read_column_bits;
   logic [8:0] read_column;
   logic [8:0] read_row;
+  logic read_clk;
 
   assign prefetch_total = (read_total < 9'(PREFETCH)) ? read_total : 9'(PREFETCH);
   assign read_start = (read_state == READ_IDLE) & head_valid & head_temporal & head_col_ready;
@@ -377,15 +422,21 @@ module amc_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      read_x <= head_info.x;
-      read_y <= head_info.y;
-      read_log2_w <= head_info.log2_w;
-      read_total <= 9'd1 << (4'(head_info.log2_w) + 4'(head_info.log2_h) - 4'd6);
-      read_shift <= head_entry.l0.cpmv1;
-      read_stamp <= head_info.col;
-    end
+  // read parameters of the head CU
+  amc_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_start),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_x <= head_info.x;
+    read_y <= head_info.y;
+    read_log2_w <= head_info.log2_w;
+    read_total <= 9'd1 << (4'(head_info.log2_w) + 4'(head_info.log2_h) - 4'd6);
+    read_shift <= head_entry.l0.cpmv1;
+    read_stamp <= head_info.col;
   end
 
   // index-ready lookahead: a handshake next cycle must be able to start its lanes in cycle 3
