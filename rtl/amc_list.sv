@@ -71,10 +71,23 @@ module amc_list
   assign desc_ready = (info_count != ($clog2(INFO_DEPTH) + 1)'(INFO_DEPTH));
   assign info_head = info_queue[info_rd];
 
-  always_ff @(posedge clk) begin
-    if (desc_valid & desc_ready) begin
-      info_queue[info_wr] <= desc.info;
+  // one gate per queue entry
+  for (genvar entry = 0; entry < INFO_DEPTH; entry++) begin : g_info
+    logic info_clk;
+    cu_info_t info_entry;
+
+    amc_clock_gate u_info_gate (
+      .clk     (clk),
+      .en      (desc_valid & desc_ready & (info_wr == $clog2(INFO_DEPTH)'(entry))),
+      .test_en (test_en),
+      .gclk    (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      info_entry <= desc.info;
     end
+
+    assign info_queue[entry] = info_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -138,6 +151,7 @@ module amc_list
   logic [NSRC-1:0] passed_next;
   logic [3:0] release_now;
   slot_entry_t shift_in;
+  logic build_clk;
 
   assign start = ~building & (info_count != '0) & temp_res_valid & left_res_valid & above_res_valid
                & cons_res_valid & (slot_state[write_slot] == SLOT_FREE);
@@ -197,14 +211,22 @@ module amc_list
 
   assign info_pop = active & (step_now == 3'(NCAND - 1));
 
-  always_ff @(posedge clk) begin
+  // build state, clocked in reset so that it clears
+  amc_clock_gate u_build_gate (
+    .clk     (clk),
+    .en      (active | ~rst_n),
+    .test_en (test_en),
+    .gclk    (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
     if (!rst_n) begin
       building <= 1'b0;
       build_step <= 3'd0;
       passed <= '0;
       released <= 4'd0;
       write_slot <= 1'b0;
-    end else if (active) begin
+    end else begin
       passed <= passed_next;
       released <= released_now | release_now;
       if (step_now == 3'(NCAND - 1)) begin
@@ -252,6 +274,7 @@ module amc_list
   slot_entry_t f0_cand;
   logic [2:0] f0_log2_w;
   logic [2:0] f0_log2_h;
+  logic f0_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,11 +284,16 @@ module amc_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      f0_slot <= write_slot;
-      f0_entry <= step_now;
-    end
+  amc_clock_gate u_f0_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (test_en),
+    .gclk    (f0_clk)
+  );
+
+  always_ff @(posedge f0_clk) begin
+    f0_slot <= write_slot;
+    f0_entry <= step_now;
   end
 
   assign f0_cand = slot_data[f0_slot][NCAND-1];
@@ -299,6 +327,7 @@ module amc_list
   logic signed [23:0] f1_dvx [2];
   logic signed [23:0] f1_dhy [2];
   logic signed [23:0] f1_dvy [2];
+  logic f1_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,22 +337,27 @@ module amc_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f0_valid) begin
-      f1_slot <= f0_slot;
-      f1_entry <= f0_entry;
-      f1_bi <= f0_affine & f0_list[0].pred & f0_list[1].pred;
-      for (int list = 0; list < 2; list++) begin
-        f1_active[list] <= f0_affine & f0_list[list].pred;
-        f1_dhx[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
-        f1_dvx[list] <= 24'(mv_diff(f0_list[list].cpmv1.y, f0_list[list].cpmv0.y)) <<< f0_shift_w;
-        if (f0_six) begin
-          f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv2.x, f0_list[list].cpmv0.x)) <<< f0_shift_h;
-          f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv2.y, f0_list[list].cpmv0.y)) <<< f0_shift_h;
-        end else begin
-          f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv0.y, f0_list[list].cpmv1.y)) <<< f0_shift_w;
-          f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
-        end
+  amc_clock_gate u_f1_gate (
+    .clk     (clk),
+    .en      (f0_valid),
+    .test_en (test_en),
+    .gclk    (f1_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
+    f1_slot <= f0_slot;
+    f1_entry <= f0_entry;
+    f1_bi <= f0_affine & f0_list[0].pred & f0_list[1].pred;
+    for (int list = 0; list < 2; list++) begin
+      f1_active[list] <= f0_affine & f0_list[list].pred;
+      f1_dhx[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
+      f1_dvx[list] <= 24'(mv_diff(f0_list[list].cpmv1.y, f0_list[list].cpmv0.y)) <<< f0_shift_w;
+      if (f0_six) begin
+        f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv2.x, f0_list[list].cpmv0.x)) <<< f0_shift_h;
+        f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv2.y, f0_list[list].cpmv0.y)) <<< f0_shift_h;
+      end else begin
+        f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv0.y, f0_list[list].cpmv1.y)) <<< f0_shift_w;
+        f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
       end
     end
   end
@@ -344,6 +378,7 @@ module amc_list
   logic [1:0][16:0] f2_h;
   logic [1:0][16:0] f2_wy;
   logic [1:0][16:0] f2_hy;
+  logic f2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,18 +388,23 @@ module amc_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f1_valid) begin
-      f2_slot <= f1_slot;
-      f2_entry <= f1_entry;
-      f2_active <= f1_active;
-      f2_bi <= f1_bi;
-      for (int list = 0; list < 2; list++) begin
-        f2_w[list] <= magnitude(25'(f1_dhx[list]) + 25'sd2048);
-        f2_h[list] <= magnitude(25'(f1_dvx[list]));
-        f2_wy[list] <= magnitude(25'(f1_dhy[list]));
-        f2_hy[list] <= magnitude(25'(f1_dvy[list]) + 25'sd2048);
-      end
+  amc_clock_gate u_f2_gate (
+    .clk     (clk),
+    .en      (f1_valid),
+    .test_en (test_en),
+    .gclk    (f2_clk)
+  );
+
+  always_ff @(posedge f2_clk) begin
+    f2_slot <= f1_slot;
+    f2_entry <= f1_entry;
+    f2_active <= f1_active;
+    f2_bi <= f1_bi;
+    for (int list = 0; list < 2; list++) begin
+      f2_w[list] <= magnitude(25'(f1_dhx[list]) + 25'sd2048);
+      f2_h[list] <= magnitude(25'(f1_dvx[list]));
+      f2_wy[list] <= magnitude(25'(f1_dhy[list]));
+      f2_hy[list] <= magnitude(25'(f1_dvy[list]) + 25'sd2048);
     end
   end
 
@@ -394,6 +434,7 @@ module amc_list
   logic [1:0][6:0] f3_hh;
   logic [1:0][6:0] f3_wv;
   logic [1:0][6:0] f3_hv;
+  logic f3_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -403,20 +444,25 @@ module amc_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f2_valid) begin
-      f3_slot <= f2_slot;
-      f3_entry <= f2_entry;
-      f3_active <= f2_active;
-      f3_bi <= f2_bi;
-      for (int list = 0; list < 2; list++) begin
-        f3_w4[list] <= block_size(f2_span_w[list][17:9]);
-        f3_h4[list] <= block_size(f2_span_h[list][17:9]);
-        f3_wh[list] <= block_size({1'b0, f2_w[list][16:9]});
-        f3_hh[list] <= block_size({1'b0, f2_h[list][16:9]});
-        f3_wv[list] <= block_size({1'b0, f2_wy[list][16:9]});
-        f3_hv[list] <= block_size({1'b0, f2_hy[list][16:9]});
-      end
+  amc_clock_gate u_f3_gate (
+    .clk     (clk),
+    .en      (f2_valid),
+    .test_en (test_en),
+    .gclk    (f3_clk)
+  );
+
+  always_ff @(posedge f3_clk) begin
+    f3_slot <= f2_slot;
+    f3_entry <= f2_entry;
+    f3_active <= f2_active;
+    f3_bi <= f2_bi;
+    for (int list = 0; list < 2; list++) begin
+      f3_w4[list] <= block_size(f2_span_w[list][17:9]);
+      f3_h4[list] <= block_size(f2_span_h[list][17:9]);
+      f3_wh[list] <= block_size({1'b0, f2_w[list][16:9]});
+      f3_hh[list] <= block_size({1'b0, f2_h[list][16:9]});
+      f3_wv[list] <= block_size({1'b0, f2_wy[list][16:9]});
+      f3_hv[list] <= block_size({1'b0, f2_hy[list][16:9]});
     end
   end
 
