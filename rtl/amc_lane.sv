@@ -116,19 +116,26 @@ module amc_lane
   logic model_fallback;
   logic [2:0] model_log2_w;
   logic [2:0] model_log2_h;
+  logic model_clk;
 
-  always_ff @(posedge gclk) begin
-    if (start) begin
-      grad_hx <= 23'(horizontal_h) <<< shift_w;
-      grad_vx <= 23'(horizontal_v) <<< shift_w;
-      grad_hy <= 23'(vertical_h) <<< shift_v;
-      grad_vy <= 23'(vertical_v) <<< shift_v;
-      model_negate <= ~six_param;
-      model_base <= source.cpmv0;
-      model_fallback <= source.fallback;
-      model_log2_w <= chosen_info.log2_w;
-      model_log2_h <= chosen_info.log2_h;
-    end
+  // the lane clock's pipe_en term stays in the enable, so a start during a stall loads nothing
+  amc_clock_gate u_model_gate (
+    .clk     (clk),
+    .en      (start & (pipe_en | ~rst_n)),
+    .test_en (test_en),
+    .gclk    (model_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    grad_hx <= 23'(horizontal_h) <<< shift_w;
+    grad_vx <= 23'(horizontal_v) <<< shift_w;
+    grad_hy <= 23'(vertical_h) <<< shift_v;
+    grad_vy <= 23'(vertical_v) <<< shift_v;
+    model_negate <= ~six_param;
+    model_base <= source.cpmv0;
+    model_fallback <= source.fallback;
+    model_log2_w <= chosen_info.log2_w;
+    model_log2_h <= chosen_info.log2_h;
   end
 
   // cycle 3: subblock or centre position, in units of two samples
@@ -233,12 +240,13 @@ module amc_lane
 
     always_ff @(posedge gclk) begin
       temporal_q <= temporal;
-      if (start) begin
-        model_pred <= source.pred;
-        table_bank_q <= chosen_info.slice.table_bank;
-        no_backward_q <= chosen_info.slice.no_backward_pred;
-        b_slice_q <= chosen_info.slice.b_slice;
-      end
+    end
+
+    always_ff @(posedge model_clk) begin
+      model_pred <= source.pred;
+      table_bank_q <= chosen_info.slice.table_bank;
+      no_backward_q <= chosen_info.slice.no_backward_pred;
+      b_slice_q <= chosen_info.slice.b_slice;
     end
 
     assign table_bank = start ? chosen_info.slice.table_bank : table_bank_q;
