@@ -56,7 +56,6 @@ module amc_regs
   logic [1:0][BUSY_W-1:0] busy_count;
   logic [1:0] busy;
   logic [1:0] table_write;
-  logic [1:0] table_clk;
   logic [1:0][1:0][NREF-1:0][14:0] table_q;
 
   // bridge, core end
@@ -180,26 +179,30 @@ module amc_regs
     assign busy[bank] = |busy_count[bank];
   end
 
-  // scale tables, one clock gate per bank
+  // scale tables, one clock gate per entry
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign table_write[bank] = access & br_write & table_hit & (table_bank == 1'(bank)) & ~busy[bank];
-
-    // the gate also opens during reset, which clears the tables
-    amc_clock_gate u_table_gate (
-      .clk     (clk),
-      .en      (table_write[bank] | ~rst_n),
-      .test_en (test_en),
-      .gclk    (table_clk[bank])
-    );
 
     for (genvar list = 0; list < 2; list++) begin : g_list
       for (genvar ref_index = 0; ref_index < NREF; ref_index++) begin : g_entry
         logic [14:0] entry;
+        logic entry_write;
+        logic entry_clk;
 
-        always_ff @(posedge table_clk[bank]) begin
+        assign entry_write = table_write[bank] & (table_list == 1'(list)) & (table_ref == 5'(ref_index));
+
+        // the gate also opens during reset, which clears the tables
+        amc_clock_gate u_entry_gate (
+          .clk     (clk),
+          .en      (entry_write | ~rst_n),
+          .test_en (test_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
           if (!rst_n) begin
             entry <= '0;
-          end else if (table_write[bank] & (table_list == 1'(list)) & (table_ref == 5'(ref_index))) begin
+          end else begin
             entry <= br_wdata[14:0];
           end
         end
