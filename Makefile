@@ -279,9 +279,10 @@ latency-report: loop-check
 # share of cycles each gate is open, from the simulator, and the flops behind
 # it in the synthesized netlist, at the mean clock power of a flop (1.035 uW)
 # and of the leaf tree per flop (0.413 uW) in the sign-off power of run r11;
-# gates of release 1.1 are left out
+# gates of release 1.1, and the scale-table entry gates whose flops sat
+# behind a bank gate there, are left out
 POWER_DIR ?= build/power
-OLD_GATES := ^(g_lane\[[0-9]+\]\.u_lane\.u_gate|u_list\.g_slot\[[0-9]+\]\.u_gate|u_regs\.g_bank\[[0-9]+\]\.u_table_gate|u_(cpmv_bank|col_buf)[0-9]_l[0-9]\.u_clock_gate)$$
+OLD_GATES := ^(g_lane\[[0-9]+\]\.u_lane\.u_gate|u_list\.g_slot\[[0-9]+\]\.u_gate|u_regs\.g_bank\[[0-9]+\]\..*\.u_entry_gate|u_(cpmv_bank|col_buf)[0-9]_l[0-9]\.u_clock_gate)$$
 
 .PHONY: gate-estimate
 gate-estimate: $(NETLIST)
