@@ -718,7 +718,6 @@ module amc
   amc_wb u_wb (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .test_en             (scan_en),
     .chosen_valid        (chosen_valid),
     .chosen_info         (chosen_info),
     .chosen_cand         (chosen_cand[LANES]),

@@ -3,7 +3,6 @@ module amc_wb
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_en,
 
   input  logic chosen_valid,
   input  cu_info_t chosen_info,
