@@ -96,7 +96,10 @@ set scan_chains {
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.70
+# the gated netlist fills 53.6% of the frozen core; a target density just
+# above that spreads the logic over the whole core, where 0.70 packed it
+# east and left the west strip at 7.9%
+set place_density 0.55
 set place_pad 1
 # the pclk end of the APB bridge, held within this reach of the APB pins
 set apb_instances {^u_(apb|rst_apb)\.}
