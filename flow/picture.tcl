@@ -38,7 +38,7 @@ if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)} {
     3 lanes {g_lane}
     4 temporal {u_temporal u_colreq_port u_colrsp_port u_col_buf}
     5 {output, writeback} {u_mv_out u_wb u_wb_port}
-    6 APB {u_apb u_regs u_rst_core u_rst_apb}
+    6 registers {u_regs u_apb u_rst_core u_rst_apb}
     7 {CPMV wrappers} {u_cpmv_bank}
   }
   set sums {}
