@@ -359,3 +359,63 @@ gives the run that shows each result now.
      - This table.
      - -
      - done
+
+Clock gating change
+===================
+
+The clock gating of release 1.2 was reviewed before its RTL was written, by
+one reading of the requirements and of the plan with that change, working
+cases through it. Three faults held and the plan was fixed. The other cases
+worked (enable setup of a register-fed gate at SS with about 680 ps left,
+reset terms in the enables, scan shift through the test enables, the SRAM
+groups, the north and west pins and the hold buffers) gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R12
+     - The cell target took its saving from a count that kept the hierarchy,
+       about 7% above a flat one, against a flat count with inferred gates.
+       Flat against flat the cut is 14.6%, so no design that keeps its
+       function could reach the target of 80,000 cells.
+     - serious
+     - The release 1.1 RTL is synthesized flat with gates inferred by
+       synthesis as the bound, and the gated RTL must come within 3% of it.
+     - both flat counts and the gated count, and the groups that keep their
+       multiplexer (run records r14 and r15)
+     - passed: the bound is 86,044 cells (run r14) and the gated RTL
+       synthesizes to 78,086 (run r15), 9.2% below it. Five groups keep
+       their multiplexer because their enables are late
+   * - R13
+     - A registered enable opens the gate one edge late. The descriptor
+       queue would store beat 1 of a two-beat command in the place of
+       beat 0, because the skid buffer has already moved on.
+     - serious
+     - An enable is the load condition of the same cycle, timed as a setup
+       path to the gate. A group whose enable cannot meet timing keeps its
+       multiplexer.
+     - ``+test=stalls`` (valid dropped between beats with random data),
+       on the gated RTL and netlist
+     - passed on the gated RTL (run r15) and on the netlists (gate-level
+       runs of sign-off run r19). Copies with a registered enable on the
+       command queue, the temporal descriptor, a port skid output or the
+       list queue failed the stalls and workload runs
+   * - R14
+     - A gate on ``u_nbr.res_motion[p]`` has ``held_position == p`` in its
+       enable. With ``temporal_busy`` high and ``temporal_held`` at 13,
+       ``field_position[13]`` lies past the array and is x in the RTL. The
+       paired equivalence job compares gate enables and would fail on it.
+     - serious
+     - The read by ``temporal_held`` is kept in range in the RTL before any
+       gate is added, so equivalence needs no bound there.
+     - ``make equiv`` on the first gated netlist, before layout
+     - passed: ``temporal_held`` holds three bits (commit 0a43318), and
+       the paired job proved every register and gate enable of the first
+       gated netlist equal to the RTL with no bound (run r15, 563 s)

@@ -837,8 +837,9 @@ Each fakeram_256x128 is counted at 1.6 mW and each fakeram_256x64 at 0.9 mW on
 top of what its view charges, 10 mW for the eight. The macro figures rest on
 typical-only views and are estimates.
 
-Clock gates (``amc_clock_gate``) are placed per lane, per list slot, per table
-bank and per SRAM. In shift mode each passes the clock through its test enable.
+Clock gates (``amc_clock_gate``) stand in front of every held register group
+of 3 bits or more, and in front of each lane, list slot and SRAM (see "Clock
+gating"). In shift mode each passes the clock through its test enable.
 
 ``clk`` enters on the west edge at y = 109.98 um from the die's south edge
 (run r02), above the CPMV banks. A trunk runs east along the band above them
@@ -847,6 +848,301 @@ are taken off the tree while it is built and joined to register leaf nets
 afterwards. Registers on port paths must arrive within 45 ps (5% of the
 period) of the mean arrival of all flops. ``pclk`` has a separate small tree
 in the west strip.
+
+Clock gating
+============
+
+Registers that hold their value are clocked through a gate
+(``amc_clock_gate``, an ICGx1) wherever a group that loads on one enable is
+wide enough to pay for it. A held bit otherwise takes a 2:1 multiplexer in
+front of its flop, in ASAP7 an AO22x1 of 0.131 um2 with an inverter of the
+enable shared by the group, and its flop is clocked every cycle. The gate
+costs 0.262 um2. In the bound run of release 1.1 (run r14) the multiplexers
+that inferred gates removed came to 0.103 um2 for each held bit on average,
+because synthesis folds part of them into the data logic. A gate therefore
+pays from 0.262 / 0.103 = 2.5 bits, and the narrowest group that gets one is
+3 bits wide. Narrower groups keep their multiplexer.
+
+The enable of a gate is the load condition of the same cycle, the term that
+selected the multiplexer before. It is never registered, because the data of
+a valid/ready transfer is present only in the cycle of the transfer. The gate
+latches its enable while the clock is low, and it sits on the clock tree
+upstream of its flops, so the enable must settle a setup time before the
+gate's own rising edge. That path is timed as an ordinary setup path at SS
+with the same uncertainty and OCV as every other, and no exception is written
+for it. A group whose enable had less than about 150 ps of slack at the gate
+in synthesis, which leaves room for the gate's earlier clock, keeps its
+multiplexer. A flop with a synchronous reset must take the reset within the
+minimum reset length, so its gate enable is the load condition ORed with the
+reset. Held registers without a reset stay without one. In shift mode every
+gate passes the clock through its test enable, so the scan chains and their
+clock domains are those of release 1.1. The gates are placed at the centroid
+of their flops before the clock tree is built, and the tree is built through
+them.
+
+Synthesis of the gated RTL gives 78,086 cells (run r15) against a bound of
+86,044 from the release 1.1 RTL with gates inferred by synthesis (run r14).
+Register arrays written by index get one gate for each entry.
+
+The saving of clock power was estimated before layout (``make
+gate-estimate``, run r15). The workload run of the testbench in the simulator
+counts the cycles in which each gate is open, and the synthesized netlist
+gives the flops behind it. In the sign-off power of release 1.1 (run r11) a
+flop clocked every cycle drew 1.035 uW on average and the leaf clock buffers
+0.413 uW for each flop they drive, so a flop behind a shut gate saves about
+1.45 uW. The 152 new gates hold 14,217 flops and are open in 5.2% of the
+cycles on average, which gives a saving of 19.5 mW, from 47.96 mW to about
+28.5 mW. The estimate leaves out the gates' own clock pins and the buffers
+that the tree adds in front of them, and the simulator draws a different
+random stream from the sign-off command's.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 12 30 10 24 24
+
+   * - Unit
+     - Group
+     - Bits
+     - Enable
+     - Enable from
+   * - u_cmd_in
+     - ``entry_data[e]``, one gate for each entry and beat (2 x 4)
+     - 256, beat 3 122
+     - ``beat_store``, ``wr_ptr == e`` and beat decode
+     - command handshake, ``wr_ptr``, ``asm_beat``
+   * - u_cmd_in
+     - ``raw_cpmv_bank``, ``raw_col_stamp``
+     - 13
+     - ``~raw_valid_q``
+     - register
+   * - u_nbr
+     - ``point_x``, ``point_y``, ``field_tag``, ``ctu_x``, ``ctu_y``
+     - 244
+     - ``raw_valid & ~started``
+     - registers
+   * - u_nbr
+     - evaluator stage a (``a_*``)
+     - 268
+     - ``affine_any``
+     - field state and tag decode, with the selection bypass
+   * - u_nbr
+     - evaluator stages b, c and d (``b_*``, ``c_*``, ``d_*``), one gate each
+     - 309, 349, 153
+     - ``a_valid``, ``b_valid``, ``c_valid``
+     - registers
+   * - u_nbr
+     - ``res_motion[p]``, p = 0 to 6
+     - 82 each
+     - clear, evaluation or temporal response at position p
+     - registers, ``tev_rsp_valid`` of the temporal unit
+   * - u_nbr
+     - ``res_ih[k]``, k = 0 to 4
+     - 11 each
+     - ``affine_any & affine_field == 7 + k``
+     - field state and tag decode
+   * - u_nbr
+     - ``tag_store[t]``, t = 0 to 7
+     - 250 each
+     - ``sel_valid & sel.info.tag == t``
+     - selection port (crossbar registers)
+   * - u_inherit_left, u_inherit_above
+     - descriptor fields (``front_*``, ``cu_*``)
+     - 43
+     - ``desc_take``
+     - descriptor handshake
+   * - u_inherit_left, u_inherit_above
+     - source model (``src_*``)
+     - 260
+     - ``desc_take | record_take``
+     - descriptor handshake, CPMV record return
+   * - u_inherit_left, u_inherit_above
+     - held model (``model_*``)
+     - 326
+     - ``transfer``
+     - registers
+   * - u_inherit_left, u_inherit_above
+     - products (``p1_*``) and sums (``p2_*``)
+     - 242, 132
+     - ``issue``, ``p1_valid``
+     - registers, ``res_ready`` of the list
+   * - u_inherit_left, u_inherit_above
+     - corner motion of the result, one gate for each list and corner
+     - 4 x 54
+     - ``p2_valid`` and corner decode
+     - registers
+   * - u_construct
+     - spare corner motion (``spare*``)
+     - 256
+     - ``desc_valid & desc_ready``
+     - descriptor handshake
+   * - u_construct
+     - constructed results (``r_*``)
+     - 532
+     - ``cp4_take``
+     - CP4 handshake from the temporal unit
+   * - u_temporal
+     - ``cur_col_stamp``
+     - 12
+     - ``ctu_take``, reset ORed in
+     - CTU handshake
+   * - u_temporal
+     - tile position, generation, data generation and column count, one
+       gate each for each buffer
+     - 12, 4, 4, 5
+     - tile decision or fill start of the buffer, reset ORed in for all but
+       the position
+     - CTU handshake, fill registers
+   * - u_temporal
+     - ``beat_index``; half-beat registers (``half_*``)
+     - 7, 94
+     - ``fill_start | beat_take``; ``beat_take``
+     - collocated response handshake
+   * - u_temporal
+     - expansion read (``exp_b_*``); expansion queue entries, one gate each
+     - 14; 4 x 84
+     - ``exp_take``; queue write at the entry
+     - sequencer handshake; registers
+   * - u_temporal
+     - descriptor (``desc_*``), job (``job_*``), pass (``pass_*``)
+     - 94, 60, 21
+     - ``desc_valid``, ``job_load``, pass start
+     - descriptor handshake, registers
+   * - u_temporal
+     - scaled words (``hold_w*``), assemblies (``assembly_*``), outputs
+       (``out_*``), request point and place (``tev_point_*``,
+       ``tev_place``), evaluation results (``tev_l0``, ``tev_l1``), 11 gates
+     - 14 to 176
+     - landing of the word, ``out_move``, request state
+     - registers
+   * - u_list
+     - CU queue entries (``info_queue[e]``), one gate each
+     - 66
+     - ``desc_valid & desc_ready & info_wr == e``
+     - descriptor handshake
+   * - u_list
+     - build state (``building``, ``build_step``, ``passed``, ``released``,
+       ``write_slot``)
+     - 18
+     - ``active``, reset ORed in
+     - builder valids, slot state
+   * - u_list
+     - fallback stages f0 to f3 (``f0_slot``, ``f0_entry``, ``f1_*``,
+       ``f2_*``, ``f3_*``)
+     - 4, 199, 143, 91
+     - ``active``, ``f0_valid``, ``f1_valid``, ``f2_valid``
+     - registers
+   * - u_xbar
+     - copies of the chosen entry (``copy_q``), one gate for each cloned load
+       register, 24 gates; CU fields (``info_q``), 3 gates
+     - 29; 22
+     - ``load_q[n]``
+     - cloned load registers
+   * - u_seq
+     - issue state (``active``, ``base``, ``beats_left``)
+     - 22
+     - ``issue``, reset ORed in
+     - list and lane state
+   * - u_seq
+     - CU fields (``active_*``); header stages (``header_q[s]``), 4 gates;
+       header valids
+     - 76; 24, 23; 4
+     - ``issue & ~active``; ``issue`` or ``pipe_en & header_valid[s - 1]``;
+       ``pipe_en``, reset ORed in
+     - registers, ``pipe_en`` of the packer
+   * - u_seq
+     - temporal read parameters (``read_*``)
+     - 86
+     - ``read_start``
+     - read state and collocated column ready
+   * - g_lane[*].u_lane
+     - lane model (``grad_*``, ``model_*``, temporal slice fields)
+     - 140
+     - ``start & (pipe_en | ~rst_n)``
+     - sequencer start; behind the lane's own gate
+   * - u_mv_out
+     - port register (``port_q``), skid entry (``skid_q``)
+     - 97, 97
+     - port and skid load conditions
+     - ``mv_ready``, packer valid
+   * - u_cmd_port, u_colrsp_port, u_colreq_port, u_wb_port
+     - skid entry (``skid_data``), output register (``out_data``), one gate
+       each
+     - 256, 256, 32, 128
+     - ``in_valid & in_ready & ~load_out``; ``load_out & (skid_valid | take)``
+     - port handshakes
+   * - SRAM wrappers (8)
+     - read capture (``rdata``)
+     - 128 or 64
+     - ``read_pending``
+     - register
+   * - u_regs
+     - picture size (``pic_width``, ``pic_height``)
+     - 26
+     - PIC_SIZE write, reset ORed in
+     - bridge request, held address
+   * - u_regs
+     - busy counts, one gate for each bank
+     - 6
+     - count change of the bank, reset ORed in
+     - CU accept and done
+   * - u_regs
+     - scale-table entries, one gate for each bank, list and reference
+       (128 gates)
+     - 15
+     - table write of the entry, reset ORed in
+     - bridge request, held address
+   * - u_regs
+     - read return (``br_rdata``, ``br_error``)
+     - 33
+     - ``access``
+     - bridge request
+   * - u_apb (pclk)
+     - held request (``br_write``, ``br_addr``, ``br_wdata``)
+     - 45
+     - ``start``
+     - APB access phase
+
+The gates of release 1.1 stay: one for each lane's pipeline, each list slot
+and each SRAM macro clock. The two bank gates of the scale tables were
+replaced by the gates of their entries.
+
+Groups left with a multiplexer, and why:
+
+.. list-table:: Held groups without a gate
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Unit
+     - Group
+     - Reason
+   * - u_nbr
+     - ``temporal_held`` (3 bits)
+     - enable too late: 14.8 ps at the gate in synthesis, through the
+       selection bypass and the containment test
+   * - u_nbr
+     - ``todo`` (12 bits, reset)
+     - enable too late: 123 ps, through ``pass`` and ``desc_ready``
+   * - u_inherit_left, u_inherit_above
+     - result header (``head_found``, ``head_kind``, ``head_pred``,
+       ``head_ref``, 13 bits)
+     - enable too late: 144 to 184 ps through ``res_ready`` of the list
+   * - u_construct
+     - current corners (``corner*``, 256 bits)
+     - enable too late: 105 to 125 ps through ``cp4_take`` and ``res_ready``
+   * - u_nbr, u_cmd_in, u_temporal, u_list, u_seq, u_regs, u_apb, u_wb,
+       u_mv_out, port skids
+     - valids, pointers, states and flags of 1 or 2 bits (for example
+       ``res_avail``, ``member``, ``wr_ptr``, ``slot_state``,
+       ``fallback[s][e]``, ``read_bank_q``, ``br_req_toggle``)
+     - narrower than 3 bits
+   * - u_nbr, u_cmd_in, u_temporal, u_xbar, u_seq, u_list, u_wb, u_construct
+     - registers that load every cycle or count from their own value
+       (``pending``, ``count``, ``user_count``, ``index_q``, ``select_q``,
+       ``data_l0_q``, ``const6_*``, the temporal pipeline stages)
+     - no hold multiplexer to remove
+   * - u_temporal
+     - ``tev_state`` (3 bits)
+     - state register whose hold is part of its next-state logic
 
 Sizes and budgets
 =================
@@ -884,3 +1180,10 @@ SRAM derate and ideal clocks. The other budgets are:
 * Ports: an input with a 365 ps budget leaves 909 - 365 - 27 = 517 ps, less
   setup, from pin to port register. For the merge index (500 ps) this is
   382 ps and for the collocated response (410 ps) 472 ps.
+* Hold into the SRAM inputs: the flow repairs hold everywhere with a margin
+  of 15 ps over the 8 ps uncertainty, and at the SRAM inputs with a further
+  15 ps. The SRAM views are typical-only and give a flat hold time of 50 ps
+  at every corner and input slew, where a characterized view would grow with
+  slew and differ between corners. The further 15 ps covers 30% of that hold
+  time. Hold slack at the SRAM inputs is reported against the sign-off bar
+  of 0 and against this 15 ps margin.

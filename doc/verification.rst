@@ -492,6 +492,18 @@ default       30 of 30, 3 proved equivalent  19 of 20                       101
 ``--seed 2``  29 of 30, 2 proved equivalent  20 of 20, 2 proved equivalent  27
 ============  =============================  =============================  ========
 
+The clock gates of release 1.2 changed the RTL, so the draws picked new
+mutants. Run r15 ran coverage and both draws on the gated RTL (commit
+b1ab319, the netlist of the release), with the testbench unchanged:
+coverage 100% of 1,962 lines and 675 branches, one exclusion as above.
+
+============  =============================  =============================  ===========
+Draw          General set                    Control set                    Survivors
+============  =============================  =============================  ===========
+default       29 of 30, 1 proved equivalent  18 of 20                       17, 95, 102
+``--seed 2``  28 of 30, 1 proved equivalent  20 of 20, 1 proved equivalent  0, 30
+============  =============================  =============================  ===========
+
 Surviving mutants
 -----------------
 
@@ -559,6 +571,110 @@ On the mutant, all twelve runs passed at seeds 1 to 4 from all ones, and
 ``+test=tiles`` and ``+test=workload`` from a zero start.
 
 Mutants 101 and 27 stay listed survivors (see "Known misses").
+
+Survivors on the gated RTL
+--------------------------
+
+The clock gates of release 1.2 changed the RTL, so both draws picked new
+mutants (run r15). The testbench is held fixed for that release, so the
+better tests for these survivors follow it. Each is listed in the pending
+list of the sign-off configuration.
+
+Mutant 17 of the default draw inverts the clock at the CLK pin of
+``u_nbr.g_motion[0].u_motion_gate.u_icg``, the gate of ``res_motion[0]``.
+The gate's latch is then open while clk is high and closes at the falling
+edge, so the flops of ``res_motion[0]`` load at the falling edge in the
+middle of the cycle whose load condition opened the gate:
+
+* The load condition of cycle n (``clear_write``, ``eval_write`` or
+  ``temporal_write`` for position 0) is formed from registers that changed
+  at the edge that began cycle n, and so is the data (``d_motion``,
+  ``tev_rsp_motion`` or zero). Both are steady through cycle n, so the flops
+  take the same value as in the design, half a cycle earlier.
+* The only reader of ``res_motion[0]`` is the descriptor. In a cycle with
+  ``eval_write`` or ``temporal_write`` at position 0 the descriptor already
+  takes ``d_motion`` or ``tev_rsp_motion`` by its bypass, the value that the
+  mutant has just stored. In a cycle with ``clear_write`` the descriptor
+  cannot pass, because ``clear_valid`` and ``temporal_clear_valid`` are part
+  of ``busy``.
+* From cycle n+1 on both designs hold the same value.
+
+No sequence at the ports shows it in a simulation without delays; in
+silicon the early load would race the data path. The command's analysis did
+not set it aside as equivalent.
+
+Control mutant 95 of the default draw inverts bit 0 of the constant in
+``temporal_clear_position == 3'(p)`` for position 1. A temporal error at
+position 1 then no longer clears ``res_motion[1]``, and one at position 0
+clears ``res_motion[1]`` as well as ``res_motion[0]``:
+
+* In cycle n the neighbour unit finds that a named temporal CU does not
+  contain the point of field 0 (``temporal_error``). It clears
+  ``res_avail[0]`` at the end of n and sets ``temporal_clear_valid`` with
+  position 0.
+* In cycle n+1 the mutant writes zero into ``res_motion[1]``. If field 1
+  names a CU that was resolved before cycle n, with ``res_avail[1]`` set,
+  the descriptor that passes later carries neighbour 1 as available with
+  zero motion, and the candidates built from it differ.
+* A temporal error at position 1 leaves a stale ``res_motion[1]`` behind
+  ``res_avail[1]`` low, which no builder reads.
+
+The testbench names a broken temporal CU only in single-field cases
+(``+test=errors``, ``+test=depchain``), so field 1 is never resolved and
+available while field 0 takes a temporal error. A case with both, field 1
+resolved first, shows the mutant.
+
+Control mutant 102 of the default draw holds ``tev_state == TEV_PLACE`` at 1
+in the logic of ``u_temporal.tev_index``, which then falls back to 0 in
+every cycle in which it is not set:
+
+* A temporal name of a B slice is evaluated in two passes. In cycle n the
+  list 0 pass issues (``tev_state`` is ``TEV_ISSUE``, ``pass_free`` and
+  ``tev_first`` high) and ``tev_index`` is set for cycle n+1.
+* If the pass pipe takes the list 1 pass in cycle n+1, both designs issue
+  it with ``pass_ctrl.list`` 1 and go to ``TEV_WAIT``.
+* If ``pass_free`` is low in n+1, because the list 0 pass waits for its
+  column (``pass_ready``) or for a tile write (``pass_conflict``), or
+  ``tev_first`` is low because an expansion job's second pass goes first,
+  the mutant's ``tev_index`` is 0 again in n+2. The next free cycle issues
+  list 0 a second time and sets ``tev_index``, and the cycle after that
+  issues list 1. The second list 0 pass lands the same result in
+  ``tev_l0`` again, so the values do not change, and the named field
+  resolves one pass later.
+
+In the testbench every temporal name of a B slice meets a free pass pipe in
+the cycle after its list 0 pass, so the mutant never acts. Where it acts, it
+changes only the cycle at which the named field resolves, which the
+testbench checks only through the loop figures. A directed case with a
+named temporal CU of a B slice whose column is still being filled, timed
+against the model's cycle of resolution, shows it.
+
+Mutant 0 of the second draw holds ``clear_position == 3'(p)`` at 0 for
+position 2, so a broken affine name at position 2 no longer clears
+``res_motion[2]``:
+
+* In cycle n a field at position 2 names a CU that does not contain its
+  point (``do_error``). ``res_avail[2]`` is cleared at the end of n and
+  ``clear_valid`` is set with ``clear_position`` 2.
+* In cycle n+1 the design writes zero into ``res_motion[2]`` and the
+  mutant keeps the motion of an earlier CU there.
+* The descriptor then carries neighbour 2 as unavailable, and no builder
+  reads the motion of an unavailable neighbour. ``res_avail[2]`` rises
+  again only with an evaluation or a temporal start at position 2, and the
+  descriptor cannot pass before that result lands and is written.
+
+No sequence at the ports shows it. Mutant 95 of the default draw has the
+same effect for position 1 at a temporal error, besides its effect at
+position 0 described above. A check of the descriptor's motion for
+unavailable neighbours in the trace would show both.
+
+Mutant 30 of the second draw holds ``u_temporal.read_any[1]`` at 1 in
+``mem_ce``, the fault of mutant 27 of release 1.1 under a new number, and
+the reading above holds for it unchanged.
+
+Five other mutants of the two draws act on a new gate or its enable
+(mutants 90 and 103 of the default draw, 5, 13 and 99 of the second), and
+all five were caught.
 
 Sign-off
 ========
@@ -703,6 +819,21 @@ Known misses
   and r11), and mutant 27 the draw with ``--seed 2``. No sequence at the
   ports shows either from the mutant runs' all-ones start (see "Surviving
   mutants").
+* On the gated RTL of release 1.2 (run r15) mutants 17, 95 and 102 of the
+  default draw and 0 and 30 of the second survive. Mutants 95 and 102 can
+  act at the ports in cases that the testbench lacks, and 17, 0 and 30
+  cannot in a simulation without delays (see "Survivors on the gated
+  RTL"). The testbench was held fixed for that release, so their better
+  tests follow it.
+* With ``~rst_n`` taken out of the enable of ``u_seq.u_state_gate``, the
+  workload, stalls and resets runs still pass from the bench's start state.
+  Runs from a random start state caught it at seeds 2, 3 and 5, and seeds 1
+  and 4 fail on the unchanged design too, since the tag resolution checks
+  fire at cycle 0 from a random start. A reset term dropped from a gate
+  enable is therefore not shown by the sign-off runs.
+* A tag-store enable without ``sel_valid`` passes the workload, stalls and
+  depchain runs, because the crossbar holds ``sel`` between selections and
+  the rewrite mostly stores the same entry again.
 * The F14 chain did not make the path from descriptor to next index grow
   (22 cycles at every index), so the growth that the design review
   foresaw was never provoked.
