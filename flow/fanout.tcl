@@ -32,7 +32,8 @@ proc sink_pins {net} {
         lappend repeaters $inst
         set output [[output_pin $inst] getNet]
         if {$output ne "NULL"} {
-          set flip [string match INV* [[$inst getMaster] getName]]
+          set master [[$inst getMaster] getName]
+          set flip [expr {[string match INV* $master] || [string match CKINV* $master]}]
           lappend stack [list $output [expr {$inverted ^ $flip}]]
         }
       } else {
