@@ -95,33 +95,37 @@ on the final layout with extracted parasitics and propagated clocks. Skew is
 the spread over the set. The last column gives the largest distance of the
 set from the mean of all registers of that clock. Port registers are those
 that take data from an input port or drive an output port through logic
-alone. The source is the clock report of run r06
+alone. The source is the clock report of run r18
 (``build/amc/reports/amc_clock.rpt``), in ps.
 
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
 Corner  Clock  Set              Pins    Min    Mean   Max    Skew   From mean
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
-SS      clk    all registers    20,630  296.2  302.9  366.3  70.1   63.4
-SS      clk    port registers   1,396   297.1  302.6  307.4  10.2   5.7
-SS      clk    SRAM clock pins  8       361.3  363.3  366.3  5.0    63.4
-SS      pclk   all registers    84      127.9  129.4  130.8  2.9    1.5
-SS      pclk   port registers   77      127.9  129.4  130.8  2.9    1.5
-TT      clk    all registers    20,630  223.9  229.0  273.8  49.9   44.8
-TT      clk    port registers   1,396   225.3  228.8  232.1  6.8    3.7
-TT      clk    SRAM clock pins  8       269.9  271.4  273.8  3.9    44.8
-TT      pclk   all registers    84      94.7   95.7   96.7   2.0    1.0
-TT      pclk   port registers   77      94.7   95.7   96.7   2.0    1.0
-FF      clk    all registers    20,630  181.6  187.9  222.3  40.7   34.4
-FF      clk    port registers   1,396   184.1  187.8  190.6  6.5    3.9
-FF      clk    SRAM clock pins  8       218.9  220.3  222.3  3.4    34.4
-FF      pclk   all registers    84      75.5   76.7   77.8   2.3    1.3
-FF      pclk   port registers   77      75.5   76.7   77.8   2.3    1.3
+SS      clk    all registers    20,628  295.3  307.2  382.5  87.2   75.3
+SS      clk    port registers   1,139   298.6  306.7  315.4  16.8   8.6
+SS      clk    SRAM clock pins  8       365.9  371.5  382.5  16.6   75.3
+SS      pclk   all registers    84      141.4  144.5  147.1  5.7    3.1
+SS      pclk   port registers   77      141.4  144.3  147.1  5.7    3.1
+TT      clk    all registers    20,628  222.5  231.6  284.7  62.2   53.1
+TT      clk    port registers   1,139   224.9  232.0  239.6  14.7   8.1
+TT      clk    SRAM clock pins  8       271.8  276.6  284.7  13.0   53.1
+TT      pclk   all registers    84      106.0  107.2  108.1  2.1    1.2
+TT      pclk   port registers   77      106.0  107.2  108.1  2.1    1.2
+FF      clk    all registers    20,628  182.0  189.9  230.6  48.6   40.7
+FF      clk    port registers   1,139   184.4  190.6  197.6  13.2   7.7
+FF      clk    SRAM clock pins  8       219.3  224.0  230.6  11.3   40.7
+FF      pclk   all registers    84      84.2   85.9   88.0   3.8    2.1
+FF      pclk   port registers   77      84.4   86.0   88.0   3.6    2.1
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
 
 No SRAM is clocked by pclk. The port registers must arrive within 45 ps (5%
-of the clk period) of the mean of all registers, and the worst is 5.7 ps at
-SS. The SRAM clock pins arrive about 60 ps after the mean at SS, because their
-clock gates are joined to register leaf nets after the tree is built.
+of the clk period) of the mean of all registers, and the worst is 8.6 ps at
+SS. The SRAM clock pins arrive about 65 ps after the mean at SS, because their
+clock gates are joined to register leaf nets after the tree is built. Since
+release 1.2, 284 register clock gates stand in the tree, each placed at the
+centroid of its flops, and the tree is built through them. The APB end of
+the bridge lies in the west strip beside the APB pins, so pclk reaches its
+registers about 15 ps later than in release 1.1.
 
 Port budgets
 ============

@@ -22,4 +22,8 @@ r10  bb416f0  release run    +16.7     0    +3.6     0         0    25,583      
 r11  3a99699  testbench      -         -    -        -         -    -             release 1.1 testbench figures recorded
 r12  eb24769  GDS, sign-off  +16.7     0    +3.6     0         0    25,583        clean rebuild of release 1.1: PASS
 r13  eb24769  release run    +16.7     0    +3.6     0         0    25,583        release 1.1: PASS
+r14  9c9cb51  synthesis      -         -    -        -         -    22,322        bound on clock gating: 96,554 and 86,044 cells
+r15  b1ab319  synthesis      -         -    -        -         -    20,526        gated RTL: 78,086 cells, bench, mutants, equiv
+r16  d235520  finish         -         -    -        0         0    -             first gated layout: west strip 7.9%, failed
+r17  d568438  GDS, checks    +26.3     0    +12.4    0         0    -             clone stage lost an inverter: gatesim failed
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
