@@ -113,6 +113,12 @@ set scan_port_buffer BUFx4_ASAP7_75t_L
 set copy_targets {u_xbar.* g_lane*}
 set copy_fanout 32
 set copy_inverter INVx2_ASAP7_75t_L
+# gated registers that are taken back onto the free clock with this hold
+# multiplexer before they are copied, since their gates hold no reset term and
+# need not open before the first load; the lane gate opens in reset, and its
+# copies were signed off in release 1.1
+set copy_ungated {u_xbar.*}
+set hold_mux AO22x1_ASAP7_75t_L
 
 # corners and modes
 set shift_sdc constraints/amc_shift.sdc
