@@ -26,4 +26,6 @@ r14  9c9cb51  synthesis      -         -    -        -         -    22,322      
 r15  b1ab319  synthesis      -         -    -        -         -    20,526        gated RTL: 78,086 cells, bench, mutants, equiv
 r16  d235520  finish         -         -    -        0         0    -             first gated layout: west strip 7.9%, failed
 r17  d568438  GDS, checks    +26.3     0    +12.4    0         0    -             clone stage lost an inverter: gatesim failed
+r18  433a5d3  GDS, sign-off  +34.4     0    +12.4    0         0    24,497        recorded figures; FAIL on rtl (gated copies)
+r19  23faa8e  GDS, checks    +34.4     0    +11.0    0         0    -             copies off their gates: rtl, equiv, gatesim pass
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
