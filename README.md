@@ -47,6 +47,44 @@ later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
 
+### Release 1.2 (not signed off)
+
+Release 1.2 puts clock gates written in the RTL on every held register group
+of 3 bits or more (280 new gates, 292 in all), with function, latency, every
+port cycle, pin order and the outline unchanged. It is **not signed off**:
+the whole sign-off of the gated layout (run r18) gave SIGNOFF FAIL on one
+check, the RTL comparison, because copies that the clone stage made of gated
+crossbar registers held power-up values of their own. Commit 23faa8e takes
+those six registers back onto the free clock with a hold multiplexer before
+they are copied, and the RTL comparison, equivalence, gate-level runs, slack
+and electrical checks then passed (run r19). A clean `make signoff` of the
+final commit and the release run were not made. Figures:
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| flat cells at synthesis (bound with inferred gates: 86,044, run r14) | 96,554 (r14) | 78,086 (r15) |
+| flops, clock gates | 20,580, 14 | 20,579, 292 |
+| placed cells, standard-cell area | 112,571, 17,156.2 um2 | 101,266, 16,069.6 um2 (r18) |
+| utilization placed, routed | 58.0%, 60.3% | 53.6%, 57.8% |
+| setup func SS, shift SS; TNS | +16.7, +98.4 ps; 0 | +34.4, +129.0 ps; 0 (r18, r19) |
+| hold FF, all endpoints | +3.6 ps | +12.4 ps (r18), +11.0 ps (r19) |
+| hold FF at SRAM inputs (flow's clock report) | 5.2 ps | 23.7 ps (bar 0, repair margin 15 ps) |
+| power, workload at TT | 47.96 mW (r11) | 24.79 mW (r18); estimated 28.5 mW (r15) |
+| static IR drop VDD / VSS | 0.81% / 0.60% | 0.39% / 0.38% |
+| port register skew to the mean, SS | 4.3 ps | 8.4 ps |
+| gate enable setup slack, SS | - | +64.9 ps worst (lane gate) |
+| CI (`.ci/run`, clean clone) | 19 min 34 s | 19 min 32 s (commit 23faa8e) |
+
+Every bench figure equals release 1.1, coverage is 100% of lines and
+branches, and `make equiv` proves the gated netlist without the old
+`temporal_held` bound (now 900 s budget, 458 to 563 s). New mutant
+survivors: 17, 95, 102 (default draw) and 0, 30 (`--seed 2`), read cycle by
+cycle in the test plan and listed in `signoff/pending`. The APB bridge end
+sits in the west strip, and placement runs at density 0.55 so that the strip
+stays inside its band. Two flow faults found by the sign-off command were
+fixed: the clone stage took clock inverters for buffers (run r17), and
+gated copies (run r18). Runs r14 to r19 in `runs/` give the details.
+
 ### Release 1.1
 
 Release 1.1 is commit eb24769. `make signoff` from a clean checkout of it
@@ -124,11 +162,11 @@ Open:
   state has been shown to fail the F4 reset sweep alone. A descriptor that
   passes one cycle late (F1) is seen only by the bound checks of
   `make loop-check`, not by the testbench runs of the sign-off command.
-- `make equiv` proves the placed netlist in the register states that keep
-  the bound of `u_nbr.temporal_busy` over `u_nbr.temporal_held`, which reset
-  sets up and the check carries from cycle to cycle. A power-up state that
-  breaks the bound before the first reset is not covered (see
-  `tools/README.rst`).
+- Release 1.2 is not signed off (`signoff/pending`, row release_signoff).
+- Mutants 17, 95, 102 and 0, 30 survive the gated RTL, and a reset term
+  dropped from a gate enable is caught only from random start states.
+- `make equiv` reads the placed netlist, so faults of the later flow stages
+  (as in runs r17 and r18) show only in the sign-off command's checks.
 - The loop check now runs in the project's simulator, whose random stream
   differs from that of the sign-off command's Verilator runs, so its loop
   account (worst 72 cycles, at a wait for the first tiles) and latency
