@@ -28,4 +28,7 @@ r16  d235520  finish         -         -    -        0         0    -           
 r17  d568438  GDS, checks    +26.3     0    +12.4    0         0    -             clone stage lost an inverter: gatesim failed
 r18  433a5d3  GDS, sign-off  +34.4     0    +12.4    0         0    24,497        recorded figures; FAIL on rtl (gated copies)
 r19  23faa8e  GDS, checks    +34.4     0    +11.0    0         0    -             copies off their gates: rtl, equiv, gatesim pass
+r20  91953e4  GDS, sign-off  +34.4     0    +11.0    0         0    24,523        clean rebuild of release 1.2: PASS
+r21  91953e4  release run    +34.4     0    +11.0    0         0    24,523        release 1.2: PASS
+r22  91953e4  record run     +34.4     0    +11.0    0         0    24,523        figures of the r20 layout recorded: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
