@@ -404,7 +404,7 @@ groups, the north and west pins and the hold buffers) gave no failing case.
      - ``+test=stalls`` (valid dropped between beats with random data),
        on the gated RTL and netlist
      - passed on the gated RTL (run r15) and on the netlists (gate-level
-       runs of sign-off run r19). Copies with a registered enable on the
+       runs of sign-off runs r19 and r20). Copies with a registered enable on the
        command queue, the temporal descriptor, a port skid output or the
        list queue failed the stalls and workload runs
    * - R14

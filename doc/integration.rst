@@ -8,19 +8,19 @@ cluster and carries all wide ports. APB, clocks, resets and scan enter on the
 west edge. The port behaviour is given in the Canmore-AMC interface
 specification and the function in the Canmore-AMC specification.
 
-All figures below are from run r06, the final layout and its sign-off, unless
-another run is named. Positions are in um from the die's south-west corner.
+All figures below are from run r20, the clean rebuild and sign-off of
+release 1.2 (commit 91953e4), unless another run is named. Positions are in um from the die's south-west corner.
 
 Outline
 =======
 
 =========================  ==========================
-Figure                     Run r06
+Figure                     Run r20
 =========================  ==========================
 die                        265.518 um by 167.670 um
 core                       261.198 um by 163.350 um
 margin from die to core    2.16 um on each side
-utilization after routing  60.3%
+utilization after routing  57.8%
 =========================  ==========================
 
 The derivation of the outline is given under "Floorplan" in the Canmore-AMC
@@ -31,7 +31,7 @@ Pins
 ====
 
 ``flow/pin_order.txt`` holds the pin groups and their order. The pins report of
-run r06 (``build/amc/reports/amc_pins.rpt``) gives the centre of every pin.
+run r20 (``build/amc/reports/amc_pins.rpt``) gives the centre of every pin.
 Within a group, valid comes first, then ready, then the data bits from bit 0
 upward.
 
@@ -73,7 +73,7 @@ where the clock trunk starts eastward above those macros.
 ``make reports`` checks the placement while it writes the pins report. It
 fails when a pin is off its group's edge, out of the written order along the
 edge, or in no group, and when the north groups are not in the order above.
-Run r06 reports all 1,045 pins on their edges in the written order, with the
+Run r20 reports all 1,045 pins on their edges in the written order, with the
 north groups in the expected order.
 
 Clocks
@@ -95,32 +95,32 @@ on the final layout with extracted parasitics and propagated clocks. Skew is
 the spread over the set. The last column gives the largest distance of the
 set from the mean of all registers of that clock. Port registers are those
 that take data from an input port or drive an output port through logic
-alone. The source is the clock report of run r18
+alone. The source is the clock report of run r20
 (``build/amc/reports/amc_clock.rpt``), in ps.
 
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
 Corner  Clock  Set              Pins    Min    Mean   Max    Skew   From mean
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
-SS      clk    all registers    20,628  295.3  307.2  382.5  87.2   75.3
-SS      clk    port registers   1,139   298.6  306.7  315.4  16.8   8.6
-SS      clk    SRAM clock pins  8       365.9  371.5  382.5  16.6   75.3
-SS      pclk   all registers    84      141.4  144.5  147.1  5.7    3.1
-SS      pclk   port registers   77      141.4  144.3  147.1  5.7    3.1
-TT      clk    all registers    20,628  222.5  231.6  284.7  62.2   53.1
-TT      clk    port registers   1,139   224.9  232.0  239.6  14.7   8.1
-TT      clk    SRAM clock pins  8       271.8  276.6  284.7  13.0   53.1
-TT      pclk   all registers    84      106.0  107.2  108.1  2.1    1.2
-TT      pclk   port registers   77      106.0  107.2  108.1  2.1    1.2
-FF      clk    all registers    20,628  182.0  189.9  230.6  48.6   40.7
-FF      clk    port registers   1,139   184.4  190.6  197.6  13.2   7.7
-FF      clk    SRAM clock pins  8       219.3  224.0  230.6  11.3   40.7
-FF      pclk   all registers    84      84.2   85.9   88.0   3.8    2.1
-FF      pclk   port registers   77      84.4   86.0   88.0   3.6    2.1
+SS      clk    all registers    20,628  293.8  305.7  388.8  94.9   83.1
+SS      clk    port registers   1,139   300.2  304.6  315.0  14.8   9.3
+SS      clk    SRAM clock pins  8       367.5  377.1  388.8  21.3   83.1
+SS      pclk   all registers    84      143.0  144.9  146.7  3.8    2.0
+SS      pclk   port registers   77      143.0  144.8  146.7  3.8    2.0
+TT      clk    all registers    20,628  221.4  230.2  289.3  67.9   59.1
+TT      clk    port registers   1,139   226.4  230.0  237.1  10.7   6.9
+TT      clk    SRAM clock pins  8       275.5  281.1  289.3  13.9   59.1
+TT      pclk   all registers    84      106.5  107.7  109.0  2.5    1.3
+TT      pclk   port registers   77      106.6  107.7  109.0  2.4    1.3
+FF      clk    all registers    20,628  179.0  188.5  233.5  54.5   45.0
+FF      clk    port registers   1,139   184.4  188.6  197.0  12.5   8.5
+FF      clk    SRAM clock pins  8       223.1  227.2  233.5  10.4   45.0
+FF      pclk   all registers    84      83.7   86.4   89.1   5.4    2.7
+FF      pclk   port registers   77      83.8   86.6   89.1   5.2    2.7
 ======  =====  ===============  ======  =====  =====  =====  =====  =========
 
 No SRAM is clocked by pclk. The port registers must arrive within 45 ps (5%
-of the clk period) of the mean of all registers, and the worst is 8.6 ps at
-SS. The SRAM clock pins arrive about 65 ps after the mean at SS, because their
+of the clk period) of the mean of all registers, and the worst is 9.3 ps at
+SS. The SRAM clock pins arrive about 71 ps after the mean at SS, because their
 clock gates are joined to register leaf nets after the tree is built. Since
 release 1.2, 284 register clock gates stand in the tree, each placed at the
 centroid of its flops, and the tree is built through them. The APB end of
@@ -187,12 +187,17 @@ gives 1% to the M1 and M2 rails, 0.5% to M5 to M7 and 0.5% to M8 and M9.
 ====  ==================  =========================
 Rail  Block's drop        Left to the chip grid
 ====  ==================  =========================
-VDD   0.81% (5.65 mV)     1.19%
-VSS   0.60% (4.23 mV)     1.39%
+VDD   0.85% (5.93 mV)     1.15%
+VSS   0.74% (5.15 mV)     1.26%
 ====  ==================  =========================
 
 The block's figure is an estimate, because it rests on the power of the
-typical-only SRAM views (see "Typical-only SRAM views").
+typical-only SRAM views (see "Typical-only SRAM views"). The worst point of
+both rails in run r20 is a clock trunk buffer at the west end of a row beside
+the south-east SRAMs (``clkbuf_3_3__f_clk_trunk_tap`` at x = 237.3 um,
+y = 76.4 um, and ``clkbuf_2_0__f_clk_trunk_tap`` for VSS). The layout of run
+r18, whose trunk buffers stood elsewhere, gave 0.39% and 0.38%, so the figure
+follows where the tree puts its largest buffers more than the total power.
 
 Resets
 ======
@@ -232,8 +237,8 @@ with ``pic_start`` set.
 Hand-off views
 ==============
 
-The LEF and the three Liberty views are committed under ``views/`` and are
-the copies that run r06 built. ``make views`` builds every view from the
+The LEF and the three Liberty views are committed under ``views/``, and
+run r20 rebuilt them equal to the committed copies. ``make views`` builds every view from the
 routed database into ``build/amc/views/`` and reads them back.
 
 =======  ====================================  ===================================================
@@ -254,7 +259,7 @@ SDC      ``build/amc/views/amc_func.sdc``      functional mode
 SDC      ``build/amc/views/amc_shift.sdc``     scan shift mode
 =======  ====================================  ===================================================
 
-The abstract obstructs 92.0% of the block on M1, 86.2% on M4 and 54.6% on M7.
+The abstract obstructs 92.0% of the block on M1, 86.2% on M4 and 50.2% on M7.
 The Liberty views hold timing and pin capacitance but no power, so the block's
 power is the figure under "Sign-off figures".
 
@@ -280,8 +285,8 @@ see a 4 fF load and ideal input slews, and a figure may differ by 5 ps or 1%,
 whichever is larger. It also compares the position and layer of every pin of
 the abstract with the layout. The check fails on any difference.
 
-In run r06 (``build/amc/views/check.log``) all 56 figures agree at SS, TT
-and FF. The largest difference is 4.49 ps at SS, on the setup of
+In run r20 (``build/amc/views/check.log``) all 56 figures agree at SS, TT
+and FF. The largest difference is 4.31 ps at SS, on the setup of
 ``midx_valid``, where the model is the more pessimistic. All 1,045 pins of
 the abstract match the layout.
 
@@ -304,34 +309,38 @@ The top must read the Liberty views as the read-back does:
 Sign-off figures
 ================
 
-The sign-off command ran on the final layout of run r06 with extracted
+The sign-off command ran on the final layout of run r20 with extracted
 parasitics, 5% on-chip variation and a 10% derate on the SRAMs. Its report
 gives the worst slack of each mode and corner:
 
 =====  ======  ===============  ==============
 Mode   Corner  Setup slack, ps  Hold slack, ps
 =====  ======  ===============  ==============
-func   SS      +16.7            +34.2
-func   TT      +185.4           +21.8
-func   FF      +250.7           +3.6
-shift  SS      +98.4            +34.2
-shift  TT      +336.0           +21.8
-shift  FF      +469.5           +3.6
+func   SS      +34.4            +26.7
+func   TT      +235.7           +18.2
+func   FF      +266.7           +11.0
+shift  SS      +154.9           +26.7
+shift  TT      +360.7           +18.2
+shift  FF      +475.4           +11.0
 =====  ======  ===============  ==============
 
 =========================  ====================================================
-Figure                     Run r06
+Figure                     Run r20
 =========================  ====================================================
-verdict                    SIGNOFF PASS (frozen, antenna, levels, faults and
-                           record not applicable)
-power                      47.41 mW at TT in the workload run, 13.10 mW of it
-                           in the SRAMs (47.96 mW and 13.20 mW with the steady
-                           segment of the workload run of run r11)
+verdict                    SIGNOFF PASS (lock, frozen, antenna, levels and
+                           faults not applicable; the checkout had no copy of
+                           the locked files beside it)
+power                      24.83 mW at TT in the workload run, 13.24 mW of it
+                           in the SRAMs and 5.00 mW in the clock network
+                           (release 1.1: 47.96 mW, run r12)
 =========================  ====================================================
 
-The worst hold path at FF ends at a data input of an SRAM (``u_col_buf1_l1``),
-so that figure, like every path through the SRAMs and the power, is an
-estimate (see "Typical-only SRAM views"). The power takes its activity
+The worst hold path at FF is a scan path inside the command port
+(``u_cmd_port.out_data[52]`` to the scan input of ``skid_data[52]``). The
+worst hold slack into an SRAM input is 17.6 ps at FF (clock report of run
+r20), above the repair margin of 15 ps that the Canmore-AMC specification
+gives. Every path through the SRAMs and the power are estimates (see
+"Typical-only SRAM views"). The power takes its activity
 from a run without cell delays and leaves out glitch power.
 
 Scan
@@ -353,20 +362,21 @@ Chain  Clock  Ports                     Flops
 3      clk    scan_in[3], scan_out[3]   2,928
 4      clk    scan_in[4], scan_out[4]   2,928
 5      clk    scan_in[5], scan_out[5]   2,928
-6      clk    scan_in[6], scan_out[6]   2,926
+6      clk    scan_in[6], scan_out[6]   2,925
 7      pclk   scan_in[7], scan_out[7]   82
 =====  =====  ========================  ======
 
-The lengths are those of the stitch list of run r06
-(``build/amc/stitch/amc_chains.txt``), 20,576 flops in all. No chain changes
+The lengths are those of the stitch list of run r20
+(``build/amc/stitch/amc_chains.txt``), 20,575 flops in all. No chain changes
 clock. One load takes 2,928 shifts, or 29.28 us at 100 MHz. The four flops of
 the two reset synchronizers have an asynchronous reset and are on no chain.
 
 The kit's scan flop (SDFH) has only an inverted output, so every stage of a
 chain inverts the bit that it passes on. A bit leaves a chain of odd length
-inverted. Every chain of run r06 has an even length, so ``scan_out`` repeats
-``scan_in`` after the chain's length, and the value that a flop holds
-alternates in polarity along the chain. Pattern generation must model the
+inverted. In run r20 chain 6 has an odd length (2,925), so its
+``scan_out`` gives ``scan_in`` inverted after the chain's length, while the
+other seven chains have even lengths and repeat it. The value that a flop
+holds alternates in polarity along every chain. Pattern generation must model the
 inversion of each stage.
 
 The port registers are scan flops, so the handshake and data outputs follow
@@ -376,7 +386,7 @@ transfers from the block during shift.
 The scan shift simulation (``make scan-shift``) shifts 6,000 pseudo-random
 bits through all eight chains of the final netlist at once and checks each
 chain's output, its inversion and its measured length. It passed on the final
-netlist of run r06 with the lengths above. Equivalence of the netlist is
+netlist of run r20 with the lengths above. Equivalence of the netlist is
 proved with ``scan_en`` at 0 only, so the scan path rests on this simulation.
 A capture cycle has ``scan_en`` at 0, where the functional constraints apply.
 
@@ -437,5 +447,9 @@ reference model written from that specification. No comparison against a
 reference decoder has been made, so a misreading of the standard common to
 the specification and the model would not be found.
 
-The proof that the final netlist equals the RTL is not complete. In run r06,
-1,195 of 63,803 compare points rest on 64 random runs of 20,000 cycles.
+The sign-off command's comparison of the final netlist with the RTL is not
+a full proof: in run r20, 1,251 of 63,691 compare points (products of the
+expansion lanes) rest on 64 random runs of 20,000 cycles. ``make equiv``
+proves the placed netlist equal to the RTL register by register and gate
+enable by gate enable, and the sign-off command proves the final netlist
+equal to the synthesized one.

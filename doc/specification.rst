@@ -895,6 +895,11 @@ cycles on average, which gives a saving of 19.5 mW, from 47.96 mW to about
 28.5 mW. The estimate leaves out the gates' own clock pins and the buffers
 that the tree adds in front of them, and the simulator draws a different
 random stream from the sign-off command's.
+After layout the sign-off power of the workload run is 24.83 mW (run r20),
+a saving of 23.1 mW against the estimated 19.5 mW. By the sign-off power
+report's groups, the flops fell from 21.72 mW to 4.32 mW and the clock
+network from 10.35 mW to 5.00 mW, while the logic (2.70 to 2.29 mW) and the
+SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
 
 .. list-table:: Clock gates
    :header-rows: 1

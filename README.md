@@ -10,34 +10,36 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit eb24769 (release 1.1) rebuilt
-the block and passed the whole sign-off command (run r12, **SIGNOFF PASS**,
-30 checks passed, the others not applicable), with the same layout figures
-as runs r06, r07 and r09. The table gives the targets of the requirements
-against the measured figures of those runs, at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
-corner for hold, with 5% on-chip variation, extracted parasitics and the 10%
-derate on the SRAM views. Testbench figures come from its run
-``+test=workload``.
+`make signoff` from a clean checkout of commit 91953e4 (release 1.2) rebuilt
+the block and passed the whole sign-off command (run r20, **SIGNOFF PASS**),
+and `signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF
+PASS** with the release bars (run r21, 30 checks passed, the others not
+applicable). The table gives the targets of the requirements against the
+measured figures of run r20, at the slow corner (SS, 0.63 V, 100 C) for
+setup and the fast corner for hold, with 5% on-chip variation, extracted
+parasitics and the 10% derate on the SRAM views. Testbench figures come from
+its run ``+test=workload``.
 
-| target (requirements) | measured, runs r06, r09 and r12 (commits ed6dfd4, bb416f0, eb24769) | |
+| target (requirements) | measured, run r20 (commit 91953e4) | |
 |---|---|---|
-| core clock 909 ps, setup at SS | +16.7 ps worst slack (func), +98.4 ps (shift) | met |
-| hold at FF | +3.6 ps worst slack, both modes | met |
+| core clock 909 ps, setup at SS | +34.4 ps worst slack (func), +154.9 ps (shift) | met |
+| hold at FF | +11.0 ps worst slack, both modes; 17.6 ps into SRAM inputs (repair margin 15 ps) | met |
 | APB at 200 MHz, asynchronous | crossings listed and bounded to 909 ps; no negative slack | met |
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
-| port registers within 45 ps of the mean clock arrival | 4.3 ps at SS | met |
+| port registers within 45 ps of the mean clock arrival | 10.0 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (run r11); 6.68 to 6.81 at seeds 1 to 6. With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (run r05), below the pipe's share of 32 | missed, listed |
-| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 96,546 synthesized, 112,571 placed | under the plan |
-| SLVT at most 35% of cells | 12.6% after placement | met |
-| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 58.0% after placement, 60.3% after routing | met |
+| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (runs r11 and r20); 6.68 to 6.81 at seeds 1 to 6 (run r11). With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (runs r05 and r20), below the pipe's share of 32 | missed, listed |
+| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 78,078 synthesized, 101,126 placed | under the plan |
+| SLVT at most 35% of cells | 16.8% after placement | met |
+| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 53.6% after placement, 57.8% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
-| static IR drop at most 2% per rail | VDD 0.81%, VSS 0.60% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,556 over 32 (`make reports`) | met |
+| static IR drop at most 2% per rail | VDD 0.85%, VSS 0.74% | met (estimate) |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,276 over 32 (`make reports`) | met |
+| power of the workload run below release 1.1 (47.96 mW) | 24.83 mW at TT | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 100% of lines and branches; 30/30 and 19/20 mutants (run r09) | met |
-| placed netlist equal to the RTL, in CI | proved register by register, in states that keep one register bound (`make equiv`, 64 s) | met |
+| coverage and mutants | 100% of lines and branches; 29/30 and 18/20 mutants, survivors listed | met |
+| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 465 s in CI) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -47,43 +49,54 @@ later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
 
-### Release 1.2 (not signed off)
+### Release 1.2
+
+Release 1.2 is commit 91953e4. `make signoff` from a clean checkout of it
+gave **SIGNOFF PASS** (run r20), and `signoff run signoff/amc.toml
+--release` on that layout then gave **SIGNOFF PASS** with the release bars
+(run r21, 30 checks passed, the others not applicable). Run r22
+recorded the figures of that layout in `runs/signoff.csv`. The commits
+after 91953e4 change only that record, the run records and the documents.
 
 Release 1.2 puts clock gates written in the RTL on every held register group
 of 3 bits or more (280 new gates, 292 in all), with function, latency, every
-port cycle, pin order and the outline unchanged. It is **not signed off**:
-the whole sign-off of the gated layout (run r18) gave SIGNOFF FAIL on one
-check, the RTL comparison, because copies that the clone stage made of gated
-crossbar registers held power-up values of their own. Commit 23faa8e takes
-those six registers back onto the free clock with a hold multiplexer before
-they are copied, and the RTL comparison, equivalence, gate-level runs, slack
-and electrical checks then passed (run r19). A clean `make signoff` of the
-final commit and the release run were not made. Figures:
+port cycle, pin order and the outline unchanged. Five groups keep their
+multiplexer because their enables come too late for the gate. Figures
+against release 1.1 (`runs/r21_release.rst` gives the table with its
+sources):
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
 | flat cells at synthesis (bound with inferred gates: 86,044, run r14) | 96,554 (r14) | 78,086 (r15) |
 | flops, clock gates | 20,580, 14 | 20,579, 292 |
-| placed cells, standard-cell area | 112,571, 17,156.2 um2 | 101,266, 16,069.6 um2 (r18) |
+| placed cells, standard-cell area | 112,571, 17,156.2 um2 | 101,126, 16,095.8 um2 |
 | utilization placed, routed | 58.0%, 60.3% | 53.6%, 57.8% |
-| setup func SS, shift SS; TNS | +16.7, +98.4 ps; 0 | +34.4, +129.0 ps; 0 (r18, r19) |
-| hold FF, all endpoints | +3.6 ps | +12.4 ps (r18), +11.0 ps (r19) |
-| hold FF at SRAM inputs (flow's clock report) | 5.2 ps | 23.7 ps (bar 0, repair margin 15 ps) |
-| power, workload at TT | 47.96 mW (r11) | 24.79 mW (r18); estimated 28.5 mW (r15) |
-| static IR drop VDD / VSS | 0.81% / 0.60% | 0.39% / 0.38% |
-| port register skew to the mean, SS | 4.3 ps | 8.4 ps |
-| gate enable setup slack, SS | - | +64.9 ps worst (lane gate) |
+| SLVT share after placement | 12.6% | 16.8% |
+| setup func SS, shift SS; TNS both modes | +16.7, +98.4 ps; 0 | +34.4, +154.9 ps; 0 |
+| hold FF, all endpoints | +3.6 ps | +11.0 ps |
+| hold FF at SRAM inputs (flow's clock report) | 5.2 ps | 17.6 ps (bar 0, repair margin 15 ps) |
+| power, workload at TT | 47.96 mW (r12) | 24.83 mW; estimated 28.5 mW before layout (r15) |
+| static IR drop VDD / VSS | 0.81% / 0.60% | 0.85% / 0.74% |
+| port register skew to the mean, SS | 4.3 ps | 10.0 ps |
+| gate enable setup slack, SS | - | +69.9 ps worst (lane gate) |
 | CI (`.ci/run`, clean clone) | 19 min 34 s | 19 min 32 s (commit 23faa8e) |
 
+Figures without a run are those of run r20 against runs r06 and r12.
 Every bench figure equals release 1.1, coverage is 100% of lines and
 branches, and `make equiv` proves the gated netlist without the old
-`temporal_held` bound (now 900 s budget, 458 to 563 s). New mutant
-survivors: 17, 95, 102 (default draw) and 0, 30 (`--seed 2`), read cycle by
-cycle in the test plan and listed in `signoff/pending`. The APB bridge end
-sits in the west strip, and placement runs at density 0.55 so that the strip
-stays inside its band. Two flow faults found by the sign-off command were
-fixed: the clone stage took clock inverters for buffers (run r17), and
-gated copies (run r18). Runs r14 to r19 in `runs/` give the details.
+`temporal_held` bound (900 s budget, 458 to 563 s). New mutant survivors:
+17, 95, 102 (default draw) and 0, 30 (`--seed 2`), read cycle by cycle in
+the test plan and listed in `signoff/pending`. The APB bridge end sits in
+the west strip, and placement runs at density 0.55 so that the strip stays
+inside its band. Two flow faults found by the sign-off command were fixed:
+the clone stage took clock inverters for buffers (run r17), and copies of
+gated registers held power-up values of their own (run r18, fixed in commit
+23faa8e). Runs r14 to r23 in `runs/` give the details.
+
+The static IR drop of the final layout is about twice that of run r18's:
+its worst point is a clock trunk buffer at a row end beside the south-east
+SRAMs, which the tree put there in this layout. It is under the 2% bar and
+was left as it is.
 
 ### Release 1.1
 
@@ -142,7 +155,10 @@ release 1.0 also closed: the design review's cases F1, F2, F4, F6 and F14
 (test plan, "Dependent loop, limits and latency"), the 8x8 interval
 measured in steady state, a better test for mutant 8 of the second draw,
 the placed-netlist equivalence back in CI, and the loop check and latency
-report in the project's simulator.
+report in the project's simulator. Since release 1.1 also closed: clock
+gates in the RTL with the power of the workload run cut from 47.96 mW to
+24.83 mW, the read by `u_nbr.temporal_held` kept in range so that the
+equivalence needs no bound, and the APB bridge's pclk end in the west strip.
 
 Open:
 
@@ -154,15 +170,16 @@ Open:
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
-- Control mutant 101 survives the default draw and mutant 27 the draw with
-  `--seed 2`. The test plan shows cycle by cycle why no sequence at the
-  ports shows either from the all-ones start of the mutant runs.
+- In the draws of the release 1.1 RTL, control mutant 101 survived the
+  default draw and mutant 27 the draw with `--seed 2`. The test plan shows
+  cycle by cycle why no sequence at the ports shows either from the
+  all-ones start of the mutant runs. The gated RTL draws other mutants
+  under those numbers (next item).
 - The review case F14 did not make the path from a CU's descriptor to the
   next index grow (22 cycles at every index), and no fault of a named pair's
   state has been shown to fail the F4 reset sweep alone. A descriptor that
   passes one cycle late (F1) is seen only by the bound checks of
   `make loop-check`, not by the testbench runs of the sign-off command.
-- Release 1.2 is not signed off (`signoff/pending`, row release_signoff).
 - Mutants 17, 95, 102 and 0, 30 survive the gated RTL, and a reset term
   dropped from a gate enable is caught only from random start states.
 - `make equiv` reads the placed netlist, so faults of the later flow stages
@@ -171,7 +188,9 @@ Open:
   differs from that of the sign-off command's Verilator runs, so its loop
   account (worst 72 cycles, at a wait for the first tiles) and latency
   counts differ from the recorded figures.
-- Hold at FF leaves 3.6 ps at sign-off, from a register into an SRAM input.
+- Hold at FF leaves 11.0 ps at sign-off (a scan path in the command port)
+  and 17.6 ps into SRAM inputs, whose timing rests on the typical-only
+  views.
 
 ## Layout of the repository
 
@@ -200,11 +219,10 @@ The test command is
 
     make -j 2 ci
 
-which took 19 minutes 34 seconds in a run of `.ci/run` on a clean copy of
-commit 672af7c, alone on the project's 15-core machine. The mutant check is
-the longest part (1,172 s), and `make equiv` runs beside it in about a
-minute. It
-runs the testbench, coverage and the mutant check under the sign-off
+which took 19 minutes 32 seconds in a run of `.ci/run` on a clean copy of
+commit 23faa8e on the project's 15-core machine, beside a layout run. The
+mutant check is the longest part (1,170 s), and `make equiv` runs beside it
+(465 s for the gated netlist). It runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again in the project's simulator with the checks of
 tag resolution bound in and
 the cycle account of the dependent loop (`make loop-check`), the latency
