@@ -63,7 +63,7 @@ power, workload at TT, mW                    47.96 (r12)            24.83 (estim
 static IR drop VDD, VSS                      0.81%, 0.60%           0.85%, 0.74%
 port register skew to the mean, SS, ps       4.3                    10.0
 gate enable setup slack, SS, ps              -                      +69.9
-CI (``.ci/run``, clean clone)                19 min 34 s            19 min 32 s (23faa8e)
+CI (``.ci/run``, clean clone)                19 min 34 s            18 min 58 s (fe6c7e7)
 sign-off, clean ``make signoff``             PASS (r12)             PASS (r20)
 release run                                  PASS (r13)             PASS (r21)
 ===========================================  =====================  =====================

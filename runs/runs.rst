@@ -31,4 +31,5 @@ r19  23faa8e  GDS, checks    +34.4     0    +11.0    0         0    -           
 r20  91953e4  GDS, sign-off  +34.4     0    +11.0    0         0    24,523        clean rebuild of release 1.2: PASS
 r21  91953e4  release run    +34.4     0    +11.0    0         0    24,523        release 1.2: PASS
 r22  91953e4  record run     +34.4     0    +11.0    0         0    24,523        figures of the r20 layout recorded: PASS
+r23  fe6c7e7  GDS, sign-off  +34.4     0    +11.0    0         0    24,523        clean rebuild against the new record: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

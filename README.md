@@ -39,7 +39,7 @@ its run ``+test=workload``.
 | power of the workload run below release 1.1 (47.96 mW) | 24.83 mW at TT | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
 | coverage and mutants | 100% of lines and branches; 29/30 and 18/20 mutants, survivors listed | met |
-| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 465 s in CI) | met |
+| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 431 s in CI, run r23) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -55,8 +55,11 @@ Release 1.2 is commit 91953e4. `make signoff` from a clean checkout of it
 gave **SIGNOFF PASS** (run r20), and `signoff run signoff/amc.toml
 --release` on that layout then gave **SIGNOFF PASS** with the release bars
 (run r21, 30 checks passed, the others not applicable). Run r22
-recorded the figures of that layout in `runs/signoff.csv`. The commits
-after 91953e4 change only that record, the run records and the documents.
+recorded the figures of that layout in `runs/signoff.csv`, and run r23
+repeated `make signoff` from a clean checkout of commit fe6c7e7, which holds
+that record: **SIGNOFF PASS**, 30 checks passed, the same layout. The
+commits after 91953e4 change only that record, the run records and the
+documents.
 
 Release 1.2 puts clock gates written in the RTL on every held register group
 of 3 bits or more (280 new gates, 292 in all), with function, latency, every
@@ -79,7 +82,7 @@ sources):
 | static IR drop VDD / VSS | 0.81% / 0.60% | 0.85% / 0.74% |
 | port register skew to the mean, SS | 4.3 ps | 10.0 ps |
 | gate enable setup slack, SS | - | +69.9 ps worst (lane gate) |
-| CI (`.ci/run`, clean clone) | 19 min 34 s | 19 min 32 s (commit 23faa8e) |
+| CI (`.ci/run`, clean clone) | 19 min 34 s | 18 min 58 s (commit fe6c7e7) |
 
 Figures without a run are those of run r20 against runs r06 and r12.
 Every bench figure equals release 1.1, coverage is 100% of lines and
@@ -219,10 +222,10 @@ The test command is
 
     make -j 2 ci
 
-which took 19 minutes 32 seconds in a run of `.ci/run` on a clean copy of
-commit 23faa8e on the project's 15-core machine, beside a layout run. The
-mutant check is the longest part (1,170 s), and `make equiv` runs beside it
-(465 s for the gated netlist). It runs the testbench, coverage and the mutant check under the sign-off
+which took 18 minutes 58 seconds in a run of `.ci/run` on a clean copy of
+commit fe6c7e7 on the project's 15-core machine, beside a sign-off run
+(run r23). The mutant check is the longest part (1,136 s), and `make equiv`
+runs beside it (431 s for the gated netlist). It runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again in the project's simulator with the checks of
 tag resolution bound in and
 the cycle account of the dependent loop (`make loop-check`), the latency
