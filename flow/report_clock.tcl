@@ -20,7 +20,7 @@ foreach lib $corner_libs {
   read_liberty $lib
 }
 read_db $build_dir/finish/${design}_final.odb
-set report_dir $build_dir/reports
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 file mkdir $report_dir
 
 extract_parasitics -ext_model_file $extraction_rules
