@@ -1040,7 +1040,7 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - copies of the chosen entry (``copy_q``), one gate for each cloned load
        register, 24 gates; CU fields (``info_q``), 3 gates
      - 29; 22
-     - ``load_q[n]``
+     - ``load_q[n]``; ``load_q[n]``, reset ORed in
      - cloned load registers
    * - u_seq
      - issue state (``active``, ``base``, ``beats_left``)

@@ -140,64 +140,16 @@ proc copy_register {inst count} {
   return $copies
 }
 
-# a register of copy_ungated behind a clock gate is moved onto the free clock
-# with a hold multiplexer before it is copied. Behind the
-# gate a copy would keep a power-up value of its own until the first load,
-# and the netlist would hold more state than the RTL; with the multiplexer
-# every copy loads the same value in every cycle.
-set gate_inverters {}
-proc free_from_gate {inst} {
-  global gate_inverters
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set gated [[$inst findITerm CLK] getNet]
-  set gate NULL
-  foreach iterm [$gated getITerms] {
+# a register behind a clock gate is copied only where its gate opens in reset.
+# A copy behind a gate that stays shut would keep a power-up value of its own
+# until the first load, and the netlist would hold more state than the RTL.
+proc clock_gate_of {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
+      return [$iterm getInst]
     }
   }
-  if {$gate eq "NULL"} {
-    return 0
-  }
-  set enable [[$gate findITerm ENA] getNet]
-  lassign [$inst getLocation] x y
-  set name [$inst getName]
-
-  if {![dict exists $gate_inverters [$gate getName]]} {
-    set flip [odb::dbInst_create $block [$db findMaster $::copy_inverter] "[$gate getName]_hold_inverter"]
-    set held [odb::dbNet_create $block "[$gate getName]_hold_n"]
-    [$flip findITerm A] connect $enable
-    [$flip findITerm Y] connect $held
-    $flip setLocation {*}[$gate getLocation]
-    $flip setPlacementStatus PLACED
-    dict set gate_inverters [$gate getName] $held
-  }
-  set held [dict get $gate_inverters [$gate getName]]
-
-  set data [[$inst findITerm D] getNet]
-  set state [[$inst findITerm QN] getNet]
-  set restore [odb::dbInst_create $block [$db findMaster $::copy_inverter] "${name}_hold_q"]
-  set stored [odb::dbNet_create $block "${name}_hold_q_y"]
-  [$restore findITerm A] connect $state
-  [$restore findITerm Y] connect $stored
-  set select [odb::dbInst_create $block [$db findMaster $::hold_mux] "${name}_hold_mux"]
-  set next [odb::dbNet_create $block "${name}_hold_d"]
-  [$select findITerm A1] connect $enable
-  [$select findITerm A2] connect $data
-  [$select findITerm B1] connect $held
-  [$select findITerm B2] connect $stored
-  [$select findITerm Y] connect $next
-  [$inst findITerm D] disconnect
-  [$inst findITerm D] connect $next
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect [[$block findBTerm clk] getNet]
-  foreach cell [list $restore $select] {
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-  }
-  puts "clone: $name taken off [$gate getName] onto clk with a hold multiplexer"
-  return 1
+  return NULL
 }
 
 # a copy's scan input adds a sink to the flop before it in the chain, which
@@ -205,22 +157,20 @@ proc free_from_gate {inst} {
 set inverter [$db findMaster $copy_inverter]
 set copies 0
 set cloned 0
-set ungated 0
 for {set round 1} {$round <= 4} {incr round} {
   set wide [wide_registers $block $copy_targets $copy_fanout]
   if {![llength $wide]} break
   foreach entry $wide {
-    foreach pattern $copy_ungated {
-      if {[string match $pattern [[lindex $entry 0] getName]]} {
-        incr ungated [free_from_gate [lindex $entry 0]]
-        break
-      }
+    set register [lindex $entry 0]
+    set gate [clock_gate_of $register]
+    if {$gate ne "NULL" && ![regexp $copy_gated_open [$gate getName]]} {
+      fail "[$register getName] is over $copy_fanout sink pins behind [$gate getName], which does not open in reset"
     }
     incr copies [copy_register {*}$entry]
   }
   incr cloned [llength $wide]
 }
-puts "clone: $cloned registers over $copy_fanout sink pins in [expr {$round - 1}] rounds, $copies copies added, $ungated taken off their clock gate"
+puts "clone: $cloned registers over $copy_fanout sink pins in [expr {$round - 1}] rounds, $copies copies added"
 
 # buffer trees of the new nets, legal places
 global_connect

@@ -113,12 +113,9 @@ set scan_port_buffer BUFx4_ASAP7_75t_L
 set copy_targets {u_xbar.* g_lane*}
 set copy_fanout 32
 set copy_inverter INVx2_ASAP7_75t_L
-# gated registers that are taken back onto the free clock with this hold
-# multiplexer before they are copied, since their gates hold no reset term and
-# need not open before the first load; the lane gate opens in reset, and its
-# copies were signed off in release 1.1
-set copy_ungated {u_xbar.*}
-set hold_mux AO22x1_ASAP7_75t_L
+# clock gates whose enables take the core reset, so that copies behind them
+# load one value in reset
+set copy_gated_open {^(u_xbar\.g_info\\?\[[0-9]+\\?\]\.u_info_gate|g_lane\\?\[[0-9]+\\?\]\.u_lane\.u_gate|u_seq\.u_state_gate)\.}
 
 # corners and modes
 set shift_sdc constraints/amc_shift.sdc

@@ -170,9 +170,10 @@ module amc_xbar
     logic info_clk;
     logic [HIGH-LOW-1:0] info_part;
 
+    // open in reset, so that copies of these bits made in layout start equal
     amc_clock_gate u_info_gate (
       .clk     (clk),
-      .en      (load_q[(LANES + 1) * CAND_CLONES + clone]),
+      .en      (load_q[(LANES + 1) * CAND_CLONES + clone] | ~rst_n),
       .test_en (test_en),
       .gclk    (info_clk)
     );
