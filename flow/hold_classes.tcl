@@ -132,10 +132,11 @@ proc pin_row {pin} {
 }
 
 # the launch clock pin follows the startpoint in the path's pins, which run
-# from the endpoint back to the clock source
+# from the endpoint back to the clock source. A port is launched at its input
+# delay's reference pin, which is its own arrival with a zero minimum delay.
 proc launch_arrival {end start} {
   if {[get_property $start is_port]} {
-    return -
+    return [format %.2f [get_property [lindex [get_property $end points] 0] arrival]]
   }
   set pins [[$end path] pins]
   set index [lsearch -exact $pins $start]
