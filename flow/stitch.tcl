@@ -54,6 +54,18 @@ proc serpentine {flops start_y} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# flops behind one clock gate follow one another, groups in the order in
+# which the serpentine first meets them. A link from one gate's flops to
+# another's is timed with the derates on both unshared branches, which costs
+# hold buffers; inside a group the branches are shared up to the leaves.
+proc by_clock_gate {order} {
+  set groups [dict create]
+  foreach entry $order {
+    dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 proc connect {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -74,7 +86,7 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $members] {
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   lassign [centre $in_term] in_x in_y
-  set order [serpentine $flops $in_y]
+  set order [by_clock_gate [serpentine $flops $in_y]]
 
   # a chain never ends on a flop that takes data from the other clock, since
   # that flop would then drive the scan output straight from the crossing
@@ -129,7 +141,20 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $members] {
     odb::dbNet_destroy $tie_net
   }
   set end [lindex $order end 0]
-  puts [format "stitch: chain %d, %d flops, ends on %s" $chain $length [$end getName]]
+  set crossings 0
+  set wire 0
+  foreach entry [lrange $order 0 end-1] next [lrange $order 1 end] {
+    set from [lindex $entry 0]
+    set to [lindex $next 0]
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr crossings
+    }
+    lassign [centre $from] from_x from_y
+    lassign [centre $to] to_x to_y
+    incr wire [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  }
+  puts [format "stitch: chain %d, %d flops, %d links between clock gate groups, %.0f um of links, ends on %s" \
+    $chain $length $crossings [microns $wire] [$end getName]]
   incr total $length
 }
 puts "stitch: $total flops on [dict size $members] chains"
