@@ -26,10 +26,10 @@ proc place_at {inst x y} {
 }
 
 # clock gates
-# an SRAM's gate is taken off the tree while it is built: on the tree the
-# builder would balance the macro as a sink of its own and clock it well ahead
-# of the registers, which costs hold buffers on every SRAM input. The gate is
-# upsized because from a leaf net the macro clock pin lands late behind it.
+# an SRAM's gate is taken off the tree while it is built and joined to it
+# afterwards. The macro clock pin lands about 60 ps behind its gate at SS, so a
+# gate on a leaf net clocks the macro about 70 ps after the flops, and every
+# SRAM input pays that as hold delay. The gate is upsized for the macro's pin.
 set sram_gate_master [$db findMaster $sram_gate_cell]
 set clock_net [[$block findBTerm clk] getNet]
 set sram_gates {}
@@ -139,8 +139,14 @@ set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 puts "time: clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 
-# SRAM clock gates onto the nearest leaf net of the core clock tree
+# SRAM clock taps
+# each SRAM gate joins the tree net whose arrival puts the macro clock pin at
+# sram_clock_offset from the flop mean at SS. The delay behind the gate is
+# measured with the gate on its nearest leaf net first, and the choice is
+# corrected once by what the second timing shows.
+set_propagated_clock [get_clocks clk]
 set leaves {}
+set tree_nets {}
 foreach inst $core_sinks {
   if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]
@@ -150,20 +156,115 @@ foreach inst $core_sinks {
     }
   }
 }
-foreach gate $sram_gates {
-  lassign [$gate getLocation] gate_x gate_y
-  set best -1
-  dict for {name entry} $leaves {
-    lassign $entry net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best < 0 || $distance < $best} {
-      set best $distance
-      set chosen $net
+
+# nets of the free tree, from the clock pin through buffers, never behind a gate
+set repeaters [concat $clock_buffers $clock_root_buffer $trunk_buffer]
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $repeaters} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ![dict exists $tree_nets [$out getName]]} {
+      dict set tree_nets [$out getName] [list $out $inst]
+      lappend pending $out
     }
   }
-  [$gate findITerm CLK] connect $chosen
-  puts [format "cts: %s on leaf net %s, %.1f um from its driver" [$gate getName] [$chosen getName] [microns $best]]
+}
+puts "cts: [dict size $tree_nets] nets in the free tree of clk"
+
+proc nearest {entries x y} {
+  set best -1
+  foreach {name entry} $entries {
+    lassign [[lindex $entry 1] getLocation] entry_x entry_y
+    set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set chosen [lindex $entry 0]
+    }
+  }
+  return $chosen
+}
+
+proc late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc flop_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst $::core_sinks {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set sum [expr {$sum + [late_arrival [get_pins "[$inst getName]/CLK"]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc macro_clock_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  fail "[$gate getName] drives no SRAM"
+}
+
+foreach gate $sram_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  [$gate findITerm CLK] connect [nearest $leaves $gate_x $gate_y]
+}
+estimate_parasitics -placement
+set mean [flop_mean]
+set target [expr {$mean + $sram_clock_offset}]
+set shift [dict create]
+foreach gate $sram_gates {
+  dict set shift [$gate getName] 0.0
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach gate $sram_gates {
+    set pin [macro_clock_pin $gate]
+    set behind [expr {[late_arrival $pin] - [late_arrival [get_pins "[$gate getName]/CLK"]]}]
+    set wanted [expr {$target - $behind - [dict get $shift [$gate getName]]}]
+
+    # tree nets whose driver output is within reach of the wanted arrival,
+    # the nearest of them
+    lassign [$gate getLocation] gate_x gate_y
+    set candidates {}
+    set closest {}
+    set closest_miss -1
+    foreach {name entry} $tree_nets {
+      set driver_pin [get_pins "[[lindex $entry 1] getName]/Y"]
+      set miss [expr {abs([late_arrival $driver_pin] - $wanted)}]
+      if {$miss <= $sram_tap_tolerance} {
+        lappend candidates $name $entry
+      }
+      if {$closest_miss < 0 || $miss < $closest_miss} {
+        set closest_miss $miss
+        set closest [list $name $entry]
+      }
+    }
+    if {![llength $candidates]} {
+      set candidates $closest
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [nearest $candidates $gate_x $gate_y]
+  }
+  estimate_parasitics -placement
+  foreach gate $sram_gates {
+    set pin [macro_clock_pin $gate]
+    set error [expr {[late_arrival $pin] - $target}]
+    dict set shift [$gate getName] [expr {[dict get $shift [$gate getName]] + $error}]
+    puts [format "cts: pass %d, %s on %s, macro clock %.1f ps against the target %.1f ps (flop mean %.1f ps)" \
+      $pass [$gate getName] [[[$gate findITerm CLK] getNet] getName] [late_arrival $pin] $target $mean]
+  }
 }
 
 # constraints with the tree, then repair at both corners
@@ -180,8 +281,8 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-sram_hold_margin $sram_hold_margin
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+sram_hold_margin [expr {$cts_sram_hold_margin - $cts_hold_margin}]
+repair_timing -hold -hold_margin $cts_hold_margin -skip_pin_swap -hold_missed_only
 sram_hold_margin 0
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement

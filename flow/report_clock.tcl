@@ -384,10 +384,10 @@ if {![llength $sram_hold]} {
   set below_margin 0
   foreach slack $sram_hold {
     if {$slack < 0} { incr below_bar }
-    if {$slack < $sram_hold_margin} { incr below_margin }
+    if {$slack < $sram_hold_floor} { incr below_margin }
   }
-  puts [format "clock: %-6s SRAM input hold: %d pins, worst slack %.1f ps, %d below 0, %d below the %.0f ps repair margin" \
-    $corner [llength $sram_hold] $worst $below_bar $below_margin $sram_hold_margin]
+  puts [format "clock: %-6s SRAM input hold: %d pins, worst slack %.1f ps, %d below 0, %d below the %.0f ps floor" \
+    $corner [llength $sram_hold] $worst $below_bar $below_margin $sram_hold_floor]
 }
 
 # the timer's own skew takes every check between clock pins, gate enables

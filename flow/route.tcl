@@ -43,8 +43,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-sram_hold_margin $sram_hold_margin
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+sram_hold_margin [expr {$route_sram_hold_margin - $route_hold_margin}]
+repair_timing -hold -hold_margin $route_hold_margin -skip_pin_swap -hold_missed_only
 sram_hold_margin 0
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement

@@ -128,27 +128,44 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set sram_gate_cell ICGx4_ASAP7_75t_L
+# SRAM clock pin arrival less the flop mean at SS, in ps, and how far a tap's
+# driver may miss the arrival it is chosen for
+set sram_clock_offset -15
+set sram_tap_tolerance 8
 # core clock trunk: buffers from the west pin east to the centre, at the pin's height
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_pitch 44.0
 set setup_margin 5
-set hold_margin 15
-# the constraints' hold uncertainty in ps, and the further margin that the
-# repair keeps at the SRAM inputs, whose views are typical-only and give a
-# flat 50 ps hold time at every corner and slew
+# hold margins in ps over the constraints' 8 ps uncertainty, by repair stage
+# and endpoint class, each from the drift of its class between that stage's
+# parasitics and the timing of the routed layout; SRAM inputs also keep the
+# 15 ps floor that their typical-only views with a flat 50 ps hold time call for
 set hold_uncertainty 8
-set sram_hold_margin 15
+set sram_hold_floor 15
+set cts_hold_margin 5
+set cts_sram_hold_margin 31
+set route_hold_margin 3
+set route_sram_hold_margin 26
 
 # routing
 # global routing keeps more room on the crowded lower layers, which the
-# detailed router needs for pin access. M4 and M6 keep only 5%, because the
-# one overflow left at 10% was a horizontal track over the crossbar at the
-# core centre, and the detailed router had cleared that area with no
-# violations when it was given the room.
-set route_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05 M7 0.1}
+# detailed router needs for pin access. M4 keeps only 5%, because the one
+# overflow left at 10% was a horizontal track over the crossbar at the core
+# centre, and the detailed router had cleared that area with no violations
+# when it was given the room. M6 holds no pins and keeps none: at 5% a fresh
+# route after the repairs left one track over the reserve beside the west
+# pin edge of an SRAM, with the tracks themselves free.
+set route_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 set route_iterations 100
 set route_time_limit 5400
 set route_antenna_margin 10
+
+# post-route repair
+# slack in ps that the repair on extracted parasitics aims at, the sign-off bar
+# of 0 plus the amount by which this timing read the release 1.2 layout better
+# than sign-off did (hold 0.7 ps at FF); setup read 8.0 ps worse and keeps the bar
+set post_route_hold_target 1
+set post_route_setup_target 0
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
