@@ -25,11 +25,13 @@ STITCHED := $(FLOW_BUILD)/stitch/$(DESIGN)_stitched.odb
 CLONED := $(FLOW_BUILD)/clone/$(DESIGN)_cloned.odb
 CTS := $(FLOW_BUILD)/cts/$(DESIGN)_cts.odb
 ROUTED := $(FLOW_BUILD)/route/$(DESIGN)_routed.odb
+POST_ROUTE_DIR := $(FLOW_BUILD)/post_route
+POST_ROUTE := $(POST_ROUTE_DIR)/$(DESIGN)_post_route.odb
 FINAL := $(FLOW_BUILD)/finish/$(DESIGN)_final.odb
 FINAL_DEF := $(FLOW_BUILD)/finish/$(DESIGN)_final.def
 GDS := $(FLOW_BUILD)/gds/$(DESIGN).gds
 
-.PHONY: all synth units floorplan pdn scan place stitch clone cts route finish gds early check-floorplan picture picture-final doc-picture equiv clean FORCE
+.PHONY: all synth units floorplan pdn scan place stitch clone cts route post-route finish gds early check-floorplan picture picture-final doc-picture equiv clean FORCE
 
 all: place
 
@@ -42,6 +44,7 @@ stitch: $(STITCHED)
 clone: $(CLONED)
 cts: $(CTS)
 route: $(ROUTED)
+post-route: $(POST_ROUTE)
 finish: $(FINAL)
 gds: $(GDS)
 
@@ -124,7 +127,27 @@ $(ROUTED): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run,$(FLOW_BUILD)/route/route.log,$(LAYOUT) flow/route.tcl)
 	@grep "^time:\|^route:\|^Total \|^wns\|^tns\|^worst" $(FLOW_BUILD)/route/route.log
 
-$(eval $(call inputs,finish,$(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/fanout.tcl $(FLOW_CORNERS)))
+# post-route repair: extraction and each corner in sessions of their own,
+# setup at SS first, then hold at FF, then both timed again
+define post_route_step
+$(call run,$(POST_ROUTE_DIR)/$(1).log,POST_ROUTE_STEP=$(2) POST_ROUTE_REPAIR=$(3) POST_ROUTE_INPUT=$(4) \
+	  POST_ROUTE_OUTPUT=$(5) POST_ROUTE_SPEF=$(6) $(LAYOUT) flow/post_route.tcl)
+endef
+
+$(eval $(call inputs,post_route,$(ROUTED) $(FUNC_SDC) $(SHIFT_SDC) flow/post_route.tcl $(FLOW_COMMON)))
+$(POST_ROUTE): $(POST_ROUTE_DIR)/inputs.sha256
+	$(call post_route_step,extract_routed,extract,0,$(ROUTED),$(POST_ROUTE_DIR)/routed.spef,)
+	$(call post_route_step,setup_slow,slow,1,$(ROUTED),$(POST_ROUTE_DIR)/$(DESIGN)_setup.odb,$(POST_ROUTE_DIR)/routed.spef)
+	$(call post_route_step,extract_setup,extract,0,$(POST_ROUTE_DIR)/$(DESIGN)_setup.odb,$(POST_ROUTE_DIR)/setup.spef,)
+	$(call post_route_step,hold_fast,fast,1,$(POST_ROUTE_DIR)/$(DESIGN)_setup.odb,$@.new,$(POST_ROUTE_DIR)/setup.spef)
+	$(call post_route_step,extract_repaired,extract,0,$@.new,$(POST_ROUTE_DIR)/repaired.spef,)
+	$(call post_route_step,check_slow,slow,0,$@.new,,$(POST_ROUTE_DIR)/repaired.spef)
+	$(call post_route_step,check_fast,fast,0,$@.new,,$(POST_ROUTE_DIR)/repaired.spef)
+	@rm -f $(POST_ROUTE_DIR)/*.spef
+	@mv $@.new $@
+	@grep -h "^post_route: \(slow\|fast\)" $(foreach log,setup_slow hold_fast check_slow check_fast,$(POST_ROUTE_DIR)/$(log).log)
+
+$(eval $(call inputs,finish,$(POST_ROUTE) $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/fanout.tcl $(FLOW_CORNERS)))
 $(FINAL): $(FLOW_BUILD)/finish/inputs.sha256
 	$(call run,$(FLOW_BUILD)/finish/finish.log,$(LAYOUT) flow/finish.tcl)
 	@grep "^finish:\|^wns\|^tns\|^worst\|^Design area" $(FLOW_BUILD)/finish/finish.log

@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/fanout.tcl
 
 set_thread_count $thread_count
-load_corners route ${design}_routed
+load_corners post_route ${design}_post_route
 set ::clock_tree_built 1
 read_modes
 set_wires
