@@ -145,6 +145,7 @@ $(POST_ROUTE): $(POST_ROUTE_DIR)/inputs.sha256
 	$(call post_route_step,check_fast,fast,0,$@.new,,$(POST_ROUTE_DIR)/repaired.spef)
 	@rm -f $(POST_ROUTE_DIR)/*.spef
 	@mv $@.new $@
+	@touch $@
 	@grep -h "^post_route: \(slow\|fast\)" $(foreach log,setup_slow hold_fast check_slow check_fast,$(POST_ROUTE_DIR)/$(log).log)
 
 $(eval $(call inputs,finish,$(POST_ROUTE) $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/fanout.tcl $(FLOW_CORNERS)))
@@ -376,6 +377,7 @@ $(REPORTS)/$(DESIGN)_clock.rpt: $(REPORTS)/inputs.sha256
 	  header=0; \
 	done
 	@mv $@.new $@
+	@touch $@
 
 $(REPORTS)/$(DESIGN)_fanout.rpt: $(REPORTS)/inputs.sha256
 	$(call run,$(REPORTS)/fanout.log,FANOUT_DEF=$(FINAL_DEF) FANOUT_REPORT=$@ $(LAYOUT) flow/report_fanout.tcl)
