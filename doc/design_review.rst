@@ -419,3 +419,96 @@ groups, the north and west pins and the hold buffers) gave no failing case.
      - passed: ``temporal_held`` holds three bits (commit 0a43318), and
        the paired job proved every register and gate enable of the first
        gated netlist equal to the RTL with no bound (run r15, 563 s)
+
+Hold repair change
+==================
+
+The hold repair of release 1.3 was reviewed before any setting changed, by one
+reading of the requirements and of the plan with that change, working cases
+through it against the release 1.2 layout. Five faults held and the plan was
+fixed. The results below name the runs that settled them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R15
+     - The cause of the extra hold buffers was to be read from clock report
+       lines that do not show it. The "all registers" spread at SS tops out
+       at the SRAM clock pins, and the skew between registers joined by a
+       path (107.8 ps at FF) counts checks into clock gates and SRAMs, more
+       than any two flop clock pins can differ by. A new SRAM tap and
+       tighter balance alone would leave most of the 7,264 extra buffers.
+     - serious
+     - Hold buffers are counted by the class of their endpoint and path in
+       the release 1.2 layout and in a rebuild of release 1.1 through the
+       clock-tree stage, before any setting changes. The clock report gives
+       flop-only spread, gated against free flops and the SRAM pins against
+       the flop mean, with the gate-enable checks apart.
+     - count and report of run r24
+     - passed: 9,451 of the 14,079 clock-tree stage buffers of release 1.2
+       sit on scan links between gate groups, more than the whole increase
+       over release 1.1. Flops alone spread over 21.3 ps at FF, gated and
+       free flops differ by 0.9 ps on average, and the SRAM pins arrive 35
+       to 45 ps after the flop mean
+   * - R16
+     - A scan link from one gate's flops into another's loses about 6 ps of
+       hold to the derate on the unshared branches, however well the
+       nominal arrivals match. Scan stitching by place ignores the gates,
+       so such links are common.
+     - serious
+     - The hold budget of the specification includes that term. The chains
+       are stitched so that one gate's flops follow one another, with chain
+       count, clocks and balance unchanged. The tree's skew setting stays.
+     - class count before and after, scan shift simulation and the
+       floorplan check's chain items on the restitched netlist
+     - passed: links between gate groups fell from 9,175 to 293 and their
+       buffers from 10,294 to 8 in the final netlist (run r28). The term is
+       about 10 ps at FF (run r24). Scan shift and the floorplan check
+       passed on the restitched netlist
+   * - R17
+     - SRAM inputs lose at least 12.4 ps from repair to sign-off and other
+       endpoints about 4 ps, so one margin either leaves the SRAM inputs
+       below their 15 ps or pads the rest three times over.
+     - serious
+     - Each class's margin comes from its own measured loss; SRAM inputs keep
+       15 ps on top of theirs.
+     - hold at the SRAM inputs against 0 and 15 ps at sign-off; the loss by
+       class in the run record
+     - passed: margins 5 and 3 ps for flops and ports, 31 and 26 ps for SRAM
+       inputs (run r24); SRAM input hold 24.9 ps at FF (run r28)
+   * - R18
+     - A post-route repair that reads one SPEF with both corners defined
+       reads FF hold a few ps off sign-off, and in shift mode with
+       ``scan_en`` held at 1 it leaves the flops behind the gates untimed,
+       while the worst signed-off hold is a scan path.
+     - serious
+     - The stage reads parasitics extracted in a session of their own,
+       times one corner a session, frees ``scan_en`` in the functional
+       constraints and aims at the bar plus the measured difference to
+       sign-off. The sign-off command's slack and electrical checks judge a
+       candidate layout.
+     - the stage's worst hold and setup against sign-off's on the same
+       layout, per corner
+     - passed: +11.7 ps hold at FF against sign-off's +11.0 ps, and +26.4 ps
+       setup at SS against +34.4 ps, on the release 1.2 layout (run r24)
+   * - R19
+     - Repair on the final database finds the rows filled, extraction before
+       saving drops the router's patches, and a stage that writes GDS itself
+       skips the finish stage's checks while crossbar registers sit at 32
+       sink pins. Calling it an ECO would mix it up with a requested change.
+     - serious
+     - The stage runs on the routed database before the finish stage, saves
+       before any extraction, and leaves fill, checks, extraction, GDS and
+       views to the finish stage. It is called the post-route repair stage.
+     - the finish stage's checks on its output, and a clean ``make signoff``
+     - passed: with its 1 ps target the stage changed nothing on the final
+       layout; with a 6 ps target it added 48 hold buffers and routed
+       114 nets again with no violation (run r29). The finish stage found
+       0 routing, antenna and fanout faults (run r28)

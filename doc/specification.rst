@@ -731,7 +731,9 @@ are on clk with about 2,750 flops each and chain 7 is on pclk with 82 flops
 (run r02), so no chain changes clock. One load takes about 27.5 us at
 100 MHz. The four flops of the two reset synchronizers have an asynchronous
 reset and are not scan flops. The kit's scan flop (SDFH) has only an inverted
-output, so each stage of a chain inverts the data that it passes on.
+output, so each stage of a chain inverts the data that it passes on. Within a
+chain the flops behind one clock gate follow one another (see "Hold budget and
+repair").
 
 Floorplan
 =========
@@ -1185,10 +1187,153 @@ SRAM derate and ideal clocks. The other budgets are:
 * Ports: an input with a 365 ps budget leaves 909 - 365 - 27 = 517 ps, less
   setup, from pin to port register. For the merge index (500 ps) this is
   382 ps and for the collocated response (410 ps) 472 ps.
-* Hold into the SRAM inputs: the flow repairs hold everywhere with a margin
-  of 15 ps over the 8 ps uncertainty, and at the SRAM inputs with a further
-  15 ps. The SRAM views are typical-only and give a flat hold time of 50 ps
-  at every corner and input slew, where a characterized view would grow with
-  slew and differ between corners. The further 15 ps covers 30% of that hold
-  time. Hold slack at the SRAM inputs is reported against the sign-off bar
-  of 0 and against this 15 ps margin.
+* Hold: see "Hold budget and repair".
+
+Hold budget and repair
+======================
+
+Hold is checked at FF against the 8 ps hold uncertainty, with 5% OCV on every
+clock and data delay and the reconvergence credit of the shared part of the
+two clock paths. Three terms set how much delay a short path needs.
+
+* The derate on the unshared branches. A gate's branch leaves the free tree
+  about 100 ps before its flops at SS and about 60 ps at FF. For a link from
+  the flops of one gate to those of another, launch is derated by 0.95 and
+  capture by 1.05 over both unshared branches, which costs about 10 ps at FF
+  however well the nominal arrivals match (release 1.2 layout: a reconvergence
+  credit of 16 to 19 ps across gates against 26 to 29 ps within one gate).
+  Inside one gate group the branches are shared up to the leaf buffers.
+* The flop arrivals. Flops of one clock spread over 19.0 ps at FF, and no two
+  flops joined by a path differ by more than 18.0 ps (run r28).
+* The SRAM inputs. The SRAM views give a flat hold time of 50 ps at every
+  corner and slew, typical-only, where a characterized view would grow with
+  slew and differ between corners. SRAM inputs must therefore sign off with
+  15 ps of hold slack or more, which covers 30% of that hold time, and the
+  SRAM clock pins are tapped so that they do not arrive after the flops.
+
+A scan link has almost no delay between ``QN`` and ``SI``, so every link
+between gate groups needed hold buffers. Each chain is therefore stitched so
+that the flops behind one clock gate follow one another, in the order in which
+the serpentine over the chain's region first meets the groups. This leaves 293
+links between groups against 9,175 when stitched by place alone, with the
+chain count, clocks and lengths unchanged, and 86,100 um of link wire against
+51,000 um (run r28).
+
+SRAM clock arrival
+------------------
+
+Each SRAM gate is taken off the tree while the tree is built and then joined
+to the free tree net whose arrival puts the macro clock pin at the target. The
+pin lands 57 to 67 ps behind the gate's ``CLK`` at SS, because the gate drives
+the macro's clock pin of about 25 fF. On the nearest leaf net, as in release
+1.2, the pins arrived 62 to 83 ps after the flop mean at SS, and every SRAM
+input paid that lateness as hold delay.
+
+Four checks depend on the pin's arrival. An earlier pin gives its full amount
+to input hold and to read setup, and takes the same amount from input setup
+and from the setup of the gate's enable. The views give a setup and a hold time
+of 50 ps and a clock-to-output of 218 ps, derated by 0.90 and 1.10. The figures
+below come from the release 1.2 layout of run r20 (run r24, measured with
+``flow/report_sram_paths.tcl``). The rows "without hold buffers" time it with
+placement parasitics after the hold buffers in the fan-in of the SRAM inputs
+were removed in memory. Each slack is the worst of the eight SRAMs, in ps.
+
+==================================================  ================  ================
+Term                                                SS                FF
+==================================================  ================  ================
+SRAM clock pin, from the flop mean                  +61.8 to +83.1    +34.6 to +45.0
+gate ``CLK`` to SRAM clock pin                      57.0 to 67.3      29.7 to 34.4
+input setup slack, without hold buffers             190.2             475.3
+input hold slack, without hold buffers              -8.8              -26.1
+read setup slack                                    485.4             536.8
+read hold slack                                     213.6             195.3
+gate enable setup slack, without hold buffers       119.2             461.5
+==================================================  ================  ================
+
+The read paths bound nothing. The early edge is set by the enables of the gates
+of ``u_col_buf0_l0`` and ``u_col_buf0_l1``, which allow the pin no earlier than
+25 ps before the flop mean at SS with 5 ps of setup kept. The late edge is set
+by input hold at FF. Reaching 15 ps without hold buffers needs the pin 7 ps
+before the flop mean at FF, about 3 ps before it at SS, since the last levels
+of the tree are 0.60 times as fast at FF. The window at SS is therefore
+-25 ps to -3 ps from the flop mean, and the target is its middle, 15 ps before
+the flop mean at SS (``sram_clock_offset``), so that each edge keeps about
+10 ps for the step between tree levels.
+
+The levels of the tree near the leaves are 27 to 44 ps apart at SS, so a tap
+lands within about 20 ps of the target. The flow measures the delay behind
+each gate with the gate on its nearest leaf, chooses the tree net nearest the
+gate whose driver is within 8 ps of the arrival it needs, and corrects the
+choice once from a second timing.
+
+=========================================  ==================  ==================
+SRAM clock pin, from the flop mean (r28)   SS                  FF
+=========================================  ==================  ==================
+target                                     -15                 about -9
+measured, mean                             -18.9               -14.4
+measured, range                            -33.3 to -8.7       -23.5 to -8.1
+=========================================  ==================  ==================
+
+Hold at the SRAM inputs is then 24.9 ps at FF and the worst SRAM gate enable
+keeps 105.6 ps of setup at SS (run r28).
+
+Hold margins by class
+---------------------
+
+The repairs before routing aim above 0 by a margin that covers the change of
+hold slack from their parasitics to the timing of the routed layout. That
+change was measured on the release 1.2 layout for each class of endpoint, over
+the endpoints within 10 ps of their repair target, as the loss from the
+clock-tree stage's placement parasitics to global routing on the same netlist
+and from global routing to the extracted parasitics of the routed layout (run
+r24). The margin of each class is the 95th percentile of its loss, so that one
+endpoint in twenty is left to the post-route repair.
+
+=========================  =============================  =============================
+Class                      placement to global routing    global routing to routed
+                           (95th percentile, max), ps     (95th percentile, max), ps
+=========================  =============================  =============================
+scan link, one gate        0.9, 7.0                       0.9, 5.9
+scan link, across gates    4.4, 11.5                      2.7, 10.3
+data path, one gate        1.0, 6.6                       0.6, 5.4
+data path, across gates    5.9, 12.9                      3.0, 6.1
+port path                  4.9, 7.4                       3.0, 3.5
+SRAM input                 16.2 (placement to routed)     10.6, 16.8
+=========================  =============================  =============================
+
+The repair takes one margin for flops and ports and a larger one for SRAM
+inputs, set as a larger hold uncertainty on the SRAM clock pins. The flop
+margin is the largest 95th percentile of the classes that carry the repair
+after stitching by gate (ports and links across gates), rounded up: 5 ps at
+the clock-tree stage and 3 ps on global routes. Data paths across gates lose
+slightly more, but they are few and the post-route repair takes what they
+leave. SRAM inputs keep the 15 ps floor on top of their own loss: 31 ps at the
+clock-tree stage and 26 ps on global routes. Each repair pads only the
+endpoints below its margin.
+
+Post-route repair
+-----------------
+
+The post-route repair stage is the flow's timing ECO on the routed database.
+It runs before the finish stage, so that the rows still have room for new
+cells, and it changes only what violates. Parasitics are extracted in a
+session of their own and each corner is timed in a session that loads only
+its own libraries, as sign-off times the corners. The functional mode is
+timed with ``scan_en`` freed, so that the scan links are timed in both modes,
+as in the other repairs. Setup is repaired first at SS, then hold at FF, each
+on parasitics extracted after the step before.
+
+The stage aims at the sign-off bar of 0 plus the amount by which its timing
+read the release 1.2 layout better than sign-off did. On that layout it gave a
+worst hold of +11.7 ps at FF against +11.0 ps at sign-off, so hold aims at
+1 ps, and SRAM inputs at 16 ps. Setup read 8.0 ps worse than sign-off
+(+26.4 ps against +34.4 ps at SS), and its target stays at the bar.
+
+New cells are legalized with every other cell held in place, except those
+that the repair resized. The changed nets are routed incrementally from
+global routing to detailed routing, and the database is saved before any
+extraction, which would drop the router's patches. The stage prints the cells
+that it added and resized, the nets that it routed again and the worst slack
+by mode before and after. Fill, the checks of routing, antennas and fanout,
+the extraction, the GDS and the views all come from the finish stage, which
+starts from the post-route database.
