@@ -126,7 +126,7 @@ set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 25
+set clock_max_skew 40
 set sram_gate_cell ICGx4_ASAP7_75t_L
 # SRAM clock pin arrival less the flop mean at SS, in ps, and how far a tap's
 # driver may miss the arrival it is chosen for
