@@ -469,7 +469,7 @@ fixed. The results below name the runs that settled them.
      - class count before and after, scan shift simulation and the
        floorplan check's chain items on the restitched netlist
      - passed: links between gate groups fell from 9,175 to 293 and their
-       buffers from 10,294 to 8 in the final netlist (run r28). The term is
+       buffers from 10,294 to 9 in the final netlist (run r31). The term is
        about 10 ps at FF (run r24). Scan shift and the floorplan check
        passed on the restitched netlist
    * - R17
@@ -482,7 +482,7 @@ fixed. The results below name the runs that settled them.
      - hold at the SRAM inputs against 0 and 15 ps at sign-off; the loss by
        class in the run record
      - passed: margins 5 and 3 ps for flops and ports, 31 and 26 ps for SRAM
-       inputs (run r24); SRAM input hold 24.9 ps at FF (run r28)
+       inputs (run r24); SRAM input hold 22.0 ps at FF (run r31)
    * - R18
      - A post-route repair that reads one SPEF with both corners defined
        reads FF hold a few ps off sign-off, and in shift mode with
@@ -511,4 +511,4 @@ fixed. The results below name the runs that settled them.
      - passed: with its 1 ps target the stage changed nothing on the final
        layout; with a 6 ps target it added 48 hold buffers and routed
        114 nets again with no violation (run r29). The finish stage found
-       0 routing, antenna and fanout faults (run r28)
+       0 routing, antenna and fanout faults (runs r28 and r31)

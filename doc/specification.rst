@@ -1203,8 +1203,12 @@ two clock paths. Three terms set how much delay a short path needs.
   however well the nominal arrivals match (release 1.2 layout: a reconvergence
   credit of 16 to 19 ps across gates against 26 to 29 ps within one gate).
   Inside one gate group the branches are shared up to the leaf buffers.
-* The flop arrivals. Flops of one clock spread over 19.0 ps at FF, and no two
-  flops joined by a path differ by more than 18.0 ps (run r28).
+* The flop arrivals. The tree is built with a skew bound of 40 ps. Flops of
+  one clock spread over 24.6 ps at FF, and no two flops joined by a path
+  differ by more than 22.4 ps (run r31). With the bound at 25 ps the spread
+  was 19.0 ps, but the tree came out with larger buffers and the clock
+  network drew 0.43 mW more in the workload run (runs r28 and r31), while the
+  wider spread added no hold buffer class of its own.
 * The SRAM inputs. The SRAM views give a flat hold time of 50 ps at every
   corner and slew, typical-only, where a characterized view would grow with
   slew and differ between corners. SRAM inputs must therefore sign off with
@@ -1217,7 +1221,7 @@ that the flops behind one clock gate follow one another, in the order in which
 the serpentine over the chain's region first meets the groups. This leaves 293
 links between groups against 9,175 when stitched by place alone, with the
 chain count, clocks and lengths unchanged, and 86,100 um of link wire against
-51,000 um (run r28).
+51,000 um (runs r28 and r31).
 
 SRAM clock arrival
 ------------------
@@ -1267,15 +1271,15 @@ gate whose driver is within 8 ps of the arrival it needs, and corrects the
 choice once from a second timing.
 
 =========================================  ==================  ==================
-SRAM clock pin, from the flop mean (r28)   SS                  FF
+SRAM clock pin, from the flop mean (r31)   SS                  FF
 =========================================  ==================  ==================
 target                                     -15                 about -9
-measured, mean                             -18.9               -14.4
-measured, range                            -33.3 to -8.7       -23.5 to -8.1
+measured, mean                             -16.2               -13.3
+measured, range                            -24.4 to -4.5       -17.6 to -6.3
 =========================================  ==================  ==================
 
-Hold at the SRAM inputs is then 24.9 ps at FF and the worst SRAM gate enable
-keeps 105.6 ps of setup at SS (run r28).
+Hold at the SRAM inputs is then 22.0 ps at FF and the worst SRAM gate enable
+keeps 100.1 ps of setup at SS (run r31).
 
 Hold margins by class
 ---------------------

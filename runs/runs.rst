@@ -32,4 +32,12 @@ r20  91953e4  GDS, sign-off  +34.4     0    +11.0    0         0    24,523      
 r21  91953e4  release run    +34.4     0    +11.0    0         0    24,523        release 1.2: PASS
 r22  91953e4  record run     +34.4     0    +11.0    0         0    24,523        figures of the r20 layout recorded: PASS
 r23  fe6c7e7  GDS, sign-off  +34.4     0    +11.0    0         0    24,523        clean rebuild against the new record: PASS
+r24  97ba3ab  count, timing  +26.4     -    +11.7    -         -    24,523        hold buffers by class, loss by class
+r25  cb4681b  clone          -         -    -        -         -    -             clone guard stopped on a gate with reset
+r26  b786f91  route          -         -    -2.6     1         -    23,728        hold padding, one track over the M6 reserve
+r27  b786f91  route          -         -    -        1         -    23,553        stitched by gate: one track over the M6 reserve
+r28  b19d7c8  GDS, checks    +32.7     0    +2.2     0         0    23,564        first full layout: 24.86 mW, not kept
+r29  b19d7c8  post-route     +28.0     0    +6.1     0         0    -             post-route repair at a raised 6 ps target
+r30  5e7af38  GDS, checks    +28.0     0    +1.8     0         0    23,618        tree without BUFx16f: 24.98 mW, dropped
+r31  cc38b6d  GDS, checks    +20.3     0    +3.1     0         0    23,502        skew bound 40 ps: 24.43 mW, release layout
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
