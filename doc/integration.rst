@@ -91,41 +91,44 @@ Neither clock is divided or generated inside the block. The uncertainty is
 
 The insertion delays below are taken from the clock port to each clock pin
 (rising edge, midway between the early and late arrival with the 5% derates)
-on the final layout with extracted parasitics and propagated clocks. Skew is
-the spread over the set. The last column gives the largest distance of the
-set from the mean of all registers of that clock. Port registers are those
-that take data from an input port or drive an output port through logic
-alone. The source is the clock report of run r20
+on the final layout with extracted parasitics and propagated clocks. Flops
+are the edge-triggered registers without the SRAMs. Spread is max less min
+of the set, and the last column gives the largest distance of one pin of the
+set from the mean of the flops of that clock. Port registers are those that
+take data from an input port or drive an output port through logic alone.
+The source is the clock report of run r31
 (``build/amc/reports/amc_clock.rpt``), in ps.
 
-======  =====  ===============  ======  =====  =====  =====  =====  =========
-Corner  Clock  Set              Pins    Min    Mean   Max    Skew   From mean
-======  =====  ===============  ======  =====  =====  =====  =====  =========
-SS      clk    all registers    20,628  293.8  305.7  388.8  94.9   83.1
-SS      clk    port registers   1,139   300.2  304.6  315.0  14.8   9.3
-SS      clk    SRAM clock pins  8       367.5  377.1  388.8  21.3   83.1
-SS      pclk   all registers    84      143.0  144.9  146.7  3.8    2.0
-SS      pclk   port registers   77      143.0  144.8  146.7  3.8    2.0
-TT      clk    all registers    20,628  221.4  230.2  289.3  67.9   59.1
-TT      clk    port registers   1,139   226.4  230.0  237.1  10.7   6.9
-TT      clk    SRAM clock pins  8       275.5  281.1  289.3  13.9   59.1
-TT      pclk   all registers    84      106.5  107.7  109.0  2.5    1.3
-TT      pclk   port registers   77      106.6  107.7  109.0  2.4    1.3
-FF      clk    all registers    20,628  179.0  188.5  233.5  54.5   45.0
-FF      clk    port registers   1,139   184.4  188.6  197.0  12.5   8.5
-FF      clk    SRAM clock pins  8       223.1  227.2  233.5  10.4   45.0
-FF      pclk   all registers    84      83.7   86.4   89.1   5.4    2.7
-FF      pclk   port registers   77      83.8   86.6   89.1   5.2    2.7
-======  =====  ===============  ======  =====  =====  =====  =====  =========
+======  =====  ===============  ======  =====  =====  =====  ======  =========
+Corner  Clock  Set              Pins    Min    Mean   Max    Spread  From mean
+======  =====  ===============  ======  =====  =====  =====  ======  =========
+SS      clk    flops            20,621  308.9  323.4  341.7  32.8    18.4
+SS      clk    port registers   1,139   313.1  322.2  334.7  21.6    11.4
+SS      clk    SRAM clock pins  8       299.0  307.2  318.9  19.9    24.4
+SS      pclk   flops            84      95.6   102.8  106.9  11.3    7.2
+SS      pclk   port registers   78      95.6   103.2  106.9  11.3    7.2
+TT      clk    flops            20,621  234.0  243.3  260.0  26.1    16.8
+TT      clk    port registers   1,139   236.8  242.9  251.3  14.5    8.1
+TT      clk    SRAM clock pins  8       223.1  229.1  237.7  14.6    20.1
+TT      pclk   flops            84      70.4   77.5   80.7   10.3    7.1
+TT      pclk   port registers   78      70.4   78.0   80.7   10.3    7.1
+FF      clk    flops            20,621  190.4  198.8  215.0  24.6    16.3
+FF      clk    port registers   1,139   193.8  199.0  204.3  10.6    5.6
+FF      clk    SRAM clock pins  8       181.2  185.5  192.5  11.2    17.6
+FF      pclk   flops            84      55.9   63.4   66.1   10.2    7.5
+FF      pclk   port registers   78      55.9   63.8   66.1   10.2    7.5
+======  =====  ===============  ======  =====  =====  =====  ======  =========
 
 No SRAM is clocked by pclk. The port registers must arrive within 45 ps (5%
-of the clk period) of the mean of all registers, and the worst is 9.3 ps at
-SS. The SRAM clock pins arrive about 71 ps after the mean at SS, because their
-clock gates are joined to register leaf nets after the tree is built. Since
-release 1.2, 284 register clock gates stand in the tree, each placed at the
-centroid of its flops, and the tree is built through them. The APB end of
-the bridge lies in the west strip beside the APB pins, so pclk reaches its
-registers about 15 ps later than in release 1.1.
+of the clk period) of the flop mean, and the worst is 11.4 ps at SS. The SRAM
+clock gates are taken off the tree while it is built and then tapped from the
+tree where the SRAM clock pins land 15 ps before the flop mean at SS. They
+arrive 16.2 ps before it on average at SS and 13.3 ps at FF. 284 register
+clock gates stand in the tree, each placed at the centroid of its flops, and
+the tree is built through them with a skew bound of 40 ps. Gated flops arrive
+within 4.2 ps of the free flops on average, and no two flops joined by a path
+differ by more than 27.7 ps at SS or 22.4 ps at FF. The clock report also
+gives the gate enable checks apart (worst +52.9 ps at SS, a lane gate).
 
 Port budgets
 ============
@@ -237,8 +240,8 @@ with ``pic_start`` set.
 Hand-off views
 ==============
 
-The LEF and the three Liberty views are committed under ``views/``, and
-run r20 rebuilt them equal to the committed copies. ``make views`` builds every view from the
+The LEF and the three Liberty views are committed under ``views/``, rebuilt
+from the layout of run r31. ``make views`` builds every view from the
 routed database into ``build/amc/views/`` and reads them back.
 
 =======  ====================================  ===================================================
@@ -259,7 +262,7 @@ SDC      ``build/amc/views/amc_func.sdc``      functional mode
 SDC      ``build/amc/views/amc_shift.sdc``     scan shift mode
 =======  ====================================  ===================================================
 
-The abstract obstructs 92.0% of the block on M1, 86.2% on M4 and 50.2% on M7.
+The abstract obstructs 92.0% of the block on M1, 86.9% on M4 and 51.9% on M7.
 The Liberty views hold timing and pin capacitance but no power, so the block's
 power is the figure under "Sign-off figures".
 
@@ -285,9 +288,9 @@ see a 4 fF load and ideal input slews, and a figure may differ by 5 ps or 1%,
 whichever is larger. It also compares the position and layer of every pin of
 the abstract with the layout. The check fails on any difference.
 
-In run r20 (``build/amc/views/check.log``) all 56 figures agree at SS, TT
-and FF. The largest difference is 4.31 ps at SS, on the setup of
-``midx_valid``, where the model is the more pessimistic. All 1,045 pins of
+In run r31 (``build/amc/views/check.log``) all 56 figures agree at SS, TT
+and FF. The largest difference is 0.88 ps at SS, on the greatest
+clock-to-output of ``mv_valid``, where the model is the more pessimistic. All 1,045 pins of
 the abstract match the layout.
 
 Reading the timing models
@@ -366,14 +369,14 @@ Chain  Clock  Ports                     Flops
 7      pclk   scan_in[7], scan_out[7]   82
 =====  =====  ========================  ======
 
-The lengths are those of the stitch list of run r20
+The lengths are those of the stitch list of run r31
 (``build/amc/stitch/amc_chains.txt``), 20,575 flops in all. No chain changes
 clock. One load takes 2,928 shifts, or 29.28 us at 100 MHz. The four flops of
 the two reset synchronizers have an asynchronous reset and are on no chain.
 
 The kit's scan flop (SDFH) has only an inverted output, so every stage of a
 chain inverts the bit that it passes on. A bit leaves a chain of odd length
-inverted. In run r20 chain 6 has an odd length (2,925), so its
+inverted. In run r31 chain 6 has an odd length (2,925), so its
 ``scan_out`` gives ``scan_in`` inverted after the chain's length, while the
 other seven chains have even lengths and repeat it. The value that a flop
 holds alternates in polarity along every chain. Pattern generation must model the
@@ -386,7 +389,9 @@ transfers from the block during shift.
 The scan shift simulation (``make scan-shift``) shifts 6,000 pseudo-random
 bits through all eight chains of the final netlist at once and checks each
 chain's output, its inversion and its measured length. It passed on the final
-netlist of run r20 with the lengths above. Equivalence of the netlist is
+netlist of run r31 with the lengths above. Within a chain the flops behind
+one clock gate follow one another, so that few scan links join two gate
+groups (293 of 20,567). The chain list gives the order of every chain. Equivalence of the netlist is
 proved with ``scan_en`` at 0 only, so the scan path rests on this simulation.
 A capture cycle has ``scan_en`` at 0, where the functional constraints apply.
 

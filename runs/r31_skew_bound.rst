@@ -44,4 +44,4 @@ floorplan check, the fanout report, the reset simulation and the read-back of
 the views passed on this layout. This layout was taken for release 1.3; its
 build was copied into the release build, since the inputs of every stage are
 the same, and the whole sign-off was then run on it with ``--record`` (run
-r32).
+r33).

@@ -40,4 +40,6 @@ r28  b19d7c8  GDS, checks    +32.7     0    +2.2     0         0    23,564      
 r29  b19d7c8  post-route     +28.0     0    +6.1     0         0    -             post-route repair at a raised 6 ps target
 r30  5e7af38  GDS, checks    +28.0     0    +1.8     0         0    23,618        tree without BUFx16f: 24.98 mW, dropped
 r31  cc38b6d  GDS, checks    +20.3     0    +3.1     0         0    23,502        skew bound 40 ps: 24.43 mW, release layout
+r32  cb4681b  RTL checks     -         -    -        -         -    -             bench, coverage, both mutant draws, equiv: pass
+r33  0ab5ebd  record run     +20.3     0    +3.1     0         0    23,350        release 1.3 figures recorded: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
