@@ -8,19 +8,20 @@ cluster and carries all wide ports. APB, clocks, resets and scan enter on the
 west edge. The port behaviour is given in the Canmore-AMC interface
 specification and the function in the Canmore-AMC specification.
 
-All figures below are from run r20, the clean rebuild and sign-off of
-release 1.2 (commit 91953e4), unless another run is named. Positions are in um from the die's south-west corner.
+All figures below are from the release 1.3 layout (commit 22f933b), built in
+run r31 and signed off with its figures recorded in run r33, unless another
+run is named. Positions are in um from the die's south-west corner.
 
 Outline
 =======
 
 =========================  ==========================
-Figure                     Run r20
+Figure                     Run r33
 =========================  ==========================
 die                        265.518 um by 167.670 um
 core                       261.198 um by 163.350 um
 margin from die to core    2.16 um on each side
-utilization after routing  57.8%
+utilization after routing  55.1%
 =========================  ==========================
 
 The derivation of the outline is given under "Floorplan" in the Canmore-AMC
@@ -31,7 +32,7 @@ Pins
 ====
 
 ``flow/pin_order.txt`` holds the pin groups and their order. The pins report of
-run r20 (``build/amc/reports/amc_pins.rpt``) gives the centre of every pin.
+run r31 (``build/amc/reports/amc_pins.rpt``) gives the centre of every pin.
 Within a group, valid comes first, then ready, then the data bits from bit 0
 upward.
 
@@ -73,7 +74,7 @@ where the clock trunk starts eastward above those macros.
 ``make reports`` checks the placement while it writes the pins report. It
 fails when a pin is off its group's edge, out of the written order along the
 edge, or in no group, and when the north groups are not in the order above.
-Run r20 reports all 1,045 pins on their edges in the written order, with the
+Run r31 reports all 1,045 pins on their edges in the written order, with the
 north groups in the expected order.
 
 Clocks
@@ -190,17 +191,17 @@ gives 1% to the M1 and M2 rails, 0.5% to M5 to M7 and 0.5% to M8 and M9.
 ====  ==================  =========================
 Rail  Block's drop        Left to the chip grid
 ====  ==================  =========================
-VDD   0.85% (5.93 mV)     1.15%
-VSS   0.74% (5.15 mV)     1.26%
+VDD   0.49% (3.40 mV)     1.51%
+VSS   0.60% (4.23 mV)     1.40%
 ====  ==================  =========================
 
 The block's figure is an estimate, because it rests on the power of the
 typical-only SRAM views (see "Typical-only SRAM views"). The worst point of
-both rails in run r20 is a clock trunk buffer at the west end of a row beside
-the south-east SRAMs (``clkbuf_3_3__f_clk_trunk_tap`` at x = 237.3 um,
-y = 76.4 um, and ``clkbuf_2_0__f_clk_trunk_tap`` for VSS). The layout of run
-r18, whose trunk buffers stood elsewhere, gave 0.39% and 0.38%, so the figure
-follows where the tree puts its largest buffers more than the total power.
+both rails in run r33 is a clock tree buffer at the west end of a row beside
+the south-east SRAMs (``clkbuf_leaf_38_clk_trunk_tap`` at x = 237.3 um,
+y = 89.4 um, and ``clkbuf_4_13__f_clk_trunk_tap`` for VSS), as in release
+1.2, where it gave 0.85% and 0.74%. The figure follows where the tree puts
+its largest buffers more than the total power.
 
 Resets
 ======
@@ -312,39 +313,39 @@ The top must read the Liberty views as the read-back does:
 Sign-off figures
 ================
 
-The sign-off command ran on the final layout of run r20 with extracted
-parasitics, 5% on-chip variation and a 10% derate on the SRAMs. Its report
-gives the worst slack of each mode and corner:
+The sign-off command ran on the final layout of run r31 with extracted
+parasitics, 5% on-chip variation and a 10% derate on the SRAMs (run r33). Its
+report gives the worst slack of each mode and corner:
 
 =====  ======  ===============  ==============
 Mode   Corner  Setup slack, ps  Hold slack, ps
 =====  ======  ===============  ==============
-func   SS      +34.4            +26.7
-func   TT      +235.7           +18.2
-func   FF      +266.7           +11.0
-shift  SS      +154.9           +26.7
-shift  TT      +360.7           +18.2
-shift  FF      +475.4           +11.0
+func   SS      +20.3            +11.1
+func   TT      +200.6           +5.9
+func   FF      +243.7           +3.1
+shift  SS      +129.4           +11.1
+shift  TT      +341.5           +5.9
+shift  FF      +460.5           +3.1
 =====  ======  ===============  ==============
 
 =========================  ====================================================
-Figure                     Run r20
+Figure                     Run r33
 =========================  ====================================================
-verdict                    SIGNOFF PASS (lock, frozen, antenna, levels and
-                           faults not applicable; the checkout had no copy of
-                           the locked files beside it)
-power                      24.83 mW at TT in the workload run, 13.24 mW of it
-                           in the SRAMs and 5.00 mW in the clock network
-                           (release 1.1: 47.96 mW, run r12)
+verdict                    SIGNOFF PASS (frozen, antenna, levels, faults and
+                           record not applicable; the record run writes the
+                           figures rather than comparing them)
+power                      24.43 mW at TT in the workload run, 13.24 mW of it
+                           in the SRAMs and 4.83 mW in the clock network
+                           (release 1.2: 24.83 mW, run r20)
 =========================  ====================================================
 
-The worst hold path at FF is a scan path inside the command port
-(``u_cmd_port.out_data[52]`` to the scan input of ``skid_data[52]``). The
-worst hold slack into an SRAM input is 17.6 ps at FF (clock report of run
-r20), above the repair margin of 15 ps that the Canmore-AMC specification
-gives. Every path through the SRAMs and the power are estimates (see
-"Typical-only SRAM views"). The power takes its activity
-from a run without cell delays and leaves out glitch power.
+The worst hold path at FF is a scan link between two free flops
+(``u_xbar.load_q[26]`` to the scan input of ``u_seq.taken_q``). The worst
+hold slack into an SRAM input is 22.0 ps at FF (clock report of run r31),
+above the 15 ps floor that the Canmore-AMC specification gives for the
+SRAM inputs. Every path through the SRAMs and the power are estimates (see
+"Typical-only SRAM views"). The power takes its activity from a run without
+cell delays and leaves out glitch power.
 
 Scan
 ====
@@ -453,8 +454,8 @@ reference decoder has been made, so a misreading of the standard common to
 the specification and the model would not be found.
 
 The sign-off command's comparison of the final netlist with the RTL is not
-a full proof: in run r20, 1,251 of 63,691 compare points (products of the
-expansion lanes) rest on 64 random runs of 20,000 cycles. ``make equiv``
+a full proof: in run r33, 1,227 of 63,694 compare points (products of the
+expansion lanes) rest on random runs of 20,000 cycles. ``make equiv``
 proves the placed netlist equal to the RTL register by register and gate
 enable by gate enable, and the sign-off command proves the final netlist
 equal to the synthesized one.
