@@ -511,4 +511,5 @@ fixed. The results below name the runs that settled them.
      - passed: with its 1 ps target the stage changed nothing on the final
        layout; with a 6 ps target it added 48 hold buffers and routed
        114 nets again with no violation (run r29). The finish stage found
-       0 routing, antenna and fanout faults (runs r28 and r31)
+       0 routing, antenna and fanout faults (runs r28, r31 and r34), and
+       clean ``make signoff`` gave SIGNOFF PASS (run r34)

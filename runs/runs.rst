@@ -42,4 +42,5 @@ r30  5e7af38  GDS, checks    +28.0     0    +1.8     0         0    23,618      
 r31  cc38b6d  GDS, checks    +20.3     0    +3.1     0         0    23,502        skew bound 40 ps: 24.43 mW, release layout
 r32  cb4681b  RTL checks     -         -    -        -         -    -             bench, coverage, both mutant draws, equiv: pass
 r33  0ab5ebd  record run     +20.3     0    +3.1     0         0    23,350        release 1.3 figures recorded: PASS
+r34  22f933b  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild of release 1.3: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

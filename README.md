@@ -10,36 +10,35 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit 91953e4 (release 1.2) rebuilt
-the block and passed the whole sign-off command (run r20, **SIGNOFF PASS**),
-and `signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF
-PASS** with the release bars (run r21, 30 checks passed, the others not
-applicable). The table gives the targets of the requirements against the
-measured figures of run r20, at the slow corner (SS, 0.63 V, 100 C) for
-setup and the fast corner for hold, with 5% on-chip variation, extracted
-parasitics and the 10% derate on the SRAM views. Testbench figures come from
-its run ``+test=workload``.
+`make signoff` from a clean checkout of commit 22f933b (release 1.3) rebuilt
+the block and passed the whole sign-off command (run r34, **SIGNOFF PASS**, 30 checks passed), and
+`signoff run signoff/amc.toml --release` on that layout was run next with
+the release bars (run r35, its verdict below when recorded). The table gives the targets of the requirements
+against the measured figures of the release 1.3 layout (runs r31 and r33), at
+the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
+with 5% on-chip variation, extracted parasitics and the 10% derate on the
+SRAM views. Testbench figures come from its run ``+test=workload``.
 
-| target (requirements) | measured, run r20 (commit 91953e4) | |
+| target (requirements) | measured, run r33 (commit 22f933b) | |
 |---|---|---|
-| core clock 909 ps, setup at SS | +34.4 ps worst slack (func), +154.9 ps (shift) | met |
-| hold at FF | +11.0 ps worst slack, both modes; 17.6 ps into SRAM inputs (repair margin 15 ps) | met |
+| core clock 909 ps, setup at SS | +20.3 ps worst slack (func), +129.4 ps (shift) | met |
+| hold at FF | +3.1 ps worst slack, both modes; 22.0 ps into SRAM inputs (floor 15 ps) | met |
 | APB at 200 MHz, asynchronous | crossings listed and bounded to 909 ps; no negative slack | met |
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
-| port registers within 45 ps of the mean clock arrival | 10.0 ps at SS | met |
+| port registers within 45 ps of the mean clock arrival | 10.7 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (runs r11 and r20); 6.68 to 6.81 at seeds 1 to 6 (run r11). With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (runs r05 and r20), below the pipe's share of 32 | missed, listed |
-| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 78,078 synthesized, 101,126 placed | under the plan |
-| SLVT at most 35% of cells | 16.8% after placement | met |
-| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 53.6% after placement, 57.8% after routing | met |
+| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (runs r11 and r33); 6.68 to 6.81 at seeds 1 to 6 (run r11). With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (runs r05 and r33), below the pipe's share of 32 | missed, listed |
+| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 78,172 synthesized, 87,754 placed | under the plan |
+| SLVT at most 35% of cells | 16.6% after placement | met |
+| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 53.8% after placement, 55.1% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
-| static IR drop at most 2% per rail | VDD 0.85%, VSS 0.74% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,276 over 32 (`make reports`) | met |
-| power of the workload run below release 1.1 (47.96 mW) | 24.83 mW at TT | met (estimate) |
+| static IR drop at most 2% per rail | VDD 0.49%, VSS 0.60% | met (estimate) |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,277 over 32 (`make reports`) | met |
+| power of the workload run below release 1.1 (47.96 mW) | 24.43 mW at TT | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
 | coverage and mutants | 100% of lines and branches; 29/30 and 18/20 mutants, survivors listed | met |
-| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 431 s in CI, run r23) | met |
+| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 448 s, run r32; 436 s in CI) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -48,6 +47,71 @@ power, IR drop) it is an estimate. The sign-off figures are kept in
 later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
+
+### Release 1.3
+
+Release 1.3 is commit 22f933b. `make signoff` from a clean checkout of it
+gave **SIGNOFF PASS** (run r34, 30 checks passed), and `signoff run signoff/amc.toml --release` on
+that layout followed with the release bars (run r35). Run r33
+recorded the figures of the same layout in `runs/signoff.csv`. The commits
+after 22f933b change only the README, the run records and the documents.
+
+Release 1.3 finds why release 1.2 paid for hold with 16,395 buffers and
+fixes each cause where it arises, with function, every port cycle, pin order
+and the outline unchanged (run r24 gives the count, runs r25 to r33 the
+layouts):
+
+- Scan links between clock gate groups carried 10,294 of the buffers. A link
+  has almost no delay from `QN` to `SI`, and across two gates it pays the 5%
+  derate on both unshared branches, about 10 ps at FF. The chains are now
+  stitched so that one gate's flops follow one another (293 links between
+  groups, from 9,175), with chain count, clocks and lengths unchanged.
+- The SRAM clock gates sat on leaf nets, so the SRAM clock pins came 62 to
+  83 ps after the flops at SS. Each gate is now tapped from the tree where
+  its SRAM clock pin lands 15 ps before the flop mean at SS, a target derived
+  in the specification from input setup and hold, read setup and the gate
+  enable ("Hold budget and repair").
+- The repairs aimed 15 ps over the 8 ps uncertainty everywhere and padded
+  endpoints that already met it. Each repair now takes a margin by class
+  from the measured loss of its class (5 and 3 ps, SRAM inputs 31 and 26 ps)
+  and pads only what misses.
+- A post-route repair stage (`make post-route`) times the routed layout one
+  corner a session on parasitics extracted in a session of their own, and
+  repairs setup and hold against the bar plus the measured difference to
+  sign-off before the finish stage. On the release layout it found nothing
+  below its targets and changed nothing; at a raised target it added and
+  routed 48 buffers with no violation (run r29).
+- The clock tree is built with a 40 ps skew bound in place of 25 ps, which
+  gave smaller tree buffers and 0.43 mW less power (runs r28 and r31).
+- The crossbar's CU-field gates take the core reset in their enables, so
+  the clone stage copies those bits behind their gate and no longer adds
+  hold multiplexers.
+
+| figure | release 1.2 (r20, r24) | release 1.3 (r31, r33) |
+|---|---|---|
+| hold buffers at the clock-tree stage: SRAM, port, scan link in one gate / across gates, data path across gates, other | 1,365, 1,825, 924 / 9,451, 495, 19; 14,079 in all | 26, 2,262, 42 / 8, 110, 5; 2,453 in all |
+| hold buffers added on global routes, and after routing | 2,316, none (no such stage) | 49, none (post-route stage found nothing) |
+| hold buffers in the final netlist, and their power | 16,395, 423 uW | 2,502, 227 uW (2,273 on port paths) |
+| placed cells, standard-cell area | 101,126, 16,095.8 um2 | 87,754, 14,923.2 um2 |
+| utilization placed, routed | 53.6%, 57.8% | 53.8%, 55.1% |
+| setup SS func, shift; TNS both modes | +34.4, +154.9 ps; 0 | +20.3, +129.4 ps; 0 |
+| hold FF, all endpoints; SRAM inputs | +11.0 ps; 17.6 ps | +3.1 ps; 22.0 ps |
+| flop arrival spread SS, FF | 25.6, 21.3 ps | 32.8, 24.6 ps |
+| gated less free flops, mean, SS, FF | -3.5, -0.9 ps | -4.2, -1.8 ps |
+| SRAM clock pins less flop mean, SS, FF | +61.9 to +83.1, +34.6 to +45.0 ps | -24.4 to -4.5, -17.6 to -6.3 ps |
+| port registers to the mean, SS | 10.0 ps | 10.7 ps |
+| power, workload at TT; clock network | 24.83 mW; 5.00 mW | 24.43 mW; 4.83 mW |
+| static IR drop VDD / VSS | 0.85% / 0.74% | 0.49% / 0.60% |
+| CI (`.ci/run`, clean clone) | 18 min 58 s | 19 min 7 s (commit 22f933b) |
+
+Every bench figure equals run r11, coverage is 100% of lines and branches,
+the mutant survivors are those of release 1.2 (17, 95, 102 and, with
+`--seed 2`, 0 and 30), and `make equiv` proves the new RTL's placed netlist
+with no bound (run r32). Port paths keep most of the hold buffers, because
+an input's minimum delay of 0 is counted from the mean clock arrival and its
+capture register is derated late. Setup slack at SS fell from +34.4 to
++20.3 ps with the wider skew bound, and hold at FF from +11.0 to +3.1 ps,
+since the margins no longer pad what meets them.
 
 ### Release 1.2
 
@@ -162,6 +226,10 @@ report in the project's simulator. Since release 1.1 also closed: clock
 gates in the RTL with the power of the workload run cut from 47.96 mW to
 24.83 mW, the read by `u_nbr.temporal_held` kept in range so that the
 equivalence needs no bound, and the APB bridge's pclk end in the west strip.
+Since release 1.2 also closed: the hold buffers counted by class and cut
+from 16,395 to 2,502 by fixing each cause, the SRAM clock tap, hold margins
+by class, the post-route repair stage, and the crossbar copies behind their
+own gate.
 
 Open:
 
@@ -191,9 +259,13 @@ Open:
   differs from that of the sign-off command's Verilator runs, so its loop
   account (worst 72 cycles, at a wait for the first tiles) and latency
   counts differ from the recorded figures.
-- Hold at FF leaves 11.0 ps at sign-off (a scan path in the command port)
-  and 17.6 ps into SRAM inputs, whose timing rests on the typical-only
-  views.
+- Hold at FF leaves 3.1 ps at sign-off (a scan link between two free flops,
+  `u_xbar.load_q[26]` to `u_seq.taken_q`) and 22.0 ps into SRAM inputs,
+  whose timing rests on the typical-only views. The repairs now aim just
+  above the bar, and the post-route repair stage, not a margin, is what
+  keeps the last endpoints there.
+- Port paths keep 2,273 hold buffers, because the port budgets give every
+  input a minimum delay of 0 from the mean clock arrival.
 
 ## Layout of the repository
 
@@ -222,10 +294,10 @@ The test command is
 
     make -j 2 ci
 
-which took 18 minutes 58 seconds in a run of `.ci/run` on a clean copy of
-commit fe6c7e7 on the project's 15-core machine, beside a sign-off run
-(run r23). The mutant check is the longest part (1,136 s), and `make equiv`
-runs beside it (431 s for the gated netlist). It runs the testbench, coverage and the mutant check under the sign-off
+which took 19 minutes 7 seconds in a run of `.ci/run` on a clean copy of
+commit 22f933b on the project's 15-core machine, beside a sign-off run
+(run r34). The mutant check is the longest part (1,145 s), and `make equiv`
+runs beside it (436 s). It runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again in the project's simulator with the checks of
 tag resolution bound in and
 the cycle account of the dependent loop (`make loop-check`), the latency
@@ -235,7 +307,7 @@ early sign-off of the placed design, and the equivalence of the placed
 netlist with the RTL (`make equiv`, see `tools/README.rst`).
 
 `make` alone builds through placement; `make gds` continues through scan
-stitching, clock trees, routing and the GDS merge. `make views` writes the
+stitching, clock trees, routing, the post-route repair and the GDS merge. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
 constraints) into `build/amc/views/` and reads the LEF and Liberty back, and
 `make views-commit` copies the LEF and Liberty into `views/`. `make reports`
