@@ -43,4 +43,5 @@ r31  cc38b6d  GDS, checks    +20.3     0    +3.1     0         0    23,502      
 r32  cb4681b  RTL checks     -         -    -        -         -    -             bench, coverage, both mutant draws, equiv: pass
 r33  0ab5ebd  record run     +20.3     0    +3.1     0         0    23,350        release 1.3 figures recorded: PASS
 r34  22f933b  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild of release 1.3: PASS
+r35  22f933b  release run    +20.3     0    +3.1     0         0    23,350        release 1.3: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

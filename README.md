@@ -12,8 +12,9 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 `make signoff` from a clean checkout of commit 22f933b (release 1.3) rebuilt
 the block and passed the whole sign-off command (run r34, **SIGNOFF PASS**, 30 checks passed), and
-`signoff run signoff/amc.toml --release` on that layout was run next with
-the release bars (run r35, its verdict below when recorded). The table gives the targets of the requirements
+`signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF
+PASS** with the release bars (run r35, 30 checks passed, the others not
+applicable). The table gives the targets of the requirements
 against the measured figures of the release 1.3 layout (runs r31 and r33), at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
 with 5% on-chip variation, extracted parasitics and the 10% derate on the
@@ -52,7 +53,8 @@ the block.
 
 Release 1.3 is commit 22f933b. `make signoff` from a clean checkout of it
 gave **SIGNOFF PASS** (run r34, 30 checks passed), and `signoff run signoff/amc.toml --release` on
-that layout followed with the release bars (run r35). Run r33
+that layout then gave **SIGNOFF PASS** with the release bars (run r35, 30
+checks passed). `runs/r35_release.rst` gives the before-and-after table. Run r33
 recorded the figures of the same layout in `runs/signoff.csv`. The commits
 after 22f933b change only the README, the run records and the documents.
 
