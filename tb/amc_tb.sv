@@ -164,7 +164,7 @@ module amc_tb;
       clk_high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
       clk_low_ps = int'(period_ns * 1000.0 + 0.5) - clk_high_ps;
     end
-    phase_ps = int'($urandom_range(899, 0));
+    phase_ps = range_on(RNG_CLOCK, 0, 899);
     #(real'(phase_ps) / 1000.0);
     forever begin
       clk = 1'b1;
@@ -177,7 +177,7 @@ module amc_tb;
   // pclk runs at 5 ns with a random phase against clk
   initial begin
     int phase_ps;
-    phase_ps = int'($urandom_range(4999, 0));
+    phase_ps = range_on(RNG_CLOCK, 0, 4999);
     #(real'(phase_ps) / 1000.0);
     forever begin
       pclk = 1'b1;
@@ -193,6 +193,30 @@ module amc_tb;
 
   always @(posedge pclk) begin
     pcycle <= pcycle + 1;
+  end
+
+  // with +port_trace, one line for each clk edge at which a port hands over
+  // data, and for each APB completion, to compare the stimulus and the
+  // cycles of two simulators
+  bit port_trace = 1'b0;
+  initial port_trace = $test$plusargs("port_trace");
+
+  always @(posedge clk) begin
+    if (port_trace && rst_n) begin
+      if ((cmd_valid && cmd_ready) || (midx_valid && midx_ready) || (colreq_valid && colreq_ready) ||
+          (colrsp_valid && colrsp_ready) || (mv_valid && mv_ready) || (wb_valid && wb_ready)) begin
+        $display("PORT %0d cmd %b %h midx %b %0d colreq %b %h colrsp %b mv %b %h wb %b %h", cycle,
+                 cmd_valid && cmd_ready, cmd_data[31:0], midx_valid && midx_ready, midx_value,
+                 colreq_valid && colreq_ready, colreq_data, colrsp_valid && colrsp_ready,
+                 mv_valid && mv_ready, mv_data[31:0], wb_valid && wb_ready, wb_data[31:0]);
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (port_trace && apb_psel && apb_penable && apb_pready) begin
+      $display("PORT apb %0d %b %h %h %h %b", pcycle, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pslverr);
+    end
   end
 
   // command source
@@ -253,13 +277,13 @@ module amc_tb;
           end
         end
       end
-      if (cmd_active && !(cmd_beat > 0 && chance(beat_gap_pct)) &&
+      if (cmd_active && !(cmd_beat > 0 && chance_on(RNG_CMD, beat_gap_pct)) &&
           !(cmd_beat == cmd_pause_beat && cmd_current.beats.size() == BEATS_MERGE_CU)) begin
         cmd_valid <= 1'b1;
         cmd_data <= cmd_current.beats[cmd_beat];
       end else begin
         cmd_valid <= 1'b0;
-        cmd_data <= {8{$urandom()}};
+        cmd_data <= rng_wide(RNG_CMD);
       end
     end
   end
@@ -315,7 +339,7 @@ module amc_tb;
         midx_value <= 3'(index_current.value);
       end else begin
         midx_valid <= 1'b0;
-        midx_value <= 3'($urandom());
+        midx_value <= 3'(rng_next(RNG_INDEX));
       end
     end
   end
@@ -368,7 +392,7 @@ module amc_tb;
           request_cycle.push_back(cycle);
         end
       end
-      colreq_ready <= chance(colreq_ready_pct);
+      colreq_ready <= chance_on(RNG_COLREQ, colreq_ready_pct);
 
       if (colrsp_valid && colrsp_ready) begin
         response_beat = response_beat + 1;
@@ -385,7 +409,7 @@ module amc_tb;
           response_active = 1'b1;
           response_beat = 0;
         end
-        if (response_active && !chance(colrsp_gap_pct)) begin
+        if (response_active && !chance_on(RNG_COLRSP, colrsp_gap_pct)) begin
           colrsp_valid <= 1'b1;
           colrsp_data <= response_data(response_current, response_beat);
         end else begin
@@ -475,7 +499,7 @@ module amc_tb;
       mv_stalled = mv_valid && !mv_ready;
       mv_held = mv_data;
     end
-    mv_ready <= chance(mv_ready_pct);
+    mv_ready <= chance_on(RNG_MV, mv_ready_pct);
   end
 
   // writeback output
@@ -512,7 +536,7 @@ module amc_tb;
       wb_stalled = wb_valid && !wb_ready;
       wb_held = wb_data;
     end
-    wb_ready <= chance(wb_ready_pct);
+    wb_ready <= chance_on(RNG_WB, wb_ready_pct);
   end
 
   // handshakes and outputs while the core is in reset, request stability, unknown outputs
@@ -584,7 +608,7 @@ module amc_tb;
             apb_penable <= 1'b0;
             apb_pwrite <= apb_write;
             apb_paddr <= apb_address;
-            apb_pwdata <= apb_write ? apb_data : 32'($urandom());
+            apb_pwdata <= apb_write ? apb_data : rng_next(RNG_APB);
             apb_state = 1;
             apb_wait = 0;
             apb_start_pcycle = pcycle;
@@ -737,7 +761,7 @@ module amc_tb;
       entry.factor = 13'sd128;
       return 16'(entry);
     end
-    pct = int'($urandom_range(99, 0));
+    pct = range(0, 99);
     if (pct < 70) begin
       entry.mode = SCALE_MUL;
       if (extreme || pct < 7) begin
@@ -852,7 +876,7 @@ module amc_tb;
 
   // asynchronous assertion at any point of the cycle, then the minimum length
   task automatic core_reset_pulse(real length_ns);
-    #(real'($urandom_range(800, 1)) / 1000.0);
+    #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
     rst_n = 1'b0;
     forget_core();
     #(length_ns);
@@ -860,14 +884,14 @@ module amc_tb;
   endtask
 
   task automatic apb_reset_pulse(real length_ns);
-    #(real'($urandom_range(4900, 1)) / 1000.0);
+    #(real'(range_on(RNG_RESET, 1, 4900)) / 1000.0);
     presetn = 1'b0;
     #(length_ns);
     presetn = 1'b1;
   endtask
 
   task automatic both_reset_pulse(real length_ns);
-    #(real'($urandom_range(800, 1)) / 1000.0);
+    #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
     rst_n = 1'b0;
     presetn = 1'b0;
     forget_core();
@@ -929,14 +953,11 @@ module amc_tb;
 
   initial begin
     int watchdog_us;
-    int seed;
     model = new();
     stim = new(model);
     shadow_reset();
     void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
+    rng_start();
     watchdog_us = 400;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork

@@ -44,7 +44,7 @@
     @(posedge clk);
     clk_rise_ns = $realtime;
     do begin
-      assert_ns = clk_rise_ns + real'($urandom_range(800, 2)) / 1000.0;
+      assert_ns = clk_rise_ns + real'(range_on(RNG_RESET, 2, 800)) / 1000.0;
     end while (assert_ns > pclk_fall_ns + 2.45 && assert_ns < pclk_fall_ns + 2.55);
     #(assert_ns - clk_rise_ns);
     rst_n = 1'b0;
@@ -56,7 +56,7 @@
     pclk_cycles = int'($ceil((assert_ns - pclk_fall_ns + RESET_NS + real'(clk_cycles) * period_ns) / 5.0));
     apb_release_ns = pclk_fall_ns + real'(pclk_cycles) * 5.0 + 1.0;
     clk_cycles = $rtoi((apb_release_ns + real'(gap) * period_ns - clk_rise_ns) / period_ns + 0.5);
-    core_release_ns = clk_rise_ns + real'(clk_cycles) * period_ns + real'($urandom_range(800, 2)) / 1000.0;
+    core_release_ns = clk_rise_ns + real'(clk_cycles) * period_ns + real'(range_on(RNG_RESET, 2, 800)) / 1000.0;
     fork
       begin
         #(core_release_ns - assert_ns);
@@ -71,7 +71,7 @@
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= address;
-    apb_pwdata <= write ? data : 32'($urandom());
+    apb_pwdata <= write ? data : rng_next(RNG_APB);
     @(negedge pclk);
     apb_penable <= 1'b1;
     @(posedge pclk);

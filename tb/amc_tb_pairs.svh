@@ -107,9 +107,9 @@
     // asserted inside the cycle, at any point of it
     if (offset > 0) begin
       repeat (offset) @(posedge clk);
-      #(real'($urandom_range(800, 1)) / 1000.0);
+      #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
     end else begin
-      #(real'($urandom_range(400, 1)) / 1000.0);
+      #(real'(range_on(RNG_RESET, 1, 400)) / 1000.0);
     end
     if (core) begin
       rst_n = 1'b0;

@@ -127,12 +127,91 @@ package amc_tb_pkg;
     return h;
   endfunction
 
+  // the testbench's own random streams
+  // Every draw of stimulus comes from these, never from the simulator's
+  // $urandom, so that every simulator gives the same stimulus and the same
+  // cycle figures from one +seed. Each process that draws has a stream of
+  // its own, so the order in which a simulator schedules processes within a
+  // time step does not change any stream. A stream is a 64-bit xorshift*
+  // generator whose start comes from +seed (0 without it) and the stream's
+  // number, and is set up at its first draw, whichever process comes first.
+  typedef enum int {
+    RNG_TEST,      // the test thread: pictures, commands, tables, directed cases
+    RNG_CMD,       // command driver: gaps between beats, data while idle
+    RNG_INDEX,     // index driver: value while idle
+    RNG_COLREQ,    // collocated request sink: colreq_ready
+    RNG_COLRSP,    // collocated responder: gaps between beats
+    RNG_MV,        // MV sink: mv_ready
+    RNG_WB,        // writeback sink: wb_ready
+    RNG_APB,       // APB master: write data of reads
+    RNG_CLOCK,     // clock phases at time 0
+    RNG_RESET,     // points within a cycle at which resets are asserted
+    RNG_STREAMS
+  } rng_stream_e;
+
+  longint unsigned rng_state[RNG_STREAMS];
+  bit rng_ready = 1'b0;
+  int rng_seed = 0;
+
+  function automatic void rng_start();
+    longint unsigned z;
+    if (rng_ready) begin
+      return;
+    end
+    if (!$value$plusargs("seed=%d", rng_seed)) begin
+      rng_seed = 0;
+    end
+    for (int s = 0; s < RNG_STREAMS; s++) begin
+      // splitmix64 of the seed and the stream, never zero
+      z = 64'h9e3779b97f4a7c15 * (64'(unsigned'(rng_seed)) * 64'd64 + 64'(s) + 64'd1);
+      z = (z ^ (z >> 30)) * 64'hbf58476d1ce4e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d049bb133111eb;
+      z = z ^ (z >> 31);
+      rng_state[s] = (z == 64'd0) ? 64'h2545f4914f6cdd1d : z;
+    end
+    rng_ready = 1'b1;
+  endfunction
+
+  // the next 32 bits of a stream
+  function automatic int unsigned rng_next(rng_stream_e s);
+    longint unsigned x;
+    rng_start();
+    x = rng_state[s];
+    x = x ^ (x >> 12);
+    x = x ^ (x << 25);
+    x = x ^ (x >> 27);
+    rng_state[s] = x;
+    x = x * 64'h2545f4914f6cdd1d;
+    return x[63:32];
+  endfunction
+
+  // eight draws, the first in the low word
+  function automatic logic [255:0] rng_wide(rng_stream_e s);
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) begin
+      value[w * 32 +: 32] = rng_next(s);
+    end
+    return value;
+  endfunction
+
+  // a value from low to high, both included, like $urandom_range(high, low)
+  function automatic int range_on(rng_stream_e s, int low, int high);
+    longint unsigned span;
+    span = 64'(unsigned'(32'(high - low))) + 64'd1;
+    return low + int'(64'(rng_next(s)) % span);
+  endfunction
+
+  function automatic bit chance_on(rng_stream_e s, int pct);
+    return range_on(s, 0, 99) < pct;
+  endfunction
+
+  // draws of the test thread
   function automatic int range(int low, int high);
-    return low + int'($urandom_range(32'(high - low), 0));
+    return range_on(RNG_TEST, low, high);
   endfunction
 
   function automatic bit chance(int pct);
-    return int'($urandom_range(99, 0)) < pct;
+    return chance_on(RNG_TEST, pct);
   endfunction
 
   function automatic int clamp18(int value);
@@ -1065,7 +1144,7 @@ package amc_tb_pkg;
       shape.y = y;
       shape.log2_w = log2_w;
       shape.log2_h = log2_h;
-      pct = int'($urandom_range(99, 0));
+      pct = range(0, 99);
       if (log2_w < 3 || log2_h < 3) begin
         shape.role = ROLE_OTHER;
       end else if (pct < cfg.merge_pct) begin

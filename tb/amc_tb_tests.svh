@@ -1147,7 +1147,7 @@
   endtask
 
   task automatic mid_reset(bit core, bit apb);
-    #(real'($urandom_range(800, 1)) / 1000.0);
+    #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
     if (core) begin
       rst_n = 1'b0;
       forget_core();
@@ -1195,7 +1195,7 @@
     stim.random_picture(cfg, 3);
     `AMC_WAIT(cmd_active && cmd_current.beats.size() == BEATS_MERGE_CU && cmd_beat == 2, 20000,
               "merge CU command part way")
-    wait_cycles(int'($urandom_range(3, 0)));
+    wait_cycles(range(0, 3));
     mid_reset(1'b1, 1'b0);
     cmd_pause_beat = -1;
     restart_after_core_reset(cfg, "core reset inside a command");
@@ -1429,7 +1429,7 @@
     segment_end("index out of range", 10000);
 
     // malformed commands
-    raw = {8{$urandom()}};
+    raw = rng_wide(RNG_TEST);
     raw[1:0] = OP_NOP;
     stim.push_cmd(raw, 1, -1, 1'b0, 1'b0, -1);
     model.command(raw);
