@@ -3,7 +3,7 @@ module amc_tb;
   // the bench sets its own time unit, because at a precision of 1 ns the
   // clock half-periods round to zero and time never advances
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   import amc_pkg::*;
   import amc_model_pkg::*;
@@ -175,10 +175,13 @@ module amc_tb;
   end
 
   // pclk runs at 5 ns with a random phase against clk
+  // The phase is half a picosecond off the clk grid, so that no pclk edge
+  // falls in the time step of a clk edge, where the order of the two
+  // domains' processes would be each simulator's own.
   initial begin
     int phase_ps;
     phase_ps = range_on(RNG_CLOCK, 0, 4999);
-    #(real'(phase_ps) / 1000.0);
+    #((real'(phase_ps) + 0.5) / 1000.0);
     forever begin
       pclk = 1'b1;
       #2.5;
@@ -205,10 +208,10 @@ module amc_tb;
     if (port_trace && rst_n) begin
       if ((cmd_valid && cmd_ready) || (midx_valid && midx_ready) || (colreq_valid && colreq_ready) ||
           (colrsp_valid && colrsp_ready) || (mv_valid && mv_ready) || (wb_valid && wb_ready)) begin
-        $display("PORT %0d cmd %b %h midx %b %0d colreq %b %h colrsp %b mv %b %h wb %b %h", cycle,
-                 cmd_valid && cmd_ready, cmd_data[31:0], midx_valid && midx_ready, midx_value,
-                 colreq_valid && colreq_ready, colreq_data, colrsp_valid && colrsp_ready,
-                 mv_valid && mv_ready, mv_data[31:0], wb_valid && wb_ready, wb_data[31:0]);
+        $display("PORT %0d cmd %h midx %h colreq %h colrsp %b mv %h wb %h", cycle,
+                 (cmd_valid && cmd_ready) ? cmd_data[31:0] : 32'hz, (midx_valid && midx_ready) ? midx_value : 3'hz,
+                 (colreq_valid && colreq_ready) ? colreq_data : 32'hz, colrsp_valid && colrsp_ready,
+                 (mv_valid && mv_ready) ? mv_data[31:0] : 32'hz, (wb_valid && wb_ready) ? wb_data[31:0] : 32'hz);
       end
     end
   end
@@ -228,9 +231,10 @@ module amc_tb;
   int cmd_beat = 0;
   int cmd_wait = 0;
 
-  always @(posedge clk) begin
+  task automatic command_step();
     cmd_item head;
     bit ready_to_go;
+    bit gap_drawn;
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       cmd_active = 1'b0;
@@ -277,7 +281,8 @@ module amc_tb;
           end
         end
       end
-      if (cmd_active && !(cmd_beat > 0 && chance_on(RNG_CMD, beat_gap_pct)) &&
+      gap_drawn = chance_on(RNG_CMD, beat_gap_pct);
+      if (cmd_active && !(cmd_beat > 0 && gap_drawn) &&
           !(cmd_beat == cmd_pause_beat && cmd_current.beats.size() == BEATS_MERGE_CU)) begin
         cmd_valid <= 1'b1;
         cmd_data <= cmd_current.beats[cmd_beat];
@@ -286,7 +291,7 @@ module amc_tb;
         cmd_data <= rng_wide(RNG_CMD);
       end
     end
-  end
+  endtask
 
   // merge index source
 
@@ -296,7 +301,7 @@ module amc_tb;
   longint pending_index[$];
   bit pending_ok[$];
 
-  always @(posedge clk) begin
+  task automatic index_step();
     index_item head;
     if (!rst_n) begin
       midx_valid <= 1'b0;
@@ -342,7 +347,7 @@ module amc_tb;
         midx_value <= 3'(rng_next(RNG_INDEX));
       end
     end
-  end
+  endtask
 
   // collocated responder
 
@@ -355,10 +360,11 @@ module amc_tb;
             stim.col_word(tile.picture, x8, y8, 1'b1), stim.col_word(tile.picture, x8, y8, 1'b0)};
   endfunction
 
-  always @(posedge clk) begin
+  task automatic collocated_step();
     colreq_t request;
     tile_item tile;
     int found;
+    bit gap_drawn;
     // requests are judged only after the first reset, because a random start state can raise colreq_valid
     if (!rst_n || !armed) begin
       colreq_ready <= 1'b0;
@@ -393,6 +399,7 @@ module amc_tb;
         end
       end
       colreq_ready <= chance_on(RNG_COLREQ, colreq_ready_pct);
+      gap_drawn = chance_on(RNG_COLRSP, colrsp_gap_pct);
 
       if (colrsp_valid && colrsp_ready) begin
         response_beat = response_beat + 1;
@@ -409,7 +416,7 @@ module amc_tb;
           response_active = 1'b1;
           response_beat = 0;
         end
-        if (response_active && !chance_on(RNG_COLRSP, colrsp_gap_pct)) begin
+        if (response_active && !gap_drawn) begin
           colrsp_valid <= 1'b1;
           colrsp_data <= response_data(response_current, response_beat);
         end else begin
@@ -417,7 +424,7 @@ module amc_tb;
         end
       end
     end
-  end
+  endtask
 
   // MV output: order, content and latency
 
@@ -429,7 +436,7 @@ module amc_tb;
   logic mv_stalled = 1'b0;
   logic [255:0] mv_held = '0;
 
-  always @(posedge clk) begin
+  task automatic mv_step();
     mv_beat_t expected;
     int latency;
     if (!rst_n) begin
@@ -500,14 +507,14 @@ module amc_tb;
       mv_held = mv_data;
     end
     mv_ready <= chance_on(RNG_MV, mv_ready_pct);
-  end
+  endtask
 
   // writeback output
 
   logic wb_stalled = 1'b0;
   logic [127:0] wb_held = '0;
 
-  always @(posedge clk) begin
+  task automatic writeback_step();
     wb_beat_t expected;
     int serial;
     if (!rst_n) begin
@@ -537,14 +544,14 @@ module amc_tb;
       wb_held = wb_data;
     end
     wb_ready <= chance_on(RNG_WB, wb_ready_pct);
-  end
+  endtask
 
   // handshakes and outputs while the core is in reset, request stability, unknown outputs
 
   logic colreq_stalled = 1'b0;
   logic [31:0] colreq_held = '0;
 
-  always @(posedge clk) begin
+  task automatic reset_monitor_step();
     if (armed) begin
       if (!rst_n) begin
         if (cmd_valid && cmd_ready) begin
@@ -572,7 +579,7 @@ module amc_tb;
         colreq_held = colreq_data;
       end
     end
-  end
+  endtask
 
   // APB master
 
@@ -809,7 +816,7 @@ module amc_tb;
   endtask
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(clk_done);
   endtask
 
   function automatic bit quiet();
@@ -822,7 +829,7 @@ module amc_tb;
     int count;
     count = 0;
     while (!quiet() && count < limit) begin
-      @(posedge clk);
+      @(clk_done);
       count = count + 1;
     end
     if (!quiet()) begin
@@ -950,6 +957,26 @@ module amc_tb;
   `include "amc_tb_apb.svh"
 
   // run control
+
+  // port drivers and monitors, in one fixed order
+  // The drivers share counters and queues with each other and with the test
+  // thread. Separate processes on one edge would run in an order that each
+  // simulator picks for itself, so the stimulus and its cycles would differ
+  // between simulators. The test thread waits for clk_done instead of the
+  // edge, so it always runs after the drivers.
+  event clk_done;
+  real last_clk_edge_ns = 0.0;
+
+  always @(posedge clk) begin
+    last_clk_edge_ns = $realtime;
+    command_step();
+    index_step();
+    collocated_step();
+    mv_step();
+    writeback_step();
+    reset_monitor_step();
+    -> clk_done;
+  end
 
   initial begin
     int watchdog_us;

@@ -1,13 +1,8 @@
   // both resets released apart
 
-  real last_clk_edge_ns = 0.0;
   int release_offset_bins[10];
   int release_trials = 0;
   int release_refused = 0;
-
-  always @(posedge clk) begin
-    last_clk_edge_ns = $realtime;
-  end
 
   // rst_n is released gap clk cycles after presetn (before it for a negative gap), plus a random part of a
   // cycle. A master on another reset can hold a transfer over the release of presetn, but the bench's master
@@ -41,7 +36,7 @@
     // rising edge, so that no check samples a reset in the instant that it changes.
     @(negedge pclk);
     pclk_fall_ns = $realtime;
-    @(posedge clk);
+    @(clk_done);
     clk_rise_ns = $realtime;
     do begin
       assert_ns = clk_rise_ns + real'(range_on(RNG_RESET, 2, 800)) / 1000.0;

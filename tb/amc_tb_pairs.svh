@@ -57,7 +57,7 @@
     int tries;
     fork
       if (core) begin
-        @(posedge clk);
+        @(clk_done);
         @(negedge clk);
         if (!cmd_valid) begin
           fail($sformatf("%s: no command offered in the first cycle after release", what));
@@ -106,7 +106,7 @@
 
     // asserted inside the cycle, at any point of it
     if (offset > 0) begin
-      repeat (offset) @(posedge clk);
+      repeat (offset) @(clk_done);
       #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
     end else begin
       #(real'(range_on(RNG_RESET, 1, 400)) / 1000.0);

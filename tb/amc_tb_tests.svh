@@ -4,7 +4,7 @@
       int waited; \
       waited = 0; \
       while (!(condition) && waited < (limit)) begin \
-        @(posedge clk); \
+        @(clk_done); \
         waited = waited + 1; \
       end \
       if (!(condition)) begin \
@@ -1015,7 +1015,7 @@
       if (in_pclk) begin
         @(posedge pclk);
       end else begin
-        @(posedge clk);
+        @(clk_done);
       end
     end
     if (core) begin
@@ -1572,7 +1572,7 @@
     first = stim.serial;
     stim.place_merge(128, 8, 3, 3, NAMES_TAGGED, PICK_LISTED, 1'b0);
     for (int n = 0; n < 100; n++) begin
-      @(posedge clk);
+      @(clk_done);
       if (cmd_ready) begin
         fail("cmd_ready high while CTRL.enable is 0");
         break;
