@@ -23,10 +23,12 @@ PATH_FIELDS = ("scene", "start", "start_kind", "start_inst", "start_master", "st
                "end", "end_kind", "end_inst", "end_master", "end_pin",
                "slack", "launch", "capture", "crpr")
 
-# repair targets in ps: 8 ps uncertainty plus 15 ps margin, and a further
-# 15 ps at the SRAM inputs; slack is taken after the uncertainty
-TARGET = {"SRAM input": 30.0}
-DEFAULT_TARGET = 15.0
+# the drift window starts at the repair stage's target, its hold margin over
+# the uncertainty, which the flow's settings give by stage and class; slack
+# is taken after the uncertainty
+SETTINGS = Path(__file__).with_name("settings.tcl")
+MARGINS = {"cts": ("cts_hold_margin", "cts_sram_hold_margin"),
+           "route": ("route_hold_margin", "route_sram_hold_margin")}
 WINDOW = 10.0
 
 
@@ -49,6 +51,23 @@ def read_table(path, fields):
                 fail(f"{path}:{number} has {len(row)} fields, not {len(header)}")
             rows.append(dict(zip(header, row)))
     return rows
+
+
+def repair_targets(repair):
+    values = {}
+    for line in SETTINGS.read_text().splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "set":
+            values[words[1]] = words[2]
+    targets = []
+    for name in MARGINS[repair]:
+        if name not in values:
+            fail(f"{SETTINGS} sets no {name}")
+        try:
+            targets.append(float(values[name]))
+        except ValueError:
+            fail(f"{SETTINGS} sets {name} to {values[name]}, not a number")
+    return targets
 
 
 def read_groups(folder):
@@ -232,11 +251,12 @@ def before(args):
             endpoint_class[row["end"]][label] += 1
     worst = worst_by(read_paths(folder / "before.tsv"), "end")
     groups = read_groups(folder)
+    default_target, sram_target = repair_targets(args.repair)
     design = {label: [0, 0] for label in CLASSES}
     for row in worst.values():
         label, _ = classify(row, groups)
         design[label][0] += 1
-        design[label][1] += float(row["slack"]) < TARGET.get(label, DEFAULT_TARGET)
+        design[label][1] += float(row["slack"]) < (sram_target if label == "SRAM input" else default_target)
     rows = []
     paths = []
     missing = 0
@@ -245,7 +265,7 @@ def before(args):
         found = [worst[end] for end in ends if end in worst]
         missing += len(ends) - len(found)
         slacks = sorted(float(row["slack"]) for row in found)
-        target = TARGET.get(label, DEFAULT_TARGET)
+        target = sram_target if label == "SRAM input" else default_target
         skews = [float(row["capture"]) - float(row["launch"]) for row in found if row["launch"] != "-"]
         credits = [float(row["crpr"]) for row in found]
         if slacks:
@@ -296,6 +316,7 @@ def drift(args):
     _, second, _ = read_buffers(signoff)
     added = {row["end"] for name, row in second.items() if name not in first and name not in first_untimed}
 
+    default_target, sram_target = repair_targets(args.repair)
     losses = {label: [] for label in CLASSES}
     absent = 0
     skipped = 0
@@ -304,7 +325,7 @@ def drift(args):
             skipped += 1
             continue
         label, _ = classify(row, groups)
-        target = TARGET.get(label, DEFAULT_TARGET)
+        target = sram_target if label == "SRAM input" else default_target
         slack = float(row["slack"])
         if not target <= slack <= target + args.window:
             continue
@@ -324,8 +345,8 @@ def drift(args):
     modes = args.scene or "worst of both modes"
     print_table(f"hold slack loss, {args.title or f'{stage} minus {signoff}'} (ps, {modes} at FF)",
                 ["class", "endpoints", "mean", "median", "p90", "p95", "max", "min"], rows)
-    print(f"window: {DEFAULT_TARGET:.0f} to {DEFAULT_TARGET + args.window:.0f} ps, SRAM inputs "
-          f"{TARGET['SRAM input']:.0f} to {TARGET['SRAM input'] + args.window:.0f} ps; "
+    print(f"window ({args.repair} repair targets): {default_target:g} to {default_target + args.window:g} ps, "
+          f"SRAM inputs {sram_target:g} to {sram_target + args.window:g} ps; "
           f"{absent} window endpoints not timed in the second table; "
           f"{skipped} endpoints left out for hold buffers added between the two")
 
@@ -343,12 +364,16 @@ def main():
     command.set_defaults(run=count)
     command = commands.add_parser("before", help="hold slack before repair by class")
     command.add_argument("folder")
+    command.add_argument("--repair", choices=sorted(MARGINS), required=True,
+                         help="the repair stage whose hold targets count as the target")
     command.add_argument("--paths", type=int, default=5)
     command.add_argument("--title")
     command.set_defaults(run=before)
     command = commands.add_parser("drift", help="hold slack loss from one timing to another by class")
     command.add_argument("stage")
     command.add_argument("signoff")
+    command.add_argument("--repair", choices=sorted(MARGINS), required=True,
+                         help="the repair stage whose hold targets start the window")
     command.add_argument("--window", type=float, default=WINDOW, help="ps above the target, default %(default)s")
     command.add_argument("--scene", choices=("fast", "shift_fast"), help="one scene in place of the worse of both")
     command.add_argument("--title")
