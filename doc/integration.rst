@@ -157,6 +157,18 @@ rst_n, presetn                       none   909 ps      held at 1   BUFx4
 
 The driver is ``BUFx4_ASAP7_75t_L`` on every input. The loads are those of the
 functional constraints, and the shift constraints put 10 fF on every output.
+
+For hold, every input is constrained with a minimum input delay of 0, counted
+from the same mean clock arrival, and every output with a minimum output delay
+of 0. An input may therefore change just as the clock reaches the port
+registers, which lie within 11.4 ps of the mean, and only the delay from the
+pin to the first register keeps the old value there for the register's hold
+time, the skew and the 8 ps hold uncertainty. Meeting that took 2,273 of the 2,502 hold buffers
+of the release 1.3 layout (run r33), on the paths from the input pins to their
+first registers. A chip whose drivers change later than the mean arrival can
+give its own minimum input delay. With a larger minimum most of those buffers
+are not needed, but removing them means laying the block out again from
+constraints that state the chip's figure.
 In the functional mode the chains carry nothing, yet their ends are timed to
 the budget of their clock. ``rst_n`` and ``presetn`` are bounded to 909 ps
 from the pin to the first stage of their synchronizer, without clock latency
