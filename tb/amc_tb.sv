@@ -202,16 +202,21 @@ module amc_tb;
   // data, and for each APB completion, to compare the stimulus and the
   // cycles of two simulators
   bit port_trace = 1'b0;
+
+  function automatic string port_word(bit taken, logic [31:0] value);
+    return taken ? $sformatf("%h", value) : "-";
+  endfunction
+
   initial port_trace = $test$plusargs("port_trace");
 
   always @(posedge clk) begin
     if (port_trace && rst_n) begin
       if ((cmd_valid && cmd_ready) || (midx_valid && midx_ready) || (colreq_valid && colreq_ready) ||
           (colrsp_valid && colrsp_ready) || (mv_valid && mv_ready) || (wb_valid && wb_ready)) begin
-        $display("PORT %0d cmd %h midx %h colreq %h colrsp %b mv %h wb %h", cycle,
-                 (cmd_valid && cmd_ready) ? cmd_data[31:0] : 32'hz, (midx_valid && midx_ready) ? midx_value : 3'hz,
-                 (colreq_valid && colreq_ready) ? colreq_data : 32'hz, colrsp_valid && colrsp_ready,
-                 (mv_valid && mv_ready) ? mv_data[31:0] : 32'hz, (wb_valid && wb_ready) ? wb_data[31:0] : 32'hz);
+        $display("PORT %0d cmd %s midx %s colreq %s colrsp %b mv %s wb %s", cycle,
+                 port_word(cmd_valid && cmd_ready, cmd_data[31:0]), port_word(midx_valid && midx_ready, 32'(midx_value)),
+                 port_word(colreq_valid && colreq_ready, colreq_data), colrsp_valid && colrsp_ready,
+                 port_word(mv_valid && mv_ready, mv_data[31:0]), port_word(wb_valid && wb_ready, wb_data[31:0]));
       end
     end
   end
