@@ -597,6 +597,8 @@ package amc_tb_pkg;
 
     function list_motion_t random_list(int px, int py, bit predicted);
       list_motion_t motion;
+      int mv_x;
+      int mv_y;
       motion = '0;
       if (!predicted) begin
         return motion;
@@ -604,11 +606,13 @@ package amc_tb_pkg;
       motion.pred = 1'b1;
       motion.ref_idx = chance(75) ? 4'd0 : 4'(range(1, 3));
       if (cfg.extreme) begin
-        motion.mv = mv_of(chance(50) ? 131071 - range(0, 40) : -131072 + range(0, 40),
-                          chance(50) ? 131071 - range(0, 40) : -131072 + range(0, 40));
+        mv_x = chance(50) ? 131071 - range(0, 40) : -131072 + range(0, 40);
+        mv_y = chance(50) ? 131071 - range(0, 40) : -131072 + range(0, 40);
       end else begin
-        motion.mv = mv_of(motion_x + (px >> 3) + range(-48, 48), motion_y - (py >> 4) + range(-48, 48));
+        mv_x = motion_x + (px >> 3) + range(-48, 48);
+        mv_y = motion_y - (py >> 4) + range(-48, 48);
       end
+      motion.mv = mv_of(mv_x, mv_y);
       return motion;
     endfunction
 
@@ -673,6 +677,8 @@ package amc_tb_pkg;
                                      int spread);
       rec_list_t entry;
       list_motion_t base;
+      int mv_x;
+      int mv_y;
       entry = '0;
       if (!predicted) begin
         return entry;
@@ -681,9 +687,13 @@ package amc_tb_pkg;
       entry.pred = 1'b1;
       entry.ref_idx = base.ref_idx;
       entry.cpmv0 = base.mv;
-      entry.cpmv1 = mv_of(int'(base.mv.x) + range(-spread, spread), int'(base.mv.y) + range(-spread, spread));
+      mv_x = int'(base.mv.x) + range(-spread, spread);
+      mv_y = int'(base.mv.y) + range(-spread, spread);
+      entry.cpmv1 = mv_of(mv_x, mv_y);
       if (six_param) begin
-        entry.cpmv2 = mv_of(int'(base.mv.x) + range(-spread, spread), int'(base.mv.y) + range(-spread, spread));
+        mv_x = int'(base.mv.x) + range(-spread, spread);
+        mv_y = int'(base.mv.y) + range(-spread, spread);
+        entry.cpmv2 = mv_of(mv_x, mv_y);
       end
       return entry;
     endfunction
@@ -901,8 +911,10 @@ package amc_tb_pkg;
               real_count = k + 1;
             end
           end
-          if (real_count > 0 && chance(85)) begin
-            return range(0, real_count - 1);
+          if (real_count > 0) begin
+            if (chance(85)) begin
+              return range(0, real_count - 1);
+            end
           end
         end
         default: begin
@@ -1096,13 +1108,19 @@ package amc_tb_pkg;
       int half;
       int quarter;
       bit fits;
+      bit split;
+      bit rectangle;
       shape_t shape;
       size = 1 << log2_size;
       if (x >= pic_width || y >= pic_height) begin
         return;
       end
       fits = x + size <= pic_width && y + size <= pic_height;
-      if (log2_size > 3 && (!fits || chance(cfg.split_pct[log2_size]))) begin
+      split = log2_size > 3 && !fits;
+      if (log2_size > 3 && fits) begin
+        split = chance(cfg.split_pct[log2_size]);
+      end
+      if (split) begin
         half = size / 2;
         partition(x, y, log2_size - 1, shapes);
         partition(x + half, y, log2_size - 1, shapes);
@@ -1113,7 +1131,11 @@ package amc_tb_pkg;
       if (!fits) begin
         return;
       end
-      if (log2_size > 3 && chance(cfg.rect_pct)) begin
+      rectangle = 1'b0;
+      if (log2_size > 3) begin
+        rectangle = chance(cfg.rect_pct);
+      end
+      if (rectangle) begin
         half = size / 2;
         quarter = size / 4;
         case (range(0, 2))
