@@ -321,7 +321,7 @@ gate-estimate: $(NETLIST)
 
 # the whole sign-off of the routed layout, with the project's own checks first
 .PHONY: signoff
-signoff: gds check-floorplan fanout-report reset-sim scan-shift latency-report views reports
+signoff: gds check-floorplan fanout-report reset-sim scan-shift latency-report sim-compare views reports
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # hand-off views and reports
@@ -396,3 +396,31 @@ report-excerpts: reports views latency-report
 	@$(PYTHON_EXE) flow/excerpts.py $(REPORT_FILES) $(LOOP_DIR)/latency_report.txt $(VIEWS)/check.log > $(REPORTS)/excerpts.txt
 	@cat $(REPORTS)/excerpts.txt
 
+
+# one stimulus in both simulators: every bench run with +port_trace, at the
+# bench's own seed and at seed 1, in the project's simulator and in Verilator,
+# which the sign-off command runs the bench in, and the traces, figures and
+# cycle counts compared run by run
+COMPARE_DIR ?= build/compare
+COMPARE_SEEDS ?= 0 1
+COMPARE_JOBS ?= 8
+BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+COMPARE_LOGS := $(foreach seed,$(COMPARE_SEEDS),$(foreach run,$(BENCH_RUNS),$(run)_$(seed)))
+
+.PHONY: sim-compare
+sim-compare:
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/project $(COMPARE_DIR)/verilator
+	@printf '%s\n' --timescale 1ns/1ps --top amc_tb -Itb -Imodel -Irtl $(wildcard tb/models/*.sv) $(BENCH_FILES) > $(COMPARE_DIR)/bench.f
+	$(call run,$(COMPARE_DIR)/verilator.log,verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module amc_tb -Itb -Imodel -Irtl --Mdir $(COMPARE_DIR)/obj -j $(COMPARE_JOBS) -o bench \
+	  $(wildcard tb/models/*.sv) $(BENCH_FILES))
+	@for seed in $(COMPARE_SEEDS); do \
+	  plus=$$( [ $$seed -gt 0 ] && echo +seed=$$seed ); \
+	  for run in $(BENCH_RUNS); do \
+	    $(COMPARE_DIR)/obj/bench +test=$$run $$plus +period_ns=0.909 +port_trace > $(COMPARE_DIR)/verilator/$${run}_$$seed.log 2>&1 & \
+	    $(BENCH_SIM) -f $(COMPARE_DIR)/bench.f +test=$$run $$plus +period_ns=0.909 +port_trace > $(COMPARE_DIR)/project/$${run}_$$seed.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@python3 tests/compare/compare_traces.py $(COMPARE_DIR)/project $(COMPARE_DIR)/verilator $(COMPARE_LOGS) > $(COMPARE_DIR)/compare.txt; \
+	  status=$$?; cat $(COMPARE_DIR)/compare.txt; exit $$status
