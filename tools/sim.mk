@@ -7,5 +7,8 @@ SIM = $(SIM_TOOL) sim
 BENCH_THREADS ?= 2
 BENCH_SIM = $(SIM) --threads $(BENCH_THREADS) --seed 1
 
+# options of a bench run from a random start state of the block, seed $(1)
+BENCH_RANDOM_START = --two-state=random:$(1) --two-state-module $(DESIGN)
+
 # shift through every scan chain of a netlist in the simulator
 SCAN_SHIFT = tools/scan_shift.sh
