@@ -10,13 +10,25 @@ module amc_trace;
     amc_tb.trace_bound = 1'b1;
   end
 
+  // The monitors start when rst_n rises after its first fall, because a random start state can hold any
+  // value in the core until then. Every later reset clears them while core_rst_n is low, and the first cycle
+  // with core_rst_n high is judged.
+  bit reset_seen;
+  logic live;
+
+  always @(negedge amc_tb.dut.rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  assign live = reset_seen && amc_tb.dut.core_rst_n === 1'b1;
+
   logic [1:0] slots_before;
   logic ready_before;
 
   always @(posedge amc_tb.dut.clk) begin
     slots_before <= amc_tb.dut.slot_valid;
     ready_before <= amc_tb.dut.midx_ready;
-    if (enabled && amc_tb.dut.core_rst_n) begin
+    if (enabled && live) begin
       if (amc_tb.dut.slot_valid != slots_before) begin
         $display("TRACE %0d slots=%b head=%0d", amc_tb.cycle, amc_tb.dut.slot_valid, amc_tb.dut.slot_head);
       end
@@ -24,7 +36,7 @@ module amc_trace;
         $display("TRACE %0d midx_ready", amc_tb.cycle);
       end
     end
-    if (enabled && amc_tb.dut.core_rst_n) begin
+    if (enabled && live) begin
       if (amc_tb.dut.midx_valid && amc_tb.dut.midx_ready) begin
         $display("TRACE %0d index", amc_tb.cycle);
       end
@@ -113,7 +125,7 @@ module amc_trace;
   end
 
   always @(posedge amc_tb.dut.clk) begin
-    if (!amc_tb.dut.core_rst_n) begin
+    if (!live) begin
       index_history.delete();
       held_valid <= 1'b0;
     end else begin
@@ -284,7 +296,7 @@ module amc_trace;
   endtask
 
   always @(posedge amc_tb.dut.clk) begin
-    if (!amc_tb.dut.core_rst_n) begin
+    if (!live) begin
       foreach (unselected[t]) begin
         unselected[t] = 0;
       end
