@@ -215,11 +215,11 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 # checks that continuous integration runs, in this order: the testbench,
-# coverage and mutants under the sign-off command, the tag resolution checks,
-# loop account and latency report, the model's self-test, the layout tables
-# of the interface document, the flow through placement with its floorplan
-# check and the early sign-off, and the equivalence of the placed netlist with
-# the RTL
+# coverage and mutants under the sign-off command, the tag resolution checks
+# with the loop account and latency report, the model's self-test, the layout
+# tables of the interface document, the flow through placement with its
+# floorplan check and the early sign-off, and the equivalence of the placed
+# netlist with the RTL
 # (tools/README.rst)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= 8
@@ -227,6 +227,11 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci function model-test layout-tables
 
 ci: function latency-report model-test layout-tables place check-floorplan early equiv
+
+# the loop check at one seed from a random start, on the runs that name a CU
+# in flight; make signoff runs all of it
+ci: LOOP_SEEDS = 2
+ci: LOOP_RANDOM_RUNS = $(LOOP_NAMED_RUNS)
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
@@ -256,36 +261,62 @@ reset-sim:
 	  > run.log 2>&1 || { tail -n 20 run.log; echo "reset-sim: failed"; exit 1; }
 	@grep "^reset:" build/reset-sim/run.log
 
-# every bench run with the checks of tag resolution bound in, and the cycle
-# account of the dependent loop from a trace of the depchain run, for its
-# z-order chain and for the chain whose temporal names are evaluated while
-# the CU before is in the builders
+# every bench run with the checks of tag resolution bound in, from the
+# bench's own start and from a random start state at each of LOOP_SEEDS (the
+# seed also seeds the bench's stimulus), and the cycle account of the dependent loop from a trace of the depchain run,
+# for its z-order chain and for the chain whose temporal names are evaluated
+# while the CU before is in the builders
 LOOP_DIR ?= build/loop
 LOOP_TIMEOUT ?= 300
+LOOP_SEEDS ?= 1 2 3 4 5 6
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LOOP_RANDOM_RUNS ?= $(BENCH_RUNS)
 
-# one bench run, which passes on exit 0 with BENCH PASS in its log and fails
-# after LOOP_TIMEOUT seconds
+# the runs that name a CU in flight by tag, which continuous integration runs
+# from a random start at one seed
+LOOP_NAMED_RUNS := workload stalls depchain ctu fallback tiles resets edges errors clips
+
+# one bench run, which passes on exit 0 with BENCH PASS in its log; a run
+# that fails or takes over LOOP_TIMEOUT seconds is added to failed, and the
+# target fails after the last run
 define bench_run
 	start=$$(date +%s%N); \
-	timeout $(LOOP_TIMEOUT) $(BENCH_SIM) -f $(LOOP_DIR)/bench.f +test=$(1) +period_ns=0.909 $(2) > $(3) 2>&1; \
+	timeout $(LOOP_TIMEOUT) $(BENCH_SIM) -f $(LOOP_DIR)/bench.f +test=$(1) +period_ns=0.909 $(2) > $(4) 2>&1; \
 	status=$$?; \
 	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	if [ $$status -eq 124 ]; then echo "loop-check: $(1)$(if $(2), $(2)) timed out after $(LOOP_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(3); then \
-	  grep "FAIL\|error" $(3) | head -n 5; echo "loop-check: $(1)$(if $(2), $(2)) failed (exit $$status)"; exit 1; \
-	fi; \
-	echo "loop-check: $(1)$(if $(2), $(2)) passed in $$(( tenths / 10 )).$$(( tenths % 10 )) s"
+	if [ $$status -eq 124 ]; then \
+	  echo "loop-check: $(3) timed out after $(LOOP_TIMEOUT) s"; failed="$$failed"$$'\n'"  $(3) (timed out)"; \
+	elif [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(4); then \
+	  grep "FAIL\|error" $(4) | head -n 3; echo "loop-check: $(3) failed (exit $$status, no BENCH PASS)"; \
+	  failed="$$failed"$$'\n'"  $(3) ($(4))"; \
+	else \
+	  echo "loop-check: $(3) passed in $$(( tenths / 10 )).$$(( tenths % 10 )) s"; \
+	fi
 endef
 
 .PHONY: loop-check
 loop-check:
-	@rm -rf $(LOOP_DIR) && mkdir -p $(LOOP_DIR)
+	$(if $(call BENCH_RANDOM_START,1),,$(error loop-check: the simulator's random start option BENCH_RANDOM_START is not defined (tools/README.rst)))
+	@rm -rf $(LOOP_DIR) && mkdir -p $(LOOP_DIR)/random
 	@tests/loop/bench_build.sh $(LOOP_DIR)/bench.f
-	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$$run,,$(LOOP_DIR)/$$run.log); \
-	done
-	@$(call bench_run,depchain,+trace,$(LOOP_DIR)/trace.log)
+	@begin=$$(date +%s); failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  $(call bench_run,$$run,,$$run,$(LOOP_DIR)/$$run.log); \
+	done; \
+	$(call bench_run,depchain,+trace,depchain with +trace,$(LOOP_DIR)/trace.log); \
+	for run in $(LOOP_NAMED_RUNS); do \
+	  if ! grep -q "^TRACE-CHECK [1-9]" $(LOOP_DIR)/$$run.log; then \
+	    echo "loop-check: $$run passed no descriptor with names, so it does not belong in LOOP_NAMED_RUNS"; \
+	    failed="$$failed"$$'\n'"  $$run (no descriptor with names)"; \
+	  fi; \
+	done; \
+	for seed in $(LOOP_SEEDS); do \
+	  for run in $(LOOP_RANDOM_RUNS); do \
+	    $(call bench_run,$$run,$(call BENCH_RANDOM_START,$$seed) +seed=$$seed,$$run from a random start at seed $$seed,$(LOOP_DIR)/random/$$run.$$seed.log); \
+	  done; \
+	done; \
+	echo "loop-check: $(words $(BENCH_RUNS)) runs and a trace from the bench's start, $(words $(LOOP_RANDOM_RUNS)) runs from a random start at each of the seeds $(LOOP_SEEDS), in $$(( $$(date +%s) - begin )) s"; \
+	if [ -n "$$failed" ]; then echo "loop-check: failed runs:$$failed"; exit 1; fi
 	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
 	@tail -n 4 $(LOOP_DIR)/loop_account.txt
 	@python3 tests/loop/loop_account.py --chain temporal_hold $(LOOP_DIR)/trace.log > $(LOOP_DIR)/loop_account_temporal_hold.txt
