@@ -24,6 +24,7 @@ module amc_trace;
 
   logic [1:0] slots_before;
   logic ready_before;
+  string pass_kinds[4] = '{"centre", "corner", "evaluation", "none"};
 
   always @(posedge amc_tb.dut.clk) begin
     slots_before <= amc_tb.dut.slot_valid;
@@ -95,6 +96,20 @@ module amc_trace;
       end
       if (amc_tb.dut.mv_valid && amc_tb.dut.mv_ready) begin
         $display("TRACE %0d mv_beat", amc_tb.cycle);
+      end
+
+      // the temporal unit's job and evaluation passes, which share one pass register
+      if (amc_tb.dut.u_temporal.job_load) begin
+        $display("TRACE %0d job_load", amc_tb.cycle);
+      end
+      if (amc_tb.dut.u_temporal.tev_req_valid && amc_tb.dut.u_temporal.tev_state == 3'd0) begin
+        $display("TRACE %0d tev_request", amc_tb.cycle);
+      end
+      if (amc_tb.dut.u_temporal.pass_go) begin
+        $display("TRACE %0d pass %s list=%0d", amc_tb.cycle, pass_kinds[amc_tb.dut.u_temporal.pass_ctrl.kind],
+                 amc_tb.dut.u_temporal.pass_ctrl.list);
+      end else if (amc_tb.dut.u_temporal.pass_valid) begin
+        $display("TRACE %0d pass_wait %s", amc_tb.cycle, pass_kinds[amc_tb.dut.u_temporal.pass_ctrl.kind]);
       end
     end
   end
