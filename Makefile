@@ -261,11 +261,12 @@ reset-sim:
 	  > run.log 2>&1 || { tail -n 20 run.log; echo "reset-sim: failed"; exit 1; }
 	@grep "^reset:" build/reset-sim/run.log
 
-# every bench run with the checks of tag resolution bound in, from the
-# bench's own start and from a random start state at each of LOOP_SEEDS (the
-# seed also seeds the bench's stimulus), and the cycle account of the dependent loop from a trace of the depchain run,
-# for its z-order chain and for the chain whose temporal names are evaluated
-# while the CU before is in the builders
+# every bench run with the checks of tag resolution bound in, traced from the
+# bench's own start and untraced from a random start state at each of
+# LOOP_SEEDS (the seed also seeds the bench's stimulus), the cycle account of
+# the dependent loop from the trace of the depchain run, for its z-order chain
+# and for the chain whose temporal names are evaluated while the CU before is
+# in the builders, and the account of the temporal unit's passes in every run
 LOOP_DIR ?= build/loop
 LOOP_TIMEOUT ?= 300
 LOOP_SEEDS ?= 1 2 3 4 5 6
@@ -301,9 +302,8 @@ loop-check:
 	@tests/loop/bench_build.sh $(LOOP_DIR)/bench.f
 	@begin=$$(date +%s); failed=""; \
 	for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$$run,,$$run,$(LOOP_DIR)/$$run.log); \
+	  $(call bench_run,$$run,+trace,$$run,$(LOOP_DIR)/$$run.log); \
 	done; \
-	$(call bench_run,depchain,+trace,depchain with +trace,$(LOOP_DIR)/trace.log); \
 	for run in $(LOOP_NAMED_RUNS); do \
 	  if ! grep -q "^TRACE-CHECK [1-9]" $(LOOP_DIR)/$$run.log; then \
 	    echo "loop-check: $$run passed no descriptor with names, so it does not belong in LOOP_NAMED_RUNS"; \
@@ -315,12 +315,15 @@ loop-check:
 	    $(call bench_run,$$run,$(call BENCH_RANDOM_START,$$seed) +seed=$$seed,$$run from a random start at seed $$seed,$(LOOP_DIR)/random/$$run.$$seed.log); \
 	  done; \
 	done; \
-	echo "loop-check: $(words $(BENCH_RUNS)) runs and a trace from the bench's start, $(words $(LOOP_RANDOM_RUNS)) runs from a random start at each of the seeds $(LOOP_SEEDS), in $$(( $$(date +%s) - begin )) s"; \
+	echo "loop-check: $(words $(BENCH_RUNS)) traced runs from the bench's start, $(words $(LOOP_RANDOM_RUNS)) runs from a random start at each of the seeds $(LOOP_SEEDS), in $$(( $$(date +%s) - begin )) s"; \
 	if [ -n "$$failed" ]; then echo "loop-check: failed runs:$$failed"; exit 1; fi
-	@python3 tests/loop/loop_account.py $(LOOP_DIR)/trace.log 64 > $(LOOP_DIR)/loop_account.txt
+	@python3 tests/loop/loop_account.py $(LOOP_DIR)/depchain.log 64 > $(LOOP_DIR)/loop_account.txt
 	@tail -n 4 $(LOOP_DIR)/loop_account.txt
-	@python3 tests/loop/loop_account.py --chain temporal_hold $(LOOP_DIR)/trace.log > $(LOOP_DIR)/loop_account_temporal_hold.txt
+	@python3 tests/loop/loop_account.py --chain temporal_hold $(LOOP_DIR)/depchain.log > $(LOOP_DIR)/loop_account_temporal_hold.txt
 	@tail -n 2 $(LOOP_DIR)/loop_account_temporal_hold.txt
+	@python3 tests/loop/pass_account.py $(LOOP_DIR) $(BENCH_RUNS) > $(LOOP_DIR)/pass_account.txt \
+	  || { cat $(LOOP_DIR)/pass_account.txt; echo "loop-check: pass account failed"; exit 1; }
+	@tail -n 4 $(LOOP_DIR)/pass_account.txt
 
 # merge index to first MV of every CU of every bench run, by kind and size,
 # from the runs of the loop check
