@@ -62,6 +62,7 @@ def main():
             sys.exit(f"passes: {log} has no BENCH PASS line")
         events = read_events(log)
         jobs = jobs_of(events, log)
+        marks = [(cycle, name, rest.split("=")[-1]) for cycle, name, rest in events if name in ("chain_begin", "chain_end")]
         total += len(jobs)
         for job in jobs:
             if not job["evaluations"]:
@@ -72,8 +73,10 @@ def main():
             if take is None or index is None:
                 sys.exit(f"passes: {log}: the job loaded in cycle {job['load']} has no descriptor, CP4 or index")
             held.append((job["corner"][0] - job["centre"][-1] - 1, cp4 - job["corner"][-1], index - cp4))
+            chain = [mark for mark in marks if mark[0] <= take]
+            where = run + (f" ({chain[-1][2]})" if chain and chain[-1][1] == "chain_begin" else "")
             print("passes: %s  %d  %d  %s  %s  %s  %d  %d  %d" %
-                  (run, take, job["waits"], ",".join(map(str, job["centre"])), ",".join(map(str, job["evaluations"])),
+                  (where, take, job["waits"], ",".join(map(str, job["centre"])), ",".join(map(str, job["evaluations"])),
                    ",".join(map(str, job["corner"])), cp4, index, index - take))
         print("passes: %s: %d jobs, %d with the centre pass held, %d with an evaluation of the next CU before the corner" %
               (run, len(jobs), sum(1 for job in jobs if job["waits"]), sum(1 for job in jobs if job["evaluations"])))
