@@ -10,9 +10,9 @@ module amc_trace;
     amc_tb.trace_bound = 1'b1;
   end
 
-  // The monitors start when rst_n rises after its first fall, because a random start state can hold any
-  // value in the core until then. Every later reset clears them while core_rst_n is low, and the first cycle
-  // with core_rst_n high is judged.
+  // The monitors stay clear until rst_n has fallen once, because a random start state can hold any value in
+  // the core before the first reset. Every reset clears them while core_rst_n is low, and the first cycle
+  // with core_rst_n high after it is judged.
   bit reset_seen;
   logic live;
 
@@ -102,6 +102,7 @@ module amc_trace;
       if (amc_tb.dut.u_temporal.job_load) begin
         $display("TRACE %0d job_load", amc_tb.cycle);
       end
+      // tev_state 0 is the idle state, which takes the request
       if (amc_tb.dut.u_temporal.tev_req_valid && amc_tb.dut.u_temporal.tev_state == 3'd0) begin
         $display("TRACE %0d tev_request", amc_tb.cycle);
       end
