@@ -10,13 +10,26 @@ module amc_trace;
     amc_tb.trace_bound = 1'b1;
   end
 
+  // The monitors stay clear until rst_n has fallen once, because a random start state can hold any value in
+  // the core before the first reset. Every reset clears them while core_rst_n is low, and the first cycle
+  // with core_rst_n high after it is judged.
+  bit reset_seen;
+  logic live;
+
+  always @(negedge amc_tb.dut.rst_n) begin
+    reset_seen = 1'b1;
+  end
+
+  assign live = reset_seen && amc_tb.dut.core_rst_n === 1'b1;
+
   logic [1:0] slots_before;
   logic ready_before;
+  string pass_kinds[4] = '{"centre", "corner", "evaluation", "none"};
 
   always @(posedge amc_tb.dut.clk) begin
     slots_before <= amc_tb.dut.slot_valid;
     ready_before <= amc_tb.dut.midx_ready;
-    if (enabled && amc_tb.dut.core_rst_n) begin
+    if (enabled && live) begin
       if (amc_tb.dut.slot_valid != slots_before) begin
         $display("TRACE %0d slots=%b head=%0d", amc_tb.cycle, amc_tb.dut.slot_valid, amc_tb.dut.slot_head);
       end
@@ -24,7 +37,7 @@ module amc_trace;
         $display("TRACE %0d midx_ready", amc_tb.cycle);
       end
     end
-    if (enabled && amc_tb.dut.core_rst_n) begin
+    if (enabled && live) begin
       if (amc_tb.dut.midx_valid && amc_tb.dut.midx_ready) begin
         $display("TRACE %0d index", amc_tb.cycle);
       end
@@ -84,6 +97,21 @@ module amc_trace;
       if (amc_tb.dut.mv_valid && amc_tb.dut.mv_ready) begin
         $display("TRACE %0d mv_beat", amc_tb.cycle);
       end
+
+      // the temporal unit's job and evaluation passes, which share one pass register
+      if (amc_tb.dut.u_temporal.job_load) begin
+        $display("TRACE %0d job_load", amc_tb.cycle);
+      end
+      // tev_state 0 is the idle state, which takes the request
+      if (amc_tb.dut.u_temporal.tev_req_valid && amc_tb.dut.u_temporal.tev_state == 3'd0) begin
+        $display("TRACE %0d tev_request", amc_tb.cycle);
+      end
+      if (amc_tb.dut.u_temporal.pass_go) begin
+        $display("TRACE %0d pass %s list=%0d", amc_tb.cycle, pass_kinds[amc_tb.dut.u_temporal.pass_ctrl.kind],
+                 amc_tb.dut.u_temporal.pass_ctrl.list);
+      end else if (amc_tb.dut.u_temporal.pass_valid) begin
+        $display("TRACE %0d pass_wait %s", amc_tb.cycle, pass_kinds[amc_tb.dut.u_temporal.pass_ctrl.kind]);
+      end
     end
   end
 
@@ -113,7 +141,7 @@ module amc_trace;
   end
 
   always @(posedge amc_tb.dut.clk) begin
-    if (!amc_tb.dut.core_rst_n) begin
+    if (!live) begin
       index_history.delete();
       held_valid <= 1'b0;
     end else begin
@@ -284,7 +312,7 @@ module amc_trace;
   endtask
 
   always @(posedge amc_tb.dut.clk) begin
-    if (!amc_tb.dut.core_rst_n) begin
+    if (!live) begin
       foreach (unselected[t]) begin
         unselected[t] = 0;
       end
