@@ -960,6 +960,7 @@ module amc_tb;
   `include "amc_tb_pairs.svh"
   `include "amc_tb_named.svh"
   `include "amc_tb_apb.svh"
+  `include "amc_tb_f14.svh"
 
   // run control
 

@@ -302,6 +302,7 @@
 
     // names of a temporal selection evaluated while the CU before is in the builders
     temporal_hold();
+    held_job();
 
     // pass cycles by position, fallback flags per list, a tag reused after a CTU start
     named_cases();
