@@ -40,7 +40,32 @@ Testbench
 
 The top is ``amc_tb`` (``tb/``). It instantiates the block once, with
 behavioural models of the two SRAM macros, and selects a run with
-``+test=NAME`` and ``+seed=N``. It does not reach inside the block.
+``+test=NAME`` and ``+seed=N``. It observes the block at its ports only, since
+the sign-off command's runs may not reach inside the design and every run
+also runs on the flat synthesized and final netlists. Checks on internal
+signals are bound in by the loop check alone, in the project's simulator.
+
+The testbench draws its stimulus from its own generator and never from the
+simulator's ``$urandom``. Each process that draws (the test thread, the
+command and index drivers, the collocated request sink and responder, the MV
+and writeback sinks, the APB master, the clock phases and the reset points)
+has its own 64-bit xorshift stream, started from ``+seed`` (0 without it) and
+the stream's number. The port drivers and monitors run as one process on the
+clk edge in a fixed order, and the test thread resumes only after them, so
+that no two processes share a time step in an order that a simulator picks.
+pclk runs half a picosecond off the clk grid for the same reason. Each value
+is drawn in a statement of its own, because simulators evaluate function
+arguments in different orders. The mix of CU sizes, candidate kinds, stalls
+and gaps is that of the earlier testbench, which drew the same distributions
+from ``$urandom``.
+
+``make sim-compare`` runs every bench run at the bench's own seed and at
+seed 1 in the project's simulator and in Verilator, the simulator of the
+sign-off command, with ``+port_trace``, which prints every port handshake by
+cycle. ``tests/compare/compare_traces.py`` compares the traces, figures and
+cycle counts run by run, and fails on the first difference or on a missing
+or failed log (shown on a log with one changed line and on a missing one).
+All 24 runs were equal on commit 987a385, and ``make signoff`` runs it.
 
 ======================  ==========================================================
 Part                    Function
@@ -275,10 +300,29 @@ a message, not as a figure.
 The independent 8x8 interval with picture starts depends on the seed. At
 a picture start the two tiles of the first CTU arrive at one beat every two
 cycles, and a CU whose SbCol point lies in a column not yet written waits
-for it. The shift of that point comes from the random motion of A1. With
-seeds 1 to 6 (commit a31a84d) every interval over 8 cycles ended while the
-first two tiles were arriving, by the 144th of their 256 beats. The steady
-figure, which the target is judged on, met 8 cycles at every seed:
+for it. The shift of that point comes from the random motion of A1. The
+steady figure, which the target is judged on, met 8 cycles at every seed.
+The table gives the workload run on the testbench's own generator (commit
+987a385) at the bench's seed and at seeds 1 to 6, run in the project's
+simulator, whose traces equal Verilator's at the bench's seed and at seed 1
+(``make sim-compare``):
+
+====  ==============  ===========================  ===================  =============  ==============
+Seed  Steady, cycles  With picture starts, cycles  Steady intervals     Dependent      Dependent worst
+====  ==============  ===========================  ===================  =============  ==============
+none  6.82            7.90                         4 x3, 6 x36, 7 x216  30.32          44
+1     6.72            7.73                         4 x3, 6 x62, 7 x190  30.41          53
+2     6.75            10.33                        4 x3, 6 x54, 7 x198  29.63          44
+3     6.78            10.64                        4 x3, 6 x47, 7 x205  28.90          44
+4     6.84            10.11                        4 x3, 6 x33, 7 x219  31.37          55
+5     6.72            9.38                         4 x3, 6 x63, 7 x189  29.52          53
+6     6.88            9.61                         4 x3, 6 x22, 7 x230  29.70          44
+====  ==============  ===========================  ===================  =============  ==============
+
+On the earlier testbench, which drew from ``$urandom``, the Verilator build
+of run r11 gave these at seeds 1 to 6 (commit a31a84d); every interval over
+8 cycles ended while the first two tiles were arriving, by the 144th of
+their 256 beats:
 
 ====  ==============  ===========================  ===================
 Seed  Steady, cycles  With picture starts, cycles  Steady intervals
@@ -291,10 +335,6 @@ none  6.84            7.67                         4 x3, 6 x33, 7 x219
 5     6.80            7.56                         4 x3, 6 x43, 7 x209
 6     6.75            7.48                         4 x3, 6 x55, 7 x197
 ====  ==============  ===========================  ===================
-
-The seeds were given with ``+seed=N`` to the workload run of the Verilator
-build that the sign-off command made in run r11. Sign-off runs it without
-``+seed``.
 
 Dependent loop, limits and latency
 ==================================
