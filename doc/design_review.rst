@@ -513,3 +513,85 @@ fixed. The results below name the runs that settled them.
        114 nets again with no violation (run r29). The finish stage found
        0 routing, antenna and fanout faults (runs r28, r31 and r34), and
        clean ``make signoff`` gave SIGNOFF PASS (run r34)
+
+Testbench change
+================
+
+The testbench work of release 1.4 was reviewed before it started, by one
+reading of the requirements and of the plan with that change, working cases
+through it against the release 1.3 testbench. Five faults held and the plan
+was fixed. The results below name the runs that settled them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R20
+     - A check bound to the clock gate wrapper to catch survivor 17 would
+       reach inside the design, which the sign-off command's testbench may
+       not do. Every testbench run also runs on the flat synthesized and
+       final netlists, where ``u_seq.u_state_gate`` and the wrapper do not
+       exist, so the testbench would fail to build there or check nothing.
+     - serious
+     - The testbench observes the ports only. Checks on internal signals
+       stay in the loop check, which binds them to the RTL in the project's
+       simulator, and survivors with no effect at the ports (17, 0, 30)
+       stay listed with their reading.
+     - the gate-level runs of the release sign-off
+     - @R20@
+   * - R21
+     - Mutant 102 delays the resolution of a named temporal field by one
+       pass. The design takes k cycles for the sequence, below the stated
+       bound, and the mutant k + 1 or more, still below it, so a case that
+       checks the bound passes the mutant.
+     - serious
+     - A case that judges a cycle checks the exact cycle that the
+       specification states for that sequence at the ports. The dependent
+       loop's cycles are not pinned in this release, because the next
+       release reworks the loop, so 102 stays listed with its reading.
+     - each new cycle check seen to fail on the mutant or copy it is
+       written for
+     - @R21@
+   * - R22
+     - The workload run gives the activity for power. A new generator that
+       changes the mix of CU sizes, kinds and stalls would move the power of
+       the unchanged release 1.3 layout and every testbench figure, so they
+       would no longer compare with 24.43, 24.83 or 47.96 mW.
+     - medium
+     - The generator keeps the mix, every figure and the workload power of
+       the release 1.3 layout are measured again and recorded as the new
+       baseline beside the old figures and their runs, and releases are
+       compared on one stimulus.
+     - the figures before and after in the release record
+     - @R22@
+   * - R23
+     - The sequencer is stalled by ``mv_ready`` low, so ``u_state_gate`` is
+       closed when ``rst_n`` falls. During the reset the output buffer and
+       the lanes clear, the stall ends, and in a copy without ``~rst_n`` in
+       the gate enable the load term rises, the gate opens and the flops
+       take their reset values through the data path, so the copy passes.
+     - medium
+     - Each reset case keeps the group's load term low for the whole reset
+       (for example a sequencer waiting for a merge index, which no port
+       accepts in reset), confirmed on the copy without the reset term.
+     - the copy failing a sign-off testbench run from the testbench's own
+       start
+     - @R23@
+   * - R24
+     - A change that makes a descriptor pass one cycle late lands, because
+       the loop check that sees it would run only in ``make signoff``, and
+       an F1-class mutant also survives the mutant check, which reads the
+       testbench alone.
+     - medium
+     - Continuous integration runs the loop check at one seed from a random
+       start on the runs that name CUs in flight, and ``make signoff`` runs
+       all of it. An F1-class survivor is read and listed as such.
+     - the one-cycle-late copy failing the loop check as continuous
+       integration runs it
+     - @R24@
