@@ -161,8 +161,9 @@ module amc_tb;
   initial begin
     int phase_ps;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
-      clk_high_ps = int'(period_ns * 1000.0 + 0.5) / 2;
-      clk_low_ps = int'(period_ns * 1000.0 + 0.5) - clk_high_ps;
+      // int' rounds to nearest, so it takes the period itself
+      clk_high_ps = int'(period_ns * 1000.0) / 2;
+      clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     end
     phase_ps = range_on(RNG_CLOCK, 0, 899);
     #(real'(phase_ps) / 1000.0);
