@@ -552,16 +552,92 @@ Mutant 8 of the second draw holds the APB reset at 1 in the logic of
 reset that the pclk domain still sees, while the APB domain is in reset.
 The earlier trials applied each reset alone, and their master started its
 access only after the APB reset had ended, so none opened that window.
-``+test=apbreset`` now asserts both resets together and releases ``rst_n``
-from 16 clk cycles before ``presetn`` to 12 after it, each offset with a read
-and a write whose setup phase falls in the first pclk cycle after
-``presetn`` rises. The testbench drives that transfer itself on the falling
-edges of pclk. A refused transfer must end with PSLVERR and data 0 in its
-third access cycle, and PSLVERR and PRDATA must stay low until PREADY. The
-mutant fails it (``pslverr 1 and prdata 00000000 with pready low in access
-cycle 2``). The offset between the clk and pclk edges comes from the slow
-drift of the testbench clocks, about 1 ps every 10 ns, and is not set by
-the trials.
+
+``+test=apbreset`` asserts both resets together and releases ``rst_n`` from
+16 clk cycles before ``presetn`` to 12 after it, each gap with a read and a
+write whose setup phase falls in the first pclk cycle after ``presetn``
+rises. The testbench drives that transfer itself on the falling edges of
+pclk. Below, pclk edge 1 is the first rising edge of pclk after ``presetn``
+rises, and pclk edge 0 the one before it. The core leaves reset at the
+second clk edge after ``rst_n`` rises. Where that clk edge falls against
+pclk edge 0 decides whether the last cycle of the APB reset still sees the
+core in reset, which is the window of mutant 8. Where it falls against pclk
+edge 1 decides whether the transfer is refused.
+
+Each trial sets the offset of pclk edge 1 from the clk edge before it. The
+clock generators are shared with the other runs and are not moved, so the
+trial waits for a pclk edge at that offset. At 909 ps against 5 ns,
+successive pclk edges step by 455 ps against clk, every offset on a 1 ps
+grid comes back every 909 pclk edges, and the grid lies half a picosecond
+off the clk edges. The sweep takes its offsets from pclk edges spaced by
+the length of a trial, so that each waits only for the end of the one
+before it. Four more placements put the core's clk edge half a picosecond
+from pclk edge 0 or 1, each as a read and a write:
+
+======================  ====  =========  ===============  ========
+Core's clk edge         Gap   Offset     Mutant 8 window  Outcome
+======================  ====  =========  ===============  ========
+0.5 ps before edge 0    -5    455.5 ps   outside          OKAY
+0.5 ps after edge 0     -5    454.5 ps   inside           OKAY
+0.5 ps before edge 1    0     0.5 ps     inside           OKAY
+0.5 ps after edge 1     0     908.5 ps   inside           PSLVERR
+======================  ====  =========  ===============  ========
+
+The sweep gave these offsets and outcomes at the testbench's seed (commit
+5eba626, in the project's simulator, whose trace equals Verilator's):
+
+====  ==================  ==================
+Gap   Read                Write
+====  ==================  ==================
+-16   0.5 ps, OKAY        468.5 ps, OKAY
+-15   27.5 ps, OKAY       495.5 ps, OKAY
+-14   54.5 ps, OKAY       522.5 ps, OKAY
+-13   81.5 ps, OKAY       549.5 ps, OKAY
+-12   108.5 ps, OKAY      576.5 ps, OKAY
+-11   589.5 ps, OKAY      602.5 ps, OKAY
+-10   615.5 ps, OKAY      628.5 ps, OKAY
+-9    641.5 ps, OKAY      654.5 ps, OKAY
+-8    667.5 ps, OKAY      680.5 ps, OKAY
+-7    693.5 ps, OKAY      706.5 ps, OKAY
+-6    719.5 ps, OKAY      732.5 ps, OKAY
+-5    290.5 ps, OKAY      757.5 ps, OKAY
+-4    315.5 ps, OKAY      782.5 ps, OKAY
+-3    340.5 ps, OKAY      807.5 ps, OKAY
+-2    365.5 ps, OKAY      832.5 ps, OKAY
+-1    390.5 ps, OKAY      857.5 ps, OKAY
+0     869.5 ps, PSLVERR   881.5 ps, PSLVERR
+1     893.5 ps, PSLVERR   467.5 ps, PSLVERR
+2     479.5 ps, PSLVERR   491.5 ps, PSLVERR
+3     503.5 ps, PSLVERR   515.5 ps, PSLVERR
+4     527.5 ps, PSLVERR   539.5 ps, PSLVERR
+5     551.5 ps, PSLVERR   563.5 ps, PSLVERR
+6     575.5 ps, PSLVERR   587.5 ps, PSLVERR
+7     599.5 ps, PSLVERR   611.5 ps, PSLVERR
+8     623.5 ps, PSLVERR   635.5 ps, PSLVERR
+9     647.5 ps, PSLVERR   659.5 ps, PSLVERR
+10    671.5 ps, PSLVERR   683.5 ps, PSLVERR
+11    695.5 ps, PSLVERR   707.5 ps, PSLVERR
+12    719.5 ps, PSLVERR   731.5 ps, PSLVERR
+====  ==================  ==================
+
+A trial checks that pclk edge 1 and the core's clk edge fall where it placed
+them. The transfer must be refused exactly when the core leaves reset after
+pclk edge 1, because the sample taken at that edge decides the first access
+cycle after the APB reset. A refused transfer must end with PSLVERR and data
+0 in its third access cycle, and PSLVERR and PRDATA must stay low until
+PREADY. The run fails if any of the four placements is missing. Of the 66
+trials, 42 have the core still in reset at pclk edge 0 and 28 are refused.
+Every OKAY transfer completed in access cycle 7. That cycle is printed but
+not checked, because the specification gives no cycle for a transfer held
+over ``presetn``.
+
+A copy of the RTL with the mutation fails the first trial inside the window
+(``APB read held over presetn, rst_n -5 clk cycles after presetn, pclk edge
+1 290.5 ps after clk: pslverr 1 and prdata 00000000 with pready low in
+access cycle 2``), in the project's simulator on commit 5eba626. On the
+testbench before the clock fix (910 ps) it failed in the same way in
+Verilator. The read 0.5 ps before pclk edge 0 passes on it, as it should,
+since the window is closed there.
 
 Control mutant 101 holds ``u_list.f0_valid`` at 0 in the logic of
 ``u_list.f1_active``, which has no reset. From the all-ones start of the
