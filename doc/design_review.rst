@@ -231,7 +231,11 @@ gives the run that shows each result now.
        alone), ``make loop-check`` (descriptor passes in the cycle that its
        last result lands)
      - passed in run r11; a copy whose descriptor passes one cycle late
-       fails the loop check
+       fails the loop check in the ten runs that name CUs in flight, from
+       the testbench's start and from a random start at seed 2, as
+       continuous integration runs it (release 1.4). The testbench runs of
+       the sign-off command pass the copy, so an F1-class mutant would
+       survive the mutant check
    * - F2
      - The named CU selects an inherited, constructed (4 and 6 parameters),
        temporal or zero candidate. The two-list evaluator now picks the
@@ -334,11 +338,16 @@ gives the run that shows each result now.
      - risk
      - No deadlock, since both CUs share one stamp. The descriptor-to-index
        path can grow.
-     - ``+test=depchain`` (columns of CUs naming a temporal selection),
-       ``make loop-check`` account of that chain
-     - 22 cycles in each of 28 indices, 24 of them with a temporal name
-       evaluated while the CU before was in the builders (run r11). The
-       growth was not provoked
+     - ``+test=depchain`` (columns of CUs naming a temporal selection, and
+       the held-job case), ``make loop-check`` account of that chain and
+       pass account
+     - provoked in release 1.4: the held-job case takes 283 cycles from
+       descriptor to next index, against 281 in a copy that gives the job
+       the pass register first, because the next CU's evaluation takes the
+       register between the job's centre and corner passes. The
+       temporal-hold chain cannot show it (22 cycles in each of its 28
+       indices), since its jobs never wait. The loop's cycles are not
+       pinned in this release
    * - F15
      - The expected interval was one cycle short.
      - risk (figure)
