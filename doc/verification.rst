@@ -388,11 +388,9 @@ generation (F14)
 (F4)                                             over a named pair alone)
 ===============================================  =========================================================
 
-The F14 chain shows no growth of the path from descriptor to next index:
-``make loop-check`` gives 22 cycles for each of its 28 indices, in 24 of
-which an evaluation of the next CU landed while the CU was in the builders.
-The builder's four passes leave the shared pass register in the four cycles
-after the descriptor, before the first evaluation reaches it.
+The F14 chain itself shows no growth of the path from descriptor to next
+index (22 cycles for each of its 28 indices). The held-job case, described
+with the loop check below, provokes it.
 
 Two weaknesses of these cases are known. A copy in which the pending counts
 of tag resolution are not cleared by ``rst_n`` fails earlier segments of
@@ -446,32 +444,107 @@ in which only the L1 y copy of the neighbour evaluator's clip returns
 the testbench before the directed part passes it. That run was made in the
 project's simulator build of ``make loop-check``, outside the recorded runs.
 
-``make loop-check`` runs every testbench run again in the project's
-simulator with ``tb/amc_trace.sv`` bound in, one simulator call a run, and
-fails on a non-zero exit, a missing ``BENCH PASS`` line or a run over 300 s.
-It checks that a selection reaches tag resolution three cycles after its
-index, that no selection arrives for a tag with none pending, that a
-temporal evaluation request holds until taken, that two results never land
-on one position in a cycle, and that a record named by tag is written by the
-time its name resolves. Each of these checks failed on a mutated design (run
-r05). It also checks that a CU with names passes to the builders in exactly
-the cycle in which its last result lands, and that no name resolves while an
-earlier CU of its tag is unselected. For the review cases it checks 4 cycles
-from the selection to the descriptor for every affine name, the broken name
-one cycle after its arrival, and the reused tag resolved on its last
-selection. With ``+trace`` it prints the loop cycle by cycle, and
-``tests/loop/loop_account.py`` gives the account of the first 64 dependent
-indices and, separately, of the F14 chain. The script fails when the chain
-is missing from the trace or none of its evaluations lands in the builders
-(both shown on doctored traces).
+``make loop-check`` runs every testbench run in the project's simulator
+with ``tb/amc_trace.sv`` bound in, one simulator call a run. Each run is
+made once from the testbench's own start with ``+trace`` and once from a
+random start state of the block at each of the seeds 1 to 6. The seed is
+given both to the simulator's random start and to the testbench as
+``+seed``, so the stimulus changes with the start state. The checks of tag
+resolution start when ``rst_n`` rises after its first fall, because a
+random start state can hold any value in the core until then. Every later
+reset clears them while ``core_rst_n`` is low, and the first cycle with
+``core_rst_n`` high is judged. A run fails on a non-zero exit, a log without
+``BENCH PASS`` or a time over 300 s. Every run is made before the target
+fails, and it then lists each failed run with its seed.
 
-The project's simulator and Verilator draw different random streams from
-the same seed, so the loop check's counts and intervals differ from the
-figures of the sign-off command's Verilator runs. In run r11 the loop
-account gave a worst interval of 72 cycles, where Verilator gives 44. Its
-fourth CU waited 65 cycles from its descriptor to the next index, because
-the temporal unit's CP4 came 55 cycles after the descriptor, while the
-picture's first tiles were still arriving.
+The checks are those of the earlier releases: a selection reaches tag
+resolution three cycles after its index, no selection arrives for a tag with
+none pending, a temporal evaluation request holds until taken, two results
+never land on one position in a cycle, and a record named by tag is written
+by the time its name resolves. Each of these failed on a mutated design (run
+r05). A CU with names passes to the builders in exactly the cycle in which
+its last result lands, and no name resolves while an earlier CU of its tag
+is unselected. For the review cases the check takes 4 cycles from the
+selection to the descriptor for every affine name, the broken name one cycle
+after its arrival, and the reused tag resolved on its last selection.
+
+Continuous integration runs the loop check from the testbench's start and,
+at seed 2, from a random start on the ten runs that name a CU in flight by
+tag (every run but ``wbstall`` and ``apbreset``). The target fails when one
+of these ten passes no descriptor with names, which a list with ``wbstall``
+added showed. ``make signoff`` runs all of it through ``make
+latency-report``. Outside the recorded runs, on the unchanged RTL, all 84
+runs passed: the twelve from the testbench's start and the twelve at each of
+the seeds 1 to 6. The whole loop check took 57 s and the part that
+continuous integration runs 17 s, of which the ten random starts took 6 s.
+
+===============================================  ==============================================================
+Copy of the RTL                                  Loop check
+===============================================  ==============================================================
+descriptor passes one cycle after its last       fails the ten runs that name CUs from the testbench's start
+result (F1)                                      and the same ten at seed 2, as continuous integration runs
+                                                 them (``tag resolution: descriptor valid 0, expected 1: 2 of
+                                                 2 results, the last landing in cycle 1293``)
+``~rst_n`` taken out of the enable of            passes every run from the testbench's start, fails all twelve
+``u_seq.u_state_gate``                           runs at seeds 2 and 3 and eleven at seed 5 (all but
+                                                 ``apbreset``), and passes seeds 1, 4 and 6 (``APB write of
+                                                 01000200 to 008 refused``)
+===============================================  ==============================================================
+
+The testbench runs of the sign-off command pass both copies, because
+neither shows at the ports from the testbench's start.
+
+The temporal unit has one pass register for the job of the CU in the
+builders (a centre and a corner pass in each list) and for the evaluations
+of the next CU's temporal names. An evaluation is offered before a job's
+list 0 pass but never between the two passes of one list. With ``+trace``
+the loop check prints each job load, each evaluation request and each pass
+or wait of the register, and ``tests/loop/pass_account.py`` lists every
+evaluation of the next CU that took the register before a job's corner
+passes. The script fails on an unparsed line, a log without ``BENCH PASS``
+and traces in which no such evaluation is found (shown on a doctored trace
+and on the traces of a copy that gives the job the register first).
+
+In the temporal-hold chain the job never waits, so the chain cannot show the
+growth. The descriptor passes in cycle D, the job is loaded in D+1 and its
+four passes take the register in D+2 to D+5. The next CU arrives in D+2,
+its evaluation request reaches the temporal unit in D+3, and the evaluation
+is offered from D+5, when the job's last pass (list 1 of the corner) takes
+the register. Every index of the chain follows its descriptor by 22 cycles.
+
+The growth needs a job whose centre pass waits, for a tile column that has
+not arrived or for a read of the collocated memory by a subblock expansion.
+The next CU's evaluation then takes the register between the job's centre
+and corner passes, the corner passes move by 2 cycles, CP4 follows the last
+corner pass by 6 cycles, and the index moves with it. The held-job case of
+``+test=depchain`` builds this at four starts of a CTU row in a picture one
+CTU wide. T (8x64) selects the temporal candidate in the first column of the
+new tile, N (8x8) takes the last column, and M (8x8) in the second column
+names T at A0 and A1. N's centre pass waits 230 cycles for the last column,
+M's two evaluation passes follow N's centre passes, and N's corner lies
+outside the picture, so that it waits for no tile. A copy of the RTL that
+gives the job the register first (``tev_first = tev_offer && !job_offer``)
+takes two cycles less at each of the four CUs:
+
+=======================================  ==========  ================
+Path, cycles (first CTU row)             RTL         job first (copy)
+=======================================  ==========  ================
+N's centre passes                        262, 263    262, 263
+M's evaluation passes                    264, 265    (later)
+N's corner passes                        266, 267    264, 265
+CP4                                      273         271
+descriptor to next index                 283         281
+=======================================  ==========  ================
+
+Cycles count from N's descriptor. The stimulus of ``ctu``, ``fallback``,
+``resets`` (twice) and ``edges`` shows it five more times, where a
+subblock expansion or a tile held the centre pass, with 2 cycles of growth
+each. The loop's cycles are not pinned in this release, so no case judges
+them, and the growth is reported by the pass account of ``make
+loop-check``.
+
+The loop check and the sign-off command's runs now see one stimulus, so the
+loop account describes the runs that give the testbench figures.
 
 Every CU prints its merge-index-to-first-MV latency with the kind, lists,
 fallback flag and size of its selection. ``make latency-report`` tabulates
