@@ -959,6 +959,7 @@ module amc_tb;
   `include "amc_tb_tests.svh"
   `include "amc_tb_clips.svh"
   `include "amc_tb_pairs.svh"
+  `include "amc_tb_resets.svh"
   `include "amc_tb_named.svh"
   `include "amc_tb_apb.svh"
   `include "amc_tb_f14.svh"

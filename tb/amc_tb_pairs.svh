@@ -2,6 +2,9 @@
 
   int pair_slot = 0;
 
+  // serial of the first CU after the latest core reset, since the output record counts CUs from there
+  int pair_base = 0;
+
   // CUs with final motion above and left of P give it constructed corners, and N, right of P, names it at A1
   // and A2. Slots leave a free column and row between pairs, so every pair has the same neighbours.
   function automatic int place_reset_pair(string what);
@@ -18,6 +21,19 @@
       fail($sformatf("%s: the CU at (%0d,%0d) does not name the CU left of it", what, x + 8, y));
     end
     return stim.serial - 1;
+  endfunction
+
+  // After a core reset the resuming pair takes the tags of the pair that the reset cut, and a CU below its N
+  // names both by tag, so that a selection count left pending by the reset holds a naming CU back.
+  function automatic void name_below_pair(string what);
+    int x;
+    int y;
+    x = 8 + 24 * ((pair_slot - 1) % 5);
+    y = 8 + 16 * ((pair_slot - 1) / 5);
+    stim.place_merge(x + 8, y + 8, 3, 3, NAMES_TAGGED, PICK_LISTED, 1'b0);
+    if (stim.cmds[stim.cmds.size() - 1].free8) begin
+      fail($sformatf("%s: the CU at (%0d,%0d) does not name the pair above it", what, x + 8, y + 8));
+    end
   endfunction
 
   function automatic bit outputs_done();
@@ -123,14 +139,17 @@
     presetn = 1'b1;
 
     if (core) begin
+      stim.serial = named;
+      pair_base = named;
       void'(restart_pairs(cfg, what));
+      name_below_pair(what);
     end else begin
       void'(place_reset_pair(what));
     end
     resume_after_reset(core, what);
     `AMC_WAIT(outputs_done(), 4000, what)
-    if (!core && last_cycle.size() > named) begin
-      window = last_cycle[named] - offer;
+    if (!core && last_cycle.size() > named - pair_base) begin
+      window = last_cycle[named - pair_base] - offer;
     end
   endtask
 
@@ -166,7 +185,7 @@
       serial = place_reset_pair(kinds[kind]);
       wait_offer(serial, kinds[kind], offer);
       `AMC_WAIT(outputs_done(), 4000, kinds[kind])
-      window = last_cycle[serial - 1] - offer;
+      window = last_cycle[serial - 1 - pair_base] - offer;
       calibrated = window;
 
       trials = 0;

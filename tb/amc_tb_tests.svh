@@ -1185,6 +1185,17 @@
     index_early = 1'b1;
     configure(cfg, 8);
 
+    // +segment=pairs or +segment=gates runs one part alone, to show a fault that an earlier part would hide
+    if ($test$plusargs("segment=pairs")) begin
+      pair_resets();
+      return;
+    end
+    if ($test$plusargs("segment=gates")) begin
+      gated_core_reset();
+      gated_apb_reset();
+      return;
+    end
+
     // core reset with a tile response part way through
     stim.random_picture(cfg, 3);
     `AMC_WAIT(response_active && response_beat >= 40, 20000, "tile response part way")
@@ -1270,6 +1281,9 @@
     wait (!poll_running);
     restart_after_core_reset(cfg, "both resets in mid-traffic");
     check_all_registers("after both resets");
+
+    gated_core_reset();
+    gated_apb_reset();
 
     // each reset in every cycle of a named pair
     pair_resets();
