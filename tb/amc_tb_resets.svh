@@ -115,7 +115,7 @@
 
   // every stream port offers, and the block neither offers nor takes, in the first clk cycle after release
   task automatic first_cycle_ports(string what);
-    @(posedge clk);
+    @(clk_done);
     @(negedge clk);
     if (!cmd_valid || !midx_valid || !mv_ready || !wb_ready || !colreq_ready) begin
       fail($sformatf("%s: first cycle after release without cmd_valid %b midx_valid %b mv_ready %b wb_ready %b colreq_ready %b",
