@@ -22,11 +22,12 @@
     cycles = count;
   endtask
 
-  // A refused access completes in access cycle 2, and one that the core decides in cycle 5 or 6.
-  task automatic check_access_cycle(bit error, int cycles, string what);
-    if (error && cycles != 2) begin
-      fail($sformatf("%s: refused access completed in access cycle %0d, not 2", what, cycles));
-    end else if (!error && cycles != 5 && cycles != 6) begin
+  // An access refused because the core is in reset completes in access cycle 2, and one that the core
+  // decides, OKAY or PSLVERR, in cycle 5 or 6.
+  task automatic check_access_cycle(bit in_reset, int cycles, string what);
+    if (in_reset && cycles != 2) begin
+      fail($sformatf("%s: access refused in reset completed in access cycle %0d, not 2", what, cycles));
+    end else if (!in_reset && cycles != 5 && cycles != 6) begin
       fail($sformatf("%s: access completed in access cycle %0d, not 5 or 6", what, cycles));
     end
   endtask
@@ -105,7 +106,7 @@
 
     // accepted only with the bank's busy count and STATUS cleared
     timed_access(1'b1, REG_PIC_SIZE, {3'b0, 13'(cfg.height), 3'b0, 13'(cfg.width)}, read, error, dropped, cycles);
-    check_access_cycle(error, cycles, $sformatf("%s: PIC_SIZE write", what));
+    check_access_cycle(1'b0, cycles, $sformatf("%s: PIC_SIZE write", what));
     if (error || dropped) begin
       fail($sformatf("%s: PIC_SIZE write refused (pslverr %b, dropped %b)", what, error, dropped));
     end
@@ -273,7 +274,7 @@
       end
     join
     timed_access(1'b0, REG_CTRL, '0, read, error, dropped, cycles);
-    check_access_cycle(error, cycles, what);
+    check_access_cycle(1'b0, cycles, what);
     if (error || read !== 32'h1) begin
       fail($sformatf("%s: CTRL reads %h (pslverr %b), expected 1", what, read, error));
     end
