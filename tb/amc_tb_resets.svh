@@ -34,9 +34,9 @@
 
   // The 64x64 temporal CU expands and stalls on mv_ready, so the sequencer's issue is low. Its expansion
   // waits for words read from the tile, and every reset empties the read queue, so issue stays low for the
-  // whole reset although the output buffer's reset raises pipe_en. Three CUs have been built, which leaves
-  // the list's write slot at 1, and the CU at (64,0) waits there for its index. The CU at (64,8) waits
-  // behind the temporal reads, the one at (72,0) is cut after two beats, and the right tile is still arriving.
+  // whole reset although the output buffer's reset raises pipe_en. The CUs at (64,0) and (64,8) are built
+  // and wait for their indices, which leaves the list's write slot at 1 and no slot free to build into. The
+  // CU at (72,0) is cut after two beats, and the right tile is still arriving.
   task automatic closed_gates(pic_config cfg, string what, output int expanding);
     int cut;
     mv_ready_pct = 100;
@@ -47,7 +47,11 @@
     cmd_pause_beat = -1;
     stim.begin_picture(cfg);
     stim.ctu_start(0, 0, 1'b1);
-    stim.place_merge(0, 64, 3, 3, NAMES_FINAL, PICK_AFFINE, 1'b0);
+
+    // every merge CU since the core reset has been built, and an odd count leaves the write slot at 1
+    if (stim.serial % 2 == 1) begin
+      stim.place_merge(0, 64, 3, 3, NAMES_FINAL, PICK_AFFINE, 1'b0);
+    end
     expanding = stim.serial;
     stim.place_merge(0, 0, 6, 6, NAMES_FINAL, PICK_TEMPORAL, 1'b0);
     if (!model.last_mv[0].temporal) begin
@@ -65,7 +69,7 @@
     mv_ready_pct = 0;
     `AMC_WAIT(cmd_active && cmd_current.serial == cut && cmd_beat == 2, 400,
               $sformatf("%s: command cut after two beats", what))
-    wait_cycles(40);
+    wait_cycles(200);
     if (!mv_valid || index_taken != expanding + 1 || !cmd_active || cmd_beat != 2) begin
       fail($sformatf("%s: traffic not held (mv_valid %b, %0d indices taken, command at beat %0d)", what,
                      mv_valid, index_taken, cmd_beat));
@@ -134,6 +138,7 @@
     bit error;
     bit dropped;
     bit done;
+    int cycles;
     int expanding;
     real asserted_ns;
     string what;
@@ -185,8 +190,6 @@
     random_region(32, 0, 5);
     random_region(0, 32, 5);
     random_region(32, 32, 5);
-    #(asserted_ns + RESET_NS - $realtime);
-    rst_n = 1'b1;
 
     wait (done);
     if (dropped) begin
@@ -194,6 +197,26 @@
     end else if (error ? read !== '0 : read !== {3'b0, 13'(cfg.height), 3'b0, 13'(cfg.width)}) begin
       fail($sformatf("%s: PIC_SIZE read across the reset ended with pslverr %b and data %h", what, error, read));
     end
+
+    // an access that starts once the pclk domain sees the core reset is refused
+    if ($realtime < asserted_ns + 15.0) begin
+      #(asserted_ns + 15.0 - $realtime);
+    end
+    timed_access(1'b0, REG_PIC_SIZE, '0, read, error, dropped, cycles);
+    check_access_cycle(1'b1, cycles, $sformatf("%s: PIC_SIZE read in reset", what));
+    if (!error || dropped || read !== '0) begin
+      fail($sformatf("%s: PIC_SIZE read in reset ended with pslverr %b, dropped %b and data %h", what, error,
+                     dropped, read));
+    end
+    // released at 40 ns, or off the pclk edge if the refused read ran past it
+    if ($realtime < asserted_ns + RESET_NS) begin
+      #(asserted_ns + RESET_NS - $realtime);
+    end else begin
+      #(real'(range_on(RNG_RESET, 1, 800)) / 1000.0);
+    end
+    rst_n = 1'b1;
+    $display("resets: rst_n with the gates closed held %0.3f ns", $realtime - asserted_ns);
+
     fork
       first_cycle_ports(what);
       begin
