@@ -196,11 +196,15 @@ run r04, and for ``+test=clips``, which came later, in run r09.
    * - ``+test=resets``
      - Each reset alone and both together at 40 ns, in mid-traffic: during a
        tile response, inside a merge CU command, during expansion and
-       writeback, and an APB reset while the core runs. Commands and accesses
-       start in the first cycle after each reset ends. Then each reset alone
-       and both together in every clk cycle from the first command beat of a
-       CU that names the CU before it by tag to that CU's last MV beat (32 to
-       34 cycles, F4).
+       writeback, and an APB reset while the core runs. Each reset alone
+       again with every gate group that holds a reset value closed and its
+       load term low for the whole reset (see "Resets"). Commands and
+       accesses start in the first cycle after each reset ends. Then each
+       reset alone and both together in every clk cycle from the first
+       command beat of a CU that names the CU before it by tag to that CU's
+       last MV beat (32 to 34 cycles, F4). ``+segment=gates`` runs the gated
+       cases alone and ``+segment=pairs`` the F4 sweep alone. The sign-off
+       runs use neither.
      - ``index_to_mv_cycles``
      - S3, S4
      - pass
@@ -241,6 +245,199 @@ A seed sweep of the testbench of run r04, which is not among the recorded
 runs, passed all 132 of its runs. It ran each of the eleven runs with seeds
 1 to 6, drawn as the sign-off command draws them, from an all-ones start and
 from a random start.
+
+Resets
+======
+
+Every reset in the testbench is held for the minimum length of 40 ns and is
+asserted and released at a random point of the clock cycle. The stream
+sources and sinks drop their state with ``rst_n``, as the interface
+specification requires of the environment. A monitor in every run fails a
+transfer, or a handshake output that is high, while ``rst_n`` is low.
+
+.. list-table:: Reset clauses
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Clause
+     - Run and case
+     - Result
+   * - ``rst_n`` alone clears the core, and the APB domain keeps running
+       and refuses core-register accesses while it sees the core reset
+     - ``+test=resets``: during a tile response, inside a merge CU command,
+       during expansion and writeback, and with the gates closed (a read
+       that starts in reset is refused in access cycle 2).
+       ``+test=apbreset``: after odd and even numbers of accesses, every
+       register read back
+     - pass, runs r38 and r39
+   * - ``presetn`` alone clears the APB domain and drops a transfer in
+       progress, and the core keeps every register, table and list
+     - ``+test=resets``: reads polled during traffic, and with the gates
+       closed and the core held. ``+test=apbreset``
+     - pass, runs r38 and r39
+   * - Both resets together clear both domains
+     - ``+test=resets``: in mid-traffic with an APB write in its access
+       phase, every register read back. ``+test=apbreset``: ``rst_n``
+       released from 16 clk cycles before ``presetn`` to 12 after it
+     - pass, runs r38 and r39
+   * - In mid-traffic, every gate group with a reset closed when the reset
+       starts and its load term low for the whole reset
+     - ``+test=resets`` (``+segment=gates`` alone), see "Gated reset cases"
+     - pass, runs r38 and r39
+   * - No transfer while the logic behind a port is in reset, handshake
+       outputs low from the assertion of ``rst_n``
+     - monitor in every run, for each reset of ``+test=resets``,
+       ``+test=apbreset`` and ``+test=tiles``
+     - pass, runs r38 and r39
+   * - First access after each reset
+     - ``+test=resets``: after each gated reset, the command, merge index,
+       MV, writeback and collocated request ports in the first clk cycle
+       and the APB master in the first pclk cycle, and the first CU after
+       ``rst_n`` against the model with its latency of exactly 8 cycles. In
+       the F4 sweep, the command port and the APB master.
+       ``+test=apbreset``: every register read back
+     - pass, runs r38 and r39
+   * - Core-register accesses refused for up to 2 clk and 3 pclk cycles
+       after ``rst_n`` rises
+     - ``+test=apbreset`` release trials. ``+test=resets``: the reads after
+       the gated reset complete in access cycle 2 when refused and in cycle
+       5 or 6 when decided in the core
+     - pass, runs r38 and r39
+   * - A transfer in its access phase after ``presetn`` rises is held until
+       the APB domain runs
+     - ``+test=apbreset`` release trials. ``+test=resets``: the first access
+       after the gated ``presetn`` completes with PIC_SIZE (access cycle 6
+       at seeds 1 to 6)
+     - pass, runs r38 and r39
+   * - Minimum length, 8 pclk cycles (40 ns), alone and together
+     - every reset of the testbench is held 40 ns. The gated ``rst_n`` is
+       released after its refused read if that read runs past 40 ns, which
+       did not happen at seeds 1 to 6
+     - pass, runs r38 and r39
+   * - Random start state
+     - gate-level runs of the sign-off command on the synthesized and final
+       netlists from three random starts and from all ones (run r39).
+       ``make loop-check`` from random starts at seeds 1 to 6 (run r39), and
+       at seed 2 in continuous integration
+     - pass, run r39
+   * - Each cycle of a transfer between clocks
+     - ``+test=apbreset``: each reset alone in every clk and pclk cycle of
+       an APB read and of a write, and the release trials at clk to pclk
+       offsets set by the testbench
+     - pass, runs r38 and r39
+   * - Each reset in every cycle of a named pair (F4)
+     - ``+test=resets`` (``+segment=pairs`` alone)
+     - pass, runs r38 and r39
+
+Gated reset cases
+-----------------
+
+A flop behind a clock gate takes its reset value only while its gate is
+open, so each gate of a group with a reset has the reset ORed into its
+enable. If the gate is closed when the reset starts but its load term rises
+during the reset, the gate opens and the flops take their reset values
+through the data path, which hides a missing reset term. Each gated case
+therefore holds the load term of every such group low for the whole reset.
+
+Before each reset the case builds this state:
+
+* A 64x64 temporal CU is in mid-expansion with ``mv_ready`` low, so the
+  output buffer is full and the sequencer does not issue. After the first
+  reset edge the collocated word queue is empty, so ``issue`` stays low
+  although the output buffer's reset raises ``pipe_en``.
+* An odd number of merge CUs has been built since the last core reset, so
+  the list's write slot is 1. Two CUs wait in the full slots for their
+  indices, so the builder stays idle.
+* A merge CU command is cut after two beats, the right tile is still
+  arriving, the table bank holds CUs in flight, and PIC_SIZE, CTRL and
+  eight entries of each list are nonzero.
+
+A probe of internal signals, outside the recorded runs and the repository,
+showed the sequencer's ``issue`` and the list's ``active`` low in all 44
+cycles of the reset at seeds 1 to 6. After ``rst_n`` alone, every stream
+source offers and every sink is ready in the first clk cycle after release,
+while the block neither offers nor accepts, and the APB master starts in the
+first pclk cycle. PIC_SIZE, CTRL, ERROR and the bank's entries read 0,
+STATUS reads idle, and a PIC_SIZE write and table writes to the bank that
+was busy are accepted. A new picture then runs against the model.
+
+After ``presetn`` alone, the held traffic moves neither during the reset
+nor until its stalls are released, and then completes against the model
+with the tables and PIC_SIZE unchanged. The cycle of the first access after
+``presetn`` is printed, not judged, since the specification gives no exact
+cycle for it.
+
+.. list-table:: Gate groups with a reset term
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Group
+     - Load term during the reset
+     - Shown at the ports by
+     - Copy without the reset term
+   * - ``u_seq`` issue state (``u_state_gate``)
+     - ``issue`` low
+     - STATUS not idle, MV beats of the old CU
+     - fails
+   * - ``u_list`` build state
+     - ``active`` low
+     - no merge index taken after the reset
+     - fails
+   * - ``u_regs`` PIC_SIZE, busy counts, table entries
+     - no bridge write, CU accept or CU done
+     - read back, STATUS, writes to the bank
+     - fails, each of the three
+   * - ``u_xbar`` CU fields
+     - ``load_q`` low
+     - not shown: the next selection reloads them before use
+     - passes
+   * - ``u_temporal`` stamp
+     - ``ctu_take`` low
+     - not shown: the first command after a reset is a CTU start
+     - passes
+   * - ``u_temporal`` generations and column counts
+     - no tile decision or fill
+     - not shown by the gated case
+     - passes it, fails the tile-response case
+   * - ``u_seq`` header valids, lane pipeline
+     - ``pipe_en`` rises at the first reset edge
+     - not shown: a reset of two cycles or more clears them through the
+       data path
+     - passes
+
+The F4 sweep
+------------
+
+After each core reset of the sweep, the pair that resumes traffic takes the
+tags of the pair that the reset cut, and a CU below its second CU names both
+by tag, so a selection count that the reset left pending holds that CU back.
+Before this, the resuming pair took tags that no cut pair held, and every
+trial ended in a reset, so the stall was never seen.
+
+.. list-table:: Copies of the RTL with one reset fault each
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fault
+     - First failure (Verilator, testbench's own start)
+   * - ``~rst_n`` taken out of the ``u_seq.u_state_gate`` enable
+     - in ``+test=resets``: ``rst_n alone with the gates closed: register
+       004 reads 00000000, expected 00000001`` (STATUS), then ``MV beat of
+       a CU whose index was not taken``. The testbench of release 1.3
+       passed this copy
+   * - ``~rst_n`` taken out of the ``u_list`` build gate enable
+     - no progress after the core reset during expansion and writeback,
+       and in the gated case alone (``+segment=gates``)
+   * - pending counts of tag resolution not cleared by ``rst_n``
+     - with ``+segment=pairs``, ``rst_n alone in cycle 3 of a named pair:
+       not reached in 4000 cycles``. Before the tag reuse the sweep alone
+       passed this copy at the ports, and only the loop check caught it
+
+The copies of the PIC_SIZE, busy count and table entry reset terms fail in
+the project's simulator (``PIC_SIZE reads 01000180``, ``register 004 reads
+00000003``, ``register 100 reads 00005fbc``), and so does a copy that lets a
+refused access wait (``access refused in reset completed in access cycle 3,
+not 2``), which shows the new access-cycle check failing.
 
 Figures
 =======
