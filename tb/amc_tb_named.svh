@@ -333,3 +333,89 @@
     segment_end(what, 20000);
     watches_done(what);
   endtask
+
+  // P, in flight when N arrives, resolves N's A1 first. T is selected 40 cycles after P as a temporal
+  // candidate that does not contain N's A0, so the temporal error at A0 comes after A1 holds P's motion and
+  // must leave that motion in place. N selects SbCol, whose shift is A1's L0 or L1 MV, or Const1, whose CP3
+  // is A1. P is a translation in both lists with reference index 0, or a temporal selection.
+  task automatic temporal_error_after_a1();
+    pick_e p_picks[2] = '{PICK_CONSTRUCTED, PICK_TEMPORAL};
+    pick_e n_picks[3] = '{PICK_TEMPORAL, PICK_TEMPORAL, PICK_CONSTRUCTED};
+    pic_config cfg;
+    slice_t slice;
+    cmd_merge_t cmd;
+    cand_t entry;
+    int l0[6];
+    int l1[6];
+    int rx;
+    int ry;
+    int first;
+    int p_tag;
+    int t_tag;
+    int trial;
+    string what;
+    cfg = new();
+    cfg.width = 256;
+    cfg.height = 256;
+    cfg.intra_pct = 0;
+    cfg.dense = 1'b1;
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+    foreach (p_picks[p]) begin
+      foreach (n_picks[n]) begin
+        trial = 3 * p + n;
+        what = $sformatf("temporal error at A0 after A1 resolved, P %s, N %s%s", p_picks[p].name(),
+                         n_picks[n].name(), (n < 2) ? $sformatf(" with the shift from L%0d", n) : "");
+        rx = 32 * (trial % 4);
+        ry = 32 * (trial / 4);
+
+        // For the L1 shift, A1's L0 reference index 0 misses col_ref_idx_l0, and a temporal P takes L1 from
+        // either collocated word.
+        slice = cfg.slice;
+        slice.col_ref_idx_l0 = (n == 1) ? 4'd1 : 4'd0;
+        slice.col_ref_idx_l1 = 4'd0;
+        slice.no_backward_pred = (n == 1);
+
+        // P, left of N
+        first = stim.serial;
+        l0 = '{-212 - 16 * trial, 70, -212 - 16 * trial, 70, -212 - 16 * trial, 70};
+        l1 = '{150, -260 + 16 * trial, 150, -260 + 16 * trial, 150, -260 + 16 * trial};
+        cmd = corner_command(rx, ry + 8, 3, 3, slice, l0, l1, 1'b1);
+        stim.next_index_delay = 24;
+        void'(stim.place_merge_command(cmd, p_picks[p]));
+        p_tag = stim.cus[stim.last_cu].tag;
+        if (stim.picked_origin != pick_origin(p_picks[p])) begin
+          fail($sformatf("%s: P selected %s", what, stim.picked_origin.name()));
+        end
+
+        // T, above N, temporal
+        cmd = clip_command(rx + 8, ry, 3, slice);
+        stim.next_index_delay = 40;
+        void'(stim.place_merge_command(cmd, PICK_TEMPORAL));
+        t_tag = stim.cus[stim.last_cu].tag;
+        if (stim.picked_origin != ORIGIN_TEMPORAL) begin
+          fail($sformatf("%s: T selected %s", what, stim.picked_origin.name()));
+        end
+
+        // N names P at A1 and T at A0
+        cmd = clip_command(rx + 8, ry + 8, 3, slice);
+        final_at(cmd, NB_B2, both_lists(-96, 40, 88, -24));
+        final_at(cmd, NB_B1, both_lists(-64, 52, 120, -36));
+        name_at(cmd, NB_A1, p_tag);
+        cmd.nb[NB_A0].state = NB_TAGGED;
+        cmd.nb[NB_A0].tag = TAG_W'(t_tag);
+        void'(stim.place_merge_command(cmd, n_picks[n]));
+        entry = model.last_list[model.last_index];
+        if (stim.picked_origin != pick_origin(n_picks[n]) ||
+            (n_picks[n] == PICK_CONSTRUCTED && entry.kind != CAND_AFFINE6)) begin
+          fail($sformatf("%s: N selected %s of kind %s", what, stim.picked_origin.name(), entry.kind.name()));
+        end
+
+        `AMC_WAIT(merge_accepted > first + 2, 2000, what)
+        if (index_taken > first) begin
+          fail($sformatf("%s: P's index was taken before N's command", what));
+        end
+        segment_end(what, 5000);
+      end
+    end
+  endtask

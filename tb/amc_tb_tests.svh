@@ -306,6 +306,9 @@
 
     // pass cycles by position, fallback flags per list, a tag reused after a CTU start
     named_cases();
+
+    // a temporal error at A0 after A1 resolved on a CU in flight
+    temporal_error_after_a1();
   endtask
 
   // Along the top row only A2, A1 and A0 are available, so the constructed entries that are listed take CP4.
