@@ -563,6 +563,15 @@ The run then builds the cases of the design review that no run had covered:
   names tag 5 then breaks at once, and ERROR reads 4 (tag) with the index
   still held. A later CU takes tag 5 again, and a fourth CU names it at A1
   together with the breaking CU at B1 (F6).
+* A CU P, in flight when the naming CU N arrives, is named at A1, and a
+  temporal selection T that does not contain N's A0 point is named at A0.
+  T's index is offered 40 cycles after P's, so A1 holds P's motion before
+  the temporal error at A0 is found. N selects SbCol, whose motion shift is
+  A1's L0 MV (``col_ref_idx_l0`` 0) or its L1 MV (``col_ref_idx_l0`` 1 and
+  ``no_backward_pred`` set), or Const1, whose CP3 is A1. P selects Const1
+  with one MV per list and reference index 0 in three of the six cases, and
+  its temporal candidate in the other three. Every case checks that P's
+  index is taken after N's command (mutant 95).
 
 Each case checks every MV and writeback beat against the model. Copies of
 the RTL with one fault each (kept outside the repository, testbenches of
@@ -1005,10 +1014,24 @@ clears ``res_motion[1]`` as well as ``res_motion[0]``:
 * A temporal error at position 1 leaves a stale ``res_motion[1]`` behind
   ``res_avail[1]`` low, which no builder reads.
 
-The testbench names a broken temporal CU only in single-field cases
-(``+test=errors``, ``+test=depchain``), so field 1 is never resolved and
-available while field 0 takes a temporal error. A case with both, field 1
-resolved first, shows the mutant.
+The testbench of release 1.3 named a broken temporal CU only in
+single-field cases (``+test=errors``, ``+test=depchain``), so field 1 was
+never resolved and available while field 0 took a temporal error.
+``+test=depchain`` now has such a case (see "Dependent loop, limits and
+latency"). On a copy of the RTL with exactly this mutation the run fails in
+both simulators at the first MV beat of its first case, and the unchanged
+RTL passes:
+
+.. code-block:: text
+
+   BENCH FAIL MV beat mismatch
+     got      0000000000000000000000000000000000000200530047fffe9bfe6b0005000a
+     expected 0000000000000000000000000000000000000200270022f00270019d0005000a (clk cycle 30780, 279800000)
+
+Run alone, each of the six cases fails on the copy and passes on the
+unchanged RTL at ``+seed`` 1 to 6 (a probe copy of the testbench with a case
+selector, outside the repository). The whole run also fails on the copy
+from random starts 1 to 3.
 
 Control mutant 102 of the default draw holds ``tev_state == TEV_PLACE`` at 1
 in the logic of ``u_temporal.tev_index``, which then falls back to 0 in
@@ -1033,7 +1056,12 @@ the cycle after its list 0 pass, so the mutant never acts. Where it acts, it
 changes only the cycle at which the named field resolves, which the
 testbench checks only through the loop figures. A directed case with a
 named temporal CU of a B slice whose column is still being filled, timed
-against the model's cycle of resolution, shows it.
+against the cycle of resolution, would show it. The dependent loop's cycles
+are not pinned in this release, because the next release reworks the loop,
+so no such case was written and the mutant stays listed. Where the second
+list 0 pass reads the tile memory that is being filled, it also lowers
+``colrsp_ready`` for that cycle. This again changes only cycles, since both
+list 0 passes read the same column of the same tile generation.
 
 Mutant 0 of the second draw holds ``clear_position == 3'(p)`` at 0 for
 position 2, so a broken affine name at position 2 no longer clears
@@ -1199,34 +1227,49 @@ that is not among the recorded runs.
 Known misses
 ============
 
-* The dependent 8x8 interval is 29.98 cycles (run r05) against the plan's
-  16, below the pipe's share of 32. It is kept as an open item.
+* The dependent 8x8 interval is 30.32 cycles on the testbench's own
+  stimulus (run r37; 29.98 in run r05 on the earlier stimulus) against the
+  plan's 16, below the pipe's share of 32. It is kept as an open item.
 * Control mutant 101 survives the default draw (runs r04, r06, r07, r09
   and r11), and mutant 27 the draw with ``--seed 2``. No sequence at the
   ports shows either from the mutant runs' all-ones start (see "Surviving
   mutants").
-* On the gated RTL of release 1.2 (run r15) mutants 17, 95 and 102 of the
-  default draw and 0 and 30 of the second survive. Mutants 95 and 102 can
-  act at the ports in cases that the testbench lacks, and 17, 0 and 30
-  cannot in a simulation without delays (see "Survivors on the gated
-  RTL"). The testbench was held fixed for that release, so their better
-  tests follow it.
-* With ``~rst_n`` taken out of the enable of ``u_seq.u_state_gate``, the
-  workload, stalls and resets runs still pass from the bench's start state.
-  Runs from a random start state caught it at seeds 2, 3 and 5, and seeds 1
-  and 4 fail on the unchanged design too, since the tag resolution checks
-  fire at cycle 0 from a random start. A reset term dropped from a gate
-  enable is therefore not shown by the sign-off runs.
-* A tag-store enable without ``sel_valid`` passes the workload, stalls and
-  depchain runs, because the crossbar holds ``sel`` between selections and
-  the rewrite mostly stores the same entry again.
-* The F14 chain did not make the path from descriptor to next index grow
-  (22 cycles at every index), so the growth that the design review
-  foresaw was never provoked.
-* No fault of a named pair's state has been shown to fail the F4 reset
-  sweep alone (see "Dependent loop, limits and latency").
-* A descriptor that passes one cycle late is seen only by the bound checks
-  of ``make loop-check``. The sign-off command's testbench runs cannot see
-  it at the ports.
-* The mutant trials of mutant 8 rely on the drift of the testbench clocks
-  for the offsets between clk and pclk edges, which the trials do not set.
+* On the gated RTL (runs r15 and r32) mutants 17, 95 and 102 of the default
+  draw and 0 and 30 of the second survived. ``+test=depchain`` now fails on
+  a copy with mutant 95 (see "Survivors on the gated RTL"). Mutant 102
+  changes only the cycle at which a named temporal field resolves, which
+  this release does not pin, and 17, 0 and 30 cannot act at the ports in a
+  simulation without delays. The survivors of the three draws on the
+  release 1.4 testbench are given under "Coverage and mutants".
+* A tag-store enable without ``sel_valid`` (``u_nbr.g_store``) passes every
+  run, and no sequence at the ports can show it in a simulation without
+  delays. The rewrite stores the crossbar's held selection into the entry of
+  the held tag. The crossbar loads ``sel`` only in the cycle that raises
+  ``sel_valid`` and while the core is in reset, so after the first selection
+  that follows a reset the rewrite stores the same entry again. Between a
+  reset and that selection the rewrite can store a different entry, but a
+  field reads an entry only when its tag is a member with no pending
+  selection. The reset clears ``member``, and a tag becomes a member only
+  when its CU passes the neighbour unit, so that CU's selection rewrites the
+  entry in both designs before it is read. A probe of the twelve runs in the
+  project's simulator, outside the repository, found 6,505 differing
+  rewrites, all in ``+test=resets`` before the first selection after a core
+  reset, and no read of a differing entry outside the bypass of the
+  selection cycle.
+* A reset term dropped from the enable of the sequencer's header valids or
+  of a lane's gate passes every run, because the output buffer's reset
+  raises ``pipe_en`` at the first reset edge and the gate then opens during
+  any reset of two cycles or more. A reset term dropped from the crossbar's
+  CU fields or the temporal stamp passes too, because both are reloaded
+  before use after every reset.
+* A descriptor that passes one cycle late is seen only by the loop check,
+  which continuous integration runs. The sign-off command's testbench runs
+  and mutant check cannot see it at the ports, so an F1-class mutant would
+  survive the mutant check.
+* The path from descriptor to next index grows by two cycles where a job's
+  centre pass waits and the next CU's evaluation takes the pass register
+  (the held-job case, and five indices of other runs). The loop's cycles
+  are not pinned in this release, so no run judges the growth.
+* The access cycle of an APB transfer held over the release of ``presetn``
+  (7) and of the first access after a ``presetn`` alone (6) are printed,
+  not checked, because the specification states no cycle for them.
