@@ -141,8 +141,10 @@ run r04, and for ``+test=clips``, which came later, in run r09.
      - z-order 8x8 chains named by tag, commands sent before the previous
        index, neighbours named after their MVs passed the lanes with
        ``mv_ready`` low, named CUs that select the temporal candidate, and
-       chains under back-pressure. The review's cases F1, F2, F6 and F14
-       (see "Dependent loop, limits and latency").
+       chains under back-pressure. The review's cases F1, F2, F6 and F14,
+       the held-job case that grows the path from descriptor to next index,
+       and a temporal error at A0 after A1 has resolved (see "Dependent
+       loop, limits and latency").
      - ``index_to_mv_cycles``
      - R1, S1, S6
      - pass
@@ -189,7 +191,9 @@ run r04, and for ``+test=clips``, which came later, in run r09.
        all registers read back after the trials. Both resets together, with
        ``rst_n`` released from 16 clk cycles before ``presetn`` to 12 after
        it, each with a read and a write whose access phase begins while the
-       APB domain is still in reset.
+       APB domain is still in reset, at clk to pclk offsets that the
+       testbench sets, and four placements of the core's clk edge half a
+       picosecond from pclk edges 0 and 1 (see "Surviving mutants").
      -
      - R6, S3
      - pass
