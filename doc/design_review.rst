@@ -261,7 +261,9 @@ gives the run that shows each result now.
      - ``+test=resets`` (each reset alone and both in every cycle of a named
        pair), four-state reset simulation
      - passed in run r11; a copy whose ``midx_ready`` is not held low in
-       reset fails it
+       reset fails it. Since release 1.4 the resuming pair reuses the cut
+       pair's tags, and a copy whose pending counts are not cleared by
+       ``rst_n`` fails the sweep run alone (``+segment=pairs``)
    * - F5
      - ``mv_ready`` low during a chain.
      - case held
@@ -566,7 +568,10 @@ was fixed. The results below name the runs that settled them.
        release reworks the loop, so 102 stays listed with its reading.
      - each new cycle check seen to fail on the mutant or copy it is
        written for
-     - @R21@
+     - fixed: the new depchain case fails on a copy with mutant 95 at the
+       first MV beat of its first case, in both simulators. No cycle case
+       was written, since the loop's cycles are not pinned, and 102 stays
+       listed with its reading
    * - R22
      - The workload run gives the activity for power. A new generator that
        changes the mix of CU sizes, kinds and stalls would move the power of
@@ -578,7 +583,11 @@ was fixed. The results below name the runs that settled them.
        baseline beside the old figures and their runs, and releases are
        compared on one stimulus.
      - the figures before and after in the release record
-     - @R22@
+     - fixed: both simulators give the same port traces and figures in all
+       24 compared runs (``make sim-compare``). On the new stimulus the
+       release 1.3 layout draws 24.93 mW (24.43 before) and the 8x8
+       interval is 6.82 cycles (6.84), recorded as the new baseline (runs
+       r36 and r37)
    * - R23
      - The sequencer is stalled by ``mv_ready`` low, so ``u_state_gate`` is
        closed when ``rst_n`` falls. During the reset the output buffer and
@@ -591,7 +600,10 @@ was fixed. The results below name the runs that settled them.
        accepts in reset), confirmed on the copy without the reset term.
      - the copy failing a sign-off testbench run from the testbench's own
        start
-     - @R23@
+     - fixed: every gated case keeps the load terms low for the whole reset,
+       and the copy without ``~rst_n`` in the ``u_seq.u_state_gate`` enable
+       fails ``+test=resets`` in Verilator from the testbench's own start
+       (STATUS reads 0, expected 1), which the release 1.3 testbench passed
    * - R24
      - A change that makes a descriptor pass one cycle late lands, because
        the loop check that sees it would run only in ``make signoff``, and
@@ -603,4 +615,8 @@ was fixed. The results below name the runs that settled them.
        all of it. An F1-class survivor is read and listed as such.
      - the one-cycle-late copy failing the loop check as continuous
        integration runs it
-     - @R24@
+     - fixed: the one-cycle-late copy fails the loop check in the ten runs
+       that name CUs in flight, from the testbench's start and from a random
+       start at seed 2, as continuous integration runs it. Continuous
+       integration took 21 min 10 s on commit efed9d1 with two sign-off
+       runs beside it
