@@ -118,6 +118,29 @@
     end
     segment_end("clips, a rotated model named by tag", 20000);
 
+    // models from the row above in consecutive commands, so that each of the two command queue entries holds
+    // one; the model's fourth beat differs from one CU to the next
+    for (int n = 0; n < 4; n++) begin
+      cmd_merge_t cmd;
+      cmd = '0;
+      cmd.x = POS_W'(16 + 32 * n);
+      cmd.y = POS_W'(128);
+      cmd.log2_w = 3'd3;
+      cmd.log2_h = 3'd3;
+      cmd.slice = cfg.slice;
+      cmd.ih[IH_B1].kind = IH_ABOVE_ROW;
+      cmd.above.x = POS_W'(16 + 32 * n);
+      cmd.above.log2_w = 3'd3;
+      cmd.above.l0.pred = 1'b1;
+      cmd.above.l0.mv_bl = mv_of(40 * n - 70, 25 - 30 * n);
+      cmd.above.l0.mv_br = mv_of(90 - 50 * n, 35 * n - 60);
+      void'(stim.place_merge_command(cmd, PICK_INHERITED));
+      if (stim.picked_origin != ORIGIN_INHERITED) begin
+        fail("clips: a CU with a model from the row above did not select its inherited candidate");
+      end
+    end
+    segment_end("clips, models from the row above in both queue entries", 20000);
+
     // Const6 from final corners whose rotation passes the limits on each side
     for (int n = 0; n < 4; n++) begin
       cmd_merge_t cmd;
