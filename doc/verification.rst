@@ -273,26 +273,26 @@ transfer, or a handshake output that is high, while ``rst_n`` is low.
        that starts in reset is refused in access cycle 2).
        ``+test=apbreset``: after odd and even numbers of accesses, every
        register read back
-     - pass, runs r38 and r39
+     - pass, run r39
    * - ``presetn`` alone clears the APB domain and drops a transfer in
        progress, and the core keeps every register, table and list
      - ``+test=resets``: reads polled during traffic, and with the gates
        closed and the core held. ``+test=apbreset``
-     - pass, runs r38 and r39
+     - pass, run r39
    * - Both resets together clear both domains
      - ``+test=resets``: in mid-traffic with an APB write in its access
        phase, every register read back. ``+test=apbreset``: ``rst_n``
        released from 16 clk cycles before ``presetn`` to 12 after it
-     - pass, runs r38 and r39
+     - pass, run r39
    * - In mid-traffic, every gate group with a reset closed when the reset
        starts and its load term low for the whole reset
      - ``+test=resets`` (``+segment=gates`` alone), see "Gated reset cases"
-     - pass, runs r38 and r39
+     - pass, run r39
    * - No transfer while the logic behind a port is in reset, handshake
        outputs low from the assertion of ``rst_n``
      - monitor in every run, for each reset of ``+test=resets``,
        ``+test=apbreset`` and ``+test=tiles``
-     - pass, runs r38 and r39
+     - pass, run r39
    * - First access after each reset
      - ``+test=resets``: after each gated reset, the command, merge index,
        MV, writeback and collocated request ports in the first clk cycle
@@ -300,24 +300,24 @@ transfer, or a handshake output that is high, while ``rst_n`` is low.
        ``rst_n`` against the model with its latency of exactly 8 cycles. In
        the F4 sweep, the command port and the APB master.
        ``+test=apbreset``: every register read back
-     - pass, runs r38 and r39
+     - pass, run r39
    * - Core-register accesses refused for up to 2 clk and 3 pclk cycles
        after ``rst_n`` rises
      - ``+test=apbreset`` release trials. ``+test=resets``: the reads after
        the gated reset complete in access cycle 2 when refused and in cycle
        5 or 6 when decided in the core
-     - pass, runs r38 and r39
+     - pass, run r39
    * - A transfer in its access phase after ``presetn`` rises is held until
        the APB domain runs
      - ``+test=apbreset`` release trials. ``+test=resets``: the first access
        after the gated ``presetn`` completes with PIC_SIZE (access cycle 6
        at seeds 1 to 6)
-     - pass, runs r38 and r39
+     - pass, run r39
    * - Minimum length, 8 pclk cycles (40 ns), alone and together
      - every reset of the testbench is held 40 ns. The gated ``rst_n`` is
        released after its refused read if that read runs past 40 ns, which
        did not happen at seeds 1 to 6
-     - pass, runs r38 and r39
+     - pass, run r39
    * - Random start state
      - gate-level runs of the sign-off command on the synthesized and final
        netlists from three random starts and from all ones (run r39).
@@ -328,10 +328,10 @@ transfer, or a handshake output that is high, while ``rst_n`` is low.
      - ``+test=apbreset``: each reset alone in every clk and pclk cycle of
        an APB read and of a write, and the release trials at clk to pclk
        offsets set by the testbench
-     - pass, runs r38 and r39
+     - pass, run r39
    * - Each reset in every cycle of a named pair (F4)
      - ``+test=resets`` (``+segment=pairs`` alone)
-     - pass, runs r38 and r39
+     - pass, run r39
 
 Gated reset cases
 -----------------
@@ -1066,6 +1066,22 @@ so no such case was written and the mutant stays listed. Where the second
 list 0 pass reads the tile memory that is being filled, it also lowers
 ``colrsp_ready`` for that cycle. This again changes only cycles, since both
 list 0 passes read the same column of the same tile generation.
+
+Mutant 5 of the second draw holds ``beat_index == 2'(beat)`` at 0 in the
+enable of ``u_cmd_in.g_entry[1].g_beat[3].u_beat_gate``, so the fourth beat
+of a merge CU command is never stored in the second entry of the command
+queue. That beat carries bits 768 to 889 of the command, the model of the
+row above for list 1 and the bottom-right corner of list 0. It was caught
+in release 1.2 (run r15) and survived the draw with ``--seed 2`` on the
+testbench of commit 1c44f98 (run r38), whose own generator no longer sent a
+CU with a model of the row above into the second entry while that CU's
+inherited candidate was selected. The directed clip case of the row above
+sends its CUs two commands apart, so every one of them sat in the first
+entry. ``+test=clips`` now sends four such CUs in consecutive commands, each
+selecting its inherited candidate. A copy with this mutation fails it
+(``writeback beat mismatch``) from the four-state start and from a random
+start, and the run before the change passed the copy, as did the workload,
+depchain, resets and edges runs.
 
 Mutant 0 of the second draw holds ``clear_position == 3'(p)`` at 0 for
 position 2, so a broken affine name at position 2 no longer clears
