@@ -1070,8 +1070,9 @@ list 0 passes read the same column of the same tile generation.
 Mutant 5 of the second draw holds ``beat_index == 2'(beat)`` at 0 in the
 enable of ``u_cmd_in.g_entry[1].g_beat[3].u_beat_gate``, so the fourth beat
 of a merge CU command is never stored in the second entry of the command
-queue. That beat carries bits 768 to 889 of the command, the model of the
-row above for list 1 and the bottom-right corner of list 0. It was caught
+queue. That beat carries bits 768 to 889 of the command: list 1 of the
+model of the row above, and list 0's bottom-right corner and the top bits of
+its bottom-left corner. It was caught
 in release 1.2 (run r15) and survived the draw with ``--seed 2`` on the
 testbench of commit 1c44f98 (run r38), whose own generator no longer sent a
 CU with a model of the row above into the second entry while that CU's
