@@ -44,4 +44,7 @@ r32  cb4681b  RTL checks     -         -    -        -         -    -           
 r33  0ab5ebd  record run     +20.3     0    +3.1     0         0    23,350        release 1.3 figures recorded: PASS
 r34  22f933b  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild of release 1.3: PASS
 r35  22f933b  release run    +20.3     0    +3.1     0         0    23,350        release 1.3: PASS
+r36  987a385  testbench      -         -    -        -         -    23,350        1.3 layout on the own stimulus: 24.93 mW
+r37  9cfeb44  record run     -         -    -        -         -    23,350        new baseline recorded (bench, power)
+r38  1c44f98  RTL checks     -         -    -        -         -    -             merged testbench: survivor 5 of the 2nd draw
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
