@@ -1111,6 +1111,141 @@ Five other mutants of the two draws act on a new gate or its enable
 (mutants 90 and 103 of the default draw, 5, 13 and 99 of the second), and
 all five were caught.
 
+Survivors of the third draw
+---------------------------
+
+The draw with ``--seed 3`` ran for the first time on the testbench of
+release 1.4 (run r40) and left mutants 9, 18, 20 and 27 of the general set
+and control mutant 102. The testbench was frozen when they were found, so
+each is read here and listed, and a better test for 27 follows the release.
+The probes named below counted internal signals in the project's simulator
+on the RTL of commit 8e5e241, outside the recorded runs and the repository.
+
+Mutant 9 holds ``chosen_valid`` at 1 in the limit of the read-ahead
+(``u_seq.exp_rd_valid``). In ``READ_AHEAD`` the sequencer then offers reads
+up to ``read_total`` whenever the held selection ``chosen_cand`` is temporal,
+where the design stops at ``prefetch_total`` until the head CU's own index
+selects its temporal entry. No sequence at the ports shows it in a two-state
+simulation:
+
+* The two limits differ only when ``read_total`` exceeds PREFETCH (4), once
+  ``read_index`` has reached 4, in a cycle without ``chosen_valid``. In the
+  cycle with ``chosen_valid`` both designs use the new selection.
+* No word of the head CU is popped before its index is taken. With four
+  reads of the head taken, ``exp_used`` equals EXP_DEPTH (4), no pop is
+  possible and ``exp_rd_ready`` is low.
+* The extra valid therefore never meets a ready, so ``exp_take``,
+  ``read_index`` and every later value are the same. ``exp_rd_valid`` has no
+  other reader.
+* From the all-ones start ``read_state`` is 2'b11, which offers no read, and
+  ``chosen_cand.kind`` is 2'b11, which is not ``CAND_TEMPORAL``.
+
+A probe counted the cycles in which the mutant would raise the extra valid
+(1,240 in ``+test=tiles``, 294 in ``+test=ctu``, 0 to 92 in the other runs)
+and found ``exp_rd_ready`` low in every one. A copy of the RTL with the
+mutation passes all twelve runs from all ones and from a random start. From
+the four-state start of the project's simulator ``+test=stalls`` fails on
+the copy (``control output unknown after reset``), because ``chosen_cand``
+has no reset and the unknown select merges the limits 8 and 4 for the first
+temporal CU after power-up. That is pessimism of the four-state simulation,
+not a difference of function, and the command's two-state mutant runs
+cannot see it. Only a check on the sequencer's read port, inside the
+design, would catch the mutant.
+
+Mutant 18 holds ``~we`` at 1 in ``read_pending`` of ``u_col_buf0_l1``, so
+the wrapper's ``rdata`` register also loads after a write. No sequence at
+the ports shows it, from any start:
+
+* A write to buffer 0 in cycle n also makes the macro's read port take the
+  old word at the written address. The mutant loads it into ``rdata`` at the
+  end of n+1, and the design keeps the word of the last read.
+* A read and a write never use the same buffer in one cycle, because
+  ``colrsp_ready`` and ``half_go`` are gated by ``read_any[fill_head]``, so a
+  read in cycle c sets ``read_pending`` in both designs and ``rdata`` holds
+  the same word in cycle c+2.
+* As for mutant 27 of the release 1.1 draw, every consumer samples ``rdata``
+  only two cycles after its own read.
+* A read of an absent tile makes no memory access and takes a stale
+  ``rdata``, which in the mutant can be the word loaded after a write. Its
+  ``pred`` bit is cleared in both designs, the lane takes the centre motion
+  and the pass pipe lands no motion, so the stale value reaches no output.
+
+A probe found no cycle with a read and a write on one buffer and no read of
+a present tile that sampled a reloaded ``rdata``. A copy with the mutation
+in ``u_col_buf0_l1`` passes all twelve runs from the four-state start and
+from all ones. The only effect is the read gate opening after every write.
+
+Mutant 20 inverts bit 3 of the constant 127 in the comparison that forms
+``u_temporal.tev_bound_y``, so the comparison becomes ``span > 119``. In the
+bottom CTU row of a picture whose height leaves 121 to 127 rows in that row,
+the bound of a temporal selection named by tag is then 127 where the design
+has ``picH - 1 - yCtb``. No sequence at the ports shows it:
+
+* For a span of 119 or less both designs give the span, and for 127 or more
+  both give 127.
+* ``clip_offset`` clips the moved point to the bound. A point beyond the
+  span is clipped to the span by the design and to at most 127 by the
+  mutant, so both lie in rows 120 to 127.
+* ``locate`` takes only ``cy[6:3]``, the 8-row index, which is 15 for every
+  row from 120 to 127, so ``tev_place`` is the same. The bound has no other
+  reader.
+
+The testbench's heights leave spans of 127 and 71, where the two designs
+agree. On a probe copy of the testbench with heights of 250 and 122 the
+probe counted up to 954 differing bounds in a run but no differing 8-row
+index, and ten runs pass on the copy with the mutation. A threshold of 111,
+which is not a drawn mutant, fails ``+test=fallback``, ``+test=edges`` and
+``+test=stalls`` with heights of 248 and 120, which shows that the probe
+copy reaches the clip.
+
+Mutant 27 holds bit 3 of ``res_avail`` at 0 in the value that passes the
+temporal error branch when ``temporal_error`` is low, so the availability of
+B0 (position 3) is cleared in every cycle without a temporal error unless a
+temporal start at B0 sets it again in that cycle:
+
+* In cycle n the affine path takes a neighbour field at B0. The design
+  stores ``~name_broken`` in ``res_avail[3]`` and the mutant stores 0. A
+  descriptor whose B0 name holds then carries B0 as available in the design
+  and as unavailable in the mutant.
+* A temporal name at B0 that starts in cycle n sets ``res_avail[3]`` in both
+  designs, and the mutant clears it again at the end of n+1.
+* The only reader of ``desc.nb_avail[3]`` is the CP2 pick of the constructed
+  builder, which takes B0 only when B1 is unavailable.
+
+This mutant can act at the ports. A CU P selects an affine candidate and is
+named by the next CU N at B0 while N's B1 is in state ``NB_NONE``, and CP1
+and CP3 of N carry final motion with P's reference index. The design builds
+Const1, Const2, Const4 and Const5 with CP2 from P and the mutant builds none
+of them, so an index that selects one gives other beats. The testbench
+lacks the sequence, because its command source resolves neighbours from the
+decoded motion field and every CU is inter coded, so a CU named at B0
+always has B1 available. A probe found no descriptor with B0 named and
+available while B1 was unavailable, and the count of descriptors with B0
+named and available fell from 130 to 0 in ``+test=depchain`` on a copy with
+the mutation, which passed all twelve runs from all ones. A case with B1
+unavailable, B0 named and holding, and a selected constructed candidate
+that uses CP2 would fail on it. This sequence was read from the RTL and has
+not been run.
+
+Control mutant 102 of this draw holds bit 4 of ``count`` at 0 in the
+incrementer of table bank 0's busy count (``u_regs.g_busy[0]``), so an
+increment from 16 or more gives the count less 16 plus one:
+
+* The design and the mutant differ only when bank 0 holds 16 merge CUs as a
+  seventeenth is accepted.
+* Every merge CU between ``cu_accept`` and ``cu_done`` sits in one of the two
+  command queue entries, the spare, corner and result registers of the
+  constructed builder, the two list slots, ``valid_q`` of the crossbar, or
+  ``pending``, ``active`` and ``cu_done_q`` of the sequencer, so the block
+  holds at most 11, and bits 4 and 5 of each count are 0 in every increment
+  after a reset.
+
+No sequence at the ports shows it after a reset. In the twelve runs a bank
+held at most 8 CUs. From the all-ones start a merge CU accepted before the
+first reset would show it, but the testbench resets the block before its
+first command. A copy with the mutation passes all twelve runs from all
+ones.
+
 Sign-off
 ========
 
