@@ -453,7 +453,7 @@ Figures
    * - Figure
      - Definition
      - Target
-     - Measured in run r06
+     - Measured (testbench's own stimulus, runs r37 and r39)
    * - ``cu8_interval_cycles``
      - mean gap, in clk cycles, between the last-beat acceptances of
        consecutive independent 8x8 merge CU commands in steady state:
@@ -461,21 +461,24 @@ Figures
        first command (256 CUs in the four 64x64 blocks of the second CTU of
        a 256x128 B picture)
      - at most 8
-     - 6.84 (``+test=workload``, 255 gaps, run r11)
+     - 6.82 (``+test=workload``, 255 gaps); 6.84 on the earlier stimulus
+       (run r11)
    * - ``cu8_interval_picture_start_cycles``
      - the same gap over the other independent 8x8 CUs of the workload run,
        with the first CTU of each picture and its waits for the first tiles
      - none
-     - 7.67 (``+test=workload``, 63 gaps, run r11)
+     - 7.90 (``+test=workload``, 63 gaps); 7.67 on the earlier stimulus
+       (run r11)
    * - ``dep_cu8_interval_cycles``
      - mean gap between the index handshakes of consecutive CUs of a z-order
        chain named by tag
      - 16 (plan)
-     - 29.98 (``+test=workload``, 63 gaps), missed
+     - 30.32 (``+test=workload``, 63 gaps), missed; 29.98 on the earlier
+       stimulus
    * - ``dep_cu8_interval_worst_cycles``
      - largest of those gaps
      - none
-     - 44 (``+test=workload``, testbench of commit f330c7b)
+     - 44 (``+test=workload``), as on the earlier stimulus
    * - ``index_to_mv_cycles``
      - largest count of clk edges from an index handshake to the CU's first
        MV beat with ``mv_ready`` high. The testbench fails on any count other
@@ -485,12 +488,12 @@ Figures
    * - ``tile_fill_cycles``
      - mean gap from a tile request's acceptance to its 128th response beat
      - none
-     - 414 (``+test=tiles``)
+     - 421 (``+test=tiles``); 414 on the earlier stimulus
    * - ``lane_idle_cycles``
      - output cycles without a beat from the first of two 128x128 temporal
        CUs to the last of the 64 8x8 CUs behind them
      - none
-     - 344 (``+test=tiles``)
+     - 321 (``+test=tiles``); 344 on the earlier stimulus
 
 The testbench prints the two intervals but does not fail on them. The
 sign-off command judges ``cu8_interval_cycles`` and ``index_to_mv_cycles``
