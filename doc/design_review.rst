@@ -555,7 +555,9 @@ was fixed. The results below name the runs that settled them.
        simulator, and survivors with no effect at the ports (17, 0, 30)
        stay listed with their reading.
      - the gate-level runs of the release sign-off
-     - @R20@
+     - fixed: the testbench holds no reference inside the design, and every
+       run passed on the synthesized and final netlists from three random
+       starts and from all ones (gatesim, 24 of 24 items, run r39)
    * - R21
      - Mutant 102 delays the resolution of a named temporal field by one
        pass. The design takes k cycles for the sequence, below the stated

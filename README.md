@@ -49,6 +49,72 @@ later runs are held within 2% of it. `runs/` explains each run that decided
 something, and `doc/integration.rst` gives what a chip team needs to place
 the block.
 
+### Release 1.4
+
+Release 1.4 is commit 8e5e241. `make signoff` from a clean checkout of it
+gave @R39VERDICT@ (run r39, @R39COUNT@), and `signoff run signoff/amc.toml
+--release` on that layout then gave @R41VERDICT@ (run r41). The commits
+after 8e5e241 change only the README, the run records, the pending list and
+the documents. `runs/r41_release.rst` gives the tables of this release.
+
+Release 1.4 strengthens the verification and changes nothing else: the RTL,
+constraints, flow and layout are those of release 1.3, and the layout was
+rebuilt exactly.
+
+- The testbench draws its stimulus from its own generator, one stream for
+  each process, seeded by `+seed`, runs its port drivers in one fixed
+  order, and draws each value in a statement of its own. The project's
+  simulator and the sign-off command's Verilator now give the same port
+  traces, figures and cycle counts in every run (`make sim-compare`, 24 of
+  24 runs equal), so the loop account describes the sign-off runs. The
+  testbench clock now runs at 909 ps, where it ran at 910 ps before.
+- Each reset alone is tested in mid-traffic with every clock-gate group
+  that holds a reset value closed and its load term low for the whole
+  reset, then every port in the first cycle after it. A copy without the
+  reset term of `u_seq.u_state_gate` now fails `+test=resets` from the
+  testbench's own start, and the pending-count copy fails the F4 sweep run
+  alone. The test plan tables every reset clause against its run.
+- The loop check starts its monitors with the first reset, passes from
+  random starts at seeds 1 to 6 on every run, and runs in continuous
+  integration at seed 2 on the ten runs that name CUs in flight, where the
+  one-cycle-late descriptor copy (F1) fails it.
+- New cases catch mutant 95 (a temporal error at A0 after A1 resolved) and
+  mutant 5 of the second draw (models of the row above in both command
+  queue entries). The held-job case provokes the growth of the path from
+  descriptor to next index that F14 foresaw (283 against 281 cycles in a
+  copy that gives the job the pass register first). The APB release trials
+  set their clk to pclk offsets themselves, down to half a picosecond from
+  each pclk edge, and still catch mutant 8.
+- The integration notes state the minimum input delay of 0 from the mean
+  clock arrival that the port budgets assume and the 2,273 hold buffers it
+  costs, and `flow/hold_classes.py` takes its windows from the flow's
+  present hold margins.
+
+Releases compared on one stimulus, the testbench's own generator (the
+release 1.3 figures are those of its layout on this stimulus, runs r36 and
+r37; on the earlier stimulus it gave 24.43 mW, 6.84 and 29.98 cycles):
+
+| figure | release 1.3 layout, release 1.3 testbench on the new stimulus (r36, r37) | release 1.4 (r39, r40) |
+|---|---|---|
+| 8x8 interval steady, with picture starts | 6.82, 7.90 cycles | @R39CU8@ |
+| dependent 8x8 interval, worst | 30.32, 44 cycles | @R39DEP@ |
+| index to first MV | 8 cycles | @R39IDX@ |
+| tile fill, lane idle | 421, 321 cycles | @R39TILE@ |
+| power, workload at TT | 24.93 mW (testbench clock 910 ps) | @R39POWER@ |
+| coverage, lines and branches | 100%, 100% (release 1.3, run r32) | @R39COV@ |
+| mutants, default draw | 29 of 30, 18 of 20; survivors 17, 95, 102 (r32) | @R39MUT@ |
+| mutants, `--seed 2` | 28 of 30, 20 of 20; survivors 0, 30 (r32) | 28 of 30, 20 of 20; survivors 0, 30 (r40) |
+| mutants, `--seed 3` | not run | 26 of 30, 19 of 20; survivors 9, 18, 20, 27, 102 (r40) |
+| all bench runs (sign-off simulation time) | 9.32 s (r36) | @R39BENCHTIME@ |
+| CI (`.ci/run`, clean clone) | 19 min 7 s (commit 22f933b) | @CITIME@ |
+
+Open at this release, besides the items below: the five survivors of the
+third draw, found after the testbench was frozen, and mutant 102 of the
+default draw, which acts only on the dependent loop's cycles, get their
+better tests with the loop's rework. No case could be written for a
+tag-store enable without `sel_valid` or for four gate reset terms, because
+no port sequence shows them (test plan, "Known misses").
+
 ### Release 1.3
 
 Release 1.3 is commit 22f933b. `make signoff` from a clean checkout of it
@@ -231,43 +297,46 @@ equivalence needs no bound, and the APB bridge's pclk end in the west strip.
 Since release 1.2 also closed: the hold buffers counted by class and cut
 from 16,395 to 2,502 by fixing each cause, the SRAM clock tap, hold margins
 by class, the post-route repair stage, and the crossbar copies behind their
-own gate.
+own gate. Since release 1.3 also closed: one stimulus for both simulators,
+resets tested with the gates closed and every reset clause tabled, the gate
+reset term of `u_seq.u_state_gate` caught from the testbench's start, the
+loop check from random starts and in CI, mutant 95 caught, the F14 growth
+provoked, a fault of a named pair's state failing the F4 sweep alone, the
+APB trials' clk to pclk offsets set by the testbench, and the testbench
+clock at 909 ps.
 
 Open:
 
-- The dependent-CU loop takes 29.98 cycles against the plan's 16
-  (`signoff/pending`). Two attempts are recorded in run r05. The 22 cycles
-  from a CU's descriptor through the builders, the list and the crossbar to
-  its next index remain.
+- The dependent-CU loop takes 30.32 cycles on the testbench's own stimulus
+  (29.98 on the earlier one) against the plan's 16 (`signoff/pending`). Two
+  attempts are recorded in run r05. The 22 cycles from a CU's descriptor
+  through the builders, the list and the crossbar to its next index
+  remain, and the path grows by two cycles where a job's centre pass waits
+  (the held-job case).
 - Bit-exactness rests on this team's reading of H.266 in the specification.
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
-- In the draws of the release 1.1 RTL, control mutant 101 survived the
-  default draw and mutant 27 the draw with `--seed 2`. The test plan shows
-  cycle by cycle why no sequence at the ports shows either from the
-  all-ones start of the mutant runs. The gated RTL draws other mutants
-  under those numbers (next item).
-- The review case F14 did not make the path from a CU's descriptor to the
-  next index grow (22 cycles at every index), and no fault of a named pair's
-  state has been shown to fail the F4 reset sweep alone. A descriptor that
-  passes one cycle late (F1) is seen only by the bound checks of
-  `make loop-check`, not by the testbench runs of the sign-off command.
-- Mutants 17, 95, 102 and 0, 30 survive the gated RTL, and a reset term
-  dropped from a gate enable is caught only from random start states.
+- Mutant survivors of the release 1.4 testbench, each read cycle by cycle in
+  the test plan: 17 and 102 of the default draw, 0 and 30 with `--seed 2`,
+  and 9, 18, 20, 27 and 102 with `--seed 3` (`signoff/pending`). The third
+  draw's survivors were found after the testbench was frozen.
+- A tag-store enable without `sel_valid`, and the reset terms of the
+  sequencer's header valids, the lane gates, the crossbar's CU fields and
+  the temporal stamp, each dropped alone, pass every run, since no port
+  sequence shows them (`signoff/pending`).
+- A descriptor that passes one cycle late (F1) is seen by the loop check in
+  CI, not by the sign-off command's testbench runs or mutant check.
 - `make equiv` reads the placed netlist, so faults of the later flow stages
   (as in runs r17 and r18) show only in the sign-off command's checks.
-- The loop check now runs in the project's simulator, whose random stream
-  differs from that of the sign-off command's Verilator runs, so its loop
-  account (worst 72 cycles, at a wait for the first tiles) and latency
-  counts differ from the recorded figures.
 - Hold at FF leaves 3.1 ps at sign-off (a scan link between two free flops,
   `u_xbar.load_q[26]` to `u_seq.taken_q`) and 22.0 ps into SRAM inputs,
-  whose timing rests on the typical-only views. The repairs now aim just
-  above the bar, and the post-route repair stage, not a margin, is what
-  keeps the last endpoints there.
+  whose timing rests on the typical-only views. The repairs aim just above
+  the bar, and the post-route repair stage, not a margin, is what keeps the
+  last endpoints there.
 - Port paths keep 2,273 hold buffers, because the port budgets give every
-  input a minimum delay of 0 from the mean clock arrival.
+  input a minimum delay of 0 from the mean clock arrival (integration
+  notes, "Port budgets").
 
 ## Layout of the repository
 
