@@ -830,6 +830,23 @@ default       29 of 30, 1 proved equivalent  18 of 20                       17, 
 ``--seed 2``  28 of 30, 1 proved equivalent  20 of 20, 1 proved equivalent  0, 30
 ============  =============================  =============================  ===========
 
+The release 1.4 testbench (commit 8e5e241) reached 100% of 1,962 lines and
+675 branches, with the same exclusion, in the rehearsal of ``.ci/run`` on
+that commit and in run r39. The default draw ran in that rehearsal, and the
+draws with ``--seed 2`` and ``--seed 3`` in run r40:
+
+============  =============================  =============================  =====================
+Draw          General set                    Control set                    Survivors
+============  =============================  =============================  =====================
+default       29 of 30, 1 proved equivalent  19 of 20                       17, 102
+``--seed 2``  28 of 30, 1 proved equivalent  20 of 20, 1 proved equivalent  0, 30
+``--seed 3``  26 of 30                       19 of 20                       9, 18, 20, 27, 102
+============  =============================  =============================  =====================
+
+Mutant 95 of the default draw is now caught. The third draw ran for the
+first time, after the testbench was frozen, and its survivors are read
+under "Survivors of the third draw".
+
 Surviving mutants
 -----------------
 
