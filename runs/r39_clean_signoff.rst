@@ -41,13 +41,16 @@ RTL a second time in its optimising reading (``read_slang-optimised``, begun
 ``header_valid`` of the sequencer have no partner in the netlist, so every
 register they feed counts as different, and the 24 macro inputs follow from
 them. Run r34 compared the first reading alone. The check's log gives no
-reason for the second reading. The only difference between the two runs is
-the load on the machine, so the failure is taken to be the check running
-out of its time on a loaded machine, not a difference of the netlist. That
-reading is not proven here.
+reason for the second reading. The RTL, the netlist and the configuration
+are those of run r34. Two things differed: the machine was loaded, and its
+disk filled up during this run. The first release run on this layout,
+started two minutes after the rtl check ended, stopped at once with ``No
+space left on device`` in the coverage, bench and placement checks, and the
+disk held 8 kB. The failure is therefore taken to come from the machine,
+not from the netlist, but which of the two caused it is not proven. About
+66 GB of old build folders were then removed.
 
 The run was stopped after the ``ir`` check, before the mutant, clock, DRC,
 routing, level, goal and record checks gave their verdicts, so that the
-release run (run r41) on the same layout could run on a quiet machine and
-give every verdict. No clean ``make signoff`` of this release gave SIGNOFF
-PASS.
+release run (run r41) on the same layout could give every verdict. A second
+clean ``make signoff`` of the same commit (run r42) ran beside it.
