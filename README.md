@@ -10,17 +10,18 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit 22f933b (release 1.3) rebuilt
-the block and passed the whole sign-off command (run r34, **SIGNOFF PASS**, 30 checks passed), and
-`signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF
-PASS** with the release bars (run r35, 30 checks passed, the others not
-applicable). The table gives the targets of the requirements
-against the measured figures of the release 1.3 layout (runs r31 and r33), at
-the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
-with 5% on-chip variation, extracted parasitics and the 10% derate on the
-SRAM views. Testbench figures come from its run ``+test=workload``.
+`make signoff` from a clean checkout of commit 8e5e241 (release 1.4) rebuilt
+the release 1.3 layout exactly and passed the whole sign-off command (run r42,
+**SIGNOFF PASS**, 30 checks passed), and `signoff run signoff/amc.toml
+--release` on that layout gave **SIGNOFF PASS** with the release bars (run
+r41, 30 checks passed, the others not applicable). The table gives the
+targets of the requirements against the measured figures of that layout
+(runs r31, r33 and r41), at the slow corner (SS, 0.63 V, 100 C) for setup and
+the fast corner for hold, with 5% on-chip variation, extracted parasitics and
+the 10% derate on the SRAM views. Testbench figures come from its run
+``+test=workload`` on the testbench's own stimulus.
 
-| target (requirements) | measured, run r33 (commit 22f933b) | |
+| target (requirements) | measured, runs r33 and r41 (commits 22f933b and 8e5e241) | |
 |---|---|---|
 | core clock 909 ps, setup at SS | +20.3 ps worst slack (func), +129.4 ps (shift) | met |
 | hold at FF | +3.1 ps worst slack, both modes; 22.0 ps into SRAM inputs (floor 15 ps) | met |
@@ -28,17 +29,17 @@ SRAM views. Testbench figures come from its run ``+test=workload``.
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
 | port registers within 45 ps of the mean clock arrival | 10.7 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.84 cycles (runs r11 and r33); 6.68 to 6.81 at seeds 1 to 6 (run r11). With picture starts, where CUs wait for the first tiles: 7.67 (7.48 to 11.03 at seeds 1 to 6) | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 29.98 cycles (runs r05 and r33), below the pipe's share of 32 | missed, listed |
+| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.82 cycles (runs r37 and r41); 6.72 to 6.88 at seeds 1 to 6. With picture starts, where CUs wait for the first tiles: 7.90 (7.73 to 10.64 at seeds 1 to 6) | met |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 30.32 cycles (runs r37 and r41; 29.98 on the earlier stimulus), below the pipe's share of 32 | missed, listed |
 | about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 78,172 synthesized, 87,754 placed | under the plan |
 | SLVT at most 35% of cells | 16.6% after placement | met |
 | outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 53.8% after placement, 55.1% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
 | static IR drop at most 2% per rail | VDD 0.49%, VSS 0.60% | met (estimate) |
 | no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,277 over 32 (`make reports`) | met |
-| power of the workload run below release 1.1 (47.96 mW) | 24.43 mW at TT | met (estimate) |
+| power of the workload run below release 1.1 (47.96 mW) | 24.95 mW at TT (run r41; 24.43 mW on the earlier stimulus) | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 100% of lines and branches; 29/30 and 18/20 mutants, survivors listed | met |
+| coverage and mutants | 100% of lines and branches; 29/30 and 19/20 mutants (run r41), 28/30 and 20/20 with `--seed 2`, 26/30 and 19/20 with `--seed 3` (run r40), survivors listed | met |
 | placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 448 s, run r32; 436 s in CI) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
@@ -52,8 +53,11 @@ the block.
 ### Release 1.4
 
 Release 1.4 is commit 8e5e241. `make signoff` from a clean checkout of it
-gave @R39VERDICT@ (run r39, @R39COUNT@), and `signoff run signoff/amc.toml
---release` on that layout then gave @R41VERDICT@ (run r41). The commits
+gave **SIGNOFF PASS** (run r42, 30 checks passed), and `signoff run
+signoff/amc.toml --release` on the same layout gave **SIGNOFF PASS** with
+the release bars (run r41, 30 checks passed, release true). A first clean
+`make signoff` (run r39) failed its rtl check while the machine's disk
+filled up; the same layout passed that check in runs r41 and r42. The commits
 after 8e5e241 change only the README, the run records, the pending list and
 the documents. `runs/r41_release.rst` gives the tables of this release.
 
@@ -94,19 +98,19 @@ Releases compared on one stimulus, the testbench's own generator (the
 release 1.3 figures are those of its layout on this stimulus, runs r36 and
 r37; on the earlier stimulus it gave 24.43 mW, 6.84 and 29.98 cycles):
 
-| figure | release 1.3 layout, release 1.3 testbench on the new stimulus (r36, r37) | release 1.4 (r39, r40) |
+| figure | release 1.3 layout on the new stimulus (r36, r37) | release 1.4 (r41, r40) |
 |---|---|---|
-| 8x8 interval steady, with picture starts | 6.82, 7.90 cycles | @R39CU8@ |
-| dependent 8x8 interval, worst | 30.32, 44 cycles | @R39DEP@ |
-| index to first MV | 8 cycles | @R39IDX@ |
-| tile fill, lane idle | 421, 321 cycles | @R39TILE@ |
-| power, workload at TT | 24.93 mW (testbench clock 910 ps) | @R39POWER@ |
-| coverage, lines and branches | 100%, 100% (release 1.3, run r32) | @R39COV@ |
-| mutants, default draw | 29 of 30, 18 of 20; survivors 17, 95, 102 (r32) | @R39MUT@ |
+| 8x8 interval steady, with picture starts | 6.82, 7.90 cycles | 6.82, 7.90 cycles |
+| dependent 8x8 interval, worst | 30.32, 44 cycles | 30.32, 44 cycles |
+| index to first MV | 8 cycles | 8 cycles |
+| tile fill, lane idle | 421, 321 cycles | 421, 321 cycles |
+| power, workload at TT | 24.93 mW (testbench clock 910 ps) | 24.95 mW (testbench clock 909 ps) |
+| coverage, lines and branches | 100%, 100% (release 1.3, run r32) | 100%, 100% (1,962 lines, 675 branches) |
+| mutants, default draw | 29 of 30, 18 of 20; survivors 17, 95, 102 (r32) | 29 of 30, 19 of 20; survivors 17, 102 (r41) |
 | mutants, `--seed 2` | 28 of 30, 20 of 20; survivors 0, 30 (r32) | 28 of 30, 20 of 20; survivors 0, 30 (r40) |
 | mutants, `--seed 3` | not run | 26 of 30, 19 of 20; survivors 9, 18, 20, 27, 102 (r40) |
-| all bench runs (sign-off simulation time) | 9.32 s (r36) | @R39BENCHTIME@ |
-| CI (`.ci/run`, clean clone) | 19 min 7 s (commit 22f933b) | @CITIME@ |
+| all bench runs (sign-off simulation time) | 9.32 s (r36) | 9.39 s (r41) |
+| CI (`.ci/run`, clean clone) | 19 min 7 s (commit 22f933b) | 22 min 54 s (commit 8e5e241, beside a sign-off run) |
 
 Open at this release, besides the items below: the five survivors of the
 third draw, found after the testbench was frozen, and mutant 102 of the
@@ -365,13 +369,14 @@ The test command is
 
     make -j 2 ci
 
-which took 19 minutes 7 seconds in a run of `.ci/run` on a clean copy of
-commit 22f933b on the project's 15-core machine, beside a sign-off run
-(run r34). The mutant check is the longest part (1,145 s), and `make equiv`
-runs beside it (436 s). It runs the testbench, coverage and the mutant check under the sign-off
+which took 22 minutes 54 seconds in a run of `.ci/run` on a clean copy of
+commit 8e5e241 on the project's 15-core machine, beside a sign-off run
+(run r39). The mutant check is the longest part (1,372 s), and `make equiv`
+runs beside it (435 s). It runs the testbench, coverage and the mutant check under the sign-off
 command, the testbench again in the project's simulator with the checks of
 tag resolution bound in and
-the cycle account of the dependent loop (`make loop-check`), the latency
+the cycle account of the dependent loop, with the runs that name CUs in
+flight again from a random start at seed 2 (`make loop-check`), the latency
 report, the reference model's self-test, the layout tables of the interface
 specification, the flow through placement with the floorplan check, and the
 early sign-off of the placed design, and the equivalence of the placed
@@ -384,6 +389,7 @@ constraints) into `build/amc/views/` and reads the LEF and Liberty back, and
 `make views-commit` copies the LEF and Liberty into `views/`. `make reports`
 writes the clock, fanout and pin reports into `build/amc/reports/`. `make
 signoff` runs the project's own checks (floorplan check, fanout report,
-four-state reset simulation, scan shift through every chain, loop check,
-views and reports) and then the whole sign-off on that layout. Results go to
+four-state reset simulation, scan shift through every chain, loop check
+from the testbench's start and from random starts at seeds 1 to 6, the
+comparison of both simulators (`make sim-compare`), views and reports) and then the whole sign-off on that layout. Results go to
 `build/`, which is best made a link to a folder outside the checkout.
