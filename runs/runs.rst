@@ -47,4 +47,8 @@ r35  22f933b  release run    +20.3     0    +3.1     0         0    23,350      
 r36  987a385  testbench      -         -    -        -         -    23,350        1.3 layout on the own stimulus: 24.93 mW
 r37  9cfeb44  record run     -         -    -        -         -    23,350        new baseline recorded (bench, power)
 r38  1c44f98  RTL checks     -         -    -        -         -    -             merged testbench: survivor 5 of the 2nd draw
+r39  8e5e241  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild: rtl failed as the disk filled
+r40  8e5e241  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
+r41  8e5e241  release run    +20.3     0    +3.1     0         0    23,350        release 1.4: PASS
+r42  8e5e241  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild of release 1.4: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
