@@ -832,7 +832,7 @@ default       29 of 30, 1 proved equivalent  18 of 20                       17, 
 
 The release 1.4 testbench (commit 8e5e241) reached 100% of 1,962 lines and
 675 branches, with the same exclusion, in the rehearsal of ``.ci/run`` on
-that commit and in run r39. The default draw ran in that rehearsal, and the
+that commit and in runs r39 and r41. The default draw ran in that rehearsal and in run r41, and the
 draws with ``--seed 2`` and ``--seed 3`` in run r40:
 
 ============  =============================  =============================  =====================
