@@ -494,6 +494,135 @@ cycles) with the constructed builder after it, the five list steps and the
 fallback flags before ``midx_ready`` take. The miss is listed with the
 definitions of the figures in the Canmore-AMC test plan.
 
+Dependent-CU loop account
+-------------------------
+
+This account gives the loop of release 1.5 cycle by cycle, as planned before
+its RTL was written. The loop runs from the index handshake of a CU (cycle 0)
+to the index handshake of the next CU in z-order, which names it by tag.
+
+In a 16x16 quad of 8x8 CUs coded in z-order, the field that names the CU in
+flight depends on the position of the naming CU:
+
+========  =========  ===============================  =========================
+Position  Naming CU  Fields naming the CU in flight   Subblock temporal (SbCol)
+========  =========  ===============================  =========================
+P0        (0, 0)     A0 and the inherited A0          from the stamp
+P1        (8, 0)     A1, A2 and the inherited A1      after A1 resolves
+P2        (0, 8)     B0 and the inherited B0          from the stamp
+P3        (8, 8)     A1, A2 and the inherited A1      after A1 resolves
+========  =========  ===============================  =========================
+
+At P0 and P2 the naming CU's A1 lies in a CU selected earlier, so its SbCol
+candidate is built while the CU waits at the head of the command queue. At P1
+and P3 A1 is the CU in flight, and SbCol must wait for A1's motion.
+
+Common steps, for every position:
+
+=====  ======================================================================
+Cycle  Step
+=====  ======================================================================
+0      index handshake of the named CU
+1      index register of the crossbar
+2      entry picked, and loaded into the selection register beside the
+       neighbour unit
+3      selection valid in the tag store, first field naming it issued to
+       the evaluator
+3+k    field k of n issued (one per cycle, neighbour fields first)
+6+n    last result lands, descriptor passes
+=====  ======================================================================
+
+Every work item that no pending name affects is finished before the
+descriptor passes: CP4 and, at P0 and P2, SbCol from the temporal unit, and
+each inherited source in memory or in the row above, projected in its pipe from
+the CU's arrival at the head of the command queue. An inherited source named
+by tag is evaluated by the neighbour unit's evaluator, which takes one issue
+cycle and lands four cycles later like a neighbour field.
+
+Affine selection of the named CU (four- or six-parameter, or a zero
+candidate):
+
+=====================  =====  =====  =====  =====
+Step                   P0     P1     P2     P3
+=====================  =====  =====  =====  =====
+fields after index     2      3      2      3
+descriptor passes      8      9      8      9
+A1 final               (0)    7      (0)    7
+SbCol centre passes    early  9-10   early  9-10
+SbCol offered          early  15     early  15
+constructed result     13     14     13     14
+list placed            13     15     13     15
+slot complete          14     16     14     16
+next index             15     18     15     18
+=====================  =====  =====  =====  =====
+
+The constructed builder loads the descriptor into its corners in the cycle
+after it passes, settles the Const6 CPMV in three steps and takes CP4, which
+is already waiting, so its result comes 5 cycles after the descriptor. The
+list places all five entries in one step once all four builder results are
+valid, and the slot is complete in the next cycle. ``midx_ready`` follows one
+cycle later, since it is registered. For a head list that starts with SbCol,
+the prefetch of its first collocated words starts from the temporal unit's
+result. At P0 and P2 it is done before the list is placed. At P1 and P3 it
+takes two cycles from the SbCol result and ends with the slot, so the next
+index is taken 3 cycles after SbCol is offered.
+
+Temporal selection of the named CU: a neighbour field that names it is
+evaluated by the temporal unit in 9 cycles, one field at a time, and an
+inherited field that names it is unavailable at once. At P0 and P2 one field
+is on the temporal path, so the descriptor passes in cycle 12 and the next
+index comes in cycle 19. At P1 and P3 A1 and A2 are both on the temporal path.
+A1 resolves in cycle 12 and A2 in cycle 21, so the descriptor passes in cycle
+21 and the constructed result, 5 cycles later, sets the next index at cycle 28.
+
+Predicted intervals, in cycles:
+
+=============================  =====  =====  =====  =====  =====
+Selection of the named CU      P0     P1     P2     P3     mean
+=============================  =====  =====  =====  =====  =====
+affine or zero                 15     18     15     18     16.5
+temporal                       19     28     19     28     23.5
+workload mix (19.3% temporal)  15.8   19.9   15.8   19.9   17.8
+=============================  =====  =====  =====  =====  =====
+
+The mix is the share of temporal selections among the 8x8 CUs of the
+testbench's workload run (113 of 586 on release 1.4 RTL). The floor of the
+loop is set at P1 and P3 by the chain A1 evaluation (4 cycles after the
+selection), the two SbCol centre passes (issue in cycles 9 and 10) and the
+temporal unit's pipeline of 5 cycles, which the list and the registered
+``midx_ready`` follow. With an affine named CU the plan's 16 cycles are met at
+P0 and P2 and missed by 2 cycles at P1 and P3. A temporal named CU adds the
+temporal evaluation of each neighbour field in series, which a second
+evaluation path would remove at the cost of a second collocated read port.
+
+Area of the new and widened structures, estimated from ASAP7 cell areas by
+synthesizing each structure alone with the project's synthesis script against
+the release 1.4 units (hierarchical synthesis of release 1.4, 86,939 cells,
+of which flat synthesis keeps 89.9%):
+
+======================================================  ========  ======  =========
+Structure                                               Cells     Flops   Area um2
+======================================================  ========  ======  =========
+evaluator with signed offsets and three corners         +4,637    +1,040  +660
+two results per inherited pipe, and the choice          +1,414    +464    +232
+temporal second result and second CU's fields           +551      +272    +112
+list placed in one step (35 inputs, 228 bits each)      +3,136    0       +460
+fallback flags, five units for the placed entries       +14,020   +1,764  +1,804
+fallback flags, eight units for landing candidates      +22,430   +3,087  +2,875
+selection register at the neighbour unit (296 bits)     +513      +255    +86
+======================================================  ========  ======  =========
+
+Flags for the five placed entries need 8,410 fewer cells and 1,071 um2 less
+than flags for every candidate that can land in one cycle, so the list
+computes them for the placed entries. With all structures the estimate gives
+about 100,000 cells at synthesis and 61.9% placed utilization against the 60%
+bar (release 1.4: 78,172 cells, 53.8%), and five flag units are the largest
+part of that. The design therefore keeps fewer flag units if the measured
+figures pass 60%, processing the placed entries in turns within the cycles
+that pass before the crossbar reads the chosen entry's flags (two cycles
+after the index handshake), and the account is corrected where this costs
+cycles.
+
 Memories
 ========
 
