@@ -288,6 +288,16 @@ module amc
 
   logic sel_valid;
   selection_t sel;
+  logic pick_valid;
+  cand_t pick_cand;
+  cu_info_t pick_info;
+  logic head_arrive;
+  logic left_tag_busy;
+  logic above_tag_busy;
+  logic a1_ready;
+  logic ih_land_valid;
+  logic [2:0] ih_land_field;
+  cand_t ih_land_cand;
 
   logic tev_req_valid;
   logic tev_req_ready;
@@ -310,8 +320,17 @@ module amc
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
     .desc           (desc),
+    .pick_valid     (pick_valid),
+    .pick_cand      (pick_cand),
+    .pick_info      (pick_info),
     .sel_valid      (sel_valid),
     .sel            (sel),
+    .ih_hold        ({above_tag_busy, left_tag_busy}),
+    .head_arrive    (head_arrive),
+    .a1_ready       (a1_ready),
+    .ih_land_valid  (ih_land_valid),
+    .ih_land_field  (ih_land_field),
+    .ih_land_cand   (ih_land_cand),
     .tev_req_valid  (tev_req_valid),
     .tev_req_ready  (tev_req_ready),
     .tev_req_sel    (tev_req_sel),
@@ -361,9 +380,13 @@ module amc
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_en       (scan_en),
+    .head_arrive   (head_arrive),
     .desc_valid    (desc_take),
     .desc_ready    (left_desc_ready),
     .desc          (desc),
+    .land_valid    (ih_land_valid),
+    .land_field    (ih_land_field),
+    .land_cand     (ih_land_cand),
     .rd_valid      (left_rd_valid),
     .rd_ready      (left_rd_ready),
     .rd_bank       (left_rd_bank),
@@ -374,6 +397,7 @@ module amc
     .res_valid     (left_res_valid),
     .res_ready     (left_res_ready),
     .res           (left_res),
+    .tag_busy      (left_tag_busy),
     .idle          (left_idle)
   );
 
@@ -381,9 +405,13 @@ module amc
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_en       (scan_en),
+    .head_arrive   (head_arrive),
     .desc_valid    (desc_take),
     .desc_ready    (above_desc_ready),
     .desc          (desc),
+    .land_valid    (ih_land_valid),
+    .land_field    (ih_land_field),
+    .land_cand     (ih_land_cand),
     .rd_valid      (above_rd_valid),
     .rd_ready      (above_rd_ready),
     .rd_bank       (above_rd_bank),
@@ -394,6 +422,7 @@ module amc
     .res_valid     (above_res_valid),
     .res_ready     (above_res_ready),
     .res           (above_res),
+    .tag_busy      (above_tag_busy),
     .idle          (above_idle)
   );
 
@@ -468,6 +497,8 @@ module amc
     .colrsp_valid      (colrsp_q_valid),
     .colrsp_ready      (colrsp_q_ready),
     .colrsp_data       (colrsp_q_data),
+    .head_valid        (raw_valid),
+    .a1_ready          (a1_ready),
     .desc_valid        (desc_take),
     .desc_ready        (temp_desc_ready),
     .desc              (desc),
@@ -554,6 +585,9 @@ module amc
   cand_t [1:0][NCAND-1:0] slot_cand;
   logic slot_release;
   logic list_idle;
+  logic next_valid;
+  logic next_temporal;
+  cu_info_t next_info;
 
   amc_list u_list (
     .clk             (clk),
@@ -579,6 +613,9 @@ module amc
     .slot_info       (slot_info),
     .slot_cand       (slot_cand),
     .slot_release    (slot_release),
+    .next_valid      (next_valid),
+    .next_temporal   (next_temporal),
+    .next_info       (next_info),
     .idle            (list_idle)
   );
 
@@ -606,6 +643,9 @@ module amc
     .chosen_valid    (chosen_valid),
     .chosen_info     (chosen_info),
     .chosen_cand     (chosen_cand),
+    .pick_valid      (pick_valid),
+    .pick_cand       (pick_cand),
+    .pick_info       (pick_info),
     .err_index       (err_index)
   );
 
@@ -631,6 +671,10 @@ module amc
     .slot_info         (slot_info),
     .slot_cand         (slot_cand),
     .wb_can_take       (wb_can_take),
+    .next_valid        (next_valid),
+    .next_temporal     (next_temporal),
+    .next_info         (next_info),
+    .next_shift        (temp_res.sbcol.l0.cpmv1),
     .head_col_stamp    (head_col_stamp),
     .head_col_wide     (head_col_wide),
     .head_col_ready    (head_col_ready),
@@ -725,8 +769,6 @@ module amc
     .wb_valid            (wb_i_valid),
     .wb_ready            (wb_i_ready),
     .wb_data             (wb_i_data),
-    .sel_valid           (sel_valid),
-    .sel                 (sel),
     .rec_wr_valid        (rec_wr_valid),
     .rec_wr_ready        (rec_wr_ready),
     .rec_wr_bank         (rec_wr_bank),

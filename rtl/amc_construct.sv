@@ -106,11 +106,15 @@ module amc_construct
 
   // the next descriptor waits in the spare register while CP4 of the current one is on its way,
   // because CP4 lands about twelve cycles after the descriptor
+  // a descriptor goes straight to the corners when they are free
+  logic direct_load;
+
   assign desc_ready = ~spare_valid;
   assign r_free = ~r_valid | res_ready;
   assign cp4_ready = corner_valid & (corner_age == 2'd3) & r_free;
   assign cp4_take = cp4_valid & cp4_ready;
-  assign corner_load = spare_valid & (~corner_valid | cp4_take);
+  assign direct_load = desc_valid & desc_ready & ~corner_valid;
+  assign corner_load = (spare_valid & (~corner_valid | cp4_take)) | direct_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +122,7 @@ module amc_construct
       corner_valid <= 1'b0;
       corner_age <= 2'd0;
     end else begin
-      spare_valid <= (desc_valid & desc_ready) | (spare_valid & ~corner_load);
+      spare_valid <= (desc_valid & desc_ready & ~direct_load) | (spare_valid & ~corner_load);
       if (corner_load) begin
         corner_valid <= 1'b1;
         corner_age <= 2'd0;
@@ -138,7 +142,7 @@ module amc_construct
 
   amc_clock_gate u_spare_gate (
     .clk     (clk),
-    .en      (desc_valid & desc_ready),
+    .en      (desc_valid & desc_ready & ~direct_load),
     .test_en (test_en),
     .gclk    (spare_clk)
   );
@@ -154,7 +158,13 @@ module amc_construct
   // no clock gate here, because res_ready from the list reaches corner_load through cp4_take
   // and leaves too little setup at a gate
   always_ff @(posedge clk) begin
-    if (corner_load) begin
+    if (direct_load) begin
+      corner <= pick_motion;
+      corner_avail <= pick_avail;
+      corner_log2_w <= desc.info.log2_w;
+      corner_log2_h <= desc.info.log2_h;
+      corner_six_en <= desc.info.slice.six_param_en;
+    end else if (corner_load) begin
       corner <= spare;
       corner_avail <= spare_avail;
       corner_log2_w <= spare_log2_w;

@@ -7,11 +7,16 @@ module amc_inherit
   input  logic rst_n,
   input  logic test_en,
 
+  input  logic head_arrive,
   input  logic desc_valid,
   output logic desc_ready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  desc_t desc,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic land_valid,
+  input  logic [2:0] land_field,
+  input  cand_t land_cand,
 
   output logic rd_valid,
   input  logic rd_ready,
@@ -27,6 +32,7 @@ module amc_inherit
   input  logic res_ready,
   output ih_result_t res,
 
+  output logic tag_busy,
   output logic idle
 );
 
@@ -49,22 +55,126 @@ module amc_inherit
     return rounded[MV_W-1:0];
   endfunction
 
-  // first resolved position of this pipe
-  logic scan_found;
-  rs_field_t scan_field;
+  localparam int DEPTH = 4;
+  localparam logic [1:0] NO_RANK = 2'd3;
+
+  // first source in memory or in the row above, which is always available
+  logic fixed_found;
+  logic [1:0] fixed_rank;
+  rs_field_t fixed_field;
 
   always_comb begin
-    scan_found = 1'b0;
-    scan_field = '0;
+    fixed_found = 1'b0;
+    fixed_rank = NO_RANK;
+    fixed_field = '0;
     for (int k = FIRST + COUNT - 1; k >= FIRST; k--) begin
-      if (desc.ih[k].kind != RS_NONE) begin
-        scan_found = 1'b1;
-        scan_field = desc.ih[k];
+      if ((desc.ih[k].kind == RS_MEM) | (desc.ih[k].kind == RS_ABOVE_ROW)) begin
+        fixed_found = 1'b1;
+        fixed_rank = 2'(k - FIRST);
+        fixed_field = desc.ih[k];
       end
     end
   end
 
-  // front: scan and record read
+  // CU at the head of the command queue
+  // A source in memory or in the row above is read and projected from the CU's arrival on. A source named by
+  // tag lands whole from the neighbour unit into the tag register, and the lower position wins at the pass.
+  logic head_open;
+  logic head_captured;
+  logic head_fixed;
+  logic head_pass;
+  logic front_take;
+
+  assign head_pass = desc_valid & desc_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_open <= 1'b0;
+      head_captured <= 1'b0;
+    end else begin
+      head_open <= (head_open | head_arrive) & ~head_pass;
+      head_captured <= ((head_captured & ~head_arrive) | front_take) & ~head_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_arrive) begin
+      head_fixed <= fixed_found;
+    end
+  end
+
+  // tag register, held from the pass until the list takes the CU, while no later name of this pipe resolves
+  cand_t tag_cand;
+  logic [1:0] tag_rank;
+  logic tag_write;
+  logic [1:0] land_rank;
+  logic tag_clk;
+  logic use_tag;
+  logic out_take;
+
+  assign land_rank = 2'(land_field - 3'(FIRST));
+  assign tag_write = land_valid & ((land_field - 3'(FIRST)) < 3'(COUNT)) & (land_rank < tag_rank);
+  assign use_tag = ~tag_busy & ((tag_rank != NO_RANK) | tag_write);
+
+  amc_clock_gate u_tag_gate (
+    .clk     (clk),
+    .en      (tag_write),
+    .test_en (test_en),
+    .gclk    (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_cand <= land_cand;
+  end
+
+  // CUs that passed, in order, with the result each takes
+  logic [DEPTH-1:0] order_fixed;
+  logic [DEPTH-1:0] order_tag;
+  logic [1:0] order_wr;
+  logic [1:0] order_rd;
+  logic [2:0] order_count;
+  logic out_fixed;
+  logic out_tag;
+
+  assign out_fixed = order_fixed[order_rd];
+  assign out_tag = order_tag[order_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_rank <= NO_RANK;
+      tag_busy <= 1'b0;
+      order_wr <= 2'd0;
+      order_rd <= 2'd0;
+      order_count <= 3'd0;
+    end else begin
+      if (out_take & out_tag) begin
+        tag_rank <= NO_RANK;
+      end else if (tag_write) begin
+        tag_rank <= land_rank;
+      end
+      tag_busy <= (tag_busy | (head_pass & use_tag)) & ~(out_take & out_tag);
+      if (head_pass) begin
+        order_wr <= order_wr + 2'd1;
+      end
+      if (out_take) begin
+        order_rd <= order_rd + 2'd1;
+      end
+      order_count <= order_count + 3'(head_pass) - 3'(out_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pass) begin
+      order_fixed[order_wr] <= head_arrive ? fixed_found : head_fixed;
+      order_tag[order_wr] <= use_tag;
+    end
+  end
+
+  // a CU passes once its source is in the front
+  assign desc_ready = (head_arrive ? ~fixed_found | front_take : ~head_fixed | head_captured)
+                    & (order_count != 3'(DEPTH));
+
+  // front: capture at the head and record read
   typedef enum logic [1:0] {
     F_IDLE,
     F_READ,
@@ -73,7 +183,6 @@ module amc_inherit
   } front_state_e;
 
   front_state_e front_state;
-  logic front_found;
   logic [7:0] front_addr;
   logic front_bank;
   logic [POS_W-1:0] cu_x;
@@ -94,12 +203,10 @@ module amc_inherit
   logic [POS_W-1:0] src_x;
   logic [POS_W-1:0] src_y;
 
-  logic desc_take;
   logic transfer;
   logic model_busy;
 
-  assign desc_ready = (front_state == F_IDLE);
-  assign desc_take = desc_valid & desc_ready;
+  assign front_take = (front_state == F_IDLE) & (head_arrive ? fixed_found : head_open & head_fixed & ~head_captured);
   assign rd_valid = (front_state == F_READ);
   assign rd_bank = front_bank;
   assign rd_addr = front_addr;
@@ -112,8 +219,8 @@ module amc_inherit
     end else begin
       case (front_state)
         F_IDLE: begin
-          if (desc_take) begin
-            front_state <= (scan_found & (scan_field.kind == RS_MEM)) ? F_READ : F_READY;
+          if (front_take) begin
+            front_state <= (fixed_field.kind == RS_MEM) ? F_READ : F_READY;
           end
         end
         F_READ: begin
@@ -142,20 +249,19 @@ module amc_inherit
   assign mem_origin_x = {cu_x[POS_W-1:7], 7'd0} - ((front_bank != cu_bank) ? 13'd128 : 13'd0);
   assign mem_origin_y = {cu_y[POS_W-1:7], 7'd0};
 
-  // descriptor fields
+  // fields of the CU at the head
   logic front_clk;
 
   amc_clock_gate u_front_gate (
     .clk     (clk),
-    .en      (desc_take),
+    .en      (front_take),
     .test_en (test_en),
     .gclk    (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
-    front_found <= scan_found;
-    front_addr <= scan_field.addr;
-    front_bank <= scan_field.bank;
+    front_addr <= fixed_field.addr;
+    front_bank <= fixed_field.bank;
     cu_x <= desc.info.x;
     cu_y <= desc.info.y;
     cu_log2_w <= desc.info.log2_w;
@@ -171,12 +277,12 @@ module amc_inherit
 
   amc_clock_gate u_source_gate (
     .clk     (clk),
-    .en      (desc_take | record_take),
+    .en      (front_take | record_take),
     .test_en (test_en),
     .gclk    (source_clk)
   );
 
-  // the record's select keeps desc_take, which is late, off the data multiplexers
+  // the record's select keeps front_take off the data multiplexers
   always_ff @(posedge source_clk) begin
     if (record_take) begin
       src_cpmv0[0] <= rd_l0.cpmv0;
@@ -229,7 +335,6 @@ module amc_inherit
   logic signed [25:0] model_vy [2];
   logic [1:0] model_pred;
   logic [1:0][3:0] model_ref;
-  logic model_found;
   logic model_six;
   logic signed [POS_W:0] model_dx;
   logic signed [POS_W:0] model_dy;
@@ -257,11 +362,10 @@ module amc_inherit
         model_hy[list] <= 26'(mv_diff(src_cpmv0[list].y, src_cpmv1[list].y)) <<< src_shift_w;
         model_vy[list] <= 26'(mv_diff(src_cpmv1[list].x, src_cpmv0[list].x)) <<< src_shift_w;
       end
-      model_pred[list] <= src_pred[list] & front_found;
-      model_ref[list] <= (src_pred[list] & front_found) ? src_ref[list] : 4'd0;
+      model_pred[list] <= src_pred[list];
+      model_ref[list] <= src_pred[list] ? src_ref[list] : 4'd0;
     end
-    model_found <= front_found;
-    model_six <= src_six_cand & front_found;
+    model_six <= src_six_cand;
     model_dx <= $signed({1'b0, cu_x}) - $signed({1'b0, src_x});
     model_dy <= $signed({1'b0, cu_y}) - $signed({1'b0, src_y});
     model_log2_w <= cu_log2_w;
@@ -277,7 +381,7 @@ module amc_inherit
   logic res_free;
   logic issue;
 
-  assign res_free = ~res_busy | (res_valid_q & res_ready);
+  assign res_free = ~res_busy | (out_take & out_fixed);
   assign issue = model_busy & ((step != 2'd0) | res_free);
 
   always_ff @(posedge clk) begin
@@ -417,19 +521,18 @@ module amc_inherit
     end else begin
       if (issue & (step == 2'd0)) begin
         res_busy <= 1'b1;
-      end else if (res_valid_q & res_ready) begin
+      end else if (out_take & out_fixed) begin
         res_busy <= 1'b0;
       end
       if (p2_valid & p2_last) begin
         res_valid_q <= 1'b1;
-      end else if (res_valid_q & res_ready) begin
+      end else if (out_take & out_fixed) begin
         res_valid_q <= 1'b0;
       end
     end
   end
 
   // result fields, written once per CU
-  logic head_found;
   cand_kind_e head_kind;
   logic [1:0] head_pred;
   logic [1:0][3:0] head_ref;
@@ -437,7 +540,6 @@ module amc_inherit
   // no clock gate here, because res_ready from the list leaves its enable too little setup at a gate
   always_ff @(posedge clk) begin
     if (issue & (step == 2'd0)) begin
-      head_found <= model_found;
       head_kind <= model_six ? CAND_AFFINE6 : CAND_AFFINE4;
       for (int list = 0; list < 2; list++) begin
         head_pred[list] <= model_pred[list];
@@ -472,29 +574,34 @@ module amc_inherit
     assign corner_mv[entry] = mv;
   end
 
+  cand_t projected;
+
   always_comb begin
-    res.valid = head_found;
-    res.cand.kind = head_kind;
-    res.cand.l0.fallback = 1'b0;
-    res.cand.l0.pred = head_pred[0];
-    res.cand.l0.ref_idx = head_ref[0];
-    res.cand.l0.cpmv0.x = corner_mv[0][0];
-    res.cand.l0.cpmv1.x = corner_mv[0][1];
-    res.cand.l0.cpmv2.x = corner_mv[0][2];
-    res.cand.l0.cpmv0.y = corner_mv[1][0];
-    res.cand.l0.cpmv1.y = corner_mv[1][1];
-    res.cand.l0.cpmv2.y = corner_mv[1][2];
-    res.cand.l1.fallback = 1'b0;
-    res.cand.l1.pred = head_pred[1];
-    res.cand.l1.ref_idx = head_ref[1];
-    res.cand.l1.cpmv0.x = corner_mv[2][0];
-    res.cand.l1.cpmv1.x = corner_mv[2][1];
-    res.cand.l1.cpmv2.x = corner_mv[2][2];
-    res.cand.l1.cpmv0.y = corner_mv[3][0];
-    res.cand.l1.cpmv1.y = corner_mv[3][1];
-    res.cand.l1.cpmv2.y = corner_mv[3][2];
+    projected.kind = head_kind;
+    projected.l0.fallback = 1'b0;
+    projected.l0.pred = head_pred[0];
+    projected.l0.ref_idx = head_ref[0];
+    projected.l0.cpmv0.x = corner_mv[0][0];
+    projected.l0.cpmv1.x = corner_mv[0][1];
+    projected.l0.cpmv2.x = corner_mv[0][2];
+    projected.l0.cpmv0.y = corner_mv[1][0];
+    projected.l0.cpmv1.y = corner_mv[1][1];
+    projected.l0.cpmv2.y = corner_mv[1][2];
+    projected.l1.fallback = 1'b0;
+    projected.l1.pred = head_pred[1];
+    projected.l1.ref_idx = head_ref[1];
+    projected.l1.cpmv0.x = corner_mv[2][0];
+    projected.l1.cpmv1.x = corner_mv[2][1];
+    projected.l1.cpmv2.x = corner_mv[2][2];
+    projected.l1.cpmv0.y = corner_mv[3][0];
+    projected.l1.cpmv1.y = corner_mv[3][1];
+    projected.l1.cpmv2.y = corner_mv[3][2];
   end
 
-  assign res_valid = res_valid_q;
+  // oldest CU that passed, to the list
+  assign res_valid = (order_count != 3'd0) & (~out_fixed | res_valid_q);
+  assign out_take = res_valid & res_ready;
+  assign res.valid = out_tag | out_fixed;
+  assign res.cand = out_tag ? tag_cand : projected;
 
 endmodule

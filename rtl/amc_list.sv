@@ -31,6 +31,9 @@ module amc_list
   output cu_info_t [1:0] slot_info,
   output cand_t [1:0][NCAND-1:0] slot_cand,
   input  logic slot_release,
+  output logic next_valid,
+  output logic next_temporal,
+  output cu_info_t next_info,
   output logic idle
 );
 
@@ -108,9 +111,8 @@ module amc_list
   end
 
   // slot states
-  typedef enum logic [1:0] {
+  typedef enum logic {
     SLOT_FREE,
-    SLOT_PENDING,
     SLOT_COMPLETE
   } slot_state_e;
 
@@ -135,108 +137,63 @@ module amc_list
     source_avail[NSRC-1:3] = cons_res.valid;
   end
 
-  // build: one entry per cycle, shifted into the slot from the top
-  logic building;
-  logic [2:0] build_step;
-  logic [NSRC-1:0] passed;
-  logic [3:0] released;
-  logic start;
-  logic active;
-  logic [2:0] step_now;
-  logic [NSRC-1:0] passed_now;
-  logic [3:0] released_now;
-  logic [NSRC-1:0] remaining;
-  logic pick;
-  logic [NSRC-1:0] pick_onehot;
-  logic [NSRC-1:0] passed_next;
-  logic [3:0] release_now;
-  slot_entry_t shift_in;
-  logic build_clk;
+  // placement of all five entries, which releases every builder
+  // ready depends on valids and state alone, because the builders use it in their load enables
+  logic place;
 
-  assign start = ~building & (info_count != '0) & temp_res_valid & left_res_valid & above_res_valid
-               & cons_res_valid & (slot_state[write_slot] == SLOT_FREE);
-  assign active = start | building;
-  assign step_now = building ? build_step : 3'd0;
-  assign passed_now = building ? passed : '0;
-  assign released_now = building ? released : 4'd0;
-  assign remaining = source_avail & ~passed_now;
-  assign pick = (remaining != '0) & (step_now < info_head.slice.max_cand);
+  assign place = temp_res_valid & left_res_valid & above_res_valid & cons_res_valid
+               & (info_count != '0) & (slot_state[write_slot] == SLOT_FREE);
 
-  always_comb begin
-    pick_onehot = '0;
-    passed_next = '1;
-    for (int j = NSRC - 1; j >= 0; j--) begin
-      if (remaining[j]) begin
-        pick_onehot = NSRC'(1) << j;
-        passed_next = passed_now | ((NSRC'(2) << j) - NSRC'(1));
-      end
-    end
-    if (!pick) begin
-      pick_onehot = '0;
-      passed_next = '1;
-    end
-  end
+  assign temp_res_ready = place;
+  assign left_res_ready = place;
+  assign above_res_ready = place;
+  assign cons_res_ready = place;
+  assign info_pop = place;
 
-  // a builder is released once its entries are passed, or at the last step
-  localparam logic [3:0][NSRC-1:0] SOURCE_MASK = {9'h1f8, 9'h004, 9'h002, 9'h001};
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      release_now[b] = active & ~released_now[b]
-                     & ((step_now == 3'(NCAND - 1)) | ((passed_next & SOURCE_MASK[b]) == SOURCE_MASK[b]));
-    end
-  end
-
-  assign temp_res_ready = release_now[0];
-  assign left_res_ready = release_now[1];
-  assign above_res_ready = release_now[2];
-  assign cons_res_ready = release_now[3];
-
-  cand_t chosen;
-
-  always_comb begin
-    chosen = '0;
-    for (int j = 0; j < NSRC; j++) begin
-      if (pick_onehot[j]) begin
-        chosen = chosen | source_cand[j];
-      end
-    end
-    if (!pick) begin
-      chosen.kind = CAND_AFFINE4;
-      chosen.l0.pred = 1'b1;
-      chosen.l1.pred = info_head.slice.b_slice;
-    end
-    shift_in = strip(chosen);
-  end
-
-  assign info_pop = active & (step_now == 3'(NCAND - 1));
-
-  // build state, clocked in reset so that it clears
-  amc_clock_gate u_build_gate (
-    .clk     (clk),
-    .en      (active | ~rst_n),
-    .test_en (test_en),
-    .gclk    (build_clk)
-  );
-
-  always_ff @(posedge build_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      building <= 1'b0;
-      build_step <= 3'd0;
-      passed <= '0;
-      released <= 4'd0;
       write_slot <= 1'b0;
-    end else begin
-      passed <= passed_next;
-      released <= released_now | release_now;
-      if (step_now == 3'(NCAND - 1)) begin
-        building <= 1'b0;
-        build_step <= 3'd0;
-        write_slot <= ~write_slot;
-      end else begin
-        building <= 1'b1;
-        build_step <= step_now + 3'd1;
+    end else if (place) begin
+      write_slot <= ~write_slot;
+    end
+  end
+
+  // one-hot selects: entry k takes the k-th available source
+  logic [NSRC-1:0][3:0] ones_below;
+  logic [3:0] ones;
+  logic [NCAND-1:0] allowed;
+  logic [NCAND-1:0][NSRC-1:0] select;
+  logic [NCAND-1:0] filled;
+
+  always_comb begin
+    ones = 4'($countones(source_avail));
+    for (int j = 0; j < NSRC; j++) begin
+      ones_below[j] = 4'($countones(source_avail & ((NSRC'(1) << j) - NSRC'(1))));
+    end
+    for (int k = 0; k < NCAND; k++) begin
+      allowed[k] = 3'(k) < info_head.slice.max_cand;
+      filled[k] = allowed[k] & (ones > 4'(k));
+      select[k] = '0;
+      for (int j = k; j < NSRC; j++) begin
+        select[k][j] = allowed[k] & source_avail[j] & (ones_below[j] == 4'(k));
       end
+    end
+  end
+
+  // entries, zero candidates where no source is selected
+  slot_entry_t [NCAND-1:0] placed;
+
+  always_comb begin
+    for (int k = 0; k < NCAND; k++) begin
+      cand_t picked;
+      picked = '0;
+      for (int j = k; j < NSRC; j++) begin
+        picked = picked | (select[k][j] ? source_cand[j] : '0);
+      end
+      picked.kind = filled[k] ? picked.kind : CAND_AFFINE4;
+      picked.l0.pred = filled[k] ? picked.l0.pred : 1'b1;
+      picked.l1.pred = filled[k] ? picked.l1.pred : info_head.slice.b_slice;
+      placed[k] = strip(picked);
     end
   end
 
@@ -250,16 +207,13 @@ module amc_list
 
     amc_clock_gate u_gate (
       .clk     (clk),
-      .en      (active & (write_slot == s[0])),
+      .en      (place & (write_slot == s[0])),
       .test_en (test_en),
       .gclk    (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      data[NCAND-1] <= shift_in;
-      for (int e = 0; e < NCAND - 1; e++) begin
-        data[e] <= data[e + 1];
-      end
+      data <= placed;
       info <= info_head;
     end
 
@@ -267,75 +221,61 @@ module amc_list
     assign slot_info[s] = info;
   end
 
-  // fallback flags, from the entry just shifted in
+  // fallback flags of the five entries, one unit each
+  function automatic logic signed [18:0] mv_diff(logic [MV_W-1:0] a, logic [MV_W-1:0] b);
+    return $signed({a[MV_W-1], a}) - $signed({b[MV_W-1], b});
+  endfunction
+
+  // magnitudes, held at 14 bits because anything from 2^14 up gives a block of at least 41, which
+  // fails both limits. |(d << s) + 2048| is taken as |d + (2048 >> s)| << s, which holds because log2
+  // sizes are 3 to 7 and s is at most 4
+  function automatic logic [13:0] magnitude(logic signed [18:0] diff, logic [2:0] shift, logic offset);
+    logic signed [19:0] value;
+    logic [19:0] absolute;
+    logic [24:0] scaled;
+    value = 20'(diff) + (offset ? (20'sd2048 >>> shift) : 20'sd0);
+    absolute = value[19] ? 20'(-value) : value;
+    scaled = 25'(absolute) << shift;
+    return (scaled[24:14] != '0) ? 14'h3fff : scaled[13:0];
+  endfunction
+
+  // block sizes in units of 4 samples, held at 5 bits because a block from 26 up fails both
+  // limits against the smallest block of 9
+  function automatic logic [4:0] block_size(logic [5:0] blocks);
+    return (blocks > 6'd22) ? 5'd31 : 5'(blocks + 6'd9);
+  endfunction
+
+  // stage valids and slots, and the CU's shifts
   logic f0_valid;
-  logic f0_slot;
-  logic [2:0] f0_entry;
-  slot_entry_t f0_cand;
-  logic [2:0] f0_log2_w;
-  logic [2:0] f0_log2_h;
+  logic f1_valid;
+  logic f2_valid;
+  logic [NCAND-1:0] f0_slot;
+  logic f1_slot;
+  logic f2_slot;
+  logic [2:0] f1_shift_w;
+  logic [2:0] f1_shift_h;
   logic f0_clk;
+  logic f1_clk;
+  logic f2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f0_valid <= 1'b0;
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
     end else begin
-      f0_valid <= active;
+      f0_valid <= place;
+      f1_valid <= f0_valid;
+      f2_valid <= f1_valid;
     end
   end
 
   amc_clock_gate u_f0_gate (
     .clk     (clk),
-    .en      (active),
+    .en      (place),
     .test_en (test_en),
     .gclk    (f0_clk)
   );
-
-  always_ff @(posedge f0_clk) begin
-    f0_slot <= write_slot;
-    f0_entry <= step_now;
-  end
-
-  assign f0_cand = slot_data[f0_slot][NCAND-1];
-  assign f0_log2_w = slot_info[f0_slot].log2_w;
-  assign f0_log2_h = slot_info[f0_slot].log2_h;
-
-  // gradients
-  function automatic logic signed [18:0] mv_diff(logic [MV_W-1:0] a, logic [MV_W-1:0] b);
-    return $signed({a[MV_W-1], a}) - $signed({b[MV_W-1], b});
-  endfunction
-
-  slot_list_t [1:0] f0_list;
-  logic [2:0] f0_shift_w;
-  logic [2:0] f0_shift_h;
-  logic f0_six;
-  logic f0_affine;
-
-  assign f0_list[0] = f0_cand.l0;
-  assign f0_list[1] = f0_cand.l1;
-  assign f0_shift_w = 3'd7 - f0_log2_w;
-  assign f0_shift_h = 3'd7 - f0_log2_h;
-  assign f0_six = (f0_cand.kind == CAND_AFFINE6);
-  assign f0_affine = (f0_cand.kind != CAND_TEMPORAL);
-
-  logic f1_valid;
-  logic f1_slot;
-  logic [2:0] f1_entry;
-  logic [1:0] f1_active;
-  logic f1_bi;
-  logic signed [23:0] f1_dhx [2];
-  logic signed [23:0] f1_dvx [2];
-  logic signed [23:0] f1_dhy [2];
-  logic signed [23:0] f1_dvy [2];
-  logic f1_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f1_valid <= 1'b0;
-    end else begin
-      f1_valid <= f0_valid;
-    end
-  end
 
   amc_clock_gate u_f1_gate (
     .clk     (clk),
@@ -344,50 +284,6 @@ module amc_list
     .gclk    (f1_clk)
   );
 
-  always_ff @(posedge f1_clk) begin
-    f1_slot <= f0_slot;
-    f1_entry <= f0_entry;
-    f1_bi <= f0_affine & f0_list[0].pred & f0_list[1].pred;
-    for (int list = 0; list < 2; list++) begin
-      f1_active[list] <= f0_affine & f0_list[list].pred;
-      f1_dhx[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
-      f1_dvx[list] <= 24'(mv_diff(f0_list[list].cpmv1.y, f0_list[list].cpmv0.y)) <<< f0_shift_w;
-      if (f0_six) begin
-        f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv2.x, f0_list[list].cpmv0.x)) <<< f0_shift_h;
-        f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv2.y, f0_list[list].cpmv0.y)) <<< f0_shift_h;
-      end else begin
-        f1_dhy[list] <= 24'(mv_diff(f0_list[list].cpmv0.y, f0_list[list].cpmv1.y)) <<< f0_shift_w;
-        f1_dvy[list] <= 24'(mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x)) <<< f0_shift_w;
-      end
-    end
-  end
-
-  // magnitudes, held at 17 bits because anything from 2^16 up fails both limits
-  function automatic logic [16:0] magnitude(logic signed [24:0] value);
-    logic [24:0] absolute;
-    absolute = value[24] ? 25'(-value) : value;
-    return (absolute[24:16] != '0) ? 17'h1ffff : absolute[16:0];
-  endfunction
-
-  logic f2_valid;
-  logic f2_slot;
-  logic [2:0] f2_entry;
-  logic [1:0] f2_active;
-  logic f2_bi;
-  logic [1:0][16:0] f2_w;
-  logic [1:0][16:0] f2_h;
-  logic [1:0][16:0] f2_wy;
-  logic [1:0][16:0] f2_hy;
-  logic f2_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f2_valid <= 1'b0;
-    end else begin
-      f2_valid <= f1_valid;
-    end
-  end
-
   amc_clock_gate u_f2_gate (
     .clk     (clk),
     .en      (f1_valid),
@@ -395,111 +291,132 @@ module amc_list
     .gclk    (f2_clk)
   );
 
+  // one copy of the slot select for each unit, because each one steers 216 bits
+  always_ff @(posedge f0_clk) begin
+    f0_slot <= {NCAND{write_slot}};
+  end
+
+  always_ff @(posedge f1_clk) begin
+    f1_slot <= f0_slot[0];
+    f1_shift_w <= 3'd7 - slot_info[f0_slot[0]].log2_w;
+    f1_shift_h <= 3'd7 - slot_info[f0_slot[0]].log2_h;
+  end
+
   always_ff @(posedge f2_clk) begin
     f2_slot <= f1_slot;
-    f2_entry <= f1_entry;
-    f2_active <= f1_active;
-    f2_bi <= f1_bi;
-    for (int list = 0; list < 2; list++) begin
-      f2_w[list] <= magnitude(25'(f1_dhx[list]) + 25'sd2048);
-      f2_h[list] <= magnitude(25'(f1_dvx[list]));
-      f2_wy[list] <= magnitude(25'(f1_dhy[list]));
-      f2_hy[list] <= magnitude(25'(f1_dvy[list]) + 25'sd2048);
+  end
+
+  logic [NCAND-1:0][1:0] flags;
+
+  for (genvar k = 0; k < NCAND; k++) begin : g_flag
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_list_t [1:0] f0_list;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic six;
+    logic affine;
+    logic [1:0] pred;
+    logic bi;
+
+    // every stage reads its entry from the slot, which holds it until it is released,
+    // after the flags are written
+    assign f0_list[0] = slot_data[f0_slot[k]][k].l0;
+    assign f0_list[1] = slot_data[f0_slot[k]][k].l1;
+    assign six = (slot_data[f1_slot][k].kind == CAND_AFFINE6);
+    assign affine = (slot_data[f2_slot][k].kind != CAND_TEMPORAL);
+    assign pred = {slot_data[f2_slot][k].l1.pred, slot_data[f2_slot][k].l0.pred};
+    assign bi = pred[0] & pred[1];
+
+    // differences
+    logic signed [18:0] f1_dhx [2];
+    logic signed [18:0] f1_dvx [2];
+    logic signed [18:0] f1_dhy [2];
+    logic signed [18:0] f1_dvy [2];
+
+    always_ff @(posedge f1_clk) begin
+      for (int list = 0; list < 2; list++) begin
+        f1_dhx[list] <= mv_diff(f0_list[list].cpmv1.x, f0_list[list].cpmv0.x);
+        f1_dvx[list] <= mv_diff(f0_list[list].cpmv1.y, f0_list[list].cpmv0.y);
+        f1_dhy[list] <= mv_diff(f0_list[list].cpmv2.x, f0_list[list].cpmv0.x);
+        f1_dvy[list] <= mv_diff(f0_list[list].cpmv2.y, f0_list[list].cpmv0.y);
+      end
+    end
+
+    // magnitudes, kept as their upper bits and the carry out of the lower ones into the spans
+    // a four-parameter model has dhy = -dvx and dvy = dhx, so its wy is h and its hy is w
+    logic [1:0][4:0] f2_w;
+    logic [1:0][4:0] f2_h;
+    logic [1:0][4:0] f2_wy;
+    logic [1:0][4:0] f2_hy;
+    logic [1:0] f2_carry_w;
+    logic [1:0] f2_carry_h;
+
+    always_ff @(posedge f2_clk) begin
+      for (int list = 0; list < 2; list++) begin
+        logic [13:0] w;
+        logic [13:0] h;
+        logic [13:0] wy;
+        logic [13:0] hy;
+        w = magnitude(f1_dhx[list], f1_shift_w, 1'b1);
+        h = magnitude(f1_dvx[list], f1_shift_w, 1'b0);
+        wy = six ? magnitude(f1_dhy[list], f1_shift_h, 1'b0) : h;
+        hy = six ? magnitude(f1_dvy[list], f1_shift_h, 1'b1) : w;
+        f2_w[list] <= w[13:9];
+        f2_h[list] <= h[13:9];
+        f2_wy[list] <= wy[13:9];
+        f2_hy[list] <= hy[13:9];
+        f2_carry_w[list] <= (10'(w[8:0]) + 10'(wy[8:0])) > 10'd511;
+        f2_carry_h[list] <= (10'(h[8:0]) + 10'(hy[8:0])) > 10'd511;
+      end
+    end
+
+    // block sizes and their products against the limits
+    always_comb begin
+      for (int list = 0; list < 2; list++) begin
+        logic [5:0] span_w;
+        logic [5:0] span_h;
+        logic whole_fits;
+        logic parts_fit;
+        span_w = 6'(f2_w[list]) + 6'(f2_wy[list]) + 6'(f2_carry_w[list]);
+        span_h = 6'(f2_h[list]) + 6'(f2_hy[list]) + 6'(f2_carry_h[list]);
+        whole_fits = (10'(block_size(span_w)) * 10'(block_size(span_h))) <= 10'd225;
+        parts_fit = ((10'(block_size({1'b0, f2_w[list]})) * 10'(block_size({1'b0, f2_h[list]}))) <= 10'd165)
+                  & ((10'(block_size({1'b0, f2_wy[list]})) * 10'(block_size({1'b0, f2_hy[list]}))) <= 10'd165);
+        flags[k][list] = affine & pred[list] & ~(bi ? whole_fits : parts_fit);
+      end
     end
   end
 
-  // block sizes in units of 4 samples, held at 7 bits
-  function automatic logic [6:0] block_size(logic [8:0] blocks);
-    return (blocks > 9'd118) ? 7'd127 : 7'(blocks + 9'd9);
-  endfunction
-
-  logic [1:0][17:0] f2_span_w;
-  logic [1:0][17:0] f2_span_h;
-
-  always_comb begin
-    for (int list = 0; list < 2; list++) begin
-      f2_span_w[list] = {1'b0, f2_w[list]} + {1'b0, f2_wy[list]};
-      f2_span_h[list] = {1'b0, f2_h[list]} + {1'b0, f2_hy[list]};
-    end
-  end
-
-  logic f3_valid;
-  logic f3_slot;
-  logic [2:0] f3_entry;
-  logic [1:0] f3_active;
-  logic f3_bi;
-  logic [1:0][6:0] f3_w4;
-  logic [1:0][6:0] f3_h4;
-  logic [1:0][6:0] f3_wh;
-  logic [1:0][6:0] f3_hh;
-  logic [1:0][6:0] f3_wv;
-  logic [1:0][6:0] f3_hv;
-  logic f3_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f3_valid <= 1'b0;
-    end else begin
-      f3_valid <= f2_valid;
-    end
-  end
-
-  amc_clock_gate u_f3_gate (
-    .clk     (clk),
-    .en      (f2_valid),
-    .test_en (test_en),
-    .gclk    (f3_clk)
-  );
-
-  always_ff @(posedge f3_clk) begin
-    f3_slot <= f2_slot;
-    f3_entry <= f2_entry;
-    f3_active <= f2_active;
-    f3_bi <= f2_bi;
-    for (int list = 0; list < 2; list++) begin
-      f3_w4[list] <= block_size(f2_span_w[list][17:9]);
-      f3_h4[list] <= block_size(f2_span_h[list][17:9]);
-      f3_wh[list] <= block_size({1'b0, f2_w[list][16:9]});
-      f3_hh[list] <= block_size({1'b0, f2_h[list][16:9]});
-      f3_wv[list] <= block_size({1'b0, f2_wy[list][16:9]});
-      f3_hv[list] <= block_size({1'b0, f2_hy[list][16:9]});
-    end
-  end
-
-  // products against the limits
-  logic [1:0] f3_fallback;
-  logic [1:0] whole_fits;
-  logic [1:0] parts_fit;
-
-  always_comb begin
-    for (int list = 0; list < 2; list++) begin
-      whole_fits[list] = (14'(f3_w4[list]) * 14'(f3_h4[list])) <= 14'd225;
-      parts_fit[list] = ((14'(f3_wh[list]) * 14'(f3_hh[list])) <= 14'd165)
-                      & ((14'(f3_wv[list]) * 14'(f3_hv[list])) <= 14'd165);
-      f3_fallback[list] = f3_active[list] & ~(f3_bi ? whole_fits[list] : parts_fit[list]);
-    end
-  end
-
+  // flags of one slot on one gate
   logic [1:0][NCAND-1:0][1:0] fallback;
 
-  always_ff @(posedge clk) begin
-    if (f3_valid) begin
-      fallback[f3_slot][f3_entry] <= f3_fallback;
+  for (genvar s = 0; s < 2; s++) begin : g_flags
+    logic flag_clk;
+    logic [NCAND-1:0][1:0] flag_bits;
+
+    amc_clock_gate u_gate (
+      .clk     (clk),
+      .en      (f2_valid & (f2_slot == s[0])),
+      .test_en (test_en),
+      .gclk    (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      flag_bits <= flags;
     end
+
+    assign fallback[s] = flag_bits;
   end
 
-  // slot states: pending after the last shift, complete one cycle later
-  // a slot turns complete three cycles before the flag of its last entry is written, which is
-  // safe because the crossbar reads flags no earlier than three cycles after that
+  // a slot turns complete in the cycle after placement and its flags are written three cycles later.
+  // the crossbar first reads them in cycle 2 after the index handshake, and that handshake comes at
+  // least one cycle after slot_valid rises because midx_ready is registered, so the flags are in time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_state <= {SLOT_FREE, SLOT_FREE};
       head_slot <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (info_pop & (write_slot == s[0])) begin
-          slot_state[s] <= SLOT_PENDING;
-        end else if (f0_valid & (f0_slot == s[0]) & (f0_entry == 3'(NCAND - 1))) begin
+        if (place & (write_slot == s[0])) begin
           slot_state[s] <= SLOT_COMPLETE;
         end else if (slot_release & (head_slot == s[0])) begin
           slot_state[s] <= SLOT_FREE;
@@ -524,6 +441,11 @@ module amc_list
   end
 
   assign slot_head = head_slot;
+
+  // the CU that is placed next, while no other list waits in a slot
+  assign next_valid = (info_count != '0) & temp_res_valid & (slot_state[0] == SLOT_FREE) & (slot_state[1] == SLOT_FREE);
+  assign next_temporal = source_avail[0];
+  assign next_info = info_head;
   assign idle = (info_count == '0) & (slot_state[0] == SLOT_FREE) & (slot_state[1] == SLOT_FREE);
 
 endmodule

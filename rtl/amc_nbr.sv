@@ -18,8 +18,18 @@ module amc_nbr
   input  logic desc_ready,
   output desc_t desc,
 
-  input  logic sel_valid,
-  input  selection_t sel,
+  input  logic pick_valid,
+  input  cand_t pick_cand,
+  input  cu_info_t pick_info,
+  output logic sel_valid,
+  output selection_t sel,
+
+  input  logic [1:0] ih_hold,
+  output logic head_arrive,
+  output logic a1_ready,
+  output logic ih_land_valid,
+  output logic [2:0] ih_land_field,
+  output cand_t ih_land_cand,
 
   output logic tev_req_valid,
   input  logic tev_req_ready,
@@ -101,23 +111,46 @@ module amc_nbr
     arrive_y[NB_B3] = cu_y - 14'sd1;
   end
 
+  // selection register, placed here so that the crossbar's copy crosses the block in a cycle of its own
+  logic sel_clk;
+  logic [NTAGS-1:0] sel_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_valid <= 1'b0;
+      sel_hit <= '0;
+    end else begin
+      sel_valid <= pick_valid;
+      for (int t = 0; t < NTAGS; t++) begin
+        sel_hit[t] <= pick_valid & (pick_info.tag == TAG_W'(t));
+      end
+    end
+  end
+
+  amc_clock_gate u_sel_gate (
+    .clk     (clk),
+    .en      (pick_valid),
+    .test_en (test_en),
+    .gclk    (sel_clk)
+  );
+
+  always_ff @(posedge sel_clk) begin
+    sel.cand <= pick_cand;
+    sel.info <= pick_info;
+  end
+
   // the selection of this cycle is seen before it reaches the tag table
-  tag_entry_t [NTAGS-1:0] store_now;
+  tag_entry_t sel_entry;
   logic [NTAGS-1:0][2:0] pending_now;
   logic [NTAGS-1:0] tag_down;
 
+  assign sel_entry = '{log2_h: sel.info.log2_h, log2_w: sel.info.log2_w, y: sel.info.y[6:0], x: sel.info.x[6:0],
+                       cand: sel.cand};
+
   always_comb begin
     for (int t = 0; t < NTAGS; t++) begin
-      tag_down[t] = sel_valid & (sel.info.tag == TAG_W'(t)) & (pending[t] != 3'd0);
+      tag_down[t] = sel_hit[t] & (pending[t] != 3'd0);
       pending_now[t] = pending[t] - {2'd0, tag_down[t]};
-      store_now[t] = tag_store[t];
-      if (sel_valid & (sel.info.tag == TAG_W'(t))) begin
-        store_now[t].cand = sel.cand;
-        store_now[t].x = sel.info.x[6:0];
-        store_now[t].y = sel.info.y[6:0];
-        store_now[t].log2_w = sel.info.log2_w;
-        store_now[t].log2_h = sel.info.log2_h;
-      end
     end
   end
 
@@ -143,6 +176,23 @@ module amc_nbr
     end
   end
 
+  // a tagged inherited field is projected only if no source in memory or in the row above comes before it in
+  // its pipe, since such a source is always available
+  logic [NIH-1:0] fixed_source;
+  logic [NIH-1:0] arrive_wanted;
+
+  always_comb begin
+    for (int k = 0; k < NIH; k++) begin
+      fixed_source[k] = (raw_cmd.ih[k].kind == IH_MEM_CUR) | (raw_cmd.ih[k].kind == IH_MEM_LEFT)
+                      | (raw_cmd.ih[k].kind == IH_ABOVE_ROW);
+    end
+    arrive_wanted[IH_A0] = 1'b1;
+    arrive_wanted[IH_A1] = ~fixed_source[IH_A0];
+    arrive_wanted[IH_B0] = 1'b1;
+    arrive_wanted[IH_B1] = ~fixed_source[IH_B0];
+    arrive_wanted[IH_B2] = ~fixed_source[IH_B0] & ~fixed_source[IH_B1];
+  end
+
   logic started;
 
   // the command is held at the head while it resolves, so its points and tags are registered on arrival
@@ -150,6 +200,11 @@ module amc_nbr
   logic [NNB-1:0][POS_W:0] point_y;
   logic [POS_W-8:0] ctu_x;
   logic [POS_W-8:0] ctu_y;
+  logic [6:0] own_x;
+  logic [6:0] own_y;
+  logic [2:0] own_log2_w;
+  logic [2:0] own_log2_h;
+  logic [NIH-1:0] ih_wanted;
 
   logic arrive_clk;
 
@@ -166,12 +221,18 @@ module amc_nbr
     field_tag <= arrive_tag;
     ctu_x <= raw_cmd.x[POS_W-1:7];
     ctu_y <= raw_cmd.y[POS_W-1:7];
+    own_x <= raw_cmd.x[6:0];
+    own_y <= raw_cmd.y[6:0];
+    own_log2_w <= raw_cmd.log2_w;
+    own_log2_h <= raw_cmd.log2_h;
+    ih_wanted <= arrive_wanted;
   end
 
   always_comb begin
     for (int f = 0; f < NFIELD; f++) begin
       field_ready[f] = ~member[field_tag[f]] | (pending_now[field_tag[f]] == 3'd0);
-      field_temporal[f] = (f < NNB) & member[field_tag[f]] & (store_now[field_tag[f]].cand.kind == CAND_TEMPORAL);
+      field_temporal[f] = (f < NNB) & member[field_tag[f]]
+                        & ((sel_hit[field_tag[f]] ? sel.cand.kind : tag_store[field_tag[f]].cand.kind) == CAND_TEMPORAL);
     end
   end
 
@@ -184,7 +245,6 @@ module amc_nbr
   // resolved values
   /* verilator lint_off MULTIDRIVEN */
   motion_t [NNB-1:0] res_motion;
-  rs_field_t [NIH-1:0] res_ih;
   /* verilator lint_on MULTIDRIVEN */
   logic [NNB-1:0] res_avail;
 
@@ -197,7 +257,17 @@ module amc_nbr
   logic temporal_any;
   logic [3:0] temporal_pick;
 
-  assign affine_open = {NFIELD{started}} & todo & field_ready & ~field_temporal;
+  // a pipe's tag register is held for the CU before until the list takes it
+  logic [NFIELD-1:0] field_held;
+
+  always_comb begin
+    field_held = '0;
+    for (int k = 0; k < NIH; k++) begin
+      field_held[NNB + k] = ih_wanted[k] & ih_hold[(k < IH_B0) ? 0 : 1];
+    end
+  end
+
+  assign affine_open = {NFIELD{started}} & todo & field_ready & ~field_temporal & ~field_held;
   assign temporal_open = {NFIELD{started}} & todo & field_ready & field_temporal;
   assign affine_any = (affine_open != '0);
   assign temporal_any = (temporal_open != '0);
@@ -248,7 +318,7 @@ module amc_nbr
   assign cur_is_ih = (affine_field >= 4'(NNB));
   assign cur_position = field_position[affine_field];
   assign cur_tag = field_tag[affine_field];
-  assign cur_entry = store_now[cur_tag];
+  assign cur_entry = sel_hit[cur_tag] ? sel_entry : tag_store[cur_tag];
   assign named_x = {ctu_x, cur_entry.x};
   assign named_y = {ctu_y, cur_entry.y};
   assign rel_x = point_x[cur_position] - {1'b0, named_x};
@@ -260,13 +330,19 @@ module amc_nbr
 
   logic name_broken;
   logic do_error;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic do_ih;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic do_eval;
+  logic [2:0] cur_ih;
+  logic cur_wanted;
 
+  assign cur_ih = 3'(affine_field - 4'(NNB));
+  assign cur_wanted = ih_wanted[cur_ih];
   assign name_broken = ~member[cur_tag] | ~holds;
   assign do_error = affine_any & name_broken;
   assign do_ih = affine_any & ~name_broken & cur_is_ih;
-  assign do_eval = affine_any & ~name_broken & ~cur_is_ih;
+  assign do_eval = affine_any & ~name_broken & (~cur_is_ih | (~temporal & cur_wanted));
 
   // temporal path: one temporal selection at a time, held from the request to the response
   logic temporal_busy;
@@ -286,7 +362,7 @@ module amc_nbr
   assign temporal_field = temporal_busy ? {1'b0, temporal_held} : temporal_pick;
   assign temporal_position = field_position[temporal_field];
   assign temporal_tag = field_tag[temporal_field];
-  assign temporal_entry = store_now[temporal_tag];
+  assign temporal_entry = sel_hit[temporal_tag] ? sel_entry : tag_store[temporal_tag];
   assign temporal_x = {ctu_x, temporal_entry.x};
   assign temporal_y = {ctu_y, temporal_entry.y};
   assign temporal_holds = contains(temporal_entry.log2_w, temporal_entry.log2_h, point_x[temporal_position],
@@ -333,8 +409,12 @@ module amc_nbr
   assign tev_req_y = point_y[temporal_position][POS_W-1:0];
 
   // affine evaluator, both lists of one point per cycle
+  // An inherited field evaluates the named model at the CU's top-left corner, at signed offsets from the
+  // named CU, and forms the other two corners from that sum.
   logic a_valid;
   logic [2:0] a_position;
+  logic a_ih;
+  logic [2:0] a_field;
   logic a_six;
   logic [2:0] a_log2_w;
   logic [2:0] a_log2_h;
@@ -343,8 +423,13 @@ module amc_nbr
   mv_t [1:0] a_cpmv0;
   mv_t [1:0] a_cpmv1;
   mv_t [1:0] a_cpmv2;
-  logic [1:0][7:0] a_px;
-  logic [1:0][7:0] a_py;
+  logic signed [1:0][8:0] a_px;
+  logic signed [1:0][8:0] a_py;
+  logic signed [8:0] corner_dx;
+  logic signed [8:0] corner_dy;
+
+  assign corner_dx = $signed({2'b00, own_x}) - $signed({2'b00, cur_entry.x});
+  assign corner_dy = $signed({2'b00, own_y}) - $signed({2'b00, cur_entry.y});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,6 +451,8 @@ module amc_nbr
 
   always_ff @(posedge stage_a_clk) begin
     a_position <= cur_position;
+    a_ih <= cur_is_ih;
+    a_field <= cur_ih;
     a_six <= (cur_entry.cand.kind == CAND_AFFINE6);
     a_log2_w <= cur_entry.log2_w;
     a_log2_h <= cur_entry.log2_h;
@@ -377,12 +464,15 @@ module amc_nbr
       a_cpmv0[l] <= list.cpmv0;
       a_cpmv1[l] <= list.cpmv1;
       a_cpmv2[l] <= list.cpmv2;
-      if (list.fallback) begin
-        a_px[l] <= named_width >> 1;
-        a_py[l] <= named_height >> 1;
+      if (cur_is_ih) begin
+        a_px[l] <= corner_dx;
+        a_py[l] <= corner_dy;
+      end else if (list.fallback) begin
+        a_px[l] <= {1'b0, named_width >> 1};
+        a_py[l] <= {1'b0, named_height >> 1};
       end else begin
-        a_px[l] <= {1'b0, rel_x[6:2], 2'b10};
-        a_py[l] <= {1'b0, rel_y[6:2], 2'b10};
+        a_px[l] <= {2'b00, rel_x[6:2], 2'b10};
+        a_py[l] <= {2'b00, rel_y[6:2], 2'b10};
       end
     end
   end
@@ -411,6 +501,9 @@ module amc_nbr
 
   logic b_valid;
   logic [2:0] b_position;
+  logic b_ih;
+  logic [2:0] b_field;
+  logic b_six;
   logic [1:0] b_pred;
   logic [1:0][3:0] b_ref;
   mv_t [1:0] b_base;
@@ -418,8 +511,8 @@ module amc_nbr
   logic signed [1:0][23:0] b_dvx;
   logic signed [1:0][23:0] b_dhy;
   logic signed [1:0][23:0] b_dvy;
-  logic [1:0][7:0] b_px;
-  logic [1:0][7:0] b_py;
+  logic signed [1:0][8:0] b_px;
+  logic signed [1:0][8:0] b_py;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,6 +533,9 @@ module amc_nbr
 
   always_ff @(posedge stage_b_clk) begin
     b_position <= a_position;
+    b_ih <= a_ih;
+    b_field <= a_field;
+    b_six <= a_six;
     b_pred <= a_pred;
     b_ref <= a_ref;
     b_base <= a_cpmv0;
@@ -461,6 +557,9 @@ module amc_nbr
   // products
   logic c_valid;
   logic [2:0] c_position;
+  logic c_ih;
+  logic [2:0] c_field;
+  logic c_six;
   logic [1:0] c_pred;
   logic [1:0][3:0] c_ref;
   mv_t [1:0] c_base;
@@ -468,6 +567,10 @@ module amc_nbr
   logic signed [1:0][32:0] c_hy;
   logic signed [1:0][32:0] c_vx;
   logic signed [1:0][32:0] c_vy;
+  logic signed [1:0][30:0] c_width_x;
+  logic signed [1:0][30:0] c_width_y;
+  logic signed [1:0][30:0] c_height_x;
+  logic signed [1:0][30:0] c_height_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -488,24 +591,53 @@ module amc_nbr
 
   always_ff @(posedge stage_c_clk) begin
     c_position <= b_position;
+    c_ih <= b_ih;
+    c_field <= b_field;
+    c_six <= b_six;
     c_pred <= b_pred;
     c_ref <= b_ref;
     c_base <= b_base;
     for (int l = 0; l < 2; l++) begin
-      c_hx[l] <= $signed(b_dhx[l]) * $signed({1'b0, b_px[l]});
-      c_hy[l] <= $signed(b_dhy[l]) * $signed({1'b0, b_py[l]});
-      c_vx[l] <= $signed(b_dvx[l]) * $signed({1'b0, b_px[l]});
-      c_vy[l] <= $signed(b_dvy[l]) * $signed({1'b0, b_py[l]});
+      c_hx[l] <= $signed(b_dhx[l]) * $signed(b_px[l]);
+      c_hy[l] <= $signed(b_dhy[l]) * $signed(b_py[l]);
+      c_vx[l] <= $signed(b_dvx[l]) * $signed(b_px[l]);
+      c_vy[l] <= $signed(b_dvy[l]) * $signed(b_py[l]);
+    end
+  end
+
+  // corner steps of an inherited field, the gradients times the CU's width and height
+  logic corner_c_clk;
+
+  amc_clock_gate u_corner_c_gate (
+    .clk     (clk),
+    .en      (b_valid & b_ih),
+    .test_en (test_en),
+    .gclk    (corner_c_clk)
+  );
+
+  always_ff @(posedge corner_c_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      c_width_x[l] <= 31'($signed(b_dhx[l])) <<< own_log2_w;
+      c_width_y[l] <= 31'($signed(b_dvx[l])) <<< own_log2_w;
+      c_height_x[l] <= 31'($signed(b_dhy[l])) <<< own_log2_h;
+      c_height_y[l] <= 31'($signed(b_dvy[l])) <<< own_log2_h;
     end
   end
 
   // sums
   logic d_valid;
   logic [2:0] d_position;
+  logic d_ih;
+  logic [2:0] d_field;
+  logic d_six;
   logic [1:0] d_pred;
   logic [1:0][3:0] d_ref;
   logic signed [1:0][34:0] d_sum_x;
   logic signed [1:0][34:0] d_sum_y;
+  logic signed [1:0][34:0] d_width_x;
+  logic signed [1:0][34:0] d_width_y;
+  logic signed [1:0][34:0] d_height_x;
+  logic signed [1:0][34:0] d_height_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -524,15 +656,44 @@ module amc_nbr
     .gclk    (stage_d_clk)
   );
 
+  logic signed [1:0][34:0] c_sum_x;
+  logic signed [1:0][34:0] c_sum_y;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      c_sum_x[l] = $signed({{10{c_base[l].x[MV_W-1]}}, c_base[l].x, 7'd0}) + $signed({{2{c_hx[l][32]}}, c_hx[l]}) +
+                   $signed({{2{c_hy[l][32]}}, c_hy[l]});
+      c_sum_y[l] = $signed({{10{c_base[l].y[MV_W-1]}}, c_base[l].y, 7'd0}) + $signed({{2{c_vx[l][32]}}, c_vx[l]}) +
+                   $signed({{2{c_vy[l][32]}}, c_vy[l]});
+    end
+  end
+
   always_ff @(posedge stage_d_clk) begin
     d_position <= c_position;
+    d_ih <= c_ih;
+    d_field <= c_field;
+    d_six <= c_six;
     d_pred <= c_pred;
     d_ref <= c_ref;
+    d_sum_x <= c_sum_x;
+    d_sum_y <= c_sum_y;
+  end
+
+  logic corner_d_clk;
+
+  amc_clock_gate u_corner_d_gate (
+    .clk     (clk),
+    .en      (c_valid & c_ih),
+    .test_en (test_en),
+    .gclk    (corner_d_clk)
+  );
+
+  always_ff @(posedge corner_d_clk) begin
     for (int l = 0; l < 2; l++) begin
-      d_sum_x[l] <= $signed({{10{c_base[l].x[MV_W-1]}}, c_base[l].x, 7'd0}) + $signed({{2{c_hx[l][32]}}, c_hx[l]}) +
-                    $signed({{2{c_hy[l][32]}}, c_hy[l]});
-      d_sum_y[l] <= $signed({{10{c_base[l].y[MV_W-1]}}, c_base[l].y, 7'd0}) + $signed({{2{c_vx[l][32]}}, c_vx[l]}) +
-                    $signed({{2{c_vy[l][32]}}, c_vy[l]});
+      d_width_x[l] <= $signed(c_sum_x[l]) + 35'($signed(c_width_x[l]));
+      d_width_y[l] <= $signed(c_sum_y[l]) + 35'($signed(c_width_y[l]));
+      d_height_x[l] <= $signed(c_sum_x[l]) + 35'($signed(c_height_x[l]));
+      d_height_y[l] <= $signed(c_sum_y[l]) + 35'($signed(c_height_y[l]));
     end
   end
 
@@ -554,6 +715,39 @@ module amc_nbr
       d_motion.l1.mv.y = round_clip(d_sum_y[1]);
     end
   end
+
+  // inherited candidate of a tagged source, handed to its pipe
+  always_comb begin
+    ih_land_cand = '0;
+    ih_land_cand.kind = d_six ? CAND_AFFINE6 : CAND_AFFINE4;
+    if (d_pred[0]) begin
+      ih_land_cand.l0.pred = 1'b1;
+      ih_land_cand.l0.ref_idx = d_ref[0];
+      ih_land_cand.l0.cpmv0.x = round_clip(d_sum_x[0]);
+      ih_land_cand.l0.cpmv0.y = round_clip(d_sum_y[0]);
+      ih_land_cand.l0.cpmv1.x = round_clip(d_width_x[0]);
+      ih_land_cand.l0.cpmv1.y = round_clip(d_width_y[0]);
+      if (d_six) begin
+        ih_land_cand.l0.cpmv2.x = round_clip(d_height_x[0]);
+        ih_land_cand.l0.cpmv2.y = round_clip(d_height_y[0]);
+      end
+    end
+    if (d_pred[1]) begin
+      ih_land_cand.l1.pred = 1'b1;
+      ih_land_cand.l1.ref_idx = d_ref[1];
+      ih_land_cand.l1.cpmv0.x = round_clip(d_sum_x[1]);
+      ih_land_cand.l1.cpmv0.y = round_clip(d_sum_y[1]);
+      ih_land_cand.l1.cpmv1.x = round_clip(d_width_x[1]);
+      ih_land_cand.l1.cpmv1.y = round_clip(d_width_y[1]);
+      if (d_six) begin
+        ih_land_cand.l1.cpmv2.x = round_clip(d_height_x[1]);
+        ih_land_cand.l1.cpmv2.y = round_clip(d_height_y[1]);
+      end
+    end
+  end
+
+  assign ih_land_valid = d_valid & d_ih;
+  assign ih_land_field = d_field;
 
   // a broken name clears its motion a cycle later, which keeps the containment test off the wide write enable
   logic clear_valid;
@@ -587,7 +781,7 @@ module amc_nbr
 
     assign clear_write = (clear_valid & (clear_position == 3'(p))) |
                          (temporal_clear_valid & (temporal_clear_position == 3'(p)));
-    assign eval_write = d_valid & (d_position == 3'(p));
+    assign eval_write = d_valid & ~d_ih & (d_position == 3'(p));
     assign temporal_write = temporal_busy & tev_rsp_valid & (held_position == 3'(p));
 
     amc_clock_gate u_motion_gate (
@@ -620,27 +814,6 @@ module amc_nbr
     end
   end
 
-  // inherited results, one gate per field
-  logic [NIH-1:0] ih_clk;
-
-  for (genvar k = 0; k < NIH; k++) begin : g_ih
-    amc_clock_gate u_ih_gate (
-      .clk     (clk),
-      .en      (affine_any & (affine_field == 4'(NNB + k))),
-      .test_en (test_en),
-      .gclk    (ih_clk[k])
-    );
-
-    always_ff @(posedge ih_clk[k]) begin
-      res_ih[k] <= '0;
-      if (do_ih & ~temporal) begin
-        res_ih[k].kind <= RS_MEM;
-        res_ih[k].bank <= raw_cpmv_bank;
-        res_ih[k].addr <= {cur_entry.y[6:3], cur_entry.x[6:3]};
-      end
-    end
-  end
-
   // sequencing
   logic [NFIELD-1:0] done_mask;
 
@@ -668,6 +841,16 @@ module amc_nbr
   end
 
   assign busy = ((todo & ~landing) != '0) | a_valid | b_valid | c_valid | clear_valid | temporal_clear_valid;
+
+  // A1's motion is final in the descriptor once its field and every write to its position are done
+  logic a1_busy;
+
+  assign a1_busy = (todo[NB_A1] & ~landing[NB_A1]) | (a_valid & ~a_ih & (a_position == 3'(NB_A1)))
+                 | (b_valid & ~b_ih & (b_position == 3'(NB_A1))) | (c_valid & ~c_ih & (c_position == 3'(NB_A1)))
+                 | (clear_valid & (clear_position == 3'(NB_A1)))
+                 | (temporal_clear_valid & (temporal_clear_position == 3'(NB_A1)));
+  assign a1_ready = raw_valid & (started ? ~a1_busy : ~tagged_mask[NB_A1]);
+  assign head_arrive = arrive;
   assign desc_valid = raw_valid & (started ? ~busy : (tagged_mask == '0));
   assign raw_ready = desc_ready & (started ? ~busy : (tagged_mask == '0));
   assign arrive = raw_valid & ~started;
@@ -696,7 +879,7 @@ module amc_nbr
   for (genvar t = 0; t < NTAGS; t++) begin : g_store
     amc_clock_gate u_store_gate (
       .clk     (clk),
-      .en      (sel_valid & (sel.info.tag == TAG_W'(t))),
+      .en      (sel_hit[t]),
       .test_en (test_en),
       .gclk    (store_clk[t])
     );
@@ -762,7 +945,7 @@ module amc_nbr
         NB_TAGGED: begin
           desc.nb_avail[p] = res_avail[p];
           desc.nb_motion[p] = res_motion[p];
-          if (d_valid & (d_position == 3'(p))) begin
+          if (d_valid & ~d_ih & (d_position == 3'(p))) begin
             desc.nb_motion[p] = d_motion;
           end
           if (temporal_busy & tev_rsp_valid & (held_position == 3'(p))) begin
@@ -791,7 +974,8 @@ module amc_nbr
           desc.ih[k].kind = RS_ABOVE_ROW;
         end
         IH_TAGGED: begin
-          desc.ih[k] = res_ih[k];
+          desc.ih[k].kind = RS_TAGGED;
+          desc.ih[k].bank = raw_cpmv_bank;
         end
         default: begin
           desc.ih[k].addr = '0;

@@ -254,11 +254,12 @@ package amc_pkg;
     logic [TAG_W-1:0] tag;
   } cu_info_t;
 
-  // inherited source after tags are resolved
+  // inherited source in the descriptor, a tagged one resolved by the neighbour unit
   typedef enum logic [1:0] {
     RS_NONE = 2'd0,
     RS_MEM = 2'd1,
-    RS_ABOVE_ROW = 2'd2
+    RS_ABOVE_ROW = 2'd2,
+    RS_TAGGED = 2'd3
   } rs_kind_e;
 
   typedef struct packed {

@@ -13,6 +13,10 @@ module amc_seq
   input  cand_t [1:0][NCAND-1:0] slot_cand,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic wb_can_take,
+  input  logic next_valid,
+  input  logic next_temporal,
+  input  cu_info_t next_info,
+  input  mv_t next_shift,
   output col_stamp_t head_col_stamp,
   output logic head_col_wide,
   input  logic head_col_ready,
@@ -328,10 +332,21 @@ module amc_seq
   assign head_entry = slot_cand[slot_head][0];
   assign head_valid = slot_valid[slot_head];
   assign head_temporal = head_entry.kind == CAND_TEMPORAL;
-  assign head_col_stamp = head_info.col;
+
+  // Until its list is placed, the next head CU is the one whose temporal result waits at the list, so its
+  // prefetch starts from that result. No index may be in flight, because the read state follows the head.
+  logic early;
+  logic early_start;
+  cu_info_t read_info;
+  mv_t read_entry_shift;
+
+  assign early = ~head_valid & next_valid & ~midx_taken & ~taken_q & ~chosen_valid;
+  assign read_info = head_valid ? head_info : next_info;
+  assign read_entry_shift = head_valid ? head_entry.l0.cpmv1 : next_shift;
+  assign head_col_stamp = read_info.col;
 
   // the prefetch reaches every column of a CU up to 32 samples wide
-  assign head_col_wide = head_info.log2_w > 3'd5;
+  assign head_col_wide = read_info.log2_w > 3'd5;
 
   // collocated reads ahead of the lanes
   typedef enum logic [1:0] {
@@ -359,7 +374,8 @@ module amc_seq
   logic read_clk;
 
   assign prefetch_total = (read_total < 9'(PREFETCH)) ? read_total : 9'(PREFETCH);
-  assign read_start = (read_state == READ_IDLE) & head_valid & head_temporal & head_col_ready;
+  assign early_start = early & next_temporal;
+  assign read_start = (read_state == READ_IDLE) & ((head_valid & head_temporal) | early_start) & head_col_ready;
 
   // reads go on past the prefetch in the cycle that selects the temporal entry
   always_comb begin
@@ -431,12 +447,12 @@ module amc_seq
   );
 
   always_ff @(posedge read_clk) begin
-    read_x <= head_info.x;
-    read_y <= head_info.y;
-    read_log2_w <= head_info.log2_w;
-    read_total <= 9'd1 << (4'(head_info.log2_w) + 4'(head_info.log2_h) - 4'd6);
-    read_shift <= head_entry.l0.cpmv1;
-    read_stamp <= head_info.col;
+    read_x <= read_info.x;
+    read_y <= read_info.y;
+    read_log2_w <= read_info.log2_w;
+    read_total <= 9'd1 << (4'(read_info.log2_w) + 4'(read_info.log2_h) - 4'd6);
+    read_shift <= read_entry_shift;
+    read_stamp <= read_info.col;
   end
 
   // index-ready lookahead: a handshake next cycle must be able to start its lanes in cycle 3

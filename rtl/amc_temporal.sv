@@ -23,6 +23,8 @@ module amc_temporal
   output logic colrsp_ready,
   input  logic [255:0] colrsp_data,
 
+  input  logic head_valid,
+  input  logic a1_ready,
   input  logic desc_valid,
   output logic desc_ready,
   input  desc_t desc,
@@ -697,8 +699,19 @@ module amc_temporal
   assign exp_col_l0 = col_word_of(exp_fifo[exp_read_ptr].l0);
   assign exp_col_l1 = col_word_of(exp_fifo[exp_read_ptr].l1);
 
-  // descriptor capture
+  // capture of the CU at the head of the command queue
+  // CP4 needs only the stamp and the CU's place, so its passes start from the capture. The centre passes of
+  // the subblock temporal candidate wait for A1's final motion, which the neighbour unit may still resolve.
+  logic head_captured;
+  logic head_in_job;
+  logic head_shift_ok;
+  logic capture;
+  logic shift_now;
+  logic head_pass;
+
   logic desc_held;
+  logic desc_is_head;
+  logic desc_shift_ok;
   logic desc_sbcol_en;
   logic desc_b_slice;
   logic desc_bank;
@@ -745,17 +758,30 @@ module amc_temporal
     take_bottom = {1'b0, desc.info.y} + {6'd0, take_height};
   end
 
-  assign desc_ready = !desc_held;
-
   logic job_load;
+
+  assign capture = head_valid && !head_captured && !desc_held;
+  assign shift_now = head_valid && a1_ready && (capture || (head_captured && !head_shift_ok));
+  assign head_pass = desc_valid && desc_ready;
+  assign desc_ready = head_captured || capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_held <= 1'b0;
-    end else if (desc_valid) begin
-      desc_held <= 1'b1;
-    end else if (job_load) begin
-      desc_held <= 1'b0;
+      desc_is_head <= 1'b0;
+      head_captured <= 1'b0;
+      head_in_job <= 1'b0;
+      head_shift_ok <= 1'b0;
+    end else begin
+      if (capture) begin
+        desc_held <= 1'b1;
+      end else if (job_load) begin
+        desc_held <= 1'b0;
+      end
+      desc_is_head <= (capture || (desc_is_head && !job_load)) && !head_pass;
+      head_captured <= (head_captured || capture) && !head_pass;
+      head_in_job <= (head_in_job || (job_load && desc_is_head)) && !head_pass;
+      head_shift_ok <= (head_shift_ok || shift_now) && !head_pass;
     end
   end
 
@@ -763,7 +789,7 @@ module amc_temporal
 
   amc_clock_gate u_desc_gate (
     .clk     (clk),
-    .en      (desc_valid),
+    .en      (capture),
     .test_en (test_en),
     .gclk    (desc_clk)
   );
@@ -774,8 +800,6 @@ module amc_temporal
     desc_bank <= take_slice.table_bank;
     desc_no_backward <= take_slice.no_backward_pred;
     desc_from_l0 <= take_slice.col_from_l0;
-    desc_shift_x <= take_shift.x[MV_W-1:4];
-    desc_shift_y <= take_shift.y[MV_W-1:4];
     desc_centre_x <= {1'b0, desc.info.x[6:0]} + {1'b0, take_width[7:1]};
     desc_centre_y <= {1'b0, desc.info.y[6:0]} + {1'b0, take_height[7:1]};
     desc_bound_x <= edge_bound(pic_width, desc.info.x, 8'd131);
@@ -787,29 +811,80 @@ module amc_temporal
     desc_stamp <= desc.info.col;
   end
 
-  // builder job: centre and corner passes per list
+  // A1's shift of the captured head CU, in whole luma samples
+  logic desc_shift_clk;
+
+  amc_clock_gate u_desc_shift_gate (
+    .clk     (clk),
+    .en      (shift_now && !head_in_job),
+    .test_en (test_en),
+    .gclk    (desc_shift_clk)
+  );
+
+  always_ff @(posedge desc_shift_clk) begin
+    desc_shift_x <= take_shift.x[MV_W-1:4];
+    desc_shift_y <= take_shift.y[MV_W-1:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_shift_ok <= 1'b0;
+    end else if (capture) begin
+      desc_shift_ok <= shift_now;
+    end else if (shift_now && !head_in_job) begin
+      desc_shift_ok <= 1'b1;
+    end
+  end
+
+  // builder job: corner and centre passes per list
   logic job_valid;
   logic job_issued;
-  logic job_centre_landed;
+  logic job_first_landed;
   logic job_release;
   logic [1:0] job_index;
   logic job_b_slice;
   logic job_bank;
   logic job_no_backward;
   logic job_from_l0;
+  logic job_sbcol_en;
+  logic job_centre_ok;
   logic [MV_W-5:0] job_shift_x;
   logic [MV_W-5:0] job_shift_y;
+  logic [7:0] job_centre_x;
+  logic [7:0] job_centre_y;
+  logic [7:0] job_bound_x;
+  logic [7:0] job_bound_y;
+  col_stamp_t job_stamp;
   place_t job_centre;
   place_t job_corner;
   logic [1:0] build_count;
   logic build_consumed;
-  place_t load_centre;
   place_t load_corner;
+  logic [MV_W-5:0] centre_shift_x;
+  logic [MV_W-5:0] centre_shift_y;
+  place_t centre_place;
+  logic centre_write;
+  logic centre_from_capture;
+
+  // the shift comes from the capture or, when it arrives now, straight from A1
+  assign centre_from_capture = job_load && !(desc_is_head && shift_now);
+  assign centre_shift_x = centre_from_capture ? desc_shift_x : take_shift.x[MV_W-1:4];
+  assign centre_shift_y = centre_from_capture ? desc_shift_y : take_shift.y[MV_W-1:4];
+  assign centre_write = (job_load && (desc_shift_ok || (desc_is_head && shift_now))) ||
+                        (shift_now && head_in_job);
 
   always_comb begin
-    load_centre = locate(clip_offset(desc_centre_x, {{4{desc_shift_x[MV_W-5]}}, desc_shift_x}, desc_bound_x),
-                         clip_offset(desc_centre_y, {{4{desc_shift_y[MV_W-5]}}, desc_shift_y}, desc_bound_y), desc_stamp);
-    load_centre.absent = load_centre.absent || !desc_sbcol_en;
+    if (job_load) begin
+      centre_place = locate(clip_offset(desc_centre_x, {{4{centre_shift_x[MV_W-5]}}, centre_shift_x}, desc_bound_x),
+                            clip_offset(desc_centre_y, {{4{centre_shift_y[MV_W-5]}}, centre_shift_y}, desc_bound_y),
+                            desc_stamp);
+      centre_place.absent = centre_place.absent || !desc_sbcol_en;
+    end else begin
+      centre_place = locate(clip_offset(job_centre_x, {{4{centre_shift_x[MV_W-5]}}, centre_shift_x}, job_bound_x),
+                            clip_offset(job_centre_y, {{4{centre_shift_y[MV_W-5]}}, centre_shift_y}, job_bound_y),
+                            job_stamp);
+      centre_place.absent = centre_place.absent || !job_sbcol_en;
+    end
     load_corner = locate(desc_corner_x, desc_corner_y, desc_stamp);
     load_corner.absent = load_corner.absent || !desc_corner_ok;
   end
@@ -841,9 +916,12 @@ module amc_temporal
   logic tev_index;
   place_t tev_place;
 
-  assign job_release = job_valid && job_issued && (job_centre_landed || centre_land);
-  assign job_load = desc_held && (!job_valid || job_release) && build_count != 2'd2;
+  logic first_land;
+
+  assign job_release = job_valid && job_issued && (job_first_landed || first_land);
+  assign job_load = desc_held && (!job_valid || job_release) && build_count != 2'd2 && cp4_count != 2'd2;
   assign job_last = job_index == 2'd3 || (job_index == 2'd2 && !job_b_slice);
+  assign first_land = land_valid && land_ctrl.kind == PASS_CORNER && !land_ctrl.list;
   assign centre_land = land_valid && land_ctrl.kind == PASS_CENTRE && !land_ctrl.list;
 
   always_ff @(posedge clk) begin
@@ -870,20 +948,48 @@ module amc_temporal
     job_bank <= desc_bank;
     job_no_backward <= desc_no_backward;
     job_from_l0 <= desc_from_l0;
-    job_shift_x <= desc_shift_x;
-    job_shift_y <= desc_shift_y;
-    job_centre <= load_centre;
+    job_sbcol_en <= desc_sbcol_en;
+    job_centre_x <= desc_centre_x;
+    job_centre_y <= desc_centre_y;
+    job_bound_x <= desc_bound_x;
+    job_bound_y <= desc_bound_y;
+    job_stamp <= desc_stamp;
     job_corner <= load_corner;
+  end
+
+  logic job_centre_clk;
+
+  amc_clock_gate u_job_centre_gate (
+    .clk     (clk),
+    .en      (centre_write),
+    .test_en (test_en),
+    .gclk    (job_centre_clk)
+  );
+
+  always_ff @(posedge job_centre_clk) begin
+    job_shift_x <= centre_shift_x;
+    job_shift_y <= centre_shift_y;
+    job_centre <= centre_place;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_centre_ok <= 1'b0;
+    end else if (job_load) begin
+      job_centre_ok <= centre_write;
+    end else if (centre_write) begin
+      job_centre_ok <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_issued <= 1'b0;
-      job_centre_landed <= 1'b0;
+      job_first_landed <= 1'b0;
       job_index <= 2'd0;
     end else begin
-      if (centre_land) begin
-        job_centre_landed <= 1'b1;
+      if (first_land) begin
+        job_first_landed <= 1'b1;
       end
       if (pass_free && !tev_first && job_offer) begin
         job_index <= job_index + (job_b_slice ? 2'd1 : 2'd2);
@@ -897,7 +1003,7 @@ module amc_temporal
   // a list 1 pass reads no memory and takes the words of the list 0 pass just before it,
   // so nothing may enter between the two passes of a job or of a tag evaluation
   assign tev_offer = tev_state == TEV_ISSUE;
-  assign job_offer = job_valid && !job_issued;
+  assign job_offer = job_valid && !job_issued && (!job_index[1] || job_centre_ok);
   assign tev_first = tev_offer && !(job_offer && job_index[0]);
   assign pass_ready = data_gen[pass_place.buffer] == pass_place.gen &&
                       column_count[pass_place.buffer] > {1'b0, pass_place.column};
@@ -932,10 +1038,10 @@ module amc_temporal
       pass_ctrl.no_backward <= tev_req_sel.info.slice.no_backward_pred;
       pass_ctrl.from_l0 <= tev_req_sel.info.slice.col_from_l0;
     end else begin
-      pass_place <= job_index[1] ? job_corner : job_centre;
-      pass_ctrl.kind <= job_index[1] ? PASS_CORNER : PASS_CENTRE;
+      pass_place <= job_index[1] ? job_centre : job_corner;
+      pass_ctrl.kind <= job_index[1] ? PASS_CENTRE : PASS_CORNER;
       pass_ctrl.list <= job_index[0];
-      pass_ctrl.last <= job_last;
+      pass_ctrl.last <= job_index[1] ? job_last : (job_index[0] || !job_b_slice);
       pass_ctrl.bank <= job_bank;
       pass_ctrl.no_backward <= job_no_backward;
       pass_ctrl.from_l0 <= job_from_l0;
@@ -1122,31 +1228,46 @@ module amc_temporal
   logic out_res_left;
   logic out_cp4_left;
 
-  assign out_move = assembly_done && !out_res_valid && !out_cp4_valid;
+  // CP4 leaves as soon as the corner passes have landed, since the constructed candidates wait for it
+  logic corners_done;
+  logic cp4_move;
+  logic assembly_take;
+  logic corners_take;
+
+  assign assembly_take = assembly_done && !out_res_valid && res_ready;
+  assign corners_take = corners_done && !out_cp4_valid && cp4_ready;
+  logic [1:0] cp4_count;
+
+  // a result taken straight from the assembly does not move
+  assign out_move = assembly_done && !out_res_valid && !res_ready;
+  assign cp4_move = corners_done && !out_cp4_valid && !cp4_ready;
   assign out_res_left = out_res_valid && !res_ready;
   assign out_cp4_left = out_cp4_valid && !cp4_ready;
-  assign build_consumed = (out_res_valid || out_cp4_valid) && !out_res_left && !out_cp4_left;
+  assign build_consumed = res_valid && res_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       assembly_done <= 1'b0;
+      corners_done <= 1'b0;
       out_res_valid <= 1'b0;
       out_cp4_valid <= 1'b0;
       build_count <= 2'd0;
+      cp4_count <= 2'd0;
     end else begin
-      if (land_valid && land_ctrl.kind != PASS_TEV && land_ctrl.last) begin
+      if (land_valid && land_ctrl.kind == PASS_CENTRE && land_ctrl.last) begin
         assembly_done <= 1'b1;
-      end else if (out_move) begin
+      end else if (out_move || assembly_take) begin
         assembly_done <= 1'b0;
       end
-      if (out_move) begin
-        out_res_valid <= 1'b1;
-        out_cp4_valid <= 1'b1;
-      end else begin
-        out_res_valid <= out_res_left;
-        out_cp4_valid <= out_cp4_left;
+      if (land_valid && land_ctrl.kind == PASS_CORNER && land_ctrl.last) begin
+        corners_done <= 1'b1;
+      end else if (cp4_move || corners_take) begin
+        corners_done <= 1'b0;
       end
+      out_res_valid <= out_move || out_res_left;
+      out_cp4_valid <= cp4_move || out_cp4_left;
       build_count <= build_count + {1'b0, job_load} - {1'b0, build_consumed};
+      cp4_count <= cp4_count + {1'b0, job_load} - {1'b0, cp4_valid && cp4_ready};
     end
   end
 
@@ -1164,23 +1285,64 @@ module amc_temporal
   assign corner_l0_land = land_valid && land_ctrl.kind == PASS_CORNER && !land_ctrl.list;
   assign corner_l1_land = land_valid && land_ctrl.kind == PASS_CORNER && land_ctrl.list;
 
+  // the shift of each centre pass in flight, in issue order
+  logic [1:0][MV_W-5:0] flight_shift_x;
+  logic [1:0][MV_W-5:0] flight_shift_y;
+  logic flight_write;
+  logic flight_read;
+  logic centre_issue;
+
+  assign centre_issue = pass_free && !tev_first && job_offer && job_index == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_write <= 1'b0;
+      flight_read <= 1'b0;
+    end else begin
+      flight_write <= flight_write ^ centre_issue;
+      flight_read <= flight_read ^ centre_land;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_flight
+    logic flight_clk;
+
+    amc_clock_gate u_flight_gate (
+      .clk     (clk),
+      .en      (centre_issue && flight_write == 1'(entry)),
+      .test_en (test_en),
+      .gclk    (flight_clk)
+    );
+
+    logic [MV_W-5:0] shift_x;
+    logic [MV_W-5:0] shift_y;
+
+    always_ff @(posedge flight_clk) begin
+      shift_x <= job_shift_x;
+      shift_y <= job_shift_y;
+    end
+
+    assign flight_shift_x[entry] = shift_x;
+    assign flight_shift_y[entry] = shift_y;
+  end
+
   amc_clock_gate u_assembly_gate (
     .clk     (clk),
-    .en      (centre_land),
+    .en      (first_land | centre_land),
     .test_en (test_en),
     .gclk    (assembly_clk)
   );
 
+  // the list 0 corner pass, the first of a job, clears the other three results
   always_ff @(posedge assembly_clk) begin
-    assembly_l0 <= land_result;
-    assembly_shift_x <= job_shift_x;
-    assembly_shift_y <= job_shift_y;
+    assembly_l0 <= centre_land ? land_result : '0;
+    assembly_shift_x <= flight_shift_x[flight_read];
+    assembly_shift_y <= flight_shift_y[flight_read];
   end
 
-  // the list 0 centre pass clears the other three results
   amc_clock_gate u_assembly_l1_gate (
     .clk     (clk),
-    .en      (centre_land | centre_l1_land),
+    .en      (first_land | centre_l1_land),
     .test_en (test_en),
     .gclk    (assembly_l1_clk)
   );
@@ -1191,18 +1353,18 @@ module amc_temporal
 
   amc_clock_gate u_corner_l0_gate (
     .clk     (clk),
-    .en      (centre_land | corner_l0_land),
+    .en      (corner_l0_land),
     .test_en (test_en),
     .gclk    (corner_l0_clk)
   );
 
   always_ff @(posedge corner_l0_clk) begin
-    assembly_corner_l0 <= corner_l0_land ? land_result : '0;
+    assembly_corner_l0 <= land_result;
   end
 
   amc_clock_gate u_corner_l1_gate (
     .clk     (clk),
-    .en      (centre_land | corner_l1_land),
+    .en      (first_land | corner_l1_land),
     .test_en (test_en),
     .gclk    (corner_l1_clk)
   );
@@ -1222,33 +1384,58 @@ module amc_temporal
   always_ff @(posedge out_clk) begin
     out_l0 <= assembly_l0;
     out_l1 <= assembly_l1;
-    out_corner_l0 <= assembly_corner_l0;
-    out_corner_l1 <= assembly_corner_l1;
     out_shift_x <= assembly_shift_x;
     out_shift_y <= assembly_shift_y;
   end
 
-  always_comb begin
-    res = '0;
-    res.sbcol_valid = out_l0.pred || out_l1.pred;
-    if (res.sbcol_valid) begin
-      res.sbcol.kind = CAND_TEMPORAL;
-      res.sbcol.l0.pred = out_l0.pred;
-      res.sbcol.l0.cpmv0 = out_l0.mv;
-      res.sbcol.l0.cpmv1.x = {{4{out_shift_x[MV_W-5]}}, out_shift_x};
-      res.sbcol.l0.cpmv1.y = {{4{out_shift_y[MV_W-5]}}, out_shift_y};
-      res.sbcol.l1.pred = out_l1.pred;
-      res.sbcol.l1.cpmv0 = out_l1.mv;
-    end
-    res.cp4_valid = out_corner_l0.pred || out_corner_l1.pred;
-    res.cp4.l0.pred = out_corner_l0.pred;
-    res.cp4.l0.mv = out_corner_l0.mv;
-    res.cp4.l1.pred = out_corner_l1.pred;
-    res.cp4.l1.mv = out_corner_l1.mv;
+  logic out_cp4_clk;
+
+  amc_clock_gate u_out_cp4_gate (
+    .clk     (clk),
+    .en      (cp4_move),
+    .test_en (test_en),
+    .gclk    (out_cp4_clk)
+  );
+
+  always_ff @(posedge out_cp4_clk) begin
+    out_corner_l0 <= assembly_corner_l0;
+    out_corner_l1 <= assembly_corner_l1;
   end
 
-  assign res_valid = out_res_valid;
-  assign cp4_valid = out_cp4_valid;
+  result_t give_l0;
+  result_t give_l1;
+  result_t give_corner_l0;
+  result_t give_corner_l1;
+  logic [MV_W-5:0] give_shift_x;
+  logic [MV_W-5:0] give_shift_y;
+
+  always_comb begin
+    give_l0 = out_res_valid ? out_l0 : assembly_l0;
+    give_l1 = out_res_valid ? out_l1 : assembly_l1;
+    give_shift_x = out_res_valid ? out_shift_x : assembly_shift_x;
+    give_shift_y = out_res_valid ? out_shift_y : assembly_shift_y;
+    give_corner_l0 = out_cp4_valid ? out_corner_l0 : assembly_corner_l0;
+    give_corner_l1 = out_cp4_valid ? out_corner_l1 : assembly_corner_l1;
+    res = '0;
+    res.sbcol_valid = give_l0.pred || give_l1.pred;
+    if (res.sbcol_valid) begin
+      res.sbcol.kind = CAND_TEMPORAL;
+      res.sbcol.l0.pred = give_l0.pred;
+      res.sbcol.l0.cpmv0 = give_l0.mv;
+      res.sbcol.l0.cpmv1.x = {{4{give_shift_x[MV_W-5]}}, give_shift_x};
+      res.sbcol.l0.cpmv1.y = {{4{give_shift_y[MV_W-5]}}, give_shift_y};
+      res.sbcol.l1.pred = give_l1.pred;
+      res.sbcol.l1.cpmv0 = give_l1.mv;
+    end
+    res.cp4_valid = give_corner_l0.pred || give_corner_l1.pred;
+    res.cp4.l0.pred = give_corner_l0.pred;
+    res.cp4.l0.mv = give_corner_l0.mv;
+    res.cp4.l1.pred = give_corner_l1.pred;
+    res.cp4.l1.mv = give_corner_l1.mv;
+  end
+
+  assign res_valid = out_res_valid || assembly_done;
+  assign cp4_valid = out_cp4_valid || corners_done;
   assign cp4_motion = res.cp4;
 
   // motion of a temporal selection at a point
@@ -1382,7 +1569,7 @@ module amc_temporal
   end
 
   assign idle = fill_count == 2'd0 && !half_valid && !desc_held && !job_valid && !pass_valid && stage_valid == '0 &&
-                !mul_valid && !round_valid && !assembly_done && !out_res_valid && !out_cp4_valid &&
+                !mul_valid && !round_valid && !assembly_done && !corners_done && !out_res_valid && !out_cp4_valid &&
                 tev_state == TEV_IDLE && !exp_b_valid && exp_q_valid == '0 && exp_used == 3'd0;
 
 endmodule

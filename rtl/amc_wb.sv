@@ -13,8 +13,6 @@ module amc_wb
   input  logic wb_ready,
   output logic [127:0] wb_data,
 
-  output logic sel_valid,
-  output selection_t sel,
 
   input  logic rec_wr_valid,
   output logic rec_wr_ready,
@@ -198,11 +196,6 @@ module amc_wb
     wb_data = beat;
   end
 
-  // selection to the tag table in the cycle of the record write; a builder reads the record only after the
-  // naming CU has left tag resolution, two cycles later at the earliest
-  assign sel_valid = chosen_valid;
-  assign sel.cand = chosen_cand;
-  assign sel.info = chosen_info;
 
   assign idle = ~wb_valid & ~(|left_read_q) & ~(|above_read_q) & ~chosen_valid;
 

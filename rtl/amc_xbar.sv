@@ -23,6 +23,9 @@ module amc_xbar
   output logic chosen_valid,
   output cu_info_t chosen_info,
   output cand_t [LANES:0] chosen_cand,
+  output logic pick_valid,
+  output cand_t pick_cand,
+  output cu_info_t pick_info,
   output logic err_index
 );
 
@@ -192,5 +195,10 @@ module amc_xbar
   end
 
   assign chosen_info = cu_info_t'(info_q);
+
+  // the entry as it is loaded, for the selection register at the neighbour unit
+  assign pick_valid = release_q;
+  assign pick_cand = cand_t'(picked);
+  assign pick_info = head_q[0] ? slot_info[1] : slot_info[0];
 
 endmodule
