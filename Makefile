@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 include tools/tools.mk tools/equiv.mk tools/sim.mk
+include tests/list/list.mk
 
 DESIGN := amc
 FLOW_HOME ?= /opt/orfs/flow
@@ -226,7 +227,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci function model-test layout-tables
 
-ci: function latency-report model-test layout-tables place check-floorplan early equiv
+ci: function latency-report model-test list-test layout-tables place check-floorplan early equiv
 
 # the loop check at one seed from a random start, on the runs that name a CU
 # in flight; make signoff runs all of it
