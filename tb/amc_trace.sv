@@ -243,6 +243,7 @@ module amc_trace;
   longint watch_select;
   longint watch_named_first;
   longint watch_other_first;
+  int watch_named_evals;
 
   int descriptors_checked = 0;
   int resolutions_checked = 0;
@@ -295,8 +296,10 @@ module amc_trace;
       miss($sformatf("%s: the name resolved in cycle %0d, not in cycle %0d of the last selection of its tag",
                      watch_what, watch_named_first, watch_select));
     end
-    if (watch_mode == "affine" && offset != 4) begin
-      miss($sformatf("%s: descriptor %0d cycles after the selection, not 4", watch_what, offset));
+    // each evaluation of the named CU takes one issue cycle, and the last lands four cycles after its issue
+    if (watch_mode == "affine" && offset != 3 + watch_named_evals) begin
+      miss($sformatf("%s: descriptor %0d cycles after the selection, not %0d", watch_what, offset,
+                     3 + watch_named_evals));
     end
     if (watch_mode == "reused") begin
       if (watch_waiting != 2) begin
@@ -338,6 +341,7 @@ module amc_trace;
           watch_select = -1;
           watch_named_first = -1;
           watch_other_first = -1;
+          watch_named_evals = 0;
           if (watch_mode != "broken" && watch_waiting == 0) begin
             miss($sformatf("%s: the named CU was selected before the naming CU arrived", watch_what));
           end
@@ -347,6 +351,9 @@ module amc_trace;
           resolve(int'(amc_tb.dut.u_nbr.cur_tag));
           if (amc_tb.dut.u_nbr.do_eval) begin
             land(amc_tb.cycle + 4);
+            if (watch_open && int'(amc_tb.dut.u_nbr.cur_tag) == watch_named) begin
+              watch_named_evals = watch_named_evals + 1;
+            end
           end else if (amc_tb.dut.u_nbr.cur_is_ih) begin
             land(amc_tb.cycle + 1);
           end else begin

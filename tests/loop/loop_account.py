@@ -6,7 +6,11 @@ import statistics
 import sys
 
 STEPS = ("index", "sel_valid", "desc_take", "midx_ready")
-BUILDERS = ("left_result", "above_result", "constructed_result", "temporal_result")
+
+# intervals of the specification's paper account, by z-order position of the naming 8x8 CU in its 16x16
+# quad and by kind of the named CU's selection
+PAPER = {"affine": {0: 15, 1: 18, 2: 15, 3: 18}, "temporal": {0: 19, 1: 28, 2: 19, 3: 28}}
+KINDS = {"0": "affine", "1": "affine", "2": "temporal"}
 
 
 def read_events(path):
@@ -43,12 +47,35 @@ def account(events, indices, first_take):
             continue
         take = takes[0] if first_take else takes[-1]
         fields = sum(1 for cycle, name in span if name in ("nbr_eval", "nbr_tev") and cycle >= selection)
-        results = [next((cycle for cycle, name in span if name == builder and cycle > take), None) for builder in BUILDERS]
+        # temporal evaluations that the naming CU's own job waited behind: list 0 evaluation passes issued
+        # after its job was loaded at the stamp and before its last centre pass
+        loads = [cycle for cycle, name, _ in events if name == "job_load" and cycle <= take]
+        centres = [cycle for cycle, name, rest in events if name == "pass" and rest == "centre list=0" and
+                   (loads and loads[-1] < cycle <= take + 2)]
         held = 0
-        if None not in results:
-            held = sum(1 for cycle, name in span if name == "nbr_tev" and take < cycle <= max(results))
-        rows.append((second - first, selection - first, take - selection, second - take, fields, held))
+        if loads and centres:
+            held = sum(1 for cycle, name, rest in events if name == "pass" and rest == "evaluation list=0" and
+                       loads[-1] < cycle < centres[-1])
+        arrivals = [rest for cycle, name, rest in events if name == "nbr_arrive" and cycle <= take]
+        kinds = [rest for cycle, name, rest in events if name == "sel_valid" and cycle == selection]
+        where = re.match(r"x=(\d+) y=(\d+)", arrivals[-1]) if arrivals else None
+        kind = re.search(r"kind=(\d+)", kinds[0]) if kinds else None
+        if where is None or kind is None or kind.group(1) not in KINDS:
+            sys.exit(f"loop: no position or selection kind for the interval from cycle {first}")
+        position = ((int(where.group(1)) >> 3) & 1) + 2 * ((int(where.group(2)) >> 3) & 1)
+        rows.append((second - first, selection - first, take - selection, second - take, fields, held, position,
+                     KINDS[kind.group(1)]))
     return rows
+
+
+def positions(rows):
+    print("loop: position  selection  count  measured  paper")
+    for kind in ("affine", "temporal"):
+        for position in range(4):
+            intervals = [row[0] for row in rows if row[6] == position and row[7] == kind]
+            if intervals:
+                print("loop: P%d        %-9s  %5d  %8.2f  %5d" % (position, kind, len(intervals),
+                                                                statistics.mean(intervals), PAPER[kind][position]))
 
 
 def summary(values):
@@ -76,9 +103,10 @@ def main():
         sys.exit("loop: no index was followed by a descriptor after its selection")
 
     if not args.chain:
-        print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection")
+        print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection  position  named")
         for row in rows:
-            print("loop: %8d  %12d  %10d  %19d  %22d" % row[:5])
+            print("loop: %8d  %12d  %10d  %19d  %22d  %8s  %s" % (row[:5] + ("P%d" % row[6], row[7])))
+        positions(rows)
         intervals = [row[0] for row in rows]
         print("loop: %d dependent indices, interval mean %.2f, worst %d, best %d cycles" %
               (len(rows), statistics.mean(intervals), max(intervals), min(intervals)))
@@ -86,17 +114,17 @@ def main():
             print("loop: %s: %s" % (name, summary([row[column] for row in rows])))
         return
 
-    # a temporal name of the next CU evaluated after this CU's descriptor and before its last builder result
+    # temporal names evaluated while the naming CU's own job waits in the temporal unit
     print("loop: chain %s, cycles %d to %d, %d indices" % (args.chain, begin, end, len(indices)))
     print("loop: interval  to_selection  resolution  descriptor_to_index  fields_after_selection  held_evaluations")
     for row in rows:
-        print("loop: %8d  %12d  %10d  %19d  %22d  %16d" % row)
+        print("loop: %8d  %12d  %10d  %19d  %22d  %16d" % row[:6])
     held = [row for row in rows if row[5] > 0]
     if not held:
-        sys.exit(f"loop: chain {args.chain}: no temporal name was evaluated while the CU before it was in the builders")
+        sys.exit(f"loop: chain {args.chain}: no temporal name was evaluated while the naming CU's job waited")
     print("loop: chain %s, %d dependent indices, descriptor to next index: %s" %
           (args.chain, len(rows), summary([row[3] for row in rows])))
-    print("loop: chain %s, %d indices with a temporal name evaluated in the builders, descriptor to next index: %s" %
+    print("loop: chain %s, %d indices with temporal names evaluated ahead of the job, descriptor to next index: %s" %
           (args.chain, len(held), summary([row[3] for row in held])))
 
 

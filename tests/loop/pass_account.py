@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Account of the temporal unit's passes in traced testbench runs: the passes of each job and the
-evaluations of the next CU that enter the pass register before the job's corner passes."""
+temporal evaluations that enter the pass register between the job's corner and centre passes."""
 import argparse
 import pathlib
 import re
@@ -12,9 +12,9 @@ from loop_account import read_events
 PASS = re.compile(r"(centre|corner|evaluation)( list=([01]))?$")
 
 
-# The pass register serves the job of the CU in the builders (centre and corner passes) and the evaluations
-# of the next CU's temporal names. An evaluation pass between the job's load and its first corner pass
-# delays the corner, and with it CP4 and the CU's next index.
+# The pass register serves the job of the CU at the head (corner passes from its stamp, centre passes once
+# its A1 is final) and the evaluations of temporal names. An evaluation pass between the job's corner and
+# centre passes delays the centre, and with it the subblock temporal candidate and the CU's next index.
 def jobs_of(events, where):
     jobs = []
     for cycle, name, rest in events:
@@ -31,13 +31,13 @@ def jobs_of(events, where):
             job = owners[-1]
             kind = match.group(1)
             if name == "pass_wait":
-                if kind == "centre":
+                if kind == "corner":
                     job["waits"] += 1
             elif kind == "centre":
                 job["centre"].append(cycle)
             elif kind == "corner":
                 job["corner"].append(cycle)
-            elif not job["corner"]:
+            elif job["corner"] and not job["centre"]:
                 job["evaluations"].append(cycle)
     return [job for job in jobs if job["centre"] and job["corner"]]
 
@@ -53,7 +53,7 @@ def main():
     args = parser.parse_args()
     total = 0
     held = []
-    print("passes: run  descriptor  centre_waits  centre  evaluations  corner  cp4  index  descriptor_to_index")
+    print("passes: run  descriptor  corner_waits  corner  evaluations  centre  result  index  descriptor_to_index")
     for run in args.runs:
         log = pathlib.Path(args.folder) / f"{run}.log"
         if not log.is_file():
@@ -67,25 +67,26 @@ def main():
         for job in jobs:
             if not job["evaluations"]:
                 continue
-            take = max((cycle for cycle, name, _ in events if name == "desc_take" and cycle < job["load"]), default=None)
-            cp4 = following(events, "cp4", job["corner"][-1])
-            index = following(events, "index", cp4) if cp4 is not None else None
+            take = following(events, "desc_take", job["load"] - 1)
+            result = following(events, "temporal_result", job["centre"][-1])
+            index = following(events, "index", result) if result is not None else None
             if take is None or index is None:
-                sys.exit(f"passes: {log}: the job loaded in cycle {job['load']} has no descriptor, CP4 or index")
-            held.append((job["corner"][0] - job["centre"][-1] - 1, cp4 - job["corner"][-1], index - cp4))
+                sys.exit(f"passes: {log}: the job loaded in cycle {job['load']} has no descriptor, result or index")
+            held.append((job["centre"][0] - job["corner"][-1] - 1, result - job["centre"][-1], index - result))
             chain = [mark for mark in marks if mark[0] <= take]
             where = run + (f" ({chain[-1][2]})" if chain and chain[-1][1] == "chain_begin" else "")
             print("passes: %s  %d  %d  %s  %s  %s  %d  %d  %d" %
-                  (where, take, job["waits"], ",".join(map(str, job["centre"])), ",".join(map(str, job["evaluations"])),
-                   ",".join(map(str, job["corner"])), cp4, index, index - take))
-        print("passes: %s: %d jobs, %d with the centre pass held, %d with an evaluation of the next CU before the corner" %
+                  (where, take, job["waits"], ",".join(map(str, job["corner"])), ",".join(map(str, job["evaluations"])),
+                   ",".join(map(str, job["centre"])), result, index, index - take))
+        print("passes: %s: %d jobs, %d with a corner pass waiting for its column, %d with an evaluation before the centre" %
               (run, len(jobs), sum(1 for job in jobs if job["waits"]), sum(1 for job in jobs if job["evaluations"])))
     if total == 0:
         sys.exit("passes: no job with centre and corner passes in the traces")
-    print("passes: %d jobs, %d with an evaluation of the next CU before the corner" % (total, len(held)))
+    print("passes: %d jobs, %d with an evaluation before the centre" % (total, len(held)))
     if not held:
-        sys.exit("passes: no evaluation of a next CU entered the pass register before a job's corner")
-    for column, name in ((0, "cycles between the centre and corner passes"), (1, "last corner pass to CP4"), (2, "CP4 to index")):
+        sys.exit("passes: no evaluation entered the pass register between a job's corner and centre passes")
+    for column, name in ((0, "cycles between the corner and centre passes"), (1, "last centre pass to the list's take"),
+                         (2, "list's take to index")):
         values = [row[column] for row in held]
         print("passes: %s: mean %.2f, min %d, max %d" % (name, statistics.mean(values), min(values), max(values)))
 
