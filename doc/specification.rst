@@ -28,24 +28,31 @@ the CU's position, size, slice fields, the motion at its seven neighbour
 positions and, for the five inherited positions, where an affine neighbour's
 model can be found. An affine record stores the CPMVs of an affine CU that was
 not coded in subblock merge mode. Each merge CU and affine record is stamped,
-when it is accepted, with the CPMV bank and the collocated buffers and
-generations that are current, and all later memory accesses made for it use
-the stamp.
+when it reaches the head of the command queue, with the CPMV bank and the
+collocated buffers and generations that are current once every earlier
+command has taken effect, and all later memory accesses made for it use the
+stamp.
 
 A neighbour may carry final motion or name, by tag, an earlier CU of the same
 CTU that is still being decided. The neighbour unit resolves such names in
 command order. It keeps the selection of each tag (the chosen entry and its
 CU fields) and evaluates the named CU's motion at the neighbour's position from
 that selection when it is needed, so the naming CU gets the right motion
-however late its command arrives. The rules are given in "Neighbours named by
-tag".
+however late its command arrives. At an inherited position it projects the
+named CU's model to the naming CU's corners from the same selection. The rules
+are given in "Neighbours named by tag".
 
-The resolved descriptor is taken by four builders at once: the left inherited
-pipe (A0, A1), the above inherited pipe (B0, B1, B2), the constructed builder
-and the temporal unit. The list unit orders their results, fills the list to
-five entries, and computes the fallback flag of each affine entry and list.
-It holds two lists, so the next CU's list is built while the current one waits
-for its index or is being expanded.
+Four builders make the candidates: the left inherited pipe (A0, A1), the above
+inherited pipe (B0, B1, B2), the constructed builder and the temporal unit.
+Work that no name affects starts when the CU reaches the head of the command
+queue: the inherited pipes read and project a source in the CPMV memory or in
+the CTU row above, and the temporal unit derives CP4 and, once A1 is final,
+the subblock temporal candidate. The CU passes to the builders as a resolved
+descriptor when its names are resolved. The list unit places the results in
+one step, fills the list to five entries, and computes the fallback flag of
+each affine entry and list. It holds two lists, so the next CU's list is built
+while the current one waits for its index or is being expanded. The steps are
+given in "List building".
 
 When the index is taken, the crossbar copies the chosen entry to each lane and
 to the writeback unit. Each lane produces one MV per cycle. The output packer
@@ -191,6 +198,9 @@ likewise, with ``dhy = -dvx`` and ``dvy = dhx``, so this model is always
 four-parameter. Then ``xNb = above.x`` and ``yNb = yCb``. The candidate's type
 still follows ``above.six_param``.
 
+A source named by tag uses the named CU's selection as the neighbour's model
+(see "Neighbours named by tag").
+
 The candidate's CPMVs are the neighbour's model evaluated at the CU's corners,
 with the rounding and clipping of the model formula:
 
@@ -320,15 +330,14 @@ The named CU's selection then gives the neighbour's motion at its position
 * An affine selection gives, for each list that it predicts, the list's
   reference index and the MV of the named CU's 4x4 subblock that contains the
   position, or its centre MV when the list's fallback flag is set. At an
-  inherited position it is an affine neighbour whose record is read from the
-  named CU's stamped bank and address.
+  inherited position it is an affine neighbour with the selection's CPMVs,
+  model type, prediction flags and reference indices, and the named CU's
+  position and size as ``xNb``, ``yNb``, ``W'`` and ``H'``. Its fallback flags
+  play no part. No CPMV record is read for it.
 * A temporal selection gives the motion of the named CU's 8x8 subblock that
   contains the position, formed as in "Subblock temporal candidate" with the
   naming CU's slice fields and table bank, and no inherited source. Both CUs
   lie in one CTU and therefore in one slice.
-
-A temporal selection writes no record, so a CU that names it never waits for
-one.
 
 The names of one CU resolve out of order. Each cycle the neighbour unit takes
 the lowest field whose name can be resolved, either because every earlier CU
@@ -346,11 +355,30 @@ still in flight. Two paths work side by side:
   breaks the name at once. Otherwise the path keeps its request to the
   temporal unit unchanged until the motion returns, about 10 cycles later.
 
-A selection reaches the neighbour unit in cycle 3 after its index handshake,
-the cycle in which its record is written, and a field that names it can
-resolve in that cycle. The descriptor passes to the builders as soon as the
-last result lands, in the cycle that it lands. The order in which the fields
-of one CU resolve changes no output.
+The evaluator projects an inherited source in one pass as well. It evaluates
+the named model at the naming CU's top-left corner, with signed offsets from
+the named CU, and forms the other two corners from that sum by adding the
+gradients shifted by the naming CU's ``log2_w`` and ``log2_h`` before rounding,
+so the three corners of both lists come out together. This equals the formula
+of "Inherited candidates". The candidate is handed to the tag register of the
+source's pipe in the cycle that it lands. Because a source in the CPMV memory
+or in the CTU row above is always available, an inherited source named by tag
+is evaluated only when no such source comes before it in its pipe's scan order.
+Otherwise it resolves without an evaluation, although a broken name still sets
+ERROR.tag. An inherited source whose named CU has a temporal selection resolves
+at once with no candidate. While a pipe's tag register still holds the
+candidate of the CU before, which lasts until the list takes that CU, the
+inherited fields of that pipe that need an evaluation wait.
+
+The crossbar's entry is loaded into the neighbour unit's own selection
+register (``sel``, with one hit bit per tag in ``sel_hit``) at the end of
+cycle 2 after its index handshake, so that the selection crosses the block in
+a cycle of its own. It is valid there in cycle 3, the cycle in which the CPMV
+record of an affine selection is written, and a field that names it can
+resolve in that cycle from the register. The tag store takes it at the end of
+cycle 3. The descriptor passes to the builders as soon as the last result
+lands, in the cycle that it lands. The order in which the fields of one CU
+resolve changes no output.
 
 Expansion
 =========
@@ -384,13 +412,19 @@ amc                                                            top, port registe
 amc_skid                   u_cmd_port, u_colrsp_port,          two-entry port registers next to the pins
                            u_colreq_port, u_wb_port
 amc_cmd_in                 u_cmd_in                            beat assembly, opcode decode, stamps, affine record writes
-amc_nbr                    u_nbr                               tag resolution, kept selections, descriptor output
-amc_inherit                u_inherit_left, u_inherit_above     inherited scan, CPMV reads, projection to the CU's corners
+amc_nbr                    u_nbr                               tag resolution, selection register, kept selections,
+                                                               projection of inherited sources named by tag,
+                                                               descriptor output
+amc_inherit                u_inherit_left, u_inherit_above     capture at the head, CPMV reads, projection to the CU's
+                                                               corners, tag register, results in CU order
 amc_construct              u_construct                         corners CP1 to CP4, Const1 to Const6
-amc_temporal               u_temporal                          SbCol, CP4, tag evaluation, tiles, collocated ports
-amc_list                   u_list                              list order, zero fill, fallback flags, two list slots
+amc_temporal               u_temporal                          CP4 and SbCol from the head, tag evaluation, tiles,
+                                                               collocated ports
+amc_list                   u_list                              list order in one step, zero fill, fallback flags, two
+                                                               list slots
 amc_xbar                   u_xbar                              merge index port, cloned selects, crossbar, entry copies
-amc_seq                    u_seq                               index readiness, subblock order, temporal reads, beat headers
+amc_seq                    u_seq                               index readiness, prefetch, subblock order, temporal reads,
+                                                               beat headers
 amc_lane                   g_lane[*].u_lane                    multiply, add, round and clip, one MV per cycle
 amc_mv_out                 u_mv_out                            beat packing, output skid buffer, pipeline enable
 amc_wb                     u_wb                                record writes, CPMV memory arbitration, writeback beats
@@ -410,6 +444,104 @@ plan's 52,400, so ``LANES`` is 2. Two lanes still expand an 8x8 bi-predicted
 CU in four cycles and a temporal CU at one subblock per cycle, so the lane
 count does not limit the 8-cycle CU interval.
 
+List building
+=============
+
+A merge CU reaches the head of the command queue once every command before it
+has left the command ingress, and takes its stamp there. The inherited pipes
+and the temporal unit capture it in the first cycle in which the neighbour
+unit holds it (``head_arrive``), or later when their capture registers are
+free, and start the work that no name affects while the neighbour unit
+resolves its names. The CU passes as the resolved
+descriptor when its names are resolved and every builder and the list unit
+can take it. Each builder hands its results to the list unit in CU order.
+
+Inherited pipes
+---------------
+
+Each pipe finds the first of its positions whose source lies in the CPMV
+memory or in the CTU row above. At the head it captures the CU's fields and
+that source, reads the L0 and L1 records of a source in memory, forms the
+neighbour's model and projects it to the CU's corners in four steps, one
+component of one list per step. The front captures a CU only after it has
+handed the previous model to the projection, so the capture can come some
+cycles after the CU reaches the head. A CU with such a source passes only
+once the source is captured.
+
+A source named by tag is projected by the neighbour unit and lands in the
+pipe's tag register (``tag_cand``). A landing from an earlier position in the
+scan order replaces the candidate held. At the pass the CU takes the landed
+candidate when there is one, because it always comes before a source in
+memory or in the row above, and otherwise the projection of that source, or no
+candidate. From the pass until the list takes that CU the tag register is held
+(``tag_busy``), and the neighbour unit holds the evaluations of the pipe's
+inherited fields for the next CU (``ih_hold``). A queue of four entries keeps,
+for every CU that passed, which result it takes, and results leave to the list
+in that order. A CU does not pass while the queue is full.
+
+Temporal unit
+-------------
+
+The temporal unit captures the CU at the head into its capture register
+(``desc_*``) as soon as that register is free, and the CU can pass to the unit
+from then on. A1's motion shift is taken with the capture when A1 is final by
+then, and otherwise later, when the neighbour unit reports A1 final
+(``a1_ready``), which is when A1's field and every write to its position are
+done. The capture moves into the job registers once the previous job has
+issued all its passes and its first pass has landed, and only while fewer than
+two loaded jobs still owe their SbCol result to the list and fewer than two
+owe their CP4 to the constructed builder.
+
+A job issues its passes in this order: CP4 for L0, CP4 for L1, the SbCol
+centre for L0 and the SbCol centre for L1. The L1 passes are issued in a B
+slice only. The centre passes wait until the job holds A1's shift. A tag
+evaluation of the neighbour unit goes before a job's pass, but never between
+the L0 and L1 passes of one job, because an L1 pass reads no memory and takes
+the words of the pass before it. The shift of each centre pass in flight is
+kept in a queue of two entries (``g_flight``), since the next job can load
+before those passes land.
+
+CP4 leaves as soon as its corner passes have landed, and SbCol when its centre
+passes have landed. Each is offered straight from the assembly registers and
+moves to an output register of its own (``out_corner_*`` or ``out_*``) only if
+it is not taken in that cycle, which frees the assembly for the next job.
+
+Constructed builder
+-------------------
+
+The constructed builder loads a descriptor straight into its corner registers
+when they are free, and otherwise into its spare register, where it waits
+until the corners are free. The Const6 CPMV settles in three steps after the
+load. CP4 is taken from the temporal unit in the fourth cycle after the load
+at the earliest, once the result register is free, and the six combinations
+are valid in the next cycle.
+
+List unit
+---------
+
+The list unit keeps the CU fields of up to four CUs that passed, in order.
+When the results of all four builders are valid for the oldest of them and a
+slot is free, it places all five entries in one step and releases every
+builder in that cycle. Entry k takes the k-th available source in the order
+SbCol, left inherited, above inherited, Const1 to Const6. SbCol counts as
+available only when ``tmvp_en`` and ``sbtmvp_en`` are both set. Entries from
+``max_cand`` up, and entries left without a source, take zero candidates. The
+slot is complete in the next cycle.
+
+Five fallback units, one for each entry, read the placed entries from the slot
+and compute their flags in three register stages (differences of the CPMVs,
+magnitudes, and block sizes against the limits of "Fallback flag"). The flags
+of a slot are written three cycles after the slot turns complete. The crossbar
+first reads them in cycle 2 after the index handshake, and because
+``midx_ready`` is registered, that handshake comes at least one cycle after
+the slot turns complete. The flags are therefore written in time for the
+earliest handshake, with no cycle to spare.
+
+While neither slot holds a list, the list unit offers the oldest CU's fields
+(``next_info``) as soon as its SbCol result is valid (``next_valid``), with
+the result's availability (``next_temporal``), so that the sequencer can start
+the prefetch before the list is placed.
+
 Pipeline and latency
 ====================
 
@@ -425,11 +557,12 @@ Cycle  Stage
 2      crossbar, list slot released, index error raised for an index at or
        above ``max_cand``, chosen entry registered at the end of the cycle as
        ``LANES + 1`` copies (one per lane, one for writeback and the record)
-       with its CU fields
+       with its CU fields, and once more in the neighbour unit's selection
+       register
 3      copies valid, gradients and base per lane, first subblock positions
        issued (centre positions for a list with its fallback flag set), CPMV
-       record written for an affine selection, selection passed to the
-       neighbour unit
+       record written for an affine selection, selection valid at the
+       neighbour unit and written to the tag store at the end of the cycle
 4      products registered, writeback beats offered from this cycle on
 5      sums registered
 6      round and clip to 18 bits, lane output register
@@ -444,13 +577,26 @@ read and held before the index arrives, so both kinds take the same path.
 
 ``midx_ready`` is raised only when all of these hold:
 
-* the head list is complete
+* the head list is placed in its slot (its fallback flags are written by the
+  time the crossbar reads them, see "List unit")
 * at most two beats of the previous CU remain to be issued, so that the lanes
   can start the new CU in cycle 3
 * the writeback unit can take a selection (record and beats)
-* for a head CU with a SbCol entry, its own tile is completely written, column
-  0 of its right tile is written, and its first collocated words are
-  prefetched
+* for a head CU with a SbCol entry, its first collocated words are
+  prefetched, no words read ahead for an earlier CU that selected an affine
+  entry are still to be dropped, and no temporal CU is still being expanded.
+  Its own tile must be the generation of its stamp, and a head CU wider than
+  32 samples also waits until its own tile is completely written and column 0
+  of its right tile is written.
+
+The sequencer prefetches the first four collocated pairs of a head CU with a
+SbCol entry (all of them for a CU of fewer 8x8 subblocks), read as in
+"Subblock temporal candidate" with the entry's motion shift. The prefetch
+starts from the placed head list, or earlier from the SbCol result that waits
+at the list (``next_valid``, ``next_temporal``, ``next_info``, with the shift
+taken from the temporal unit's result), provided that neither slot holds a
+list and no index is in flight. The prefetch can therefore overlap the
+placement of the list and its fallback flags.
 
 Two index handshakes are at least 4 cycles apart. The limit of two beats
 rather than three leaves room for the one stall that a low ``mv_ready`` just
@@ -486,13 +632,11 @@ index handshake to first MV beat, cycles          8 (at most 9)   8
 An 8x8 CU holds 64 luma samples, and one pipe's share of the required rate is
 2 samples per cycle, which is 32 cycles per 8x8 CU. Independent CUs move 8.3
 samples per cycle. z-order chains at 29.98 cycles move 2.1, just above the
-share, and miss the plan's loop. The loop is 3 cycles from the index to the
-selection, 4 to 8 cycles of resolution for affine names (about 10 more for
-each temporal one), and 22 cycles from the descriptor to the next index,
-which the inherited projection (14 cycles), the temporal unit's CP4 (12
-cycles) with the constructed builder after it, the five list steps and the
-fallback flags before ``midx_ready`` take. The miss is listed with the
-definitions of the figures in the Canmore-AMC test plan.
+share, and miss the plan's loop. These figures were measured before release
+1.5 reworked the loop, on RTL that started every builder from the descriptor.
+The steps of the reworked loop are given in "Dependent-CU loop account". The
+miss is listed with the definitions of the figures in the Canmore-AMC test
+plan.
 
 Dependent-CU loop account
 -------------------------
@@ -660,14 +804,22 @@ and affine record uses the bank of its stamp.
 
 Records are written in two ways. An affine selection writes both lists
 (including a list with ``pred`` 0) in cycle 3 of its expansion, before its
-first writeback beat is offered and in the cycle in which its selection is
-passed to the neighbour unit. A builder reads that record only after the
-naming CU has left the neighbour unit, at least two cycles later, so the read
-follows the write. An affine record command is written once no earlier merge CU
-is still in the neighbour unit or a builder, because a CTU start may have made
-the bank that such a CU reads the current bank. Its fields are stored as
-given, without the clamping that merge CU fields get, and ``cpmv2`` of a
-four-parameter record is not forced to 0.
+first writeback beat is offered. An affine record command is written once no
+earlier merge CU is still in the neighbour unit and neither inherited pipe has
+a record read outstanding, because a CTU start may have made the bank that
+such a CU reads the current bank. Its fields are stored as given, without the
+clamping that merge CU fields get, and ``cpmv2`` of a four-parameter record is
+not forced to 0.
+
+Records are read only for inherited sources in memory (IH_MEM_CUR and
+IH_MEM_LEFT), by the source's pipe when it captures the naming CU at the head
+of the command queue. The naming rules of the interface specification let such
+a source name a merge CU only after all its writeback beats were accepted,
+which is after its record was written, or the record of an affine record
+command, which is written before any later command reaches the head. The read
+therefore returns the new record. An inherited source named by tag is
+projected from the selection that the neighbour unit keeps, and no record is
+read for it.
 
 The memory takes one access per cycle, in this order of priority: the record
 write of a selection, the write of an affine record command, a read of the
@@ -1015,6 +1167,9 @@ Synthesis of the gated RTL gives 78,086 cells (run r15) against a bound of
 86,044 from the release 1.1 RTL with gates inferred by synthesis (run r14).
 Register arrays written by index get one gate for each entry.
 
+The gates that release 1.5 adds follow the same width rule, and their enable
+slack at the gate has not yet been measured in synthesis.
+
 The saving of clock power was estimated before layout (``make
 gate-estimate``, run r15). The workload run of the testbench in the simulator
 counts the cycles in which each gate is open, and the synthesized netlist
@@ -1052,50 +1207,64 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - ``~raw_valid_q``
      - register
    * - u_nbr
-     - ``point_x``, ``point_y``, ``field_tag``, ``ctu_x``, ``ctu_y``
-     - 244
+     - selection register (``sel``)
+     - 296
+     - ``pick_valid``
+     - crossbar release register
+   * - u_nbr
+     - ``point_x``, ``point_y``, ``field_tag``, ``ctu_x``, ``ctu_y``,
+       ``own_*``, ``ih_wanted``
+     - 269
      - ``raw_valid & ~started``
      - registers
    * - u_nbr
      - evaluator stage a (``a_*``)
-     - 268
+     - 276
      - ``affine_any``
-     - field state and tag decode, with the selection bypass
+     - field state, tag decode and ``ih_hold`` of the pipes, with the bypass
+       from the selection register
    * - u_nbr
      - evaluator stages b, c and d (``b_*``, ``c_*``, ``d_*``), one gate each
-     - 309, 349, 153
+     - 318, 354, 158
      - ``a_valid``, ``b_valid``, ``c_valid``
+     - registers
+   * - u_nbr
+     - corner steps of an inherited field (``c_width_*``, ``c_height_*``;
+       ``d_width_*``, ``d_height_*``)
+     - 248; 280
+     - ``b_valid & b_ih``; ``c_valid & c_ih``
      - registers
    * - u_nbr
      - ``res_motion[p]``, p = 0 to 6
      - 82 each
-     - clear, evaluation or temporal response at position p
+     - clear, evaluation of a neighbour field or temporal response at
+       position p
      - registers, ``tev_rsp_valid`` of the temporal unit
-   * - u_nbr
-     - ``res_ih[k]``, k = 0 to 4
-     - 11 each
-     - ``affine_any & affine_field == 7 + k``
-     - field state and tag decode
    * - u_nbr
      - ``tag_store[t]``, t = 0 to 7
      - 250 each
-     - ``sel_valid & sel.info.tag == t``
-     - selection port (crossbar registers)
+     - ``sel_hit[t]``
+     - selection register
    * - u_inherit_left, u_inherit_above
-     - descriptor fields (``front_*``, ``cu_*``)
-     - 43
-     - ``desc_take``
-     - descriptor handshake
+     - fields of the CU at the head (``front_*``, ``cu_*``)
+     - 42
+     - ``front_take``
+     - ``head_arrive`` of the neighbour unit, front state
    * - u_inherit_left, u_inherit_above
      - source model (``src_*``)
      - 260
-     - ``desc_take | record_take``
-     - descriptor handshake, CPMV record return
+     - ``front_take | record_take``
+     - ``head_arrive`` of the neighbour unit, front state, CPMV record return
    * - u_inherit_left, u_inherit_above
      - held model (``model_*``)
-     - 326
+     - 325
      - ``transfer``
      - registers
+   * - u_inherit_left, u_inherit_above
+     - tag register (``tag_cand``)
+     - 230
+     - ``tag_write``
+     - ``ih_land_*`` of the neighbour unit's evaluator, ``tag_rank``
    * - u_inherit_left, u_inherit_above
      - products (``p1_*``) and sums (``p2_*``)
      - 242, 132
@@ -1109,8 +1278,8 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
    * - u_construct
      - spare corner motion (``spare*``)
      - 256
-     - ``desc_valid & desc_ready``
-     - descriptor handshake
+     - ``desc_valid & desc_ready & ~direct_load``
+     - descriptor handshake, ``corner_valid``
    * - u_construct
      - constructed results (``r_*``)
      - 532
@@ -1139,16 +1308,48 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - ``exp_take``; queue write at the entry
      - sequencer handshake; registers
    * - u_temporal
-     - descriptor (``desc_*``), job (``job_*``), pass (``pass_*``)
-     - 94, 60, 21
-     - ``desc_valid``, ``job_load``, pass start
-     - descriptor handshake, registers
+     - capture of the head CU (``desc_*``); its motion shift
+       (``desc_shift_*``)
+     - 66; 28
+     - ``capture``; ``shift_now & ~head_in_job``
+     - ``raw_valid`` of the command ingress, capture state; ``a1_ready`` of
+       the neighbour unit
    * - u_temporal
-     - scaled words (``hold_w*``), assemblies (``assembly_*``), outputs
-       (``out_*``), request point and place (``tev_point_*``,
-       ``tev_place``), evaluation results (``tev_l0``, ``tev_l1``), 11 gates
-     - 14 to 176
-     - landing of the word, ``out_move``, request state
+     - job (``job_*``); its centre place and shift (``job_centre``,
+       ``job_shift_*``); pass (``pass_*``)
+     - 63; 42; 21
+     - ``job_load``; ``centre_write``; pass start
+     - registers, ``a1_ready`` of the neighbour unit
+   * - u_temporal
+     - shift of a centre pass in flight (``g_flight[n]``), one gate for each
+       of the two entries
+     - 28
+     - ``centre_issue`` and ``flight_write == n``
+     - registers
+   * - u_temporal
+     - scaled words (``hold_w*``)
+     - 84
+     - ``stage_valid[1] & ~pick_ctrl.list``
+     - registers
+   * - u_temporal
+     - assemblies: SbCol L0 with its shift (``assembly_l0``,
+       ``assembly_shift_*``), SbCol L1, CP4 L0, CP4 L1, one gate each
+     - 65, 37, 37, 37
+     - landing of the pass, and for all but CP4 L0 the landing of the job's
+       first pass, which clears them
+     - registers
+   * - u_temporal
+     - outputs: SbCol (``out_l0``, ``out_l1``, ``out_shift_*``); CP4
+       (``out_corner_*``)
+     - 102; 74
+     - ``out_move``; ``cp4_move``
+     - registers, ``res_ready`` of the list; ``cp4_ready`` of the constructed
+       builder
+   * - u_temporal
+     - request point (``tev_point_*``, ``tev_bound_*``) and place
+       (``tev_place``); evaluation results (``tev_l0``, ``tev_l1``)
+     - 32, 14; 37, 37
+     - request state; landing of the pass
      - registers
    * - u_list
      - CU queue entries (``info_queue[e]``), one gate each
@@ -1156,16 +1357,16 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - ``desc_valid & desc_ready & info_wr == e``
      - descriptor handshake
    * - u_list
-     - build state (``building``, ``build_step``, ``passed``, ``released``,
-       ``write_slot``)
-     - 18
-     - ``active``, reset ORed in
-     - builder valids, slot state
+     - fallback stages of the five units, one gate for each stage:
+       ``f0_slot`` (``u_f0_gate``); ``f1_*`` (``u_f1_gate``); ``f2_*``
+       (``u_f2_gate``)
+     - 5; 767; 221
+     - ``place``; ``f0_valid``; ``f1_valid``
+     - builder valids and slot state; registers
    * - u_list
-     - fallback stages f0 to f3 (``f0_slot``, ``f0_entry``, ``f1_*``,
-       ``f2_*``, ``f3_*``)
-     - 4, 199, 143, 91
-     - ``active``, ``f0_valid``, ``f1_valid``, ``f2_valid``
+     - fallback flags of each slot (``g_flags[s]``), one gate each
+     - 10
+     - ``f2_valid & f2_slot == s``
      - registers
    * - u_xbar
      - copies of the chosen entry (``copy_q``), one gate for each cloned load
@@ -1189,7 +1390,8 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - temporal read parameters (``read_*``)
      - 86
      - ``read_start``
-     - read state and collocated column ready
+     - read state, collocated column ready, head list, ``next_valid`` and
+       ``next_temporal`` of the list, index state
    * - g_lane[*].u_lane
      - lane model (``grad_*``, ``model_*``, temporal slice fields)
      - 140
@@ -1254,27 +1456,32 @@ Groups left with a multiplexer, and why:
    * - u_nbr
      - ``temporal_held`` (3 bits)
      - enable too late: 14.8 ps at the gate in synthesis, through the
-       selection bypass and the containment test
+       selection bypass and the containment test (synthesis before release
+       1.5, when the bypass came from the crossbar's copy)
    * - u_nbr
      - ``todo`` (12 bits, reset)
      - enable too late: 123 ps, through ``pass`` and ``desc_ready``
    * - u_inherit_left, u_inherit_above
-     - result header (``head_found``, ``head_kind``, ``head_pred``,
-       ``head_ref``, 13 bits)
+     - result header (``head_kind``, ``head_pred``, ``head_ref``, 12 bits)
      - enable too late: 144 to 184 ps through ``res_ready`` of the list
+       (synthesis before release 1.5, with ``head_found`` in the group)
    * - u_construct
      - current corners (``corner*``, 256 bits)
      - enable too late: 105 to 125 ps through ``cp4_take`` and ``res_ready``
-   * - u_nbr, u_cmd_in, u_temporal, u_list, u_seq, u_regs, u_apb, u_wb,
-       u_mv_out, port skids
+       (synthesis before release 1.5). The load now also takes the
+       descriptor handshake (``direct_load``)
+   * - u_nbr, u_cmd_in, u_inherit_left, u_inherit_above, u_temporal, u_list,
+       u_seq, u_regs, u_apb, u_wb, u_mv_out, port skids
      - valids, pointers, states and flags of 1 or 2 bits (for example
-       ``res_avail``, ``member``, ``wr_ptr``, ``slot_state``,
-       ``fallback[s][e]``, ``read_bank_q``, ``br_req_toggle``)
+       ``res_avail``, ``member``, ``wr_ptr``, ``order_fixed[e]``,
+       ``order_tag[e]``, ``tag_rank``, ``slot_state``, ``read_bank_q``,
+       ``br_req_toggle``)
      - narrower than 3 bits
    * - u_nbr, u_cmd_in, u_temporal, u_xbar, u_seq, u_list, u_wb, u_construct
      - registers that load every cycle or count from their own value
-       (``pending``, ``count``, ``user_count``, ``index_q``, ``select_q``,
-       ``data_l0_q``, ``const6_*``, the temporal pipeline stages)
+       (``pending``, ``sel_hit``, ``count``, ``user_count``, ``index_q``,
+       ``select_q``, ``data_l0_q``, ``const6_*``, ``cp4_count``, the temporal
+       pipeline stages)
      - no hold multiplexer to remove
    * - u_temporal
      - ``tev_state`` (3 bits)
