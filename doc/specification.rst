@@ -531,10 +531,10 @@ slot is complete in the next cycle.
 Five fallback units, one for each entry, read the placed entries from the slot
 and compute their flags in three register stages (differences of the CPMVs,
 magnitudes, and block sizes against the limits of "Fallback flag"). The flags
-of a slot are written three cycles after the slot turns complete. The crossbar
+of a slot are valid three cycles after the slot turns complete. The crossbar
 first reads them in cycle 2 after the index handshake, and because
 ``midx_ready`` is registered, that handshake comes at least one cycle after
-the slot turns complete. The flags are therefore written in time for the
+the slot turns complete. The flags are therefore valid in time for the
 earliest handshake, with no cycle to spare.
 
 While neither slot holds a list, the list unit offers the oldest CU's fields
@@ -577,7 +577,7 @@ read and held before the index arrives, so both kinds take the same path.
 
 ``midx_ready`` is raised only when all of these hold:
 
-* the head list is placed in its slot (its fallback flags are written by the
+* the head list is placed in its slot (its fallback flags are valid by the
   time the crossbar reads them, see "List unit")
 * at most two beats of the previous CU remain to be issued, so that the lanes
   can start the new CU in cycle 3
