@@ -370,9 +370,11 @@ follows.
    * - Record write against an inherited read of the same address
      - The record is written in the cycle in which the CU's selection is
        released to the neighbour unit and before its first writeback beat.
-       A CU that names it reads the record only after leaving the neighbour
-       unit, at least two cycles later, so a read made for a CU that follows
-       the rules above returns the new record.
+       A CU that names the selected CU by tag takes its model from the
+       selection and reads no record. A CU that names it in memory does so
+       only after its writeback beats were accepted, and its read is made when
+       it reaches the head of the command queue, so the read returns the new
+       record.
    * - Tile write against a temporal read
      - A read waits until the column of its generation is written and does
        not return another generation's data. The order of reads and writes
