@@ -31,6 +31,17 @@ proc route_globally {args} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# no cell pin lies over an SRAM, so the pin-access reserve is dropped there
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    foreach {layer adjustment} $macro_route_adjustments {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+    }
+  }
+}
 set start [clock seconds]
 route_globally -congestion_report_file $report_dir/${design}_congestion.rpt
 puts "time: global_route [expr {[clock seconds] - $start}] s"

@@ -156,6 +156,9 @@ set route_sram_hold_margin 26
 # route after the repairs left one track over the reserve beside the west
 # pin edge of an SRAM, with the tracks themselves free.
 set route_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+# over the SRAMs, where the release 1.5 netlist left one M2 edge one track over
+# the reserve with its tracks free
+set macro_route_adjustments {M2 0.0}
 set route_iterations 100
 set route_time_limit 5400
 set route_antenna_margin 10
