@@ -597,11 +597,13 @@ module amc_nbr
     c_pred <= b_pred;
     c_ref <= b_ref;
     c_base <= b_base;
+    // a negative offset takes 256 times the gradient off the product of its low eight bits, which keeps
+    // the multipliers those of the unsigned points
     for (int l = 0; l < 2; l++) begin
-      c_hx[l] <= $signed(b_dhx[l]) * $signed(b_px[l]);
-      c_hy[l] <= $signed(b_dhy[l]) * $signed(b_py[l]);
-      c_vx[l] <= $signed(b_dvx[l]) * $signed(b_px[l]);
-      c_vy[l] <= $signed(b_dvy[l]) * $signed(b_py[l]);
+      c_hx[l] <= $signed(b_dhx[l]) * $signed({1'b0, b_px[l][7:0]}) - (b_px[l][8] ? 33'($signed(b_dhx[l])) <<< 8 : 33'sd0);
+      c_hy[l] <= $signed(b_dhy[l]) * $signed({1'b0, b_py[l][7:0]}) - (b_py[l][8] ? 33'($signed(b_dhy[l])) <<< 8 : 33'sd0);
+      c_vx[l] <= $signed(b_dvx[l]) * $signed({1'b0, b_px[l][7:0]}) - (b_px[l][8] ? 33'($signed(b_dvx[l])) <<< 8 : 33'sd0);
+      c_vy[l] <= $signed(b_dvy[l]) * $signed({1'b0, b_py[l][7:0]}) - (b_py[l][8] ? 33'($signed(b_dvy[l])) <<< 8 : 33'sd0);
     end
   end
 
