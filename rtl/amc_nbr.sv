@@ -344,7 +344,7 @@ module amc_nbr
   assign do_ih = affine_any & ~name_broken & cur_is_ih;
   assign do_eval = affine_any & ~name_broken & (~cur_is_ih | (~temporal & cur_wanted));
 
-  // temporal path: one temporal selection at a time, held from the request to the response
+  // temporal path: one request held until it is taken, then up to two fields waiting for their answers
   logic temporal_busy;
   logic [2:0] temporal_held;
   logic [3:0] temporal_field;
@@ -357,7 +357,8 @@ module amc_nbr
   logic temporal_start;
   logic temporal_error;
   logic do_tev;
-  logic [2:0] held_position;
+  logic tev_answer;
+  logic [2:0] answer_position;
 
   assign temporal_field = temporal_busy ? {1'b0, temporal_held} : temporal_pick;
   assign temporal_position = field_position[temporal_field];
@@ -370,9 +371,7 @@ module amc_nbr
   assign temporal_start = ~temporal_busy & temporal_any & temporal_holds;
   assign temporal_error = ~temporal_busy & temporal_any & ~temporal_holds;
   assign tev_req_valid = temporal_busy | temporal_start;
-  // the response comes only to a held request, so it is decoded from the held field alone
   assign do_tev = temporal_busy & tev_req_ready;
-  assign held_position = field_position[temporal_held];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,6 +406,50 @@ module amc_nbr
 
   assign tev_req_x = point_x[temporal_position][POS_W-1:0];
   assign tev_req_y = point_y[temporal_position][POS_W-1:0];
+
+  // fields taken by the temporal unit, answered in the order taken
+  logic [1:0] wait_valid;
+  logic [1:0][2:0] wait_field;
+  logic [1:0] wait_open;
+  logic [1:0] wait_clk;
+  logic wait_put;
+  logic wait_get;
+
+  assign tev_answer = tev_rsp_valid & wait_valid[wait_get];
+  assign answer_position = field_position[{1'b0, wait_field[wait_get]}];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= '0;
+      wait_put <= 1'b0;
+      wait_get <= 1'b0;
+    end else begin
+      if (tev_answer) begin
+        wait_valid[wait_get] <= 1'b0;
+        wait_get <= ~wait_get;
+      end
+      if (do_tev) begin
+        wait_valid[wait_put] <= 1'b1;
+        wait_put <= ~wait_put;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_wait
+    amc_clock_gate u_wait_gate (
+      .clk     (clk),
+      .en      (do_tev & (wait_put == w[0])),
+      .test_en (test_en),
+      .gclk    (wait_clk[w])
+    );
+
+    always_ff @(posedge wait_clk[w]) begin
+      wait_field[w] <= temporal_held;
+    end
+
+    // still waiting after this cycle
+    assign wait_open[w] = wait_valid[w] & ~(tev_answer & (wait_get == w[0]));
+  end
 
   // affine evaluator, both lists of one point per cycle
   // An inherited field evaluates the named model at the CU's top-left corner, at signed offsets from the
@@ -771,7 +814,6 @@ module amc_nbr
   end
 
   // resolved motion, one gate per position
-  // the temporal unit answers in the cycle in which it takes the request
   logic [NNB-1:0] motion_clk;
 
   for (genvar p = 0; p < NNB; p++) begin : g_motion
@@ -782,7 +824,7 @@ module amc_nbr
     assign clear_write = (clear_valid & (clear_position == 3'(p))) |
                          (temporal_clear_valid & (temporal_clear_position == 3'(p)));
     assign eval_write = d_valid & ~d_ih & (d_position == 3'(p));
-    assign temporal_write = temporal_busy & tev_rsp_valid & (held_position == 3'(p));
+    assign temporal_write = tev_answer & (answer_position == 3'(p));
 
     amc_clock_gate u_motion_gate (
       .clk     (clk),
@@ -830,22 +872,14 @@ module amc_nbr
     end
   end
 
-  // a result that lands this cycle goes straight into the descriptor
-  logic [NFIELD-1:0] landing;
-
-  always_comb begin
-    landing = '0;
-    if (do_tev) begin
-      landing[{1'b0, temporal_held}] = 1'b1;
-    end
-  end
-
-  assign busy = ((todo & ~landing) != '0) | a_valid | b_valid | c_valid | clear_valid | temporal_clear_valid;
+  // a temporal answer that lands this cycle goes straight into the descriptor
+  assign busy = (todo != '0) | (wait_open != '0) | a_valid | b_valid | c_valid | clear_valid | temporal_clear_valid;
 
   // A1's motion is final in the descriptor once its field and every write to its position are done
   logic a1_busy;
 
-  assign a1_busy = (todo[NB_A1] & ~landing[NB_A1]) | (a_valid & ~a_ih & (a_position == 3'(NB_A1)))
+  assign a1_busy = todo[NB_A1] | (wait_open[0] & (wait_field[0] == 3'(NB_A1)))
+                 | (wait_open[1] & (wait_field[1] == 3'(NB_A1))) | (a_valid & ~a_ih & (a_position == 3'(NB_A1)))
                  | (b_valid & ~b_ih & (b_position == 3'(NB_A1))) | (c_valid & ~c_ih & (c_position == 3'(NB_A1)))
                  | (clear_valid & (clear_position == 3'(NB_A1)))
                  | (temporal_clear_valid & (temporal_clear_position == 3'(NB_A1)));
@@ -948,7 +982,7 @@ module amc_nbr
           if (d_valid & ~d_ih & (d_position == 3'(p))) begin
             desc.nb_motion[p] = d_motion;
           end
-          if (temporal_busy & tev_rsp_valid & (held_position == 3'(p))) begin
+          if (tev_answer & (answer_position == 3'(p))) begin
             desc.nb_motion[p] = tev_rsp_motion;
           end
         end

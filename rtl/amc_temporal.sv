@@ -115,12 +115,10 @@ module amc_temporal
     logic from_l0;
   } pass_ctrl_t;
 
-  typedef enum logic [2:0] {
-    TEV_IDLE = 3'd0,
-    TEV_PLACE = 3'd1,
-    TEV_ISSUE = 3'd2,
-    TEV_WAIT = 3'd3,
-    TEV_DONE = 3'd4
+  typedef enum logic [1:0] {
+    TEV_IDLE = 2'd0,
+    TEV_PLACE = 2'd1,
+    TEV_ISSUE = 2'd2
   } tev_state_e;
 
   // position relative to the CTU, moved by a shift and clipped to [0, bound]
@@ -915,6 +913,8 @@ module amc_temporal
   tev_state_e tev_state;
   logic tev_index;
   place_t tev_place;
+  logic tev_room;
+  logic tev_take;
 
   logic first_land;
 
@@ -1002,7 +1002,7 @@ module amc_temporal
 
   // a list 1 pass reads no memory and takes the words of the list 0 pass just before it,
   // so nothing may enter between the two passes of a job or of a tag evaluation
-  assign tev_offer = tev_state == TEV_ISSUE;
+  assign tev_offer = tev_state == TEV_ISSUE && (tev_index || tev_room);
   assign job_offer = job_valid && !job_issued && (!job_index[1] || job_centre_ok);
   assign tev_first = tev_offer && !(job_offer && job_index[0]);
   assign pass_ready = data_gen[pass_place.buffer] == pass_place.gen &&
@@ -1451,6 +1451,9 @@ module amc_temporal
   assign tev_offset_x = tev_req_x[6:0] - tev_req_sel.info.x[6:0];
   assign tev_offset_y = tev_req_y[6:0] - tev_req_sel.info.y[6:0];
 
+  // the request is taken once its last pass is in the pass register
+  assign tev_take = tev_first && pass_free && (tev_index || !tev_req_sel.info.slice.b_slice);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tev_state <= TEV_IDLE;
@@ -1465,13 +1468,8 @@ module amc_temporal
           tev_state <= TEV_ISSUE;
         end
         TEV_ISSUE: begin
-          if (pass_free && tev_first && (tev_index || !tev_req_sel.info.slice.b_slice)) begin
-            tev_state <= TEV_WAIT;
-          end
-        end
-        TEV_WAIT: begin
-          if (land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.last) begin
-            tev_state <= TEV_DONE;
+          if (tev_take) begin
+            tev_state <= TEV_IDLE;
           end
         end
         default: begin
@@ -1549,9 +1547,54 @@ module amc_temporal
     tev_l1 <= tev_l1_land ? land_result : '0;
   end
 
+  // evaluations taken and not yet answered, in issue order
+  logic [1:0] tev_count;
+  logic tev_put;
+  logic tev_get;
+  logic tev_last_land;
+  logic [1:0] tev_centre_clk;
+  logic [1:0][1:0] tev_centre_pred;
+  mv_t [1:0][1:0] tev_centre_mv;
+
+  assign tev_last_land = land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.last;
+  // a slot is written in the cycle in which the oldest is answered only once that slot is read
+  assign tev_room = tev_count != 2'd2 || tev_rsp_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tev_rsp_valid <= 1'b0;
+      tev_count <= 2'd0;
+      tev_put <= 1'b0;
+      tev_get <= 1'b0;
+    end else begin
+      tev_rsp_valid <= tev_last_land;
+      tev_count <= tev_count + {1'b0, tev_take} - {1'b0, tev_rsp_valid};
+      if (tev_take) begin
+        tev_put <= ~tev_put;
+      end
+      if (tev_rsp_valid) begin
+        tev_get <= ~tev_get;
+      end
+    end
+  end
+
+  // centre motion of each selection taken
+  for (genvar e = 0; e < 2; e++) begin : g_tev_centre
+    amc_clock_gate u_tev_centre_gate (
+      .clk     (clk),
+      .en      (tev_take & (tev_put == e[0])),
+      .test_en (test_en),
+      .gclk    (tev_centre_clk[e])
+    );
+
+    always_ff @(posedge tev_centre_clk[e]) begin
+      tev_centre_pred[e] <= {tev_req_sel.cand.l1.pred, tev_req_sel.cand.l0.pred};
+      tev_centre_mv[e] <= {tev_req_sel.cand.l1.cpmv0, tev_req_sel.cand.l0.cpmv0};
+    end
+  end
+
   // with no list found the subblock takes the centre motion
-  assign tev_req_ready = tev_state == TEV_DONE;
-  assign tev_rsp_valid = tev_state == TEV_DONE;
+  assign tev_req_ready = tev_take;
 
   always_comb begin
     tev_rsp_motion = '0;
@@ -1561,15 +1604,15 @@ module amc_temporal
       tev_rsp_motion.l1.pred = tev_l1.pred;
       tev_rsp_motion.l1.mv = tev_l1.mv;
     end else begin
-      tev_rsp_motion.l0.pred = tev_req_sel.cand.l0.pred;
-      tev_rsp_motion.l0.mv = tev_req_sel.cand.l0.cpmv0;
-      tev_rsp_motion.l1.pred = tev_req_sel.cand.l1.pred;
-      tev_rsp_motion.l1.mv = tev_req_sel.cand.l1.cpmv0;
+      tev_rsp_motion.l0.pred = tev_centre_pred[tev_get][0];
+      tev_rsp_motion.l0.mv = tev_centre_mv[tev_get][0];
+      tev_rsp_motion.l1.pred = tev_centre_pred[tev_get][1];
+      tev_rsp_motion.l1.mv = tev_centre_mv[tev_get][1];
     end
   end
 
   assign idle = fill_count == 2'd0 && !half_valid && !desc_held && !job_valid && !pass_valid && stage_valid == '0 &&
                 !mul_valid && !round_valid && !assembly_done && !corners_done && !out_res_valid && !out_cp4_valid &&
-                tev_state == TEV_IDLE && !exp_b_valid && exp_q_valid == '0 && exp_used == 3'd0;
+                tev_state == TEV_IDLE && tev_count == 2'd0 && !tev_rsp_valid && !exp_b_valid && exp_q_valid == '0 && exp_used == 3'd0;
 
 endmodule

@@ -192,13 +192,13 @@ module amc_trace;
       if (amc_tb.dut.u_nbr.d_valid) begin
         written[2] = 1'b1;
       end
-      if (amc_tb.dut.u_nbr.temporal_busy && amc_tb.dut.tev_rsp_valid) begin
+      if (amc_tb.dut.u_nbr.tev_answer) begin
         written[3] = 1'b1;
       end
       if ((written[0] && written[2] && amc_tb.dut.u_nbr.clear_position == amc_tb.dut.u_nbr.d_position) ||
-          (written[0] && written[3] && amc_tb.dut.u_nbr.clear_position == amc_tb.dut.u_nbr.held_position) ||
+          (written[0] && written[3] && amc_tb.dut.u_nbr.clear_position == amc_tb.dut.u_nbr.answer_position) ||
           (written[1] && written[2] && amc_tb.dut.u_nbr.temporal_clear_position == amc_tb.dut.u_nbr.d_position) ||
-          (written[2] && written[3] && amc_tb.dut.u_nbr.d_position == amc_tb.dut.u_nbr.held_position) ||
+          (written[2] && written[3] && amc_tb.dut.u_nbr.d_position == amc_tb.dut.u_nbr.answer_position) ||
           (written[0] && written[1] &&
            amc_tb.dut.u_nbr.clear_position == amc_tb.dut.u_nbr.temporal_clear_position)) begin
         miss("two results were written to one neighbour position in one cycle");
@@ -366,7 +366,7 @@ module amc_trace;
         if (amc_tb.dut.u_nbr.temporal_error) begin
           land(amc_tb.cycle + 2);
         end
-        if (amc_tb.dut.u_nbr.do_tev) begin
+        if (amc_tb.dut.u_nbr.tev_answer) begin
           land(amc_tb.cycle);
         end
         expected_valid = land_count == land_fields && amc_tb.cycle >= land_cycle;
