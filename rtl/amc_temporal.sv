@@ -135,6 +135,17 @@ module amc_temporal
     return sum[7:0];
   endfunction
 
+  // A shift beyond 256 either way takes every 8-bit base out of [0, 255], so ten bits keep the clipped result.
+  function automatic logic [9:0] shift_limit(input logic [MV_W-1:0] shift);
+    if (!shift[MV_W-1] && shift[MV_W-2:8] != '0) begin
+      return 10'h100;
+    end
+    if (shift[MV_W-1] && shift[MV_W-2:8] != '1) begin
+      return 10'h300;
+    end
+    return shift[9:0];
+  endfunction
+
   // last position inside both the picture and the reach of the CTU
   function automatic logic [7:0] edge_bound(input logic [POS_W-1:0] size, input logic [POS_W-1:0] pos,
                                             input logic [7:0] reach);
@@ -1441,6 +1452,8 @@ module amc_temporal
   // motion of a temporal selection at a point
   logic [7:0] tev_point_x;
   logic [7:0] tev_point_y;
+  logic [9:0] tev_shift_x;
+  logic [9:0] tev_shift_y;
   logic [7:0] tev_bound_x;
   logic [7:0] tev_bound_y;
   logic [6:0] tev_offset_x;
@@ -1499,6 +1512,8 @@ module amc_temporal
   always_ff @(posedge tev_point_clk) begin
     tev_point_x <= {1'b0, tev_req_sel.info.x[6:0]} + {1'b0, tev_offset_x[6:3], 3'd4};
     tev_point_y <= {1'b0, tev_req_sel.info.y[6:0]} + {1'b0, tev_offset_y[6:3], 3'd4};
+    tev_shift_x <= shift_limit(tev_req_sel.cand.l0.cpmv1.x);
+    tev_shift_y <= shift_limit(tev_req_sel.cand.l0.cpmv1.y);
     tev_bound_x <= edge_bound(pic_width, tev_req_sel.info.x, 8'd131);
     tev_bound_y <= edge_bound(pic_height, tev_req_sel.info.y, 8'd127);
   end
@@ -1511,8 +1526,9 @@ module amc_temporal
   );
 
   always_ff @(posedge tev_place_clk) begin
-    tev_place <= locate(clip_offset(tev_point_x, tev_req_sel.cand.l0.cpmv1.x, tev_bound_x),
-                        clip_offset(tev_point_y, tev_req_sel.cand.l0.cpmv1.y, tev_bound_y), tev_req_sel.info.col);
+    tev_place <= locate(clip_offset(tev_point_x, {{(MV_W-10){tev_shift_x[9]}}, tev_shift_x}, tev_bound_x),
+                        clip_offset(tev_point_y, {{(MV_W-10){tev_shift_y[9]}}, tev_shift_y}, tev_bound_y),
+                        tev_req_sel.info.col);
   end
 
   always_ff @(posedge clk) begin
