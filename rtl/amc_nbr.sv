@@ -409,7 +409,9 @@ module amc_nbr
 
   // fields taken by the temporal unit, answered in the order taken
   logic [1:0] wait_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][2:0] wait_field;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] wait_open;
   logic [1:0] wait_clk;
   logic wait_put;

@@ -1569,8 +1569,10 @@ module amc_temporal
   logic tev_get;
   logic tev_last_land;
   logic [1:0] tev_centre_clk;
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][1:0] tev_centre_pred;
   mv_t [1:0][1:0] tev_centre_mv;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign tev_last_land = land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.last;
   // a slot is written in the cycle in which the oldest is answered only once that slot is read
