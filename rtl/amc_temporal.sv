@@ -1575,7 +1575,7 @@ module amc_temporal
   /* verilator lint_on MULTIDRIVEN */
 
   assign tev_last_land = land_valid && land_ctrl.kind == PASS_TEV && land_ctrl.last;
-  // a slot is written in the cycle in which the oldest is answered only once that slot is read
+  // the first pass waits for a free slot, or for the answer that frees one, so the second never waits
   assign tev_room = tev_count != 2'd2 || tev_rsp_valid;
 
   always_ff @(posedge clk) begin
@@ -1631,6 +1631,7 @@ module amc_temporal
 
   assign idle = fill_count == 2'd0 && !half_valid && !desc_held && !job_valid && !pass_valid && stage_valid == '0 &&
                 !mul_valid && !round_valid && !assembly_done && !corners_done && !out_res_valid && !out_cp4_valid &&
-                tev_state == TEV_IDLE && tev_count == 2'd0 && !tev_rsp_valid && !exp_b_valid && exp_q_valid == '0 && exp_used == 3'd0;
+                tev_state == TEV_IDLE && tev_count == 2'd0 && !tev_rsp_valid && !exp_b_valid && exp_q_valid == '0 &&
+                exp_used == 3'd0;
 
 endmodule
