@@ -622,3 +622,79 @@ was fixed. The results below name the runs that settled them.
        start at seed 2, as continuous integration runs it. Continuous
        integration took 21 min 10 s on commit efed9d1 with two sign-off
        runs beside it
+
+Dependent-CU loop, third attempt
+================================
+
+The plan of release 1.5 was reviewed before the RTL changed, by one reading
+of the requirements and of the plan with the design of release 1.4. Four
+faults held and the plan was fixed. The results below name the runs that
+settled them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R25
+     - Projecting both lists and both components of an inherited source in
+       one pass needs four datapaths in each inherited pipe, about 13,000
+       cells and 2,600 um2, and fallback units for every candidate that can
+       land in one cycle add about 2,800 um2. Placement would reach about 66%
+       and synthesis about 105,000 cells.
+     - serious
+     - A source named by tag is projected once in the neighbour unit's
+       evaluator, at the CU's top-left corner with signed offsets, the other
+       corners from that sum by the width and height shifts. Sources in
+       memory keep the pipes' four steps. Fallback flags are computed for the
+       five placed entries, which the paper account shows smaller than flags
+       for the landing candidates.
+     - the paper account's size table against the synthesized and placed
+       figures
+     - fixed: the paper account estimated about 100,000 cells and 61.9%
+       placed. The release synthesizes to 91,742 cells in the flow and places
+       at 59.4% of the core (run r44), and the list with five flag units grew
+       by about 1,455 um2 against the 2,264 um2 estimated
+   * - R26
+     - Where A1 names the CU in flight (the second and fourth 8x8 CU of each
+       16x16 quad) the subblock temporal candidate follows A1's motion, and
+       the sequencer's prefetch, started from the completed list, adds two
+       cycles, so the mean stays near 17 cycles even with affine named CUs.
+     - moderate
+     - The prefetch of the next head starts from the temporal unit's result
+       at the list. The paper account names this chain as the floor.
+     - the loop account of ``make loop-check`` per z-order position
+     - fixed: at P1 and P3 with an affine named CU the loop takes 18.23 and
+       18.00 cycles against the paper's floor of 18 (``make loop-check``,
+       run r44). The account's mean over the workload mix was 17.8, and the
+       workload run gives 17.59
+   * - R27
+     - A CU is stamped, and a CTU start takes effect, only at the head of the
+       command queue. CP4 read at the command's arrival would use the stamp
+       of the CTU before and read the old picture's tile at a picture start.
+     - moderate
+     - CP4, the subblock temporal candidate and the projections of sources in
+       memory start when the CU is captured at the head of the command queue,
+       where it is stamped.
+     - the testbench's picture-start and CTU runs (``ctu``, ``tiles``,
+       ``workload``) in both simulators and on the netlists
+     - fixed: every testbench run passes in the project's simulator, in the
+       sign-off command's bench and on the synthesized and final netlists
+       (runs r43 and r44)
+   * - R28
+     - The selection of a CU in flight is handed over while the record read
+       stays for tagged CUs selected earlier, so a mutant that holds the
+       choice of route at 0 moves only the loop's cycles and survives.
+     - moderate
+     - Every tagged source takes its model from the selection kept in the tag
+       store, and records are read only for sources in memory. There is one
+       route to each inherited model.
+     - the mutant draws of the release, survivors read and listed
+     - fixed: no record is read for a tagged source. The survivors of the
+       three draws on the release RTL are read in the test plan (runs r44
+       and r45)

@@ -767,6 +767,51 @@ that pass before the crossbar reads the chosen entry's flags (two cycles
 after the index handshake), and the account is corrected where this costs
 cycles.
 
+Measured loop
+~~~~~~~~~~~~~
+
+The RTL of release 1.5 follows this account with two differences. The five
+flag units fitted under the bar (59.4% placed, see below), so no flags are
+processed in turns. Temporal evaluations of names overlap: the temporal unit
+takes a request once its last pass is in the pass register and answers up to
+two in issue order, one every 3 to 4 cycles, so a second temporal name no
+longer waits the 9 cycles of the first. This was added after the first
+measurement showed that names of earlier CUs with temporal selections, which
+the account leaves out, set most of the interval (20.38 cycles on the
+workload run before the change, 17.59 after).
+
+``make loop-check`` on the z-order chain of the depchain run (60 dependent
+indices, interval mean 18.28 cycles, worst 27) gave, by position and kind of
+the named CU's selection:
+
+=========  ===========  =====  ========  =====
+Position   Selection    CUs    Measured  Paper
+=========  ===========  =====  ========  =====
+P0         affine       11     15.73     15
+P1         affine       13     18.23     18
+P2         affine       9      16.56     15
+P3         affine       9      18.00     18
+P0         temporal     4      19.00     19
+P1         temporal     3      24.33     28
+P2         temporal     7      19.00     19
+P3         temporal     4      23.50     28
+=========  ===========  =====  ========  =====
+
+At P1 and P3 with an affine named CU the loop is at its floor of 18 cycles.
+The intervals above the paper figures at P0 and P2 come from other names of
+the naming CU, mostly temporal selections of earlier CUs, whose evaluations
+end after the selection of the CU in flight. At P1 and P3 with a temporal
+named CU, A1 and A2 now resolve 3 to 4 cycles apart. The workload run gives
+17.59 cycles per dependent 8x8 CU against the predicted 17.8, worst 25.
+
+Measured size, against the estimate: synthesis gives 91,742 cells (flow
+synthesis of the released RTL; the sign-off command counts its own synthesis
+separately) against about 100,000 estimated, and placement 59.4% of the core
+against 61.9%. The inherited pipes hold one tag register each with a
+four-entry order queue instead of a second result per pipe, and the five
+flag units share the CU's shifts and keep only the bits that can pass the
+limits, which is why the list grew by about 1,455 um2 instead of 2,264 um2.
+
 Memories
 ========
 
