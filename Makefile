@@ -234,6 +234,11 @@ ci: function latency-report model-test list-test layout-tables place check-floor
 ci: LOOP_SEEDS = 2
 ci: LOOP_RANDOM_RUNS = $(LOOP_NAMED_RUNS)
 
+# the function checks set the length of continuous integration (23 min 49 s at
+# 8 cores alone, run r44), and after the first nine minutes nothing runs
+# beside their mutants
+ci: SIGNOFF_CORES = 12
+
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
