@@ -351,9 +351,13 @@ still in flight. Two paths work side by side:
   evaluator computes both lists of the position in one pass and returns them
   4 cycles later.
 * The temporal path takes the neighbours whose named CU has a temporal
-  selection, one at a time. A named CU that does not contain the position
-  breaks the name at once. Otherwise the path keeps its request to the
-  temporal unit unchanged until the motion returns, about 10 cycles later.
+  selection, one request at a time. A named CU that does not contain the
+  position breaks the name at once. Otherwise the path keeps its request to
+  the temporal unit unchanged until the unit takes it, which happens once the
+  request's last pass has entered the pass register, and issues the next
+  field at once. The unit answers up to two taken requests in issue order,
+  each one cycle after its last pass lands, about 10 cycles after it was
+  requested, so evaluations follow each other every 3 to 4 cycles.
 
 The evaluator projects an inherited source in one pass as well. It evaluates
 the named model at the naming CU's top-left corner, with signed offsets from
@@ -1391,10 +1395,22 @@ SRAMs (13.20 to 13.24 mW) barely moved (run r12 against run r20).
      - registers, ``res_ready`` of the list; ``cp4_ready`` of the constructed
        builder
    * - u_temporal
-     - request point (``tev_point_*``, ``tev_bound_*``) and place
-       (``tev_place``); evaluation results (``tev_l0``, ``tev_l1``)
-     - 32, 14; 37, 37
+     - request point (``tev_point_*``, ``tev_bound_*``, ``tev_shift_*``) and
+       place (``tev_place``); evaluation results (``tev_l0``, ``tev_l1``)
+     - 52, 14; 37, 37
      - request state; landing of the pass
+     - registers
+   * - u_temporal
+     - centre motion of each evaluation taken (``tev_centre_*[e]``), one gate
+       per entry of two
+     - 74 each
+     - ``tev_take`` and the entry
+     - registers
+   * - u_nbr
+     - temporal fields taken and waiting for their answers
+       (``wait_field[w]``), one gate per entry of two
+     - 3 each
+     - ``do_tev`` and the entry
      - registers
    * - u_list
      - CU queue entries (``info_queue[e]``), one gate each
@@ -1529,7 +1545,7 @@ Groups left with a multiplexer, and why:
        pipeline stages)
      - no hold multiplexer to remove
    * - u_temporal
-     - ``tev_state`` (3 bits)
+     - ``tev_state`` (2 bits)
      - state register whose hold is part of its next-state logic
 
 Sizes and budgets
