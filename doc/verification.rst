@@ -11,6 +11,13 @@ testbench of commit ed6dfd4 through the whole flow to GDS, from run r09,
 which rebuilt and signed off commit bb416f0 with the directed clip cases,
 and from the runs of the testbench named in each place.
 
+Release 1.5 reworked the dependent-CU loop in the RTL and kept the
+testbench, its reference model and its case file of release 1.4. Its
+figures come from run r44, continuous integration of commit c2fdcbd, and
+from run r46, the second and third mutant draws on the same RTL. Where a
+section describes a step of an earlier release that release 1.5 no longer
+has, it says so.
+
 Reference model
 ===============
 
@@ -108,7 +115,8 @@ Runs
 ====
 
 The runs are named by their plusargs. The last column gives the result in
-run r04, and for ``+test=clips``, which came later, in run r09.
+run r04, and for ``+test=clips``, which came later, in run r09. Every run
+also passed on the release 1.5 RTL in run r44.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +341,15 @@ transfer, or a handshake output that is high, while ``rst_n`` is low.
      - ``+test=resets`` (``+segment=pairs`` alone)
      - pass, run r39
 
+The results in the table are those of the release 1.4 RTL. On the release
+1.5 RTL, ``+test=resets``, ``+test=apbreset`` and ``+test=tiles`` passed in
+run r44, and every run passed the loop check from random starts at seeds 1
+to 6 outside the recorded runs. The gate-level runs from random starts were
+last made on the RTL of commit 732a3d8 (run r43, 24 of 24 items), before
+the overlapped temporal evaluations. The copies with one reset fault each,
+in this section, were made on the release 1.3 and 1.4 RTL and have not been
+made again for release 1.5.
+
 Gated reset cases
 -----------------
 
@@ -446,14 +463,19 @@ not 2``), which shows the new access-cycle check failing.
 Figures
 =======
 
+The release 1.5 column comes from the workload and tiles runs of run r44,
+which ran continuous integration on commit c2fdcbd. The release 1.4 column
+is the measurement of runs r37 and r39 on the same stimulus.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 14 24
+   :widths: 20 38 12 15 15
 
    * - Figure
      - Definition
      - Target
-     - Measured (testbench's own stimulus, runs r37 and r39)
+     - Release 1.5 (run r44)
+     - Release 1.4 (runs r37, r39)
    * - ``cu8_interval_cycles``
      - mean gap, in clk cycles, between the last-beat acceptances of
        consecutive independent 8x8 merge CU commands in steady state:
@@ -461,55 +483,74 @@ Figures
        first command (256 CUs in the four 64x64 blocks of the second CTU of
        a 256x128 B picture)
      - at most 8
-     - 6.82 (``+test=workload``, 255 gaps); 6.84 on the earlier stimulus
-       (run r11)
+     - 6.49 (255 gaps)
+     - 6.82; 6.84 on the earlier stimulus (run r11)
    * - ``cu8_interval_picture_start_cycles``
      - the same gap over the other independent 8x8 CUs of the workload run,
        with the first CTU of each picture and its waits for the first tiles
      - none
-     - 7.90 (``+test=workload``, 63 gaps); 7.67 on the earlier stimulus
-       (run r11)
+     - 7.68 (63 gaps)
+     - 7.90; 7.67 on the earlier stimulus (run r11)
    * - ``dep_cu8_interval_cycles``
      - mean gap between the index handshakes of consecutive CUs of a z-order
        chain named by tag
      - 16 (plan)
-     - 30.32 (``+test=workload``, 63 gaps), missed; 29.98 on the earlier
-       stimulus
+     - 17.59 (63 gaps), missed
+     - 30.32; 29.98 on the earlier stimulus
    * - ``dep_cu8_interval_worst_cycles``
      - largest of those gaps
      - none
-     - 44 (``+test=workload``), as on the earlier stimulus
+     - 25
+     - 44, as on the earlier stimulus
    * - ``index_to_mv_cycles``
      - largest count of clk edges from an index handshake to the CU's first
        MV beat with ``mv_ready`` high. The testbench fails on any count other
        than 8.
      - 8 (at most 9)
      - 8 in each run that takes indices
+     - 8
    * - ``tile_fill_cycles``
      - mean gap from a tile request's acceptance to its 128th response beat
      - none
-     - 421 (``+test=tiles``); 414 on the earlier stimulus
+     - 453.5 (``+test=tiles``)
+     - 421; 414 on the earlier stimulus
    * - ``lane_idle_cycles``
      - output cycles without a beat from the first of two 128x128 temporal
        CUs to the last of the 64 8x8 CUs behind them
      - none
-     - 321 (``+test=tiles``); 344 on the earlier stimulus
+     - 312 (``+test=tiles``)
+     - 321; 344 on the earlier stimulus
 
 The testbench prints the two intervals but does not fail on them. The
 sign-off command judges ``cu8_interval_cycles`` and ``index_to_mv_cycles``
-against their targets, and both passed in run r06. In the same run,
-``+test=depchain`` printed a dependent interval of 30.40 cycles over 63 CUs as
-a message, not as a figure.
+against their targets, and both passed in run r06 and in run r44. In run
+r06, ``+test=depchain`` printed a dependent interval of 30.40 cycles over 63
+CUs as a message, not as a figure.
 
 The independent 8x8 interval with picture starts depends on the seed. At
 a picture start the two tiles of the first CTU arrive at one beat every two
 cycles, and a CU whose SbCol point lies in a column not yet written waits
 for it. The shift of that point comes from the random motion of A1. The
 steady figure, which the target is judged on, met 8 cycles at every seed.
-The table gives the workload run on the testbench's own generator (commit
-987a385) at the bench's seed and at seeds 1 to 6, run in the project's
-simulator, whose traces equal Verilator's at the bench's seed and at seed 1
-(``make sim-compare``):
+The workload run of the release 1.5 RTL (commit c2fdcbd) gave these at the
+bench's seed (run r44) and at seeds 1 to 6, run in the project's simulator
+from its four-state start outside the recorded runs:
+
+====  ==============  ===========================  ============================  =========  ===============
+Seed  Steady, cycles  With picture starts, cycles  Steady intervals              Dependent  Dependent worst
+====  ==============  ===========================  ============================  =========  ===============
+none  6.49            7.68                         4 x4, 6 x124, 7 x120, 8 x7    17.59      25
+1     6.25            7.67                         4 x4, 6 x180, 7 x71           17.86      29
+2     6.33            10.16                        4 x4, 6 x158, 7 x93           17.21      23
+3     6.35            10.09                        4 x4, 6 x161, 7 x83, 8 x7     16.71      23
+4     6.53            9.62                         4 x4, 6 x113, 7 x132, 8 x6    18.16      29
+5     6.24            9.14                         4 x4, 6 x183, 7 x68           17.21      29
+6     6.65            9.31                         4 x4, 6 x87, 7 x153, 8 x11    17.16      25
+====  ==============  ===========================  ============================  =========  ===============
+
+The same run on the release 1.4 RTL, on the testbench's own generator
+(commit 987a385), gave these in the project's simulator, whose traces equal
+Verilator's at the bench's seed and at seed 1 (``make sim-compare``):
 
 ====  ==============  ===========================  ===================  =============  ==============
 Seed  Steady, cycles  With picture starts, cycles  Steady intervals     Dependent      Dependent worst
@@ -581,8 +622,8 @@ The run then builds the cases of the design review that no run had covered:
   index is taken after N's command (mutant 95).
 
 Each case checks every MV and writeback beat against the model. Copies of
-the RTL with one fault each (kept outside the repository, testbenches of
-commits ae6ac9f and 7711818) gave:
+the RTL of their time with one fault each (kept outside the repository,
+testbenches of commits ae6ac9f and 7711818) gave:
 
 ===============================================  =========================================================
 Fault                                            First failure
@@ -601,9 +642,12 @@ generation (F14)
 (F4)                                             over a named pair alone)
 ===============================================  =========================================================
 
-The F14 chain itself shows no growth of the path from descriptor to next
-index (22 cycles for each of its 28 indices). The held-job case, described
-with the loop check below, provokes it.
+On the release 1.4 RTL the F14 chain itself showed no growth of the path
+from descriptor to next index (22 cycles for each of its 28 indices), and
+the held-job case, described with the loop check below, provoked it. On the
+release 1.5 RTL the chain's 28 indices follow their descriptors by 7 cycles
+at most of them (mean 7.14, worst 11, run r44), because CP4 is ready before
+the descriptor passes.
 
 Two weaknesses of these cases are known. A copy in which the pending counts
 of tag resolution are not cleared by ``rst_n`` fails earlier segments of
@@ -657,6 +701,14 @@ in which only the L1 y copy of the neighbour evaluator's clip returns
 the testbench before the directed part passes it. That run was made in the
 project's simulator build of ``make loop-check``, outside the recorded runs.
 
+The table names the clips of the release 1.4 RTL. In release 1.5 an
+inherited source named by tag is projected by the neighbour unit's
+evaluator, which rounds and clips the three corners of both lists with
+copies of its own, and a source in memory keeps the clip of
+``amc_inherit``. Whether the directed cases still pass each of the
+evaluator's new copies on each side has not been checked, because the 37
+clips and 74 sides are those of the testbench, which is frozen.
+
 ``make loop-check`` runs every testbench run in the project's simulator
 with ``tb/amc_trace.sv`` bound in, one simulator call a run. Each run is
 made once from the testbench's own start with ``+trace`` and once from a
@@ -670,53 +722,145 @@ reset clears them while ``core_rst_n`` is low, and the first cycle with
 ``BENCH PASS`` or a time over 300 s. Every run is made before the target
 fails, and it then lists each failed run with its seed.
 
-The checks are those of the earlier releases: a selection reaches tag
+The checks follow the steps of release 1.5. A selection reaches tag
 resolution three cycles after its index, no selection arrives for a tag with
 none pending, a temporal evaluation request holds until taken, two results
 never land on one position in a cycle, and a record named by tag is written
 by the time its name resolves. Each of these failed on a mutated design (run
 r05). A CU with names passes to the builders in exactly the cycle in which
 its last result lands, and no name resolves while an earlier CU of its tag
-is unselected. For the review cases the check takes 4 cycles from the
-selection to the descriptor for every affine name, the broken name one cycle
-after its arrival, and the reused tag resolved on its last selection.
+is unselected. An evaluated field lands four cycles after its issue, and a
+temporal field lands in the cycle of its answer (``tev_answer``). The
+temporal unit answers up to two evaluations in the order in which it took
+them, so a second temporal field can be issued before the first is
+answered. For the review cases the check takes the broken name one cycle
+after its arrival and the reused tag resolved on its last selection. It
+expects the descriptor of an affine name 3 cycles after the selection plus
+one cycle for each evaluation of the named CU, because an inherited field
+that names the CU in flight is now evaluated beside the neighbour field. In
+run r44 the seven affine review cases passed their descriptors 4 or 5 cycles
+after the selection, and the seven temporal ones 9 cycles after it.
 
 Continuous integration runs the loop check from the testbench's start and,
 at seed 2, from a random start on the ten runs that name a CU in flight by
 tag (every run but ``wbstall`` and ``apbreset``). The target fails when one
 of these ten passes no descriptor with names, which a list with ``wbstall``
 added showed. ``make signoff`` runs all of it through ``make
-latency-report``. Outside the recorded runs, on the unchanged RTL, all 84
-runs passed: the twelve from the testbench's start and the twelve at each of
-the seeds 1 to 6. The whole loop check took 57 s and the part that
-continuous integration runs 17 s, of which the ten random starts took 6 s.
+latency-report``. Outside the recorded runs, on the release 1.5 RTL (commit
+c2fdcbd), all 84 runs passed in 46 s: the twelve from the testbench's start
+and the twelve at each of the seeds 1 to 6. On the release 1.4 RTL the whole
+loop check took 57 s and the part that continuous integration runs 17 s.
 
-===============================================  ==============================================================
-Copy of the RTL                                  Loop check
-===============================================  ==============================================================
-descriptor passes one cycle after its last       fails the ten runs that name CUs from the testbench's start
-result (F1)                                      and the same ten at seed 2, as continuous integration runs
-                                                 them (``tag resolution: descriptor valid 0, expected 1: 2 of
-                                                 2 results, the last landing in cycle 1293``)
-``~rst_n`` taken out of the enable of            passes every run from the testbench's start, fails all twelve
-``u_seq.u_state_gate``                           runs at seeds 2 and 3 and eleven at seed 5 (all but
-                                                 ``apbreset``), and passes seeds 1, 4 and 6 (``APB write of
-                                                 01000200 to 008 refused``)
-===============================================  ==============================================================
+The copies of the release 1.5 RTL in the next table were run through the
+loop check outside the recorded runs, the first with all 84 runs and the
+others with the twenty that continuous integration runs. The first is the one-cycle-late
+descriptor of the review case F1, with ``d_valid`` added to ``busy``. The
+next four break the overlapped temporal evaluations, and the last is the
+same as mutant 22 of the default draw (see "Survivors of release 1.5").
 
-The testbench runs of the sign-off command pass both copies, because
-neither shows at the ports from the testbench's start.
+.. list-table:: Copies of the release 1.5 RTL in the loop check
+   :header-rows: 1
+   :widths: 35 65
 
-The temporal unit has one pass register for the job of the CU in the
-builders (a centre and a corner pass in each list) and for the evaluations
-of the next CU's temporal names. An evaluation is offered before a job's
-list 0 pass but never between the two passes of one list. With ``+trace``
-the loop check prints each job load, each evaluation request and each pass
-or wait of the register, and ``tests/loop/pass_account.py`` lists every
-evaluation of the next CU that took the register before a job's corner
-passes. The script fails on an unparsed line, a log without ``BENCH PASS``
-and traces in which no such evaluation is found (shown on a doctored trace
-and on the traces of a copy that gives the job the register first).
+   * - Copy of the RTL
+     - Loop check
+   * - descriptor passes one cycle after its last evaluation result (F1)
+     - fails 69 of the 84 runs, the ten that name CUs from the testbench's
+       start and at each of the seeds 1 to 6 except ``errors`` at seed 6.
+       As continuous integration runs it, all ten from the start and the
+       same ten at seed 2 fail (``tag resolution: descriptor valid 0,
+       expected 1: 8 of 8 results, the last landing in cycle 1438`` in
+       ``workload``)
+   * - ``busy`` reads ``wait_valid``, so the descriptor passes one cycle
+       after a temporal answer
+     - fails all twenty runs that continuous integration runs, the ten that
+       name CUs from the testbench's start and the same ten at seed 2
+       (``descriptor valid 0, expected 1: 2 of 2 results, the last landing
+       in cycle 1274`` in ``workload``)
+   * - ``busy`` ignores the fields waiting for their answers
+     - fails the same twenty (``descriptor valid 1, expected 0: 1 of 2
+       results, the last landing in cycle 1266`` in ``workload``)
+   * - the answer written to the position of an evaluator result that lands
+       in the same cycle
+     - fails eighteen of them, all but ``errors`` (``two results were
+       written to one neighbour position in one cycle``)
+   * - the request's point moves to another position while it waits to be
+       taken
+     - fails the same twenty (``a temporal evaluation request changed before
+       it was taken``)
+   * - ``wait_open`` equal to ``wait_valid`` (mutant 22)
+     - fails the same twenty, with the same first failure as the copy that
+       reads ``wait_valid``
+
+On the release 1.4 RTL the F1 copy failed the same ten runs from the
+testbench's start and at seed 2 (``2 of 2 results, the last landing in cycle
+1293``), and a copy with ``~rst_n`` taken out of the enable of
+``u_seq.u_state_gate`` passed every run from the testbench's start, failed
+all twelve runs at seeds 2 and 3 and eleven at seed 5 (all but
+``apbreset``), and passed seeds 1, 4 and 6 (``APB write of 01000200 to 008
+refused``). The testbench runs of the sign-off command pass all these
+copies, because none shows at the ports from the testbench's start.
+
+``tests/loop/loop_account.py`` reads the trace of the z-order chain of 64
+CUs in ``+test=depchain``. For each dependent index it gives the interval
+from the named CU's index, split into index to selection, selection to
+descriptor and descriptor to next index, with the z-order position of the
+naming CU in its 16x16 quad and the kind of the named CU's selection. It
+then gives the mean for each position and kind beside the paper figure of
+"Dependent-CU loop account" in the specification. Run r44 gave 60
+dependent indices, mean 18.28 cycles, worst 27 and best 10:
+
+=========  ===========  ====  ==================  =====
+Position   Selection    CUs   Measured, cycles    Paper
+=========  ===========  ====  ==================  =====
+P0         affine       11    15.73               15
+P1         affine       13    18.23               18
+P2         affine       9     16.56               15
+P3         affine       9     18.00               18
+P0         temporal     4     19.00               19
+P1         temporal     3     24.33               28
+P2         temporal     7     19.00               19
+P3         temporal     4     23.50               28
+=========  ===========  ====  ==================  =====
+
+The index reaches the selection in 3 cycles for every CU. The selection
+reaches the descriptor in 7.72 cycles on average (0 to 17), and the
+descriptor reaches the next index in 7.57 (6 to 9). The specification
+explains the differences from the paper figures under "Measured loop".
+
+The temporal unit has one pass register for the job of the CU at the head
+of the command queue and for the evaluations of temporal names. A job
+issues its corner passes (CP4) from the stamp and its centre passes (SbCol)
+once A1 is final, so an evaluation can take the register between them. No
+pass enters between the two passes of one list of a job or of an
+evaluation, because a list 1 pass takes the words of the list 0 pass before
+it. With ``+trace`` the loop check prints each job load, each evaluation
+request and each pass or wait of the register, and
+``tests/loop/pass_account.py`` lists every evaluation that took the
+register between a job's corner and centre passes, with the cycles that
+follow up to the list's take and the next index. The script fails on an
+unparsed line, a log without ``BENCH PASS`` and traces in which no such
+evaluation is found. The last was shown on the traces of the release 1.5
+RTL with every evaluation pass taken out. Over the twelve runs of run r44
+it counted 3,749 jobs, 823 of them with an evaluation between the corner
+and centre passes:
+
+=============================================  =====  ====  =====
+Interval, cycles                               Mean   Min   Max
+=============================================  =====  ====  =====
+last corner pass to first centre pass          12.93  1     271
+last centre pass to the list's take            8.87   5     95
+list's take to the next index                  5.75   2     1,732
+=============================================  =====  ====  =====
+
+The rest of this section up to the latency report describes the release
+1.4 RTL, in which a job started from the descriptor and issued its centre
+passes before its corner passes. On the release 1.5 RTL the copy that gives
+the job the register first (``tev_first = tev_offer && !job_offer``) also
+lets a job pass enter between the two passes of an evaluation, and it fails
+``workload``, ``tiles`` and ``clips`` at the ports (``writeback beat
+mismatch``), so it no longer changes the order alone. No copy that moves
+only the order was made for release 1.5.
 
 In the temporal-hold chain the job never waits, so the chain cannot show the
 growth. The descriptor passes in cycle D, the job is loaded in D+1 and its
@@ -735,9 +879,9 @@ CTU wide. T (8x64) selects the temporal candidate in the first column of the
 new tile, N (8x8) takes the last column, and M (8x8) in the second column
 names T at A0 and A1. N's centre pass waits 230 cycles for the last column,
 M's two evaluation passes follow N's centre passes, and N's corner lies
-outside the picture, so that it waits for no tile. A copy of the RTL that
-gives the job the register first (``tev_first = tev_offer && !job_offer``)
-takes two cycles less at each of the four CUs:
+outside the picture, so that it waits for no tile. A copy of the release
+1.4 RTL that gives the job the register first takes two cycles less at each
+of the four CUs:
 
 =======================================  ==========  ================
 Path, cycles (first CTU row)             RTL         job first (copy)
@@ -750,24 +894,25 @@ descriptor to next index                 283         281
 =======================================  ==========  ================
 
 Cycles count from N's descriptor. The stimulus of ``ctu``, ``fallback``,
-``resets`` (twice) and ``edges`` shows it five more times, where a
+``resets`` (twice) and ``edges`` showed it five more times, where a
 subblock expansion or a tile held the centre pass, with 2 cycles of growth
-each. The loop's cycles are not pinned in this release, so no case judges
-them, and the growth is reported by the pass account of ``make
-loop-check``.
+each.
 
-The loop check and the sign-off command's runs now see one stimulus, so the
-loop account describes the runs that give the testbench figures.
+The loop's cycles are not pinned in release 1.4 or 1.5, so no case judges
+them. The loop account and the pass account report them, and the loop check
+and the sign-off command's runs see one stimulus, so the accounts describe
+the runs that give the testbench figures.
 
 Every CU prints its merge-index-to-first-MV latency with the kind, lists,
 fallback flag and size of its selection. ``make latency-report`` tabulates
 them over every run and fails when an unstalled CU differs from the others
 or takes more than 9 cycles; a log with one line changed to 10 cycles failed
-it. On the testbench of commit f330c7b it gives 8 cycles for each of
-2,193 CUs over twelve runs, in every kind and size, and with the directed
-clip cases (commit a31a84d) 8 cycles for each of 2,216 CUs. Since the loop
-check runs in the project's simulator, whose stimulus differs, it gives 8
-cycles for each of 2,823 CUs (testbench of run r11).
+it. On the release 1.5 RTL (run r44) it gives 8 cycles for each of 2,646
+CUs over the twelve runs, in every kind and size, and leaves out 1,069 more
+whose first beat met ``mv_ready`` low. Earlier it gave 8 cycles for each of
+2,193 CUs on the testbench of commit f330c7b, 2,216 with the directed clip
+cases (commit a31a84d) and 2,823 on the testbench of run r11, whose stimulus
+in the project's simulator differed from Verilator's.
 
 The workload run also prints one ``INTERVAL cu8`` line for each independent
 8x8 interval, marked as part of the steady segment or not, and the latency
@@ -847,8 +992,41 @@ Mutant 95 of the default draw is now caught. The third draw ran for the
 first time, after the testbench was frozen, and its survivors are read
 under "Survivors of the third draw".
 
+Release 1.5 changed the RTL and kept the release 1.4 testbench, so the
+draws picked new mutants again. Run r44 ran coverage and the default draw on
+commit c2fdcbd, and run r46 the draws with ``--seed 2`` and ``--seed 3`` on
+the same RTL. Coverage reached 99.91% of 2,128 lines and 99.86% of 739
+branches, with the exclusion above (2 points), against 90% required. The
+two lines and one branch not covered are the ``default`` branch of the
+``tev_state`` case in ``amc_temporal`` (lines 1488 and 1489). The state
+register holds one of its three named states from every reset, so the
+fourth value is never reached after a reset and the branch is not
+reachable in the runs. It is not excluded, and line and branch coverage is
+no longer 100% as in release 1.4.
+
+============  =============================  =============================  ==================  ==================
+Draw          General set                    Control set                    Survivors           Release 1.4
+============  =============================  =============================  ==================  ==================
+default       26 of 30, 1 proved equivalent  18 of 20                       17, 22, 23, 30,     29 of 30 and
+                                                                            96, 106             19 of 20
+``--seed 2``  28 of 30, 1 proved equivalent  19 of 20                       0, 23, 103          28 of 30 and
+                                                                                                20 of 20
+``--seed 3``  27 of 30                       18 of 20                       11, 18, 22, 94,     26 of 30 and
+                                                                            103                 19 of 20
+============  =============================  =============================  ==================  ==================
+
+Every draw passes the command's limits (85% of the general set, 70% of the
+control set). The survivors are read under "Survivors of release 1.5".
+
 Surviving mutants
 -----------------
+
+The readings of this section and of the next two describe the RTL of the
+release in which each mutant was drawn. Release 1.5 changed the neighbour
+unit, the inherited pipes, the temporal unit, the list unit and the
+sequencer, so some of the signals and states that they name, such as
+``u_list.f1_active`` and ``TEV_WAIT``, no longer exist. The survivors of
+the release 1.5 RTL are read under "Survivors of release 1.5".
 
 Mutant 8 of the second draw holds the APB reset at 1 in the logic of
 ``pslverr``. It shows only where the access phase of a transfer meets a core
@@ -1059,7 +1237,10 @@ from random starts 1 to 3.
 
 Control mutant 102 of the default draw holds ``tev_state == TEV_PLACE`` at 1
 in the logic of ``u_temporal.tev_index``, which then falls back to 0 in
-every cycle in which it is not set:
+every cycle in which it is not set. This reading describes the temporal
+unit of releases 1.2 to 1.4, which had a ``TEV_WAIT`` state and evaluated
+one name at a time. The same change is control mutant 106 of the release
+1.5 default draw:
 
 * A temporal name of a B slice is evaluated in two passes. In cycle n the
   list 0 pass issues (``tev_state`` is ``TEV_ISSUE``, ``pass_free`` and
@@ -1133,6 +1314,10 @@ all five were caught.
 
 Survivors of the third draw
 ---------------------------
+
+These readings describe the release 1.4 RTL. Mutants 9, 18 and 20 and
+control mutant 102 return in the release 1.5 draws under other numbers,
+and their readings there refer to these.
 
 The draw with ``--seed 3`` ran for the first time on the testbench of
 release 1.4 (run r40) and left mutants 9, 18, 20 and 27 of the general set
@@ -1266,11 +1451,365 @@ first reset would show it, but the testbench resets the block before its
 first command. A copy with the mutation passes all twelve runs from all
 ones.
 
+Survivors of release 1.5
+------------------------
+
+Release 1.5 reworked the dependent-CU loop with the testbench, its reference
+model and its case file frozen, so each survivor of its three draws is read
+here and listed, and its case follows with the next test release. Mutant
+numbers belong to their draw. Each reading was checked on a copy of the
+release RTL (commit c2fdcbd) with the mutant's change, kept outside the
+repository. Every copy was run through all 84 runs of ``make loop-check``,
+and the probes named below counted internal signals in the twelve runs from
+the testbench's start, in the project's simulator and outside the recorded
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 41 22 18
+
+   * - Draw
+     - Mutant
+     - Change
+     - Class
+     - Loop check
+   * - default
+     - 17
+     - clock of ``u_nbr.g_motion[0].u_motion_gate`` inverted
+     - cannot act at the ports
+     - passes
+   * - default
+     - 22
+     - ``u_nbr.wait_open`` equal to ``wait_valid``
+     - loop's cycles only
+     - fails 70 runs
+   * - default
+     - 23
+     - bit 1 of ``u_nbr.temporal_clear_position`` inverted
+     - stimulus gap
+     - passes
+   * - default
+     - 30
+     - ``u_inherit_left.desc_ready`` ignores ``fixed_found`` in the arrival
+       cycle
+     - stimulus gap at the bench's seed
+     - fails ``edges`` at seed 2
+   * - default
+     - 96 (control)
+     - ``u_inherit_left.order_tag`` written in every cycle
+     - cannot act at the ports
+     - passes
+   * - default
+     - 106 (control)
+     - ``u_temporal.tev_index`` cleared in every cycle
+     - loop's cycles only
+     - passes, cycles move
+   * - ``--seed 2``
+     - 0
+     - broken affine name at A2 does not clear ``res_motion[2]``
+     - cannot act at the ports
+     - passes
+   * - ``--seed 2``
+     - 23
+     - field 0 of ``u_nbr.field_temporal`` looks up ``sel_hit`` with bit 0
+       of its tag set
+     - stimulus gap
+     - fails 44 runs
+   * - ``--seed 2``
+     - 103 (control)
+     - ``u_wb.idle`` ignores ``left_read_q``
+     - cannot act at the ports
+     - passes
+   * - ``--seed 3``
+     - 11
+     - read-ahead limit of ``u_seq.exp_rd_valid`` without ``chosen_valid``
+     - cannot act at the ports
+     - passes
+   * - ``--seed 3``
+     - 18
+     - ``u_col_buf0_l1`` loads ``rdata`` after a write
+     - cannot act at the ports
+     - passes
+   * - ``--seed 3``
+     - 22
+     - ``u_temporal.tev_bound_y`` compares the span with 119
+     - cannot act at the ports
+     - passes
+   * - ``--seed 3``
+     - 94 (control)
+     - ``u_temporal.idle`` ignores fills, capture, job and pass register
+     - stimulus gap
+     - passes
+   * - ``--seed 3``
+     - 103 (control)
+     - bit 4 of bank 0's busy count held at 0 in its increment
+     - cannot act at the ports
+     - passes
+
+A survivor that the loop check fails is still a survivor of the mutant
+check, which reads the sign-off command's testbench runs alone.
+
+Mutants of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 17 inverts the clock at the CLK pin of the gate of ``res_motion[0]``,
+as mutant 17 of the gated RTL did (see "Survivors on the gated RTL"). The
+flops of ``res_motion[0]`` then load at the falling edge in the middle of the
+cycle whose write opened the gate:
+
+* The writes of cycle n are the clear of a broken name (``clear_write``),
+  an evaluator result (``eval_write``, ``d_motion``) and a temporal answer
+  (``temporal_write``, ``tev_rsp_motion``, selected by ``tev_answer``). Their
+  enables and data come from registers that changed at the edge that began
+  cycle n, so the flops take the value of the design half a cycle early.
+* The descriptor is the only reader of ``res_motion[0]``. In a cycle with an
+  evaluator result or a temporal answer at position 0 it takes the value by
+  its bypass. In a cycle with a clear it cannot pass, because
+  ``clear_valid`` and ``temporal_clear_valid`` are part of ``busy``. The
+  temporal unit reads A1 only, which is position 1.
+* From cycle n+1 on both designs hold the same value.
+
+No sequence at the ports shows it in a simulation without delays, and the
+copy passes every run of the loop check.
+
+Mutant 22 makes ``wait_open`` equal to ``wait_valid``, so a field waiting
+for a temporal answer still counts as open in the cycle of its answer:
+
+* The temporal unit answers the waiting field in cycle n (``tev_answer``).
+  The design drops ``busy`` in n and the descriptor passes with the answer
+  by its bypass. The mutant keeps ``busy`` high in n, and the descriptor
+  passes in n+1 with the answer from ``res_motion``, written at the end of
+  n. No other field is open by then, so the descriptor is the same.
+* If the answered field is A1, ``a1_ready`` rises one cycle later, and the
+  temporal unit takes the same shift from the descriptor one cycle later.
+
+Only the loop's cycles move, which is the F1 class. The copy is the last
+copy of the overlap in "Dependent loop, limits and latency", and it fails the loop check in all ten named runs from the testbench's start and
+at every seed (70 runs), so continuous integration fails it. A case that
+pins the cycle of the descriptor at the ports comes with the pinning of the
+loop's cycles.
+
+Mutant 23 inverts bit 1 of the registered position of a temporal clear
+(``temporal_clear_position``), which carries the clear of a temporal name
+that is broken because its named CU does not contain the point:
+
+* In cycle n the temporal path finds the error at position p, clears
+  ``res_avail[p]`` at the end of n and registers p with
+  ``temporal_clear_valid``.
+* In cycle n+1 the mutant writes zero into ``res_motion`` at position p xor
+  2 instead of p. A0 and A2 swap, A1 and B0 swap, B1 and B3 swap, and an
+  error at B2 clears no position.
+* Position p keeps a stale motion behind ``res_avail[p]`` low, which no
+  builder reads. If the field at the other position names a CU by tag and
+  its result has landed already, the descriptor carries that neighbour as
+  available with zero motion, in which no list is predicted. If that result
+  lands later, it overwrites the zero.
+* The clear also moves in ``a1_busy``. An error at A1 no longer holds
+  ``a1_ready`` for the clear cycle, and A1 is then unavailable, so the
+  temporal unit takes the zero shift of an unavailable A1 in both designs.
+  An error at B0 holds ``a1_ready`` low for one cycle more.
+
+This mutant can act at the ports. A probe found 14 temporal errors in
+``+test=depchain`` and none elsewhere. In 8 of them the error is at B0 and
+A1 names the CU in flight by tag, but A1's evaluation was still in the
+evaluator and its result landed after the mutant's clear. In the other 6
+the position that the mutant clears is not named by tag. No
+descriptor differed at an available position. The case of mutant 95 with
+the broken temporal name moved from A0 to B0 would show it: N names P at A1
+and a temporal selection T that does not contain N's B0 point at B0, T's
+index comes 40 cycles after P's, so A1's result lands before the error, and
+N selects Const1, whose CP3 is A1. The mutant then gives N an available A1
+without predicted lists, and the beats of Const1 change. This sequence was
+read from the RTL and has not been run. The copy passes every run of the
+loop check, which does not compare motion.
+
+Mutant 30 lets the left pipe accept a CU in the cycle in which it reaches
+the head (``head_arrive``) while its front is busy, whatever
+``fixed_found`` says:
+
+* A CU without names passes in its arrival cycle if every builder is ready.
+  In that cycle the design holds ``left_desc_ready`` low when the CU has a
+  source in the CPMV memory or in the row above (``fixed_found``) and the
+  front cannot take it (``front_take`` low), because it still reads or
+  holds the source of the CU before.
+* The mutant lets the CU pass. Its order entry expects a projection
+  (``order_fixed`` 1), but ``head_open`` falls with the pass, so the front
+  never captures its source. The entry takes the projection of the next CU
+  with such a source, every later entry is shifted by one, and the last
+  waits for ever.
+
+A probe counted the arrivals with a source in memory or in the row above
+(0 to 108 per run) and those that found the front busy (0 to 5 per run).
+Each of the latter had tagged fields, so it could not pass on arrival, or
+another builder that was not ready. The stimulus of ``+test=edges`` at
+``+seed=2`` has one arrival in cycle 4387 with the front reading the
+previous record and every other builder ready. The copy stops there
+(``picture edges: no progress after 30000 cycles``), from the four-state
+start and from the random start of the loop check, which continuous
+integration runs. At the bench's own seed the sequence is missing, so the
+mutant check cannot see it. A case with a CU whose left source is read
+from memory, passing within two cycles of its arrival, followed at once by
+a CU without names with its own left source in memory, would fail on it.
+
+Control mutant 96 writes ``order_tag[order_wr]`` in every cycle, not only
+when a CU passes:
+
+* In a cycle without a pass, ``order_wr`` points at the entry that the next
+  pass will write, and that pass writes it again. The entry is read only
+  after its pass, so the write has no effect while the queue has a free
+  entry.
+* Only with four entries in the queue does ``order_wr`` equal ``order_rd``,
+  and the mutant would then overwrite the oldest entry's choice.
+* A CU passes only once the temporal unit has captured it, and the temporal
+  unit holds at most three CUs that passed and that the list has not taken.
+  One sits in the capture register, and ``job_load`` keeps the loaded jobs
+  that owe their SbCol result to the list at two or fewer
+  (``build_count``). The list releases every builder in one cycle, so the
+  queue never holds four entries after a reset.
+
+A probe found at most three entries in either pipe's queue in every run. No
+sequence at the ports shows the mutant, and the fourth entry of the queue
+is never used.
+
+Control mutant 106 clears ``tev_index`` in every cycle in which it is not
+set, as control mutant 102 of the gated RTL did:
+
+* A temporal name of a B slice is evaluated in two passes. In cycle n the
+  list 0 pass enters the pass register (``tev_state`` is ``TEV_ISSUE``,
+  ``pass_free`` and ``tev_first`` high) and ``tev_index`` is set for n+1.
+* If the pass register is free in n+1, both designs issue the list 1 pass
+  and take the request (``tev_take``).
+* If the list 0 pass is still held in n+1, the mutant's ``tev_index`` is 0
+  again in n+2, so the next free cycle issues list 0 a second time and the
+  cycle after it list 1. The second list 0 pass reads the same column of the
+  same tile generation and lands the same value in ``tev_l0``, and the
+  list 1 result is cleared by it and written again. The answer is the same
+  and comes at least one pass later, and a job pass behind it waits as
+  long.
+
+In the release 1.4 testbench the list 0 pass of a B-slice name is now often
+held, always by an expansion read of the same buffer (``pass_conflict``). A
+probe counted 32 held cycles in ``+test=workload`` and 0 to 168 in the other
+runs. The copy passes every run of the loop
+check, and the loop's figures move: 18.33 cycles for the z-order chain of
+``+test=depchain`` against 18.28 (15.73 to 16.00 at P0 with an affine named
+CU), and 17.60 for the workload run against 17.59. Only the loop's cycles
+change, and a case that pins the cycle of the answer comes with the pinning
+of the loop's cycles.
+
+Mutants of the draw with ``--seed 2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 0 holds ``clear_position == 3'(p)`` at 0 for position 2, the same
+change as mutant 0 of the gated RTL, and the reading under "Survivors on the
+gated RTL" holds for the release 1.5 RTL. A broken affine name at A2 leaves
+a stale motion behind ``res_avail[2]`` low, which no builder reads, and
+``res_avail[2]`` rises again only with a result that overwrites it. No
+sequence at the ports shows it, and the copy passes every run of the loop
+check.
+
+Mutant 23 sets bit 0 of field 0's tag in the select of ``sel_hit`` that
+decides whether the field's named CU has a temporal selection
+(``field_temporal``):
+
+* For field 0 (A0) with tag t, the design reads the kind from the
+  selection register when the selection of t is in it (``sel_hit[t]``) and
+  from the tag store otherwise. The mutant looks at ``sel_hit`` of t with
+  bit 0 set. For an odd t both agree.
+* For an even t the mutant reads the tag store's older selection of t in
+  the cycle in which t's own selection arrives, and the selection of t+1 in
+  the cycle in which that one is in the register. When the two kinds differ
+  in being temporal, field 0 goes to the other path in that cycle.
+* A field sent to the temporal path for an affine selection is also taken
+  by the affine path in a later cycle, while its temporal request stays
+  open. A field sent to the affine path for a temporal selection is
+  evaluated as an affine model. Either way the descriptor waits for the
+  extra request or carries A0 from the other path.
+
+A probe found 3 to 8 cycles per run in which field 0 takes the other path,
+in seven of the twelve runs. The copy passes every run at the ports and
+fails the loop check in 44 of the 84 runs, 13 of them among the twenty that
+continuous integration runs, always with a descriptor that does not pass
+when its last counted result lands. A0's motion reaches a candidate only as
+CP3 when A1 is unavailable, and the testbench's command source, which
+resolves neighbours from the decoded motion field of inter-coded CUs, never
+names A0 by tag with A1 unavailable. A case with A1 unavailable, A0 named
+by an even tag while the selection of the next tag passes the selection
+register, and a selected candidate whose CP3 is A0 would show it at the
+ports. This sequence was read from the RTL, and the value of A0 in such a
+descriptor was not probed.
+
+Control mutant 103 drops ``left_read_q`` from the writeback unit's idle
+term. ``left_read_q`` is set for the three cycles of a record read of the
+left pipe, while its front waits for the record of a CU. That CU is then
+either at the head of the command queue (``raw_valid``) or among the CUs
+that passed and that the list has not placed (``list_idle`` low), so
+``core_idle`` is low in both designs. STATUS and the PIC_SIZE refusal,
+which read ``core_idle``, cannot differ, and the copy passes every run of
+the loop check.
+
+Mutants of the draw with ``--seed 3``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 11 holds ``chosen_valid`` at 1 in the read-ahead limit of
+``u_seq.exp_rd_valid``, which is mutant 9 of the release 1.4 third draw
+under a new number. The reading under "Survivors of the third draw" holds
+for the release 1.5 RTL. A probe counted the cycles in which the mutant
+would raise the extra valid (1,248 in ``+test=tiles``, 310 in ``+test=ctu``,
+0 to 92 in the other runs) and found ``exp_rd_ready`` low in every one.
+
+Mutant 18 holds ``~we`` at 1 in ``read_pending`` of ``u_col_buf0_l1``, the
+change of mutant 18 of the release 1.4 third draw. The wrapper, and the
+gating of ``colrsp_ready`` and ``half_go`` by ``read_any[fill_head]``, are
+unchanged, so that reading holds. It was not probed again on the release
+1.5 RTL, and the copy passes every run of the loop check.
+
+Mutant 22 inverts bit 3 of the constant 127 in the comparison that forms
+``u_temporal.tev_bound_y``, the change of mutant 20 of the release 1.4
+third draw. ``tev_place`` still takes only ``cy[6:3]`` through ``locate``,
+so that reading holds, and the copy passes every run of the loop check.
+
+Control mutant 94 holds the first six terms of ``u_temporal.idle`` at 1, so
+the temporal unit reports idle while a tile is being filled
+(``fill_count``, ``half_valid``), a CU is captured or loaded as a job
+(``desc_held``, ``job_valid``) or a pass is in the pass register or its
+stages (``pass_valid``, ``stage_valid``):
+
+* A captured CU or its job belongs to a CU at the head or in the list, and
+  an evaluation's passes keep ``tev_state`` or ``tev_count`` busy, so
+  ``core_idle`` stays low in those cases.
+* A tile fill can run with no CU in the block, for example after a CTU
+  start with no merge CU behind it. ``core_idle`` is then high in the
+  mutant and low in the design.
+* ``core_idle`` is read by STATUS (bit 0) and by the refusal of a PIC_SIZE
+  write. Such a read gives idle in the mutant, and such a write is accepted
+  in the mutant and refused with PSLVERR in the design.
+
+A probe found up to 1,327 cycles per run in which the two values of
+``core_idle`` differ, all of them during a tile fill, and no register access
+decided in any of them. A
+case that reads STATUS or writes PIC_SIZE while the tiles of a CTU start
+arrive with no merge CU in the block would fail on it. This sequence was
+read from the RTL and has not been run.
+
+Control mutant 103 holds bit 4 of ``count`` at 0 in the incrementer of
+table bank 0's busy count, the change of control mutant 102 of the release
+1.4 third draw. The block still holds at most 11 merge CUs between
+``cu_accept`` and ``cu_done``, because the CUs that passed and wait for the
+list are at most three (see control mutant 96 of the default draw), as the
+constructed builder's three registers held them before. A probe found at
+most 8 CUs in bank 0 and 8 in bank 1. No sequence at the ports shows it
+after a reset, and the copy passes every run of the loop check.
+
 Sign-off
 ========
 
 The checks in the table passed in run r04, with the limits given. The
-design, lock and size checks passed as well.
+design, lock and size checks passed as well. The release 1.5 RTL has been
+through the lock, design, bench, coverage and mutant checks in run r44 and
+the second and third mutant draws in run r46. The whole command last ran in
+run r43, on the RTL of commit 732a3d8 before the overlapped temporal
+evaluations, where every check passed but the record.
 
 .. list-table::
    :header-rows: 1
@@ -1400,26 +1939,66 @@ The own scripts marked "not written" above have not run. The model's self-test
 (``tests/model``) passed its 290 checks in a run made after commit 241a82b
 that is not among the recorded runs.
 
+For release 1.5 these were not run or not checked:
+
+* The port sequences given for mutants 23 and 30 of the default draw, 23 of
+  the second draw and control mutant 94 of the third draw were read from
+  the RTL. Only the sequence of mutant 30 was seen in a run, in the
+  stimulus of ``+test=edges`` at seed 2. The value of A0 in a descriptor of
+  the copy with mutant 23 of the second draw was not probed.
+* The readings of mutant 18 of the third draw and mutant 0 of the second
+  draw rest on their earlier probes and on the unchanged RTL they name. The
+  copies were run through the loop check only.
+* The directed clip cases were not checked against the evaluator's new
+  clips.
+* No copy that moves only the order of the pass register was made, so the
+  pass account was shown to fail on doctored traces alone.
+* The reset-fault copies and the F4 sweep copies were not made again.
+
 Known misses
 ============
 
-* The dependent 8x8 interval is 30.32 cycles on the testbench's own
-  stimulus (run r37; 29.98 in run r05 on the earlier stimulus) against the
-  plan's 16, below the pipe's share of 32. It is kept as an open item.
+The testbench, its reference model and its case file are frozen for
+release 1.5, so every case named below waits for the next test release,
+together with the pinning of the dependent loop's cycles.
+
+* The dependent 8x8 interval is 17.59 cycles on the testbench's own
+  stimulus in release 1.5 (run r44, worst 25) against the plan's 16. It was
+  30.32 in release 1.4 (run r37) and 29.98 in run r05 on the earlier
+  stimulus. At P1 and P3 with an affine named CU the loop is at the floor of
+  18 cycles that "Dependent-CU loop account" in the specification gives,
+  and a temporal named CU adds its evaluations in series. It is kept as an
+  open item.
+* Line and branch coverage is 99.91% and 99.86% in run r44, not 100% as in
+  release 1.4. The ``default`` branch of the ``tev_state`` case in
+  ``amc_temporal`` cannot be reached after a reset and is not excluded.
+* Of the release 1.5 survivors (see "Survivors of release 1.5"), mutants 23
+  and 30 of the default draw, 23 of the second draw and control mutant 94
+  of the third draw can act at the ports in sequences that the testbench
+  lacks. Mutant 30 shows in the stimulus of ``+test=edges`` at seed 2,
+  which the loop check of continuous integration runs, but not at the
+  bench's own seed. Mutant 22 and control mutant 106 of the default draw
+  act only on the loop's cycles, and the loop check fails mutant 22 and
+  not mutant 106. Mutants 17 and 96 of the default draw, 0 and 103 of the
+  second, and 11, 18, 22 and 103 of the third cannot act at the ports.
+* Mutant 27 of the third draw on the release 1.4 RTL can act at the ports
+  through a B0 name with B1 unavailable, which the stimulus lacks (see
+  "Survivors of the third draw").
+
 * Control mutant 101 survives the default draw (runs r04, r06, r07, r09
   and r11), and mutant 27 the draw with ``--seed 2``. No sequence at the
   ports shows either from the mutant runs' all-ones start (see "Surviving
   mutants").
-* On the gated RTL (runs r15 and r32) mutants 17, 95 and 102 of the default
-  draw and 0 and 30 of the second survived. ``+test=depchain`` now fails on
+* On the gated RTL of releases 1.2 to 1.4 (runs r15 and r32) mutants 17,
+  95 and 102 of the default draw and 0 and 30 of the second survived. ``+test=depchain`` now fails on
   a copy with mutant 95 (see "Survivors on the gated RTL"). Mutant 102
   changes only the cycle at which a named temporal field resolves, which
   this release does not pin, and 17, 0 and 30 cannot act at the ports in a
   simulation without delays. The survivors of the three draws on the
   release 1.4 testbench are given under "Coverage and mutants".
-* A tag-store enable without ``sel_valid`` (``u_nbr.g_store``) passes every
-  run, and no sequence at the ports can show it in a simulation without
-  delays. The rewrite stores the crossbar's held selection into the entry of
+* On the release 1.4 RTL a tag-store enable without ``sel_valid``
+  (``u_nbr.g_store``) passes every run, and no sequence at the ports can
+  show it in a simulation without delays. The rewrite stores the crossbar's held selection into the entry of
   the held tag. The crossbar loads ``sel`` only in the cycle that raises
   ``sel_valid`` and while the core is in reset, so after the first selection
   that follows a reset the rewrite stores the same entry again. Between a
@@ -1440,12 +2019,18 @@ Known misses
   before use after every reset.
 * A descriptor that passes one cycle late is seen only by the loop check,
   which continuous integration runs. The sign-off command's testbench runs
-  and mutant check cannot see it at the ports, so an F1-class mutant would
-  survive the mutant check.
-* The path from descriptor to next index grows by two cycles where a job's
-  centre pass waits and the next CU's evaluation takes the pass register
-  (the held-job case, and five indices of other runs). The loop's cycles
-  are not pinned in this release, so no run judges the growth.
+  and mutant check cannot see it at the ports, so an F1-class mutant
+  survives the mutant check, as mutant 22 of the release 1.5 default draw
+  did.
+* On the release 1.4 RTL the path from descriptor to next index grows by
+  two cycles where a job's centre pass waits and the next CU's evaluation
+  takes the pass register (the held-job case, and five indices of other
+  runs). On the release 1.5 RTL evaluations take the register between a
+  job's corner and centre passes in 823 of 3,749 jobs (run r44). The
+  loop's cycles are not pinned, so no run judges either.
+* The directed clip cases were written for the clips of the release 1.4
+  RTL, and whether they pass each new clip of the neighbour unit's
+  evaluator on each side is not known.
 * The access cycle of an APB transfer held over the release of ``presetn``
   (7) and of the first access after a ``presetn`` alone (6) are printed,
   not checked, because the specification states no cycle for them.
