@@ -484,19 +484,19 @@ is the measurement of runs r37 and r39 on the same stimulus.
        a 256x128 B picture)
      - at most 8
      - 6.49 (255 gaps)
-     - 6.82; 6.84 on the earlier stimulus (run r11)
+     - 6.82 (6.84 on the earlier stimulus, run r11)
    * - ``cu8_interval_picture_start_cycles``
      - the same gap over the other independent 8x8 CUs of the workload run,
        with the first CTU of each picture and its waits for the first tiles
      - none
      - 7.68 (63 gaps)
-     - 7.90; 7.67 on the earlier stimulus (run r11)
+     - 7.90 (7.67 on the earlier stimulus, run r11)
    * - ``dep_cu8_interval_cycles``
      - mean gap between the index handshakes of consecutive CUs of a z-order
        chain named by tag
      - 16 (plan)
      - 17.59 (63 gaps), missed
-     - 30.32; 29.98 on the earlier stimulus
+     - 30.32 (29.98 on the earlier stimulus)
    * - ``dep_cu8_interval_worst_cycles``
      - largest of those gaps
      - none
@@ -513,13 +513,13 @@ is the measurement of runs r37 and r39 on the same stimulus.
      - mean gap from a tile request's acceptance to its 128th response beat
      - none
      - 453.5 (``+test=tiles``)
-     - 421; 414 on the earlier stimulus
+     - 421 (414 on the earlier stimulus)
    * - ``lane_idle_cycles``
      - output cycles without a beat from the first of two 128x128 temporal
        CUs to the last of the 64 8x8 CUs behind them
      - none
      - 312 (``+test=tiles``)
-     - 321; 344 on the earlier stimulus
+     - 321 (344 on the earlier stimulus)
 
 The testbench prints the two intervals but does not fail on them. The
 sign-off command judges ``cu8_interval_cycles`` and ``index_to_mv_cycles``
@@ -753,10 +753,11 @@ loop check took 57 s and the part that continuous integration runs 17 s.
 
 The copies of the release 1.5 RTL in the next table were run through the
 loop check outside the recorded runs, the first with all 84 runs and the
-others with the twenty that continuous integration runs. The first is the one-cycle-late
-descriptor of the review case F1, with ``d_valid`` added to ``busy``. The
-next four break the overlapped temporal evaluations, and the last is the
-same as mutant 22 of the default draw (see "Survivors of release 1.5").
+others with the twenty that continuous integration runs. The first is the
+one-cycle-late descriptor of the review case F1, with ``d_valid`` added to
+``busy``. The next four break the overlapped temporal evaluations, and the
+last is the same as mutant 22 of the default draw (see "Survivors of
+release 1.5").
 
 .. list-table:: Copies of the release 1.5 RTL in the loop check
    :header-rows: 1
@@ -922,6 +923,48 @@ The testbench fails a steady interval measured while a tile is requested or
 arriving. A copy of the testbench without the wait for the tiles before the
 steady segment failed on it.
 
+List unit test
+==============
+
+Release 1.5 places the five list entries in one step and computes the
+fallback flags in five units after the placement, so the list unit has a
+test of its own beside the frozen testbench. ``make list-test`` runs
+``tests/list/amc_list_tb.sv`` on ``amc_list`` alone in the project's
+simulator, and ``make ci`` runs it.
+
+The test drives 3,000 CUs with random sizes from 8 to 128 each way,
+``max_cand`` from 1 to 5, B and P slices and random ``tmvp_en`` and
+``sbtmvp_en``. Each builder result (SbCol, the two inherited candidates and
+Const1 to Const6) is available at random, with CPMV differences drawn from
+ranges that fall on both sides of the fallback limits, and is offered after
+its descriptor, at once or after 1 to 12 cycles. A model of the crossbar
+takes the head slot's index at least one cycle after the slot turns
+complete and reads the entries and releases the slot in cycle 2 after that
+handshake. The test fails on any of these:
+
+* builders released in different cycles, or before all four results are
+  valid
+* an entry other than the reference model's, in order, zero fill and both
+  fallback flags (``affine_fallback`` on the model of the entry's CPMVs and
+  the CU's size)
+* a slot that turns complete other than in the cycle after its placement
+* a head slot that is not complete when the crossbar reads it, or that holds
+  the fields of another CU
+* a unit that is not idle after the last list, or a time-out
+* a run without a placement in the cycle after the one before, without a
+  read 3 cycles after the slot turned complete, or without a fallback flag
+  set, so that the tightest cycles and the flags are exercised.
+
+In run r44 it read 3,000 lists with 66,135 checks, of which 385 were placed
+in the cycle after the one before and 755 were read 3 cycles after their
+slot turned complete, and it set 6,969 fallback flags. Two broken copies of
+``amc_list`` fail it, outside the recorded runs. One takes the fallback
+units' width and height shifts from the CU at the head of the list's queue
+instead of from the slot whose entries they read (52 of 66,136 checks
+fail). The other uses the magnitude of the horizontal gradient where a
+four-parameter model needs that of the vertical one (``wy`` equal to ``w``
+instead of ``h``, 4,170 of 66,136 checks fail).
+
 Coverage and mutants
 ====================
 
@@ -995,13 +1038,13 @@ under "Survivors of the third draw".
 Release 1.5 changed the RTL and kept the release 1.4 testbench, so the
 draws picked new mutants again. Run r44 ran coverage and the default draw on
 commit c2fdcbd, and run r46 the draws with ``--seed 2`` and ``--seed 3`` on
-the same RTL. Coverage reached 99.91% of 2,128 lines and 99.86% of 739
-branches, with the exclusion above (2 points), against 90% required. The
-two lines and one branch not covered are the ``default`` branch of the
-``tev_state`` case in ``amc_temporal`` (lines 1488 and 1489). The state
-register holds one of its three named states from every reset, so the
-fourth value is never reached after a reset and the branch is not
-reachable in the runs. It is not excluded, and line and branch coverage is
+the same RTL. Coverage reached 99.91% of lines (2,126 of 2,128) and 99.86%
+of branches (738 of 739), with the exclusion above (2 points), against 90%
+required. The two lines and one branch not covered are the ``default``
+branch of the ``tev_state`` case in ``amc_temporal`` (lines 1488 and 1489).
+The state register takes its idle state in reset and moves only among its
+three named states, so the fourth value and the branch are never reached
+after a reset. The branch is not excluded, and line and branch coverage is
 no longer 100% as in release 1.4.
 
 ============  =============================  =============================  ==================  ==================
