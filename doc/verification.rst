@@ -1662,9 +1662,11 @@ the broken temporal name moved from A0 to B0 would show it: N names P at A1
 and a temporal selection T that does not contain N's B0 point at B0, T's
 index comes 40 cycles after P's, so A1's result lands before the error, and
 N selects Const1, whose CP3 is A1. The mutant then gives N an available A1
-without predicted lists, and the beats of Const1 change. This sequence was
-read from the RTL and has not been run. The copy passes every run of the
-loop check, which does not compare motion.
+without predicted lists, and the beats of Const1 change. A probe copy of the
+testbench, outside the repository, names T at B0 instead of A0 in that
+case. Its ``+test=depchain`` passes on the release RTL and fails on the
+copy with the mutant (``writeback beat mismatch`` in clk cycle 25959). The
+copy passes every run of the loop check, which does not compare motion.
 
 Mutant 30 lets the left pipe accept a CU in the cycle in which it reaches
 the head (``head_arrive``) while its front is busy, whatever
@@ -1832,8 +1834,11 @@ A probe found up to 1,327 cycles per run in which the two values of
 ``core_idle`` differ, all of them during a tile fill, and no register access
 decided in any of them. A
 case that reads STATUS or writes PIC_SIZE while the tiles of a CTU start
-arrive with no merge CU in the block would fail on it. This sequence was
-read from the RTL and has not been run.
+arrive with no merge CU in the block fails on it. A probe copy of the
+testbench, outside the repository, reads STATUS 100 cycles after the first
+CTU start of ``+test=tiles`` has been sent, before its merge CU. The run
+passes on the release RTL and fails on the copy with the mutant
+(``register 004 reads 00000001, expected 00000000``).
 
 Control mutant 103 holds bit 4 of ``count`` at 0 in the incrementer of
 table bank 0's busy count, the change of control mutant 102 of the release
@@ -1984,11 +1989,11 @@ that is not among the recorded runs.
 
 For release 1.5 these were not run or not checked:
 
-* The port sequences given for mutants 23 and 30 of the default draw, 23 of
-  the second draw and control mutant 94 of the third draw were read from
-  the RTL. Only the sequence of mutant 30 was seen in a run, in the
-  stimulus of ``+test=edges`` at seed 2. The value of A0 in a descriptor of
-  the copy with mutant 23 of the second draw was not probed.
+* The port sequence given for mutant 23 of the second draw was read from
+  the RTL and has not been run, and the value of A0 in a descriptor of its
+  copy was not probed. The sequences of mutants 23 and 30 of the default
+  draw and control mutant 94 of the third were run only in probe copies of
+  the testbench or at another seed, outside the recorded runs.
 * The readings of mutant 18 of the third draw and mutant 0 of the second
   draw rest on their earlier probes and on the unchanged RTL they name. The
   copies were run through the loop check only.
