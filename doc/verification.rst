@@ -1832,9 +1832,8 @@ stages (``pass_valid``, ``stage_valid``):
 
 A probe found up to 1,327 cycles per run in which the two values of
 ``core_idle`` differ, all of them during a tile fill, and no register access
-decided in any of them. A
-case that reads STATUS or writes PIC_SIZE while the tiles of a CTU start
-arrive with no merge CU in the block fails on it. A probe copy of the
+decided in any of them. A case that reads STATUS or writes PIC_SIZE while
+the tiles of a CTU start arrive with no merge CU in the block fails on it. A probe copy of the
 testbench, outside the repository, reads STATUS 100 cycles after the first
 CTU start of ``+test=tiles`` has been sent, before its merge CU. The run
 passes on the release RTL and fails on the copy with the mutant
