@@ -1627,8 +1627,9 @@ for a temporal answer still counts as open in the cycle of its answer:
   temporal unit takes the same shift from the descriptor one cycle later.
 
 Only the loop's cycles move, which is the F1 class. The copy is the last
-copy of the overlap in "Dependent loop, limits and latency", and it fails the loop check in all ten named runs from the testbench's start and
-at every seed (70 runs), so continuous integration fails it. A case that
+copy of the overlap in "Dependent loop, limits and latency". It fails the
+loop check in all ten named runs from the testbench's start and at every
+seed (70 runs), so continuous integration fails it. A case that
 pins the cycle of the descriptor at the ports comes with the pinning of the
 loop's cycles.
 
@@ -1640,8 +1641,9 @@ that is broken because its named CU does not contain the point:
   ``res_avail[p]`` at the end of n and registers p with
   ``temporal_clear_valid``.
 * In cycle n+1 the mutant writes zero into ``res_motion`` at position p xor
-  2 instead of p. A0 and A2 swap, A1 and B0 swap, B1 and B3 swap, and an
-  error at B2 clears no position.
+  2 instead of p. An error at A0 clears A2 and the reverse, A1 and B0 are
+  paired in the same way, and so are B1 and B3. An error at B2 clears no
+  position.
 * Position p keeps a stale motion behind ``res_avail[p]`` low, which no
   builder reads. If the field at the other position names a CU by tag and
   its result has landed already, the descriptor carries that neighbour as
@@ -1656,9 +1658,9 @@ This mutant can act at the ports. A probe found 14 temporal errors in
 ``+test=depchain`` and none elsewhere. In 8 of them the error is at B0 and
 A1 names the CU in flight by tag, but A1's evaluation was still in the
 evaluator and its result landed after the mutant's clear. In the other 6
-the position that the mutant clears is not named by tag. No
-descriptor differed at an available position. The case of mutant 95 with
-the broken temporal name moved from A0 to B0 would show it: N names P at A1
+the position that the mutant clears is not named by tag. No descriptor
+differed at an available position. The case of mutant 95 with the broken
+temporal name moved from A0 to B0 shows it: N names P at A1
 and a temporal selection T that does not contain N's B0 point at B0, T's
 index comes 40 cycles after P's, so A1's result lands before the error, and
 N selects Const1, whose CP3 is A1. The mutant then gives N an available A1
@@ -1681,7 +1683,7 @@ the head (``head_arrive``) while its front is busy, whatever
   (``order_fixed`` 1), but ``head_open`` falls with the pass, so the front
   never captures its source. The entry takes the projection of the next CU
   with such a source, every later entry is shifted by one, and the last
-  waits for ever.
+  never gets one.
 
 A probe counted the arrivals with a source in memory or in the row above
 (0 to 108 per run) and those that found the front busy (0 to 5 per run).
@@ -1692,9 +1694,10 @@ previous record and every other builder ready. The copy stops there
 (``picture edges: no progress after 30000 cycles``), from the four-state
 start and from the random start of the loop check, which continuous
 integration runs. At the bench's own seed the sequence is missing, so the
-mutant check cannot see it. A case with a CU whose left source is read
-from memory, passing within two cycles of its arrival, followed at once by
-a CU without names with its own left source in memory, would fail on it.
+mutant check cannot see it. A case at the bench's seed in which a CU
+without names, with its left source in memory or in the row above, reaches
+the head while the left pipe still reads the record of the CU before it and
+every other builder is ready would fail on it.
 
 Control mutant 96 writes ``order_tag[order_wr]`` in every cycle, not only
 when a CU passes:
@@ -1732,10 +1735,10 @@ set, as control mutant 102 of the gated RTL did:
   and comes at least one pass later, and a job pass behind it waits as
   long.
 
-In the release 1.4 testbench the list 0 pass of a B-slice name is now often
-held, always by an expansion read of the same buffer (``pass_conflict``). A
-probe counted 32 held cycles in ``+test=workload`` and 0 to 168 in the other
-runs. The copy passes every run of the loop
+On the release 1.5 RTL the list 0 pass of a B-slice name is often held in
+the testbench's runs, always by an expansion read of the same buffer
+(``pass_conflict``). A probe counted 32 held cycles in ``+test=workload``
+and 0 to 168 in the other runs. The copy passes every run of the loop
 check, and the loop's figures move: 18.33 cycles for the z-order chain of
 ``+test=depchain`` against 18.28 (15.73 to 16.00 at P0 with an affine named
 CU), and 17.60 for the workload run against 17.59. Only the loop's cycles
@@ -1776,9 +1779,8 @@ in seven of the twelve runs. The copy passes every run at the ports and
 fails the loop check in 44 of the 84 runs, 13 of them among the twenty that
 continuous integration runs, always with a descriptor that does not pass
 when its last counted result lands. A0's motion reaches a candidate only as
-CP3 when A1 is unavailable, and the testbench's command source, which
-resolves neighbours from the decoded motion field of inter-coded CUs, never
-names A0 by tag with A1 unavailable. A case with A1 unavailable, A0 named
+CP3 when A1 is unavailable, and a probe found 459 descriptors with A0 named
+by tag over the twelve runs, none of them with A1 unavailable. A case with A1 unavailable, A0 named
 by an even tag while the selection of the next tag passes the selection
 register, and a selected candidate whose CP3 is A0 would show it at the
 ports. This sequence was read from the RTL, and the value of A0 in such a
