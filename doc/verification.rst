@@ -1781,10 +1781,15 @@ continuous integration runs, always with a descriptor that does not pass
 when its last counted result lands. A0's motion reaches a candidate only as
 CP3 when A1 is unavailable, and a probe found 459 descriptors with A0 named
 by tag over the twelve runs, none of them with A1 unavailable. A case with A1 unavailable, A0 named
-by an even tag while the selection of the next tag passes the selection
-register, and a selected candidate whose CP3 is A0 would show it at the
-ports. This sequence was read from the RTL, and the value of A0 in such a
-descriptor was not probed.
+by an even tag whose selection differs in kind from the tag's earlier one,
+and a selected candidate whose CP3 is A0 shows it at the ports. A probe
+copy of the testbench, outside the repository, adds eight such pairs to
+``+test=depchain``. N names P, still in flight, at A0, with A1 unavailable
+and final motion at B1 and B2, and selects Const1. P takes an even tag and
+selects its temporal candidate in the first four pairs and Const1 in the
+last four. The run passes on the release RTL and fails on the copy with the
+mutant at the fifth pair, whose P is affine where the earlier holder of its
+tag was temporal (``writeback beat mismatch`` in clk cycle 27927).
 
 Control mutant 103 drops ``left_read_q`` from the writeback unit's idle
 term. ``left_read_q`` is set for the three cycles of a record read of the
@@ -1990,11 +1995,12 @@ that is not among the recorded runs.
 
 For release 1.5 these were not run or not checked:
 
-* The port sequence given for mutant 23 of the second draw was read from
-  the RTL and has not been run, and the value of A0 in a descriptor of its
-  copy was not probed. The sequences of mutants 23 and 30 of the default
-  draw and control mutant 94 of the third were run only in probe copies of
-  the testbench or at another seed, outside the recorded runs.
+* The port sequences of mutant 23 of each of the first two draws and
+  control mutant 94 of the third were run only in probe copies of the
+  testbench, and that of mutant 30 of the default draw only at seed 2, all
+  outside the recorded runs. The case of mutant 23 of the second draw in
+  which the selection of the next tag, not the tag's own, changes the path
+  was read from the RTL and has not been run.
 * The readings of mutant 18 of the third draw and mutant 0 of the second
   draw rest on their earlier probes and on the unchanged RTL they name. The
   copies were run through the loop check only.
