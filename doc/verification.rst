@@ -2030,7 +2030,8 @@ together with the pinning of the dependent loop's cycles.
 * Of the release 1.5 survivors (see "Survivors of release 1.5"), mutants 23
   and 30 of the default draw, 23 of the second draw and control mutant 94
   of the third draw can act at the ports in sequences that the testbench
-  lacks. Mutant 30 shows in the stimulus of ``+test=edges`` at seed 2,
+  lacks. Probe copies of the testbench fail mutants 23, 23 and 94 in such
+  sequences and pass on the release RTL. Mutant 30 shows in the stimulus of ``+test=edges`` at seed 2,
   which the loop check of continuous integration runs, but not at the
   bench's own seed. Mutant 22 and control mutant 106 of the default draw
   act only on the loop's cycles, and the loop check fails mutant 22 and
@@ -2039,7 +2040,6 @@ together with the pinning of the dependent loop's cycles.
 * Mutant 27 of the third draw on the release 1.4 RTL can act at the ports
   through a B0 name with B1 unavailable, which the stimulus lacks (see
   "Survivors of the third draw").
-
 * Control mutant 101 survives the default draw (runs r04, r06, r07, r09
   and r11), and mutant 27 the draw with ``--seed 2``. No sequence at the
   ports shows either from the mutant runs' all-ones start (see "Surviving
