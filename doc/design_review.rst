@@ -658,7 +658,7 @@ settled them.
        figures
      - fixed: the paper account estimated about 100,000 cells and 61.9%
        placed. The release synthesizes to 91,742 cells in the flow and places
-       at 59.4% of the core (run r44), and the list with five flag units grew
+       at 59.4% of the core (run r45), and the list with five flag units grew
        by about 1,455 um2 against the 2,264 um2 estimated
    * - R26
      - Where A1 names the CU in flight (the second and fourth 8x8 CU of each
@@ -685,7 +685,7 @@ settled them.
        ``workload``) in both simulators and on the netlists
      - fixed: every testbench run passes in the project's simulator, in the
        sign-off command's bench and on the synthesized and final netlists
-       (runs r43 and r44)
+       (runs r43 and r45)
    * - R28
      - The selection of a CU in flight is handed over while the record read
        stays for tagged CUs selected earlier, so a mutant that holds the
@@ -696,5 +696,5 @@ settled them.
        route to each inherited model.
      - the mutant draws of the release, survivors read and listed
      - fixed: no record is read for a tagged source. The survivors of the
-       three draws on the release RTL are read in the test plan (runs r44
-       and r45)
+       three draws on the release RTL are read in the test plan (runs r44,
+       r45 and r46)

@@ -51,4 +51,8 @@ r39  8e5e241  GDS, sign-off  +20.3     0    +3.1     0         0    23,350      
 r40  8e5e241  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
 r41  8e5e241  release run    +20.3     0    +3.1     0         0    23,350        release 1.4: PASS
 r42  8e5e241  GDS, sign-off  +20.3     0    +3.1     0         0    23,350        clean rebuild of release 1.4: PASS
+r43  732a3d8  GDS, sign-off  +7.1      0    +0.8     1         0    25,827        first 1.5 layout, route fixed: FAIL on record alone
+r44  c2fdcbd  CI             -         -    -        -         -    -             CI alone 23 min 49 s; default draw 26/30, 18/20
+r45  c2fdcbd  record run     +27.9     0    +1.2     0         0    25,819        release 1.5 figures recorded: PASS
+r46  c2fdcbd  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
