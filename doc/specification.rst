@@ -9,7 +9,7 @@ the index when it arrives, and expands the chosen candidate into one motion
 vector (MV) per subblock for motion compensation. Affine selections also leave
 their control-point MVs (CPMVs) on a writeback port and in the block's CPMV
 memory, so that later CUs can inherit them. The block is a flat ASAP7 macro of
-about 89,000 cells at synthesis (run r01) and eight SRAMs, clocked at
+about 92,000 cells at synthesis (run r45) and eight SRAMs, clocked at
 1.1 GHz (909 ps), with two expansion lanes.
 
 The results are bit-exact to ITU-T H.266 | ISO/IEC 23090-3, Versatile Video
@@ -622,23 +622,22 @@ picture start the first CTU's two tiles arrive at one response beat every two
 cycles, and a CU whose SbCol point lies in a column not yet written waits for
 it (see Collocated buffers), so the interval that includes a picture start
 is given as a figure of its own. The testbench run ``+test=workload`` of run
-r11 measured:
+r45 measured, on the testbench's own stimulus:
 
 ================================================  ==============  ========
 Figure                                            Plan            Measured
 ================================================  ==============  ========
-independent 8x8 CUs, steady state, cycles per CU  8               6.84
-independent 8x8 CUs with picture starts           none            7.67
-8x8 CUs in z-order named by tag, cycles per CU    16              29.98
+independent 8x8 CUs, steady state, cycles per CU  8               6.49
+independent 8x8 CUs with picture starts           none            7.68
+8x8 CUs in z-order named by tag, cycles per CU    16              17.59
 index handshake to first MV beat, cycles          8 (at most 9)   8
 ================================================  ==============  ========
 
 An 8x8 CU holds 64 luma samples, and one pipe's share of the required rate is
-2 samples per cycle, which is 32 cycles per 8x8 CU. Independent CUs move 8.3
-samples per cycle. z-order chains at 29.98 cycles move 2.1, just above the
-share, and miss the plan's loop. These figures were measured before release
-1.5 reworked the loop, on RTL that started every builder from the descriptor.
-The steps of the reworked loop are given in "Dependent-CU loop account". The
+2 samples per cycle, which is 32 cycles per 8x8 CU. Independent CUs move 9.9
+samples per cycle, and z-order chains at 17.59 cycles move 3.6, above the
+share, but miss the plan's loop (30.32 cycles in release 1.4, runs r37 and
+r41). The steps of the loop are given in "Dependent-CU loop account", and the
 miss is listed with the definitions of the figures in the Canmore-AMC test
 plan.
 
@@ -1568,7 +1567,27 @@ SLVT cells after placement                                 8,186 (8.2%)    r02
 worst setup slack after placement                          +41.95 ps       r02
 =========================================================  ==============  =====
 
-The estimate missed mainly the cost of held registers. ASAP7 has no flip-flop
+The release 1.5 RTL measures:
+
+=========================================================  ==============  =====
+Figure                                                     Value           Run
+=========================================================  ==============  =====
+cells at synthesis, as the sign-off command counts them    91,734          r45
+cells at synthesis, buffers and ties aside                 91,181          r45
+cells at synthesis, flat, in the flow                      91,742          r45
+registers at synthesis                                     22,678          r45
+area at synthesis, SRAMs included                          22,677.0 um2    r45
+cells after placement, taps included                       103,660         r45
+core filled after placement                                59.4%           r45
+SLVT cells after placement                                 15,089 (14.6%)  r45
+cell area of the final layout                              17,391.7 um2    r45
+=========================================================  ==============  =====
+
+The ceiling is 100,000 cells at synthesis, and the plan's bar for the core
+after placement is 60%. The estimates of release 1.5 for each structure are
+in "Dependent-CU loop account".
+
+The estimate of run r01 missed mainly the cost of held registers. ASAP7 has no flip-flop
 with an enable, so every held bit costs a flop, a multiplexer and an inverter.
 The slack of run r02 is taken at SS with 5% OCV, 27 ps uncertainty, the 10%
 SRAM derate and ideal clocks. The other budgets are:
