@@ -75,3 +75,11 @@ flops (22,678 registers against 20,579). The bench time was taken beside the
 mutant draws and is not comparable with run r41. Coverage misses the default
 arm of the temporal unit's two-bit evaluation state, which no state reaches
 after a reset (pending list).
+
+Its ``rebuilt`` check passed only because the working build still held the
+views of release 1.4, which equalled the committed ones. The first clean
+``make signoff`` of commit b803ccc rebuilt the views of the new layout and
+failed that check on ``views/amc.lef`` and the three Liberty views. It was
+stopped, the views of this layout were committed with ``make views-commit``
+(commit 5e84001, equal in the working and the clean build), and the release
+runs r47 and r48 ran on that commit.
