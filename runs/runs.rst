@@ -55,4 +55,6 @@ r43  732a3d8  GDS, sign-off  +7.1      0    +0.8     1         0    25,827      
 r44  c2fdcbd  CI             -         -    -        -         -    -             CI alone 23 min 49 s; default draw 26/30, 18/20
 r45  c2fdcbd  record run     +27.9     0    +1.2     0         0    25,819        release 1.5 figures recorded: PASS
 r46  c2fdcbd  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
+r47  5e84001  GDS, sign-off  +27.9     0    +1.2     0         0    25,819        clean rebuild of release 1.5: PASS
+r48  5e84001  release run    +27.9     0    +1.2     0         0    25,819        release 1.5: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

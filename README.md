@@ -10,37 +10,37 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit 8e5e241 (release 1.4) rebuilt
-the release 1.3 layout exactly and passed the whole sign-off command (run r42,
-**SIGNOFF PASS**, 30 checks passed), and `signoff run signoff/amc.toml
---release` on that layout gave **SIGNOFF PASS** with the release bars (run
-r41, 30 checks passed, the others not applicable). The table gives the
-targets of the requirements against the measured figures of that layout
-(runs r31, r33 and r41), at the slow corner (SS, 0.63 V, 100 C) for setup and
-the fast corner for hold, with 5% on-chip variation, extracted parasitics and
-the 10% derate on the SRAM views. Testbench figures come from its run
+`make signoff` from a clean checkout of commit 5e84001 (release 1.5) rebuilt
+the layout of run r45 exactly and passed the whole sign-off command (run r47,
+**SIGNOFF PASS**, 30 checks passed),
+and `signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF PASS**
+with the release bars (run r48, 30 checks passed, the others not applicable).
+The table gives the targets of the requirements against the measured figures
+of that layout (run r45), at the slow corner (SS, 0.63 V, 100 C) for setup
+and the fast corner for hold, with 5% on-chip variation, extracted parasitics
+and the 10% derate on the SRAM views. Testbench figures come from its run
 ``+test=workload`` on the testbench's own stimulus.
 
-| target (requirements) | measured, runs r33 and r41 (commits 22f933b and 8e5e241) | |
+| target (requirements) | measured, run r45 (commit c2fdcbd RTL) | |
 |---|---|---|
-| core clock 909 ps, setup at SS | +20.3 ps worst slack (func), +129.4 ps (shift) | met |
-| hold at FF | +3.1 ps worst slack, both modes; 22.0 ps into SRAM inputs (floor 15 ps) | met |
+| core clock 909 ps, setup at SS | +27.9 ps worst slack (func) | met |
+| hold at FF | +1.2 ps worst slack, both modes | met |
 | APB at 200 MHz, asynchronous | crossings listed and bounded to 909 ps; no negative slack | met |
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
-| port registers within 45 ps of the mean clock arrival | 10.7 ps at SS | met |
+| port registers within 45 ps of the mean clock arrival | 12.6 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
-| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.82 cycles (runs r37 and r41); 6.72 to 6.88 at seeds 1 to 6. With picture starts, where CUs wait for the first tiles: 7.90 (7.73 to 10.64 at seeds 1 to 6) | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 30.32 cycles (runs r37 and r41; 29.98 on the earlier stimulus), below the pipe's share of 32 | missed, listed |
-| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 78,172 synthesized, 87,754 placed | under the plan |
-| SLVT at most 35% of cells | 16.6% after placement | met |
-| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 53.8% after placement, 55.1% after routing | met |
+| one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.49 cycles; with picture starts, where CUs wait for the first tiles, 7.68 | met |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 17.59 cycles, worst 25 (30.32 in release 1.4), at the floor of 18 where A1 names the CU in flight | missed after three attempts, listed |
+| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 91,734 synthesized, 103,296 in the final layout | under the plan |
+| SLVT at most 35% of cells | 14.6% after placement | met |
+| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 59.4% after placement (bar 60%), 61% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
-| static IR drop at most 2% per rail | VDD 0.49%, VSS 0.60% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,277 over 32 (`make reports`) | met |
-| power of the workload run below release 1.1 (47.96 mW) | 24.95 mW at TT (run r41; 24.43 mW on the earlier stimulus) | met (estimate) |
+| static IR drop at most 2% per rail | VDD 0.64%, VSS 0.68% | met (estimate) |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,275 over 32 (`make reports`) | met |
+| power of the workload run below release 1.1 (47.96 mW) | 26.27 mW at TT (24.95 mW in release 1.4 on the same stimulus) | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 100% of lines and branches; 29/30 and 19/20 mutants (run r41), 28/30 and 20/20 with `--seed 2`, 26/30 and 19/20 with `--seed 3` (run r40), survivors listed | met |
-| placed netlist equal to the RTL, in CI | proved register by register and gate enable by gate enable, with no bound (`make equiv`, 448 s, run r32; 436 s in CI) | met |
+| coverage and mutants | 99.91% of lines and 99.86% of branches; 26/30 and 18/20 mutants (runs r44 and r45), 28/30 and 19/20 with `--seed 2`, 27/30 and 18/20 with `--seed 3` (run r46), survivors listed | met, listed |
+| placed netlist equal to the RTL, in CI | proved register by register, with no bound (`make equiv`, 76 s in CI, run r44) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -77,10 +77,14 @@ The test command is
 
     make -j 2 ci
 
-which took 22 minutes 54 seconds in a run of `.ci/run` on a clean copy of
-commit 8e5e241 on the project's 15-core machine, beside a sign-off run
-(run r39). The mutant check is the longest part (1,372 s), and `make equiv`
-runs beside it (435 s). `make ci` runs the testbench, coverage and the mutant
+which took 23 minutes 49 seconds in a run of `.ci/run` on a clean copy of
+commit c2fdcbd on the project's 15-core machine with nothing beside it (run
+r44), over the 20 minutes asked. The sign-off command's function checks set
+the length (the testbench build 10 min, the mutants 13 min, on 8 cores), so
+`make ci` now gives them 12 cores. That setting was not timed in a run of
+its own before the release.
+
+`make ci` runs the testbench, coverage and the mutant
 check under the sign-off command, the testbench again in the project's
 simulator with the checks of tag resolution bound in and the cycle account of
 the dependent loop, with the runs that name CUs in flight again from a random
@@ -106,45 +110,75 @@ the checkout.
 
 ## Release 1.5
 
-Release 1.5 is in progress. The dependent-CU loop, the interval from one
-merge index handshake to the next when each 8x8 CU in z-order names the CU
-before it by tag, is being reworked to bring it from 30.32 cycles towards the
-16 of the plan. The figures of release 1.5 will follow its release runs, and
-until then the target table gives those of release 1.4 with the runs that
-made them.
+Release 1.5 is the third attempt at the dependent-CU loop, the interval from
+one merge index handshake to the next when each 8x8 CU in z-order names the
+CU before it by tag. Work that no pending name affects now starts when a CU
+reaches the head of the command queue: CP4 and, where A1 is final, the
+subblock temporal candidate in the temporal unit, and the projection of
+inherited sources in memory or in the row above in their pipes. A source named
+by tag is projected once by the neighbour unit's evaluator from the selection
+in the tag store, and no record is read for it. The selection reaches the
+neighbour unit through a register of its own, the list places its five entries
+in one step with a fallback unit per entry, the sequencer's prefetch starts
+from the temporal result, and temporal evaluations of names overlap. The
+specification gives the loop cycle by cycle ("Dependent-CU loop account"),
+first as planned and then as measured. Function, every result bit, the ports,
+the pin order and the outline are those of release 1.4, and the testbench,
+its reference model and its case file were held fixed.
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| dependent 8x8 interval, worst | 30.32, 44 cycles | 17.59, 25 cycles |
+| independent 8x8 interval | 6.82 cycles | 6.49 cycles |
+| merge index to first MV | 8 cycles | 8 cycles |
+| cells synthesized, final layout | 78,172, 87,754 | 91,734, 103,296 |
+| cell area, utilization placed | 14,923.2 um2, 53.8% | 17,391.7 um2, 59.4% |
+| setup SS, hold FF | +20.3 ps, +3.1 ps | +27.9 ps, +1.2 ps |
+| workload power at TT | 24.95 mW | 26.27 mW |
+| CI, clean clone | 22 min 54 s beside a sign-off run | 23 min 49 s alone (8 cores) |
+
+The record of run r45 gives the loop by z-order position against the paper
+account and release 1.4.
 
 ### Open items
 
-- The dependent-CU loop takes 30.32 cycles on the testbench's own stimulus
-  (29.98 on the earlier one) against the plan's 16 (`signoff/pending`). Two
-  attempts are recorded in run r05. The 22 cycles from a CU's descriptor
-  through the builders, the list and the crossbar to its next index
-  remain, and the path grows by two cycles where a job's centre pass waits
-  (the held-job case).
+- The dependent-CU loop misses the plan's 16 cycles after three attempts:
+  17.59 cycles on the testbench's own stimulus, at its floor of 18 where A1
+  names the CU in flight (A1's evaluation, the two centre passes of the
+  subblock temporal candidate and the temporal unit's pass pipeline). Temporal
+  names of earlier CUs add their evaluations, one every 3 to 4 cycles
+  (`signoff/pending`).
+- Mutant survivors of the frozen testbench on the release RTL, read cycle by
+  cycle in the test plan: 17, 22, 23, 30 and control 96, 106 of the default
+  draw, 0, 23 and control 103 with `--seed 2`, and 11, 18, 22 and control 94,
+  103 with `--seed 3` (`signoff/pending`). 22 and control 106 act only on the
+  loop's cycles, which the testbench does not pin (the loop check in CI fails
+  on 22). Four are stimulus gaps whose cases follow in the next test release,
+  with mutant 27 of the release 1.4 third draw and the APB access cycles after
+  `presetn`, which are printed, not checked.
+- Coverage misses the default arm of the temporal unit's two-bit evaluation
+  state, which no state reaches after a reset (99.91% of lines, 99.86% of
+  branches).
 - Bit-exactness rests on this team's reading of H.266 in the specification.
   It was not compared with a reference decoder.
 - The SRAM views are typical only and have no layout, so SRAM timing, power
   and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
-- Mutant survivors of the release 1.4 testbench, each read cycle by cycle in
-  the test plan: 17 and 102 of the default draw, 0 and 30 with `--seed 2`,
-  and 9, 18, 20, 27 and 102 with `--seed 3` (`signoff/pending`). The third
-  draw's survivors were found after the testbench was frozen.
-- A tag-store enable without `sel_valid`, and the reset terms of the
+- A tag-store enable without its selection valid, and the reset terms of the
   sequencer's header valids, the lane gates, the crossbar's CU fields and
-  the temporal stamp, each dropped alone, pass every run, since no port
-  sequence shows them (`signoff/pending`).
+  the temporal stamp, each dropped alone, passed every run on the release 1.4
+  RTL, since no port sequence shows them; they were not made again on release
+  1.5 (`signoff/pending`).
 - A descriptor that passes one cycle late (F1) is seen by the loop check in
   CI, not by the sign-off command's testbench runs or mutant check.
 - `make equiv` reads the placed netlist, so faults of the later flow stages
   (as in runs r17 and r18) show only in the sign-off command's checks.
-- Hold at FF leaves 3.1 ps at sign-off (a scan link between two free flops,
-  `u_xbar.load_q[26]` to `u_seq.taken_q`) and 22.0 ps into SRAM inputs,
-  whose timing rests on the typical-only views. The repairs aim just above
-  the bar, and the post-route repair stage, not a margin, is what keeps the
-  last endpoints there.
-- Port paths keep 2,273 hold buffers, because the port budgets give every
+- Hold at FF leaves 1.2 ps at sign-off (an APB input, `apb_pwdata[9]` to
+  `u_apb.br_wdata[9]`). The repairs aim just above the bar, and the post-route
+  repair stage, not a margin, is what keeps the last endpoints there.
+- Port paths keep their hold buffers, because the port budgets give every
   input a minimum delay of 0 from the mean clock arrival (integration
   notes, "Port budgets").
+- Workload power rose by 5.3% with the shorter loop and the added registers.
 
 ## Earlier releases
 
