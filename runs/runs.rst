@@ -57,4 +57,5 @@ r45  c2fdcbd  record run     +27.9     0    +1.2     0         0    25,819      
 r46  c2fdcbd  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
 r47  5e84001  GDS, sign-off  +27.9     0    +1.2     0         0    25,819        clean rebuild of release 1.5: PASS
 r48  5e84001  release run    +27.9     0    +1.2     0         0    25,819        release 1.5: PASS
+r49  c9c3569  CI             -         -    -        -         -    -             CI alone at 12 cores: 14 min 49 s, pass
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

@@ -81,8 +81,8 @@ which took 23 minutes 49 seconds in a run of `.ci/run` on a clean copy of
 commit c2fdcbd on the project's 15-core machine with nothing beside it (run
 r44), over the 20 minutes asked. The sign-off command's function checks set
 the length (the testbench build 10 min, the mutants 13 min, on 8 cores), so
-`make ci` now gives them 12 cores. That setting was not timed in a run of
-its own before the release.
+`make ci` now gives them 12 cores, and a run of `.ci/run` on a clean copy of
+commit c9c3569, alone, then passed in 14 minutes 49 seconds (run r49).
 
 `make ci` runs the testbench, coverage and the mutant
 check under the sign-off command, the testbench again in the project's
@@ -135,7 +135,7 @@ its reference model and its case file were held fixed.
 | cell area, utilization placed | 14,923.2 um2, 53.8% | 17,391.7 um2, 59.4% |
 | setup SS, hold FF | +20.3 ps, +3.1 ps | +27.9 ps, +1.2 ps |
 | workload power at TT | 24.95 mW | 26.27 mW |
-| CI, clean clone | 22 min 54 s beside a sign-off run | 23 min 49 s alone (8 cores) |
+| CI, clean clone | 22 min 54 s beside a sign-off run | 23 min 49 s alone at 8 cores (r44), 14 min 49 s at 12 cores (r49) |
 
 The record of run r45 gives the loop by z-order position against the paper
 account and release 1.4.
