@@ -575,7 +575,80 @@
     stim.random_ctu(0, 1, 1'b0);
     stim.random_ctu(1, 1, 1'b0);
     segment_end("CTU starts", 30000);
+    late_selection();
 
+  endtask
+
+  // A merge CU takes its index only after two more CTU starts, the second of
+  // which gives its CPMV bank to a CTU whose affine record lies at the CU's
+  // address. A CU of that CTU names the record in the memory after the late
+  // selection, and its left inherited candidate must come from the record.
+  task automatic late_selection();
+    pic_config cfg;
+    cmd_merge_t cmd;
+    rec_list_t lists[2];
+    int late;
+    cfg = new();
+    cfg.width = 384;
+    cfg.height = 128;
+    cfg.intra_pct = 0;
+    configure(cfg, 8);
+    stim.begin_picture(cfg);
+    stim.ctu_start(0, 0, 1'b1);
+
+    // the late CU: no neighbours, one candidate (the zero candidate), index 400 cycles after its command
+    cmd = '0;
+    cmd.x = POS_W'(0);
+    cmd.y = POS_W'(0);
+    cmd.log2_w = 3'd4;
+    cmd.log2_h = 3'd4;
+    cmd.slice = cfg.slice;
+    cmd.slice.max_cand = 3'd1;
+    cmd.slice.b_slice = 1'b1;
+    cmd.slice.six_param_en = 1'b1;
+    cmd.slice.tmvp_en = 1'b0;
+    cmd.slice.sbtmvp_en = 1'b0;
+    late = stim.serial;
+    stim.next_fixed_index = 0;
+    stim.next_index_delay = 400;
+    void'(stim.place_merge_command(cmd, PICK_FIXED));
+
+    // two CTU starts; the second CTU has the late CU's bank and a record at address 0
+    stim.ctu_start(1, 0, 1'b0);
+    stim.ctu_start(2, 0, 1'b0);
+    for (int list = 0; list < 2; list++) begin
+      lists[list] = stim.random_cpmvs(256, 0, 5, 5, 1'b1, 1'b1, 96);
+      lists[list].ref_idx = 4'(list + 1);
+    end
+    stim.place_record(256, 0, 5, 5, lists[0], lists[1], 1'b1);
+
+    // 20 cycles after the late index, a CU right of the record names it as A1 in the memory
+    cmd = '0;
+    cmd.x = POS_W'(288);
+    cmd.y = POS_W'(0);
+    cmd.log2_w = 3'd4;
+    cmd.log2_h = 3'd4;
+    cmd.slice = cfg.slice;
+    cmd.slice.max_cand = 3'd5;
+    cmd.slice.b_slice = 1'b1;
+    cmd.slice.six_param_en = 1'b1;
+    cmd.slice.tmvp_en = 1'b0;
+    cmd.slice.sbtmvp_en = 1'b0;
+    cmd.nb[NB_A1].state = NB_FINAL;
+    cmd.nb[NB_A1].motion.l0.pred = 1'b1;
+    cmd.nb[NB_A1].motion.l0.mv = mv_of(36, -20);
+    cmd.ih[IH_A1].kind = IH_MEM_CUR;
+    cmd.ih[IH_A1].addr = 8'd0;
+    stim.next_after_index = late;
+    stim.next_gap = 20;
+    stim.next_fixed_index = 0;
+    void'(stim.place_merge_command(cmd, PICK_FIXED));
+    if (stim.picked_origin != ORIGIN_INHERITED || model.last_list[0].kind != CAND_AFFINE6 ||
+        model.last_wb.size() != 2 || model.last_wb[0].ref_idx != 4'd1 || model.last_wb[1].ref_idx != 4'd2 ||
+        !model.last_wb[0].six_param) begin
+      fail("late selection: the model does not take the CU's first entry from the newer CTU's record");
+    end
+    segment_end("late selection after two CTU starts", 20000);
   endtask
 
   // affine fallback thresholds, 18-bit limits, latency of both kinds of selection
@@ -839,7 +912,53 @@
     wb_ready_pct = 100;
     segment_end("writeback back-pressure", 20000);
     $display("wbstall: wb_ready low for 40 cycles across %0d selections", selections + 1);
+    beats_at_port();
 
+  endtask
+
+  // Writeback beats that wait in the writeback port register keep the block
+  // busy: STATUS.idle reads 0 and a PIC_SIZE write is refused.
+  task automatic beats_at_port();
+    cmd_merge_t cmd;
+    logic [31:0] read;
+    bit error;
+    bit dropped;
+    stim.ctu_start(1, 1, 1'b0);
+    segment_end("writeback beats at the port: CTU start", 20000);
+    cmd = '0;
+    cmd.x = POS_W'(144);
+    cmd.y = POS_W'(144);
+    cmd.log2_w = 3'd4;
+    cmd.log2_h = 3'd4;
+    cmd.slice = stim.cfg.slice;
+    cmd.slice.max_cand = 3'd1;
+    cmd.slice.b_slice = 1'b1;
+    cmd.slice.sbtmvp_en = 1'b0;
+    cmd.slice.tmvp_en = 1'b0;
+    wb_ready_pct = 0;
+    stim.next_fixed_index = 0;
+    void'(stim.place_merge_command(cmd, PICK_FIXED));
+    if (model.last_wb.size() != 2) begin
+      fail($sformatf("writeback beats at the port: the zero candidate gives %0d writeback beats, not 2",
+                     model.last_wb.size()));
+    end
+    `AMC_WAIT(wb_valid && model.expected_mv.size() == 0, 2000, "writeback beats at the port: MV beats taken")
+    wait_cycles(50);
+    apb_access(1'b0, REG_STATUS, '0, read, error, dropped);
+    if (error || dropped || read[0] !== 1'b0) begin
+      fail($sformatf("writeback beats at the port: STATUS reads %h (pslverr %b, dropped %b), idle not 0",
+                     read, error, dropped));
+    end
+    apb_access(1'b1, REG_PIC_SIZE, pic_value, read, error, dropped);
+    if (!error || dropped) begin
+      fail("writeback beats at the port: PIC_SIZE write was not refused with PSLVERR");
+    end
+    if (!wb_valid || model.expected_wb.size() != 2) begin
+      fail("writeback beats at the port: a beat left while wb_ready was low");
+    end
+    wb_ready_pct = 100;
+    segment_end("writeback beats at the port", 20000);
+    reg_check(REG_PIC_SIZE, pic_value, "PIC_SIZE after writeback beats at the port");
   endtask
 
   task automatic test_tiles();
