@@ -296,7 +296,7 @@ TABLE      0x100 to     RW      [14:0] scale_entry_t                     0
 Bits not listed read 0 and ignore writes, so bit 15 of a table entry reads
 0. A write to STATUS is ignored and ends OKAY. CTRL.enable opens the command
 port. STATUS.idle is 1 when no command, CU, output, writeback beat or tile
-transfer is in the block.
+transfer is in the block, its port registers included.
 PIC_SIZE must be written while STATUS.idle is 1, and a write at any other time
 ends with PSLVERR and no effect. An error flag is set by the event named in
 "Errors" and cleared by writing 1. A flag set in the same cycle as its clear
@@ -367,6 +367,13 @@ follows.
      - The record is written after all earlier merge CUs have left the
        neighbour unit and the builders, so those CUs read the memory as it
        was before the record and later CUs read the record.
+   * - Selection record against a newer CTU's records
+     - An affine selection writes its record into the bank of its stamp only
+       while that bank belongs to its CTU or to the CTU after it. Where two
+       CTU starts were accepted after the CU before its selection, the bank
+       holds a newer CTU's records, and the selection writes nothing there;
+       its writeback beats are sent as usual. Records of a newer CTU are
+       therefore never overwritten by an earlier CU, however late its index.
    * - Record write against an inherited read of the same address
      - The record is written in the cycle in which the CU's selection is
        released to the neighbour unit and before its first writeback beat.

@@ -852,7 +852,14 @@ and affine record uses the bank of its stamp.
 
 Records are written in two ways. An affine selection writes both lists
 (including a list with ``pred`` 0) in cycle 3 of its expansion, before its
-first writeback beat is offered. An affine record command is written once no
+first writeback beat is offered, unless its bank has passed to a newer CTU:
+the second CTU start after the CU gives the CU's bank to the new CTU, and
+the selection then leaves that CTU's records in place. The writeback unit
+counts, per bank, the merge CUs that have entered the neighbour unit and
+are not yet selected, and at a CTU start marks those of the bank it passes
+as stale; CUs are selected in the order in which they entered, so the next
+selections of that bank are the stale ones. Such a CU lies two CTUs back,
+and no inherited source can name it in memory. An affine record command is written once no
 earlier merge CU is still in the neighbour unit and neither inherited pipe has
 a record read outstanding, because a CTU start may have made the bank that
 such a CU reads the current bank. Its fields are stored as given, without the

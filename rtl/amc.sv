@@ -238,6 +238,9 @@ module amc
   logic raw_cpmv_bank;
   col_stamp_t raw_col_stamp;
   logic raw_ctu_first;
+  logic cu_enter;
+  logic bank_pass;
+  logic bank_pass_bank;
   logic cmd_in_idle;
   logic cu_stamp;
   logic front_idle;
@@ -274,6 +277,9 @@ module amc
     .raw_cpmv_bank  (raw_cpmv_bank),
     .raw_col_stamp  (raw_col_stamp),
     .raw_ctu_first  (raw_ctu_first),
+    .cu_enter       (cu_enter),
+    .bank_pass      (bank_pass),
+    .bank_pass_bank (bank_pass_bank),
     .cu_accept      (bank_cu_accept),
     .cu_accept_bank (bank_cu_accept_bank),
     .cu_stamp       (cu_stamp),
@@ -766,6 +772,10 @@ module amc
     .chosen_info         (chosen_info),
     .chosen_cand         (chosen_cand[LANES]),
     .wb_can_take         (wb_can_take),
+    .cu_enter            (cu_enter),
+    .cu_enter_bank       (raw_cpmv_bank),
+    .bank_pass           (bank_pass),
+    .bank_pass_bank      (bank_pass_bank),
     .wb_valid            (wb_i_valid),
     .wb_ready            (wb_i_ready),
     .wb_data             (wb_i_data),
@@ -837,6 +847,10 @@ module amc
     .rdata   (cpmv_rdata[3])
   );
 
-  assign core_idle = cmd_in_idle & temporal_idle & seq_idle & mv_out_idle & wb_idle & ~raw_valid & ~desc_valid & list_idle;
+  // the port registers count as part of the block: a command beat waits in its
+  // register for a cycle, and writeback beats, tile requests and responses
+  // can wait in theirs for as long as their handshake takes
+  assign core_idle = cmd_in_idle & temporal_idle & seq_idle & mv_out_idle & wb_idle & ~raw_valid & ~desc_valid & list_idle &
+                     ~cmd_q_valid & ~wb_port_valid & ~colreq_port_valid & ~colrsp_q_valid;
 
 endmodule

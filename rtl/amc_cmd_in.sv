@@ -33,6 +33,10 @@ module amc_cmd_in
   output col_stamp_t raw_col_stamp,
   output logic raw_ctu_first,
 
+  output logic cu_enter,
+  output logic bank_pass,
+  output logic bank_pass_bank,
+
   output logic cu_accept,
   output logic cu_accept_bank,
   output logic cu_stamp,
@@ -240,6 +244,12 @@ module amc_cmd_in
   assign rec_take = rec_wr_valid & rec_wr_ready;
   assign raw_take = raw_valid_q & raw_ready;
   assign head_pop = ctu_take | rec_take | raw_take;
+
+  // a merge CU enters the neighbour unit with its bank stamp, and a CTU start
+  // passes the bank that the CTU before the current one held to the new CTU
+  assign cu_enter = raw_take;
+  assign bank_pass = ctu_take;
+  assign bank_pass_bank = ~cpmv_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

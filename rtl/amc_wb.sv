@@ -9,6 +9,11 @@ module amc_wb
   input  cand_t chosen_cand,
   output logic wb_can_take,
 
+  input  logic cu_enter,
+  input  logic cu_enter_bank,
+  input  logic bank_pass,
+  input  logic bank_pass_bank,
+
   output logic wb_valid,
   input  logic wb_ready,
   output logic [127:0] wb_data,
@@ -63,8 +68,49 @@ module amc_wb
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // CUs of each CPMV bank that have entered the neighbour unit and are not yet
+  // selected, and of these the ones whose bank a later CTU start has passed to
+  // a newer CTU. CUs are selected in the order in which they entered, so the
+  // oldest open CUs of a bank are its stale ones, and the record of a stale
+  // CU is not written: it would overwrite the newer CTU's records, and no
+  // later CU can name it in the memory. At most seven CUs are open (four in
+  // the list's information queue, two in list slots, one between its slot's
+  // release and its selection), so four bits do not wrap.
+  logic [1:0][3:0] open_count;
+  logic [1:0][3:0] stale_count;
+  logic select_stale;
+
+  assign select_stale = stale_count[chosen_info.cpmv_bank] != 4'd0;
+
+  logic [1:0] bank_enter;
+  logic [1:0] bank_leave;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_enter[bank] = cu_enter & (cu_enter_bank == 1'(bank));
+      bank_leave[bank] = chosen_valid & (chosen_info.cpmv_bank == 1'(bank));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= '0;
+      stale_count <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        open_count[bank] <= open_count[bank] + {3'd0, bank_enter[bank]} - {3'd0, bank_leave[bank]};
+        if (bank_pass & (bank_pass_bank == 1'(bank))) begin
+          stale_count[bank] <= open_count[bank] - {3'd0, bank_leave[bank]};
+        end else if (bank_leave[bank] & (stale_count[bank] != 4'd0)) begin
+          stale_count[bank] <= stale_count[bank] - 4'd1;
+        end
+      end
+    end
+  end
+
   // CPMV memory arbitration: selection records, record commands, left reads, above reads
   logic six_param;
+  logic select_cu;
   logic select_write;
   logic record_take;
   logic left_take;
@@ -77,7 +123,8 @@ module amc_wb
   record_t write_l1;
 
   assign six_param = chosen_cand.kind == CAND_AFFINE6;
-  assign select_write = chosen_valid & (chosen_cand.kind != CAND_TEMPORAL);
+  assign select_cu = chosen_valid & (chosen_cand.kind != CAND_TEMPORAL);
+  assign select_write = select_cu & ~select_stale;
   assign rec_wr_ready = ~select_write;
   assign left_rd_ready = ~select_write & ~rec_wr_valid;
   assign above_rd_ready = ~select_write & ~rec_wr_valid & ~left_rd_valid;
@@ -161,7 +208,7 @@ module amc_wb
   assign beat_list = ~pending_l0;
   assign wb_valid = pending_l0 | pending_l1;
   assign push = wb_valid & wb_ready;
-  assign arriving = select_write & (chosen_cand.l0.pred | chosen_cand.l1.pred);
+  assign arriving = select_cu & (chosen_cand.l0.pred | chosen_cand.l1.pred);
   assign pending_after = (pending_l0 & pending_l1) | (wb_valid & ~push);
   assign wb_can_take = ~arriving & ~pending_after;
 
@@ -169,7 +216,7 @@ module amc_wb
     if (!rst_n) begin
       pending_l0 <= 1'b0;
       pending_l1 <= 1'b0;
-    end else if (select_write) begin
+    end else if (select_cu) begin
       pending_l0 <= chosen_cand.l0.pred;
       pending_l1 <= chosen_cand.l1.pred;
     end else if (push) begin
