@@ -80,7 +80,10 @@ Commands
 
 A command is one to four beats on the command port. Beat k carries bits
 ``[256k + 255 : 256k]`` of the command, and the opcode lies in bits [1:0] of
-beat 0. The beats of one command are consecutive transfers.
+beat 0. The beats of one command are consecutive transfers. Pad and reserved
+bits of commands and collocated words, the ``addr`` of IH_NONE, the
+``ref_idx`` and ``mv`` of a list whose ``pred`` is 0, and the above-row model
+when no inherited source is IH_ABOVE_ROW are ignored.
 
 ``cmd_ready`` closes at a command boundary while CTRL.enable is 0. A command
 whose first beat was taken at the pins is taken whole, and commands already
@@ -265,7 +268,8 @@ Bits      Content
 A word with ``pred`` 0 means that list is not used at that block, and a block
 with both ``pred`` 0 is intra or unavailable. ``ref_id`` (0 to 31) is the
 collocated reference that selects the scale-table entry. A beat is written in
-two cycles, so the block takes at most one beat every two cycles.
+two cycles, so the block writes at most one beat every two cycles. Its port
+register can take beats in consecutive cycles while it has room.
 
 Registers
 =========
@@ -330,7 +334,8 @@ count of a CU includes it from two cycles after its last command beat, and a
 write that reaches the core before then is performed. That CU then uses the new entry,
 because its temporal candidates are derived later. The mode value 3 acts as
 SCALE_NONE. Firmware loads the next slice's factors into the bank that is not
-in use.
+in use. A slice's bank must keep its factors until the slice's last CU has
+finished expanding.
 
 Ordering and shared resources
 =============================

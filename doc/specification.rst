@@ -567,7 +567,8 @@ Cycle  Stage
        issued (centre positions for a list with its fallback flag set), CPMV
        record written for an affine selection, selection valid at the
        neighbour unit and written to the tag store at the end of the cycle
-4      products registered, writeback beats offered from this cycle on
+4      products registered, writeback beats offered to the port register
+       from this cycle on, valid on ``wb_valid`` from cycle 5
 5      sums registered
 6      round and clip to 18 bits, lane output register
 7      beat packing
@@ -903,8 +904,9 @@ right tile, or marks either as absent. The rules are:
 * A CTU start names the CTU's own tile and, unless it lies past the picture's
   right edge, the right tile. A picture start drops every held tile first.
 * A named tile that a buffer already holds keeps its buffer. A new own tile
-  goes to the buffer that does not hold the right tile, and a new right tile
-  goes to the other buffer. The first CTU of a picture or of a row therefore
+  goes to the buffer that does not hold the right tile, or to either buffer
+  when the right tile is not held, and a new right tile goes to the other
+  buffer. The first CTU of a picture or of a row therefore
   requests its own tile and the right one, and other CTUs request only the
   right one.
 * A CTU start is accepted only when no buffer that must take a new tile still
@@ -999,8 +1001,9 @@ rst_n alone      cleared: commands in assembly, descriptors, tags     keeps runn
                  outstanding tile requests, stamps, bank select,
                  CTRL, PIC_SIZE, ERROR, tables (to 0), bank counts,
                  bridge's core end
-presetn alone    keeps running, with the bridge's core end cleared,   cleared, and a transfer in progress is dropped
-                 and keeps every register, table and list
+presetn alone    keeps running, with the bridge's core end cleared,   cleared. A transfer in progress gets no response,
+                 and keeps every register, table and list             and a write whose access phase has begun may
+                                                                      already have taken effect.
 both             cleared                                              cleared
 ===============  ===================================================  ===================================================
 

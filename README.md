@@ -30,7 +30,7 @@ and the 10% derate on the SRAM views. Testbench figures come from its run
 | port registers within 45 ps of the mean clock arrival | 12.6 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
 | one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.49 cycles; with picture starts, where CUs wait for the first tiles, 7.68 | met |
-| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 17.59 cycles, worst 25 (30.32 in release 1.4), at the floor of 18 where A1 names the CU in flight | missed after three attempts, listed |
+| z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 17.59 cycles (30.32 in release 1.4), at the floor of 18 where A1 names the CU in flight; worst 25 in the workload run, growing with the naming CU's names of CUs with temporal selections (27 on the depchain run's chain, specification "Measured loop") | missed after three attempts, listed |
 | about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 91,734 synthesized, 103,296 in the final layout | under the plan |
 | SLVT at most 35% of cells | 14.6% after placement | met |
 | outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 59.4% after placement (bar 60%), 61% after routing | met |
