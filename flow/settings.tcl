@@ -149,13 +149,14 @@ set route_sram_hold_margin 26
 
 # routing
 # global routing keeps more room on the crowded lower layers, which the
-# detailed router needs for pin access. M4 keeps only 5%, because the one
-# overflow left at 10% was a horizontal track over the crossbar at the core
-# centre, and the detailed router had cleared that area with no violations
-# when it was given the room. M6 holds no pins and keeps none: at 5% a fresh
-# route after the repairs left one track over the reserve beside the west
-# pin edge of an SRAM, with the tracks themselves free.
-set route_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+# detailed router needs for pin access. M4 and M6 hold no cell pins and keep
+# none: at 10% and then 5% on M4 the one overflow left was a horizontal track
+# over the crossbar at the core centre, one track over the reserve with the
+# tracks themselves free, and the detailed router had cleared that area with
+# no violations when it was given the room; at 5% on M6 a fresh route after
+# the repairs left one track over the reserve beside the west pin edge of an
+# SRAM, with the tracks free.
+set route_adjustments {M2 0.25 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
 # over the SRAMs, where the release 1.5 netlist left one M2 edge one track over
 # the reserve with its tracks free
 set macro_route_adjustments {M2 0.0}
