@@ -10,6 +10,114 @@ layout both gave **SIGNOFF PASS**. Figures are given with the runs that made
 them, and the record of each run in ``runs/`` gives its details. The present
 release and its open items are given in the README.
 
+Release 1.5
+===========
+
+Release 1.5 is commit 5e84001 (RTL as of c2fdcbd, with the views of its
+layout). ``make signoff`` from a clean checkout of it rebuilt the layout of the
+record run r45 exactly and gave **SIGNOFF PASS** (run r47, 30 checks passed),
+and ``signoff run signoff/amc.toml --release`` on the same layout gave
+**SIGNOFF PASS** with the release bars (run r48, 30 checks passed, release
+true). The commits after 5e84001 change only the README, the run records and
+the layout picture. The record of run r45 gives the loop by z-order position.
+
+Release 1.5 is the third attempt at the dependent-CU loop, the interval from
+one merge index handshake to the next when each 8x8 CU in z-order names the
+CU before it by tag. Work that no pending name affects now starts when a CU
+reaches the head of the command queue: CP4 and, where A1 is final, the
+subblock temporal candidate in the temporal unit, and the projection of
+inherited sources in memory or in the row above in their pipes. A source named
+by tag is projected once by the neighbour unit's evaluator from the selection
+in the tag store, and no record is read for it. The selection reaches the
+neighbour unit through a register of its own, the list places its five entries
+in one step with a fallback unit per entry, the sequencer's prefetch starts
+from the temporal result, and temporal evaluations of names overlap. The
+specification gives the loop cycle by cycle ("Dependent-CU loop account"),
+first as planned and then as measured. Function, every result bit, the ports,
+the pin order and the outline are those of release 1.4, and the testbench,
+its reference model and its case file were held fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - dependent 8x8 interval, worst
+     - 30.32, 44 cycles
+     - 17.59, 25 cycles
+   * - independent 8x8 interval
+     - 6.82 cycles
+     - 6.49 cycles
+   * - merge index to first MV
+     - 8 cycles
+     - 8 cycles
+   * - cells synthesized, final layout
+     - 78,172, 87,754
+     - 91,734, 103,296
+   * - cell area, utilization placed
+     - 14,923.2 um2, 53.8%
+     - 17,391.7 um2, 59.4%
+   * - setup SS, hold FF
+     - +20.3 ps, +3.1 ps
+     - +27.9 ps, +1.2 ps
+   * - workload power at TT
+     - 24.95 mW
+     - 26.27 mW
+   * - CI, clean clone
+     - 22 min 54 s beside a sign-off run
+     - 23 min 49 s alone at 8 cores (r44), 14 min 49 s at 12 cores (r49)
+
+
+The record of run r45 gives the loop by z-order position against the paper
+account and release 1.4.
+
+Open at release 1.5
+-------------------
+
+- The dependent-CU loop misses the plan's 16 cycles after three attempts:
+  17.59 cycles on the testbench's own stimulus, at its floor of 18 where A1
+  names the CU in flight (A1's evaluation, the two centre passes of the
+  subblock temporal candidate and the temporal unit's pass pipeline). Temporal
+  names of earlier CUs add their evaluations, one every 3 to 4 cycles
+  (``signoff/pending``).
+- Mutant survivors of the frozen testbench on the release RTL, read cycle by
+  cycle in the test plan: 17, 22, 23, 30 and control 96, 106 of the default
+  draw, 0, 23 and control 103 with ``--seed 2``, and 11, 18, 22 and control 94,
+  103 with ``--seed 3`` (``signoff/pending``). 22 and control 106 act only on the
+  loop's cycles, which the testbench does not pin (the loop check in CI fails
+  on 22). Four are stimulus gaps whose cases follow in the next test release,
+  with mutant 27 of the release 1.4 third draw and the APB access cycles after
+  ``presetn``, which are printed, not checked.
+- Coverage misses the default arm of the temporal unit's two-bit evaluation
+  state, which no state reaches after a reset (99.91% of lines, 99.86% of
+  branches).
+- Bit-exactness rests on this team's reading of H.266 in the specification.
+  It was not compared with a reference decoder.
+- The SRAM views are typical only and have no layout, so SRAM timing, power
+  and IR figures are estimates, and DRC and LVS see the SRAMs as their pins.
+- A tag-store enable without its selection valid, and the reset terms of the
+  sequencer's header valids, the lane gates, the crossbar's CU fields and
+  the temporal stamp, each dropped alone, passed every run on the release 1.4
+  RTL, since no port sequence shows them; they were not made again on release
+  1.5 (``signoff/pending``).
+- A descriptor that passes one cycle late (F1) is seen by the loop check in
+  CI, not by the sign-off command's testbench runs or mutant check.
+- ``make equiv`` reads the placed netlist, so faults of the later flow stages
+  (as in runs r17 and r18) show only in the sign-off command's checks.
+- Hold at FF leaves 1.2 ps at sign-off (an APB input, ``apb_pwdata[9]`` to
+  ``u_apb.br_wdata[9]``). The repairs aim just above the bar, and the post-route
+  repair stage, not a margin, is what keeps the last endpoints there.
+- Port paths keep their hold buffers, because the port budgets give every
+  input a minimum delay of 0 from the mean clock arrival (integration
+  notes, "Port budgets").
+- Workload power rose by 5.3% with the shorter loop and the added registers.
+
+- Found after the release and mended in release 1.6: a merge CU selected
+  after two later CTU starts overwrote an affine record of the newer CTU in
+  the CPMV memory, and STATUS.idle read 1 (so PIC_SIZE writes were performed)
+  while writeback beats waited in the writeback port register.
+
 Release 1.4
 ===========
 

@@ -160,7 +160,11 @@ also passed on the release 1.5 RTL in run r44.
      - A CTU start in the cycle after the last CU's index, with an affine CU
        of the right column inherited by the next CTU, a 64x64 temporal CU
        still expanding at the next CTU start, and a CU waiting for its index
-       while the next CTU's first CU needs the new tile for CP4.
+       while the next CTU's first CU needs the new tile for CP4. A merge CU
+       whose index comes after two more CTU starts and an affine record of
+       the newest CTU at its address, then a CU of that CTU that names the
+       record in the memory and must take its left inherited entry from it
+       (on the release 1.5 RTL the late selection overwrote the record).
      - ``index_to_mv_cycles``
      - R2, S2
      - pass
@@ -176,7 +180,10 @@ also passed on the release 1.5 RTL in run r44.
    * - ``+test=wbstall``
      - ``wb_ready`` low for 40 cycles across three selections with
        ``mv_ready`` high. Each record once and in order, and a constant
-       latency.
+       latency. Two writeback beats held in the writeback port register by
+       ``wb_ready`` low: STATUS.idle reads 0 and a PIC_SIZE write ends with
+       PSLVERR and no effect (on the release 1.5 RTL STATUS read 1 and the
+       write was performed).
      - ``index_to_mv_cycles``
      - R4
      - pass
