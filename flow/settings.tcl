@@ -166,9 +166,12 @@ set route_antenna_margin 10
 
 # post-route repair
 # slack in ps that the repair on extracted parasitics aims at, the sign-off bar
-# of 0 plus the amount by which this timing read the release 1.2 layout better
-# than sign-off did (hold 0.7 ps at FF); setup read 8.0 ps worse and keeps the bar
-set post_route_hold_target 1
+# of 0 plus the amount by which this timing read a layout better than sign-off
+# did: hold 0.7 ps at FF on the release 1.2 layout, and 1.0 ps on the first
+# layout of release 1.6 (1.1 ps here against 0.1 ps at sign-off, on
+# u_temporal.assembly_l1[12] to u_temporal.out_l1[12]); setup read 8.0 ps
+# worse on release 1.2 and keeps the bar
+set post_route_hold_target 2
 set post_route_setup_target 0
 
 # finishing
