@@ -10,12 +10,13 @@ specification and the function in the Canmore-AMC specification.
 
 All figures below are from the release 1.3 layout (commit 22f933b), built in
 run r31 and signed off with its figures recorded in run r33, unless another
-run is named. Positions are in um from the die's south-west corner. Release
-1.5 placed and routed the block again on the same outline, pins and pin
-order. Its timing, utilization, IR drop and power are in run r45 (setup
-+27.9 ps at SS, hold +1.2 ps at FF, port registers within 12.6 ps of the mean
-clock arrival at SS, 61% after routing), and the figures of the hold repair,
-the clock tree and the views below were not taken again on it.
+run is named. Positions are in um from the die's south-west corner. Releases
+1.5 and 1.6 placed and routed the block again on the same outline, pins and
+pin order. The timing, utilization, IR drop and power of release 1.6 are in
+run r52 (setup +26.8 ps at SS, hold +2.7 ps at FF, port registers within
+11.5 ps of the mean clock arrival at SS, IR drop 0.45% and 0.47%, 61% after
+routing), and the figures of the hold repair, the clock tree and the views
+below were not taken again on either.
 
 Outline
 =======

@@ -1068,6 +1068,14 @@ default       26 of 30, 1 proved equivalent  18 of 20                       17, 
 Every draw passes the command's limits (85% of the general set, 70% of the
 control set). The survivors are read under "Survivors of release 1.5".
 
+Release 1.6 added the writeback unit's per-bank counts of open CUs and the
+port registers' terms of the block's idle, and the two cases of the
+CTU-start and writeback runs. On its RTL the three draws picked the same
+mutants and left the same survivors (runs r51, r52 and r53), with coverage
+at 2,141 of 2,143 lines and 743 of 744 branches (the same ``default``
+branch); the third draw numbers control survivor 103 as 102. The readings
+under "Survivors of release 1.5" stand for them.
+
 Surviving mutants
 -----------------
 

@@ -58,4 +58,8 @@ r46  c2fdcbd  RTL checks     -         -    -        -         -    -           
 r47  5e84001  GDS, sign-off  +27.9     0    +1.2     0         0    25,819        clean rebuild of release 1.5: PASS
 r48  5e84001  release run    +27.9     0    +1.2     0         0    25,819        release 1.5: PASS
 r49  c9c3569  CI             -         -    -        -         -    -             CI alone at 12 cores: 14 min 49 s, pass
+r50  e41cfb8  route          -         -    -        1         -    -             first 1.6 layout: one track over the M4 reserve
+r51  ae6fea5  GDS, checks    +26.8     0    +0.1     0         0    -             no M4 reserve; function checks, equiv: pass
+r52  01a60a2  record run     +26.8     0    +2.7     0         0    25,831        release 1.6 figures recorded: PASS
+r53  01a60a2  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================
