@@ -62,4 +62,6 @@ r50  e41cfb8  route          -         -    -        1         -    -           
 r51  ae6fea5  GDS, checks    +26.8     0    +0.1     0         0    -             no M4 reserve; function checks, equiv: pass
 r52  01a60a2  record run     +26.8     0    +2.7     0         0    25,831        release 1.6 figures recorded: PASS
 r53  01a60a2  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
+r54  608d09e  GDS, sign-off  +26.8     0    +2.7     0         0    25,831        clean rebuild of release 1.6: PASS
+r55  608d09e  release run    +26.8     0    +2.7     0         0    25,831        release 1.6: PASS
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

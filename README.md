@@ -10,37 +10,37 @@ ASAP7 macro with eight SRAMs, clocked at 909 ps.
 
 ![amc after routing: cells coloured by unit, SRAMs hatched along the south edge, pin groups named in cyan, M9 straps](doc/amc_layout.png)
 
-`make signoff` from a clean checkout of commit 5e84001 (release 1.5) rebuilt
-the layout of run r45 exactly and passed the whole sign-off command (run r47,
-**SIGNOFF PASS**, 30 checks passed),
-and `signoff run signoff/amc.toml --release` on that layout gave **SIGNOFF PASS**
-with the release bars (run r48, 30 checks passed, the others not applicable).
-The table gives the targets of the requirements against the measured figures
-of that layout (run r45), at the slow corner (SS, 0.63 V, 100 C) for setup
-and the fast corner for hold, with 5% on-chip variation, extracted parasitics
-and the 10% derate on the SRAM views. Testbench figures come from its run
-``+test=workload`` on the testbench's own stimulus.
+`make signoff` from a clean checkout of commit 608d09e (release 1.6) rebuilt
+the layout of the record run r52 exactly and passed the whole sign-off
+command (run r54, **SIGNOFF PASS**, 30 checks passed), and `signoff run
+signoff/amc.toml --release` on that layout gave **SIGNOFF PASS** with the
+release bars (run r55, 30 checks passed, the others not applicable). The table gives the targets of the requirements against
+the measured figures of that layout (record run r52), at the slow corner (SS,
+0.63 V, 100 C) for setup and the fast corner for hold, with 5% on-chip
+variation, extracted parasitics and the 10% derate on the SRAM views.
+Testbench figures come from its run ``+test=workload`` on the testbench's own
+stimulus.
 
-| target (requirements) | measured, run r45 (commit c2fdcbd RTL) | |
+| target (requirements) | measured, run r52 (commit 608d09e) | |
 |---|---|---|
-| core clock 909 ps, setup at SS | +27.9 ps worst slack (func) | met |
-| hold at FF | +1.2 ps worst slack, both modes | met |
+| core clock 909 ps, setup at SS | +26.8 ps worst slack (func) | met |
+| hold at FF | +2.7 ps worst slack, both modes | met |
 | APB at 200 MHz, asynchronous | crossings listed and bounded to 909 ps; no negative slack | met |
 | port budgets (365, 410, 500 ps, APB 2.5 ns) | held by the sign-off timing of every mode and corner | met |
-| port registers within 45 ps of the mean clock arrival | 12.6 ps at SS | met |
+| port registers within 45 ps of the mean clock arrival | 11.5 ps at SS | met |
 | merge index to first MV: at most 9 cycles, the same for every CU | 8 cycles for every CU | met |
 | one 8x8 CU accepted every 8 cycles (independent CUs, steady state) | 6.49 cycles; with picture starts, where CUs wait for the first tiles, 7.68 | met |
 | z-order 8x8 CUs naming the previous CU (plan: 16 cycles) | 17.59 cycles (30.32 in release 1.4), at the floor of 18 where A1 names the CU in flight; worst 25 in the workload run, growing with the naming CU's names of CUs with temporal selections (27 on the depchain run's chain, specification "Measured loop") | missed after three attempts, listed |
-| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 91,734 synthesized, 103,296 in the final layout | under the plan |
-| SLVT at most 35% of cells | 14.6% after placement | met |
-| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 59.4% after placement (bar 60%), 61% after routing | met |
+| about 50,000 cells (plan 100,000, size check at 1.5 times: 150,000) | 91,912 synthesized, 103,218 in the final layout | under the plan |
+| SLVT at most 35% of cells | 15.3% after placement | met |
+| outline about 1.6:1, long side north, 54% start, die at most 44,600 um2 | 265.5 x 167.7 um die (44,519 um2), 59.5% after placement (bar 60%), 61% after routing | met |
 | signals on M1 to M7, power on M8 and M9 | routing check passed | met |
-| static IR drop at most 2% per rail | VDD 0.64%, VSS 0.68% | met (estimate) |
-| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,275 over 32 (`make reports`) | met |
-| power of the workload run below release 1.1 (47.96 mW) | 26.27 mW at TT (24.95 mW in release 1.4 on the same stimulus) | met (estimate) |
+| static IR drop at most 2% per rail | VDD 0.45%, VSS 0.47% | met (estimate) |
+| no register feeding the crossbar or lanes over 32 sinks after routing | none of 6,275 over 32 (`make fanout-report`) | met |
+| power of the workload run below release 1.1 (47.96 mW) | 26.27 mW at TT (26.27 mW in release 1.5 on the same stimulus) | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
-| coverage and mutants | 99.91% of lines and 99.86% of branches; 26/30 and 18/20 mutants (runs r44 and r45), 28/30 and 19/20 with `--seed 2`, 27/30 and 18/20 with `--seed 3` (run r46), survivors listed | met, listed |
-| placed netlist equal to the RTL, in CI | proved register by register, with no bound (`make equiv`, 76 s in CI, run r44) | met |
+| coverage and mutants | 99.91% of lines and 99.87% of branches; 26/30 and 18/20 mutants (runs r51 and r52), 28/30 and 19/20 with `--seed 2`, 27/30 and 18/20 with `--seed 3` (run r53), survivors listed | met, listed |
+| placed netlist equal to the RTL, in CI | proved register by register, with no bound (`make equiv`, 864 s beside other runs, run r51) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
@@ -108,37 +108,53 @@ starts at seeds 1 to 6, the comparison of both simulators
 layout. Results go to `build/`, which is best made a link to a folder outside
 the checkout.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the third attempt at the dependent-CU loop, the interval from
-one merge index handshake to the next when each 8x8 CU in z-order names the
-CU before it by tag. Work that no pending name affects now starts when a CU
-reaches the head of the command queue: CP4 and, where A1 is final, the
-subblock temporal candidate in the temporal unit, and the projection of
-inherited sources in memory or in the row above in their pipes. A source named
-by tag is projected once by the neighbour unit's evaluator from the selection
-in the tag store, and no record is read for it. The selection reaches the
-neighbour unit through a register of its own, the list places its five entries
-in one step with a fallback unit per entry, the sequencer's prefetch starts
-from the temporal result, and temporal evaluations of names overlap. The
-specification gives the loop cycle by cycle ("Dependent-CU loop account"),
-first as planned and then as measured. Function, every result bit, the ports,
-the pin order and the outline are those of release 1.4, and the testbench,
-its reference model and its case file were held fixed.
+Release 1.6 mends two faults of the release 1.5 RTL, found after that
+release, and lays the block out again. Nothing else in the function changed.
 
-| figure | release 1.4 | release 1.5 |
+- A merge CU whose index came after two later CTU starts wrote its record
+  into the bank of its stamp, which by then held a newer CTU's records, and
+  overwrote them; a later CU that named such a record read the late CU's
+  record instead. The writeback unit now counts, per CPMV bank, the merge
+  CUs not yet selected, a CTU start marks those of the bank it passes to the
+  new CTU as stale, and a stale selection writes no record (interface
+  specification, "Ordering and shared resources").
+- STATUS.idle read 1, and a PIC_SIZE write was performed, while writeback
+  beats waited in the writeback port register. The block's idle now also
+  requires the command, writeback, tile request and tile response port
+  registers to be empty.
+
+Each fault has a case in the testbench (the runs `ctu` and `wbstall`), and
+each case failed on the release 1.5 RTL (commit 584feae) and passes on this
+one. The layout is a new run of the flow, not an ECO, with two settings
+changed: global routing keeps no reserve on M4, where the first layout was
+one track over the 5% reserve above the crossbar with the tracks free, and
+the post-route repair aims hold at 2 ps, because sign-off read that layout's
+hold 1.0 ps below the flow's own timing. No ECO script or patch was used.
+
+`make signoff` from a clean checkout of commit 608d09e rebuilt the layout of
+the record run r52 exactly and gave **SIGNOFF PASS** (run r54, 30 checks
+passed), and `signoff run signoff/amc.toml --release` on that layout gave
+**SIGNOFF PASS** with the release bars (run r55). The commits after 608d09e
+change only the README, the run records, the pending list, the documents and
+the layout picture.
+
+| figure | release 1.5 | release 1.6 |
 |---|---|---|
-| dependent 8x8 interval, worst | 30.32, 44 cycles | 17.59, 25 cycles |
-| independent 8x8 interval | 6.82 cycles | 6.49 cycles |
+| dependent 8x8 interval, worst (workload run) | 17.59, 25 cycles | 17.59, 25 cycles |
+| independent 8x8 interval, with picture starts | 6.49, 7.68 cycles | 6.49, 7.68 cycles |
 | merge index to first MV | 8 cycles | 8 cycles |
-| cells synthesized, final layout | 78,172, 87,754 | 91,734, 103,296 |
-| cell area, utilization placed | 14,923.2 um2, 53.8% | 17,391.7 um2, 59.4% |
-| setup SS, hold FF | +20.3 ps, +3.1 ps | +27.9 ps, +1.2 ps |
-| workload power at TT | 24.95 mW | 26.27 mW |
-| CI, clean clone | 22 min 54 s beside a sign-off run | 23 min 49 s alone at 8 cores (r44), 14 min 49 s at 12 cores (r49) |
+| cells synthesized, final layout | 91,734, 103,296 | 91,912, 103,218 |
+| cell area, utilization placed | 17,391.7 um2, 59.4% | 17,404 um2, 59.5% |
+| setup SS, hold FF | +27.9 ps, +1.2 ps | +26.8 ps, +2.7 ps |
+| port skew at SS, IR drop VDD/VSS | 12.6 ps, 0.64%/0.68% | 11.5 ps, 0.45%/0.47% |
+| workload power at TT | 26.27 mW | 26.27 mW |
+| coverage, lines and branches | 99.91%, 99.86% | 99.91%, 99.87% |
+| mutants: default, `--seed 2`, `--seed 3` | 26/30 18/20, 28/30 19/20, 27/30 18/20 | the same, with the same survivors |
 
-The record of run r45 gives the loop by z-order position against the paper
-account and release 1.4.
+Release 1.5 figures are those of runs r45 and r46, release 1.6 figures those
+of runs r51 to r53.
 
 ### Open items
 
@@ -146,18 +162,18 @@ account and release 1.4.
   17.59 cycles on the testbench's own stimulus, at its floor of 18 where A1
   names the CU in flight (A1's evaluation, the two centre passes of the
   subblock temporal candidate and the temporal unit's pass pipeline). Temporal
-  names of earlier CUs add their evaluations, one every 3 to 4 cycles
-  (`signoff/pending`).
-- Mutant survivors of the frozen testbench on the release RTL, read cycle by
-  cycle in the test plan: 17, 22, 23, 30 and control 96, 106 of the default
-  draw, 0, 23 and control 103 with `--seed 2`, and 11, 18, 22 and control 94,
-  103 with `--seed 3` (`signoff/pending`). 22 and control 106 act only on the
-  loop's cycles, which the testbench does not pin (the loop check in CI fails
-  on 22). Four are stimulus gaps whose cases follow in the next test release,
-  with mutant 27 of the release 1.4 third draw and the APB access cycles after
-  `presetn`, which are printed, not checked.
+  names of earlier CUs add their evaluations, one every 3 to 4 cycles, so the
+  worst interval grows with them (`signoff/pending`).
+- Mutant survivors on the release RTL, the same mutants as on release 1.5 and
+  read cycle by cycle in the test plan: 17, 22, 23, 30 and control 96, 106 of
+  the default draw, 0, 23 and control 103 with `--seed 2`, and 11, 18, 22 and
+  control 94, 102 with `--seed 3` (`signoff/pending`). 22 and control 106 act
+  only on the loop's cycles, which the testbench does not pin (the loop check
+  in CI fails on 22). Four are stimulus gaps whose cases have not yet been
+  written, with mutant 27 of the release 1.4 third draw and the APB access
+  cycles after `presetn`, which are printed, not checked.
 - Coverage misses the default arm of the temporal unit's two-bit evaluation
-  state, which no state reaches after a reset (99.91% of lines, 99.86% of
+  state, which no state reaches after a reset (99.91% of lines, 99.87% of
   branches).
 - Bit-exactness rests on this team's reading of H.266 in the specification.
   It was not compared with a reference decoder.
@@ -166,22 +182,22 @@ account and release 1.4.
 - A tag-store enable without its selection valid, and the reset terms of the
   sequencer's header valids, the lane gates, the crossbar's CU fields and
   the temporal stamp, each dropped alone, passed every run on the release 1.4
-  RTL, since no port sequence shows them; they were not made again on release
-  1.5 (`signoff/pending`).
+  RTL, since no port sequence shows them; they were not made again on later
+  releases (`signoff/pending`).
 - A descriptor that passes one cycle late (F1) is seen by the loop check in
   CI, not by the sign-off command's testbench runs or mutant check.
 - `make equiv` reads the placed netlist, so faults of the later flow stages
   (as in runs r17 and r18) show only in the sign-off command's checks.
-- Hold at FF leaves 1.2 ps at sign-off (an APB input, `apb_pwdata[9]` to
-  `u_apb.br_wdata[9]`). The repairs aim just above the bar, and the post-route
-  repair stage, not a margin, is what keeps the last endpoints there.
+- Hold at FF leaves 2.7 ps at sign-off (`u_temporal.assembly_l1[13]` to
+  `u_temporal.out_l1[13]`). The repairs aim just above the bar, and the
+  post-route repair stage, not a margin, is what keeps the last endpoints
+  there.
 - Port paths keep their hold buffers, because the port budgets give every
   input a minimum delay of 0 from the mean clock arrival (integration
   notes, "Port budgets").
-- Workload power rose by 5.3% with the shorter loop and the added registers.
 
 ## Earlier releases
 
-`doc/release_history.rst` describes releases 1.0 to 1.4, newest first: what
+`doc/release_history.rst` describes releases 1.0 to 1.5, newest first: what
 each changed, its figures against the release before with the runs that made
 them, its sign-off verdicts and the items that it closed or left open.
