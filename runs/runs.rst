@@ -64,4 +64,5 @@ r52  01a60a2  record run     +26.8     0    +2.7     0         0    25,831      
 r53  01a60a2  RTL checks     -         -    -        -         -    -             second and third mutant draws: pass
 r54  608d09e  GDS, sign-off  +26.8     0    +2.7     0         0    25,831        clean rebuild of release 1.6: PASS
 r55  608d09e  release run    +26.8     0    +2.7     0         0    25,831        release 1.6: PASS
+r56  2dd4869  CI             -         -    -        -         -    -             CI of release 1.6: 17 min 8 s, pass
 ===  =======  =============  ========  ===  =======  ========  ===  ============  ========================================

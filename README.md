@@ -82,7 +82,9 @@ commit c2fdcbd on the project's 15-core machine with nothing beside it (run
 r44), over the 20 minutes asked. The sign-off command's function checks set
 the length (the testbench build 10 min, the mutants 13 min, on 8 cores), so
 `make ci` now gives them 12 cores, and a run of `.ci/run` on a clean copy of
-commit c9c3569, alone, then passed in 14 minutes 49 seconds (run r49).
+commit c9c3569, alone, then passed in 14 minutes 49 seconds (run r49). On a
+clean copy of commit 2dd4869 (release 1.6) it passed in 17 minutes 8 seconds,
+its first 5 minutes beside the end of the sign-off run r54 (run r56).
 
 `make ci` runs the testbench, coverage and the mutant
 check under the sign-off command, the testbench again in the project's
