@@ -40,7 +40,7 @@ stimulus.
 | power of the workload run below release 1.1 (47.96 mW) | 26.27 mW at TT (26.27 mW in release 1.5 on the same stimulus) | met (estimate) |
 | DRC, LVS, equivalence, crossings | all pass | met |
 | coverage and mutants | 99.91% of lines and 99.87% of branches; 26/30 and 18/20 mutants (runs r51 and r52), 28/30 and 19/20 with `--seed 2`, 27/30 and 18/20 with `--seed 3` (run r53), survivors listed | met, listed |
-| placed netlist equal to the RTL, in CI | proved register by register, with no bound (`make equiv`, 864 s beside other runs, run r51) | met |
+| placed netlist equal to the RTL, in CI | proved register by register, with no bound (`make equiv`, 682 s in CI, run r56) | met |
 | hand-off views | LEF, Liberty SS/TT/FF committed in `views/` and held equal to the rebuilt ones | met |
 
 Where a figure rests on the typical-only SRAM views (paths through the SRAMs,
