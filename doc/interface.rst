@@ -248,8 +248,9 @@ responder's information only.
 
 A CTU start is accepted only when no buffer that must take a new tile is
 still being filled, so the command port can stall behind it. When a buffer is
-refilled, ``colrsp_ready`` stays low on the new tile's beats until every CU
-that uses the buffer's old contents has finished expanding.
+refilled, the new tile's beats are not written until every CU stamped with
+the buffer's old generation has finished expanding. The port register takes
+up to the first two of them, and ``colrsp_ready`` then stays low.
 
 The responder must answer each request with exactly 128 beats, in request
 order, and send no beat that does not belong to a request it has taken. Beat
@@ -392,9 +393,8 @@ follows.
        not return another generation's data. The order of reads and writes
        changes only timing.
    * - Tile refill against CUs in flight
-     - The request leaves at the CTU start, but the response beats wait
-       (``colrsp_ready`` low) until all CUs stamped with the buffer's old
-       generation have finished expanding. A CTU start waits while a buffer
+     - The request leaves at the CTU start, and the response beats wait as
+       "Collocated memory" states. A CTU start waits while a buffer
        that must take a new tile is still being filled, and the command port
        may stall behind it.
    * - Two tile requests of one CTU start

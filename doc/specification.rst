@@ -915,8 +915,9 @@ right tile, or marks either as absent. The rules are:
 * The requests of a CTU start are sent when it is accepted, and the buffers
   that take new tiles move to their next generation. The two requests of one
   CTU start may leave in either order.
-* The response beats of a refill wait (``colrsp_ready`` low) until every CU
-  stamped with the buffer's old generation has finished expanding. A refill
+* The beats of a refill are not written until every CU stamped with the
+  buffer's old generation has finished expanding. The port register takes up
+  to the first two of them, and ``colrsp_ready`` then stays low. A refill
   does not wait for a CU of the new generation.
 * The CUs of each buffer are counted per generation parity in 8-bit counters,
   so fewer than 256 CUs may be in flight for one buffer and parity.

@@ -112,28 +112,20 @@ the checkout.
 
 ## Release 1.6
 
-Release 1.6 mends two faults of the release 1.5 RTL, found after that
-release, and lays the block out again. Nothing else in the function changed.
+Release 1.6 changes two behaviours of the block and lays it out again.
+Nothing else in the function changed.
 
-- A merge CU whose index came after two later CTU starts wrote its record
-  into the bank of its stamp, which by then held a newer CTU's records, and
-  overwrote them; a later CU that named such a record read the late CU's
-  record instead. The writeback unit now counts, per CPMV bank, the merge
-  CUs not yet selected, a CTU start marks those of the bank it passes to the
-  new CTU as stale, and a stale selection writes no record (interface
-  specification, "Ordering and shared resources").
-- STATUS.idle read 1, and a PIC_SIZE write was performed, while writeback
-  beats waited in the writeback port register. The block's idle now also
-  requires the command, writeback, tile request and tile response port
-  registers to be empty.
+- An affine selection whose CPMV bank has passed to a newer CTU (two CTU
+  starts accepted after its CU) writes no record; its writeback beats are
+  sent as usual (interface specification, "Ordering and shared resources",
+  row "Selection record against a newer CTU's records"; specification, "CPMV
+  memory").
+- STATUS.idle, and with it the PIC_SIZE write, also waits for the block's
+  port registers to be empty (interface specification, "Registers").
 
-Each fault has a case in the testbench (the runs `ctu` and `wbstall`), and
-each case failed on the release 1.5 RTL (commit 584feae) and passes on this
-one. The layout is a new run of the flow, not an ECO, with two settings
-changed: global routing keeps no reserve on M4, where the first layout was
-one track over the 5% reserve above the crossbar with the tracks free, and
-the post-route repair aims hold at 2 ps, because sign-off read that layout's
-hold 1.0 ps below the flow's own timing. No ECO script or patch was used.
+The testbench runs `ctu` and `wbstall` check both. The layout is a flow run
+from synthesis with no ECO; global routing keeps no reserve on M4, and the
+post-route repair aims hold at 2 ps.
 
 `make signoff` from a clean checkout of commit 608d09e rebuilt the layout of
 the record run r52 exactly and gave **SIGNOFF PASS** (run r54, 30 checks
